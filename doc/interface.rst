@@ -1,0 +1,493 @@
+Kufstein-WDET interface
+=======================
+
+Kufstein-WDET scores every pixel of a darkfield die-to-die comparison and
+reports the pixels whose difference does not fit the learned model of their
+local pattern. This manual gives every port, register and field of the top
+level ``wdet_top`` and of its partition ``wdet_tap``, with the outcome wherever
+two requests meet on one address or resource. The arithmetic and the class
+loop are defined in the plan (sections *Arithmetic* and *Class loop*).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pix_clk``
+     - in
+     - pixel clock, 135 MHz (7.407 ns)
+   * - ``pix_rst_n``
+     - in
+     - pixel-side reset, active low, asynchronous to every clock
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 75 MHz (13.333 ns), asynchronous to ``pix_clk``
+   * - ``hresetn``
+     - in
+     - bus-side reset, active low, asynchronous to every clock
+
+Both resets are taken through a two-stage synchronizer of their own clock,
+for assertion and for deassertion alike. With ``scan_mode`` high the
+synchronizers are bypassed and the pin acts directly.
+
+.. list-table:: Reset lengths and effects
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``pix_rst_n``
+     - 16 ``pix_clk`` cycles
+     - Memory enables are forced off two cycles after the low level is
+       synchronized, and every other pixel-side register is reset two cycles
+       later still. Pixels, events and configuration accesses in flight are
+       lost. The class tables keep their contents. Every pixel-side setting
+       (thresholds, ``k``, enable, region boundaries) returns to its reset
+       value and the counters are cleared.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - The AHB-Lite registers and the bus side of the loader are reset. A
+       loader access already handed to the pixel side completes there, and
+       its answer is discarded. Pixel-side settings and tables are kept.
+   * - both
+     - the longer of the two
+     - Both of the above. The loader accepts its first access once both sides
+       are out of reset.
+
+While the pixel side is in reset (from the synchronized assertion until
+three ``pix_clk`` cycles after the synchronized deassertion, seen through a
+synchronizer on the bus side) every AHB-Lite access to a pixel-side address
+ends with an ERROR response, and no event is produced. The first access
+after a reset ends is served normally.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Description
+   * - ``test_pix``
+     - 80
+     - in
+     - south
+     - test-die pixels, bit ``k = 8b + 2t + c`` is bit ``b`` of tap ``t``,
+       channel ``c``
+   * - ``test_valid``
+     - 1
+     - in
+     - south
+     - ``test_pix`` holds a group
+   * - ``test_line_start``
+     - 1
+     - in
+     - south
+     - the group is the first of a line
+   * - ``ref_pix``
+     - 80
+     - in
+     - south
+     - reference-die pixels, same order
+   * - ``ref_valid``, ``ref_line_start``
+     - 1, 1
+     - in
+     - south
+     - as for the test die
+   * - ``evt_data``
+     - 64
+     - out
+     - south
+     - event record
+   * - ``evt_valid``
+     - 1
+     - out
+     - south
+     - ``evt_data`` holds an event
+   * - ``evt_ready``
+     - 1
+     - in
+     - south
+     - the receiver takes the event in this cycle
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     -
+     - in
+     - west
+     - AHB-Lite subordinate inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     -
+     - out
+     - west
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - west
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - 20, 20
+     - in, out
+     - west
+     - chains 0 to 15 run through the partitions (chain ``4t + c`` through
+       chain ``c`` of ``u_tap<t>``), chains 16 to 18 hold the top's
+       ``pix_clk`` registers and chain 19 its ``hclk`` registers
+
+Pixel groups
+~~~~~~~~~~~~
+
+A group is accepted in a cycle where ``test_valid`` and ``ref_valid`` are both
+high. A line is 1,024 groups in 1,024 consecutive cycles, the first with both
+line-start inputs high. Tap ``t`` of group ``i`` is column ``4i + t`` of the
+4,096-pixel line. Lines may follow each other after any gap of at least 14
+cycles.
+
+A framing error is counted, and the rest of the line is not scored, when the
+two valid inputs differ, when the two line-start inputs differ in a cycle with
+both valids high, when a line start comes before group 1,023 of the current
+line, or when valid falls inside a line. A group that arrives outside a line
+(valid without a line start after a finished line) is dropped and counted the
+same way. No pixel is scored while the enable register is 0.
+
+Event record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:48
+     - line
+     - line number, counted from 0 at the first line after the pixel reset,
+       modulo 2^16
+   * - 47:36
+     - column
+     - ``4 * group + tap``
+   * - 35:20
+     - score
+     - whitened score, unsigned, steps of 2^-4
+   * - 19:12
+     - class
+     - context class of the pixel
+   * - 11:8
+     - region
+     - region index from the column boundaries
+   * - 7:0
+     - flags
+     - bit 0 in flight (scored with an entry whose update was pending, or
+       with a forwarded one), bit 1 trained (an update of the class started
+       with this pixel), bit 2 raw score was negative, bit 3 score saturated
+       at 0xFFFF, bit 4 an event of this tap was dropped in the merger since
+       the previous event of this tap left, bits 7:5 zero
+
+An event is raised for a scored pixel whose score is above its region's
+threshold (strictly greater). Events leave in raster order: by line, then
+column. ``evt_valid`` stays high with ``evt_data`` unchanged until
+``evt_ready`` is high at a rising edge of ``pix_clk``.
+
+The merger keeps a queue of 8 events for each tap. In every cycle in which
+a queue holds an event, the head with the lowest line (compared modulo
+2^16), then group, then tap, leaves for the event FIFO. An arriving event is
+dropped when its tap's queue holds 8 events at the start of the cycle, even
+if an event of that queue leaves in the same cycle. An event can leave at the
+earliest in the cycle after it arrives, and the four taps' events of one
+group arrive in the same cycle.
+
+A merger queue holds 8 events for each tap. A run of defects longer than the
+queues absorb (about 42 pixels in one line) drops events: the merger counts
+each drop and flags the next event of that tap. The event FIFO holds at
+most 256 events, counting the one on ``evt_data``, and an event that finds it
+full is dropped and counted.
+
+AHB-Lite register map
+---------------------
+
+Only word accesses (``hsize`` = 2) to word-aligned addresses are served. Any
+other size, an unmapped address, a write of ``k`` outside 3 to 8, a read of a
+write-only field or any access to a pixel-side address during a pixel reset
+ends with a two-cycle ERROR response and changes nothing. ``hreadyout`` is
+low while a pixel-side access crosses to ``pix_clk`` and back, which takes at
+most 50 ``hclk`` cycles. The loader serves one access at a time.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Side
+     - Description
+   * - 0x000 to 0x7FC
+     - ``CLASS[c].LO``, ``CLASS[c].HI``
+     - RW
+     - partition
+     - class entry ``c = haddr[10:3]``, low word at ``haddr[2]`` = 0
+   * - 0x800 + 4n
+     - ``THRESH[n]``
+     - RW
+     - partition
+     - region threshold, ``n`` = 0 to 15, bits 15:0, reset 0xFFFF
+   * - 0x840
+     - ``K``
+     - RW
+     - partition
+     - forgetting-factor exponent, bits 3:0, 3 to 8, reset 4
+   * - 0x844
+     - ``TRAIN``
+     - RW
+     - partition
+     - training threshold, bits 15:0, steps of 2^-4, reset 0x00C0
+   * - 0x848
+     - ``FLAT``
+     - RW
+     - partition
+     - flatness threshold, bits 7:0, reset 0x08
+   * - 0x900 + 4n
+     - ``BOUND[n]``
+     - RW
+     - top pixel
+     - column boundary ``n`` = 0 to 15, bits 11:0, reset ``256 * n``
+   * - 0x940
+     - ``ENABLE``
+     - RW
+     - top pixel
+     - bit 0 scores pixels, reset 0
+   * - 0x980
+     - ``EVENTS``
+     - RO
+     - top pixel
+     - events written into the event FIFO
+   * - 0x984
+     - ``MERGE_DROPS``
+     - RO
+     - top pixel
+     - events dropped at a full merger queue
+   * - 0x988
+     - ``FIFO_DROPS``
+     - RO
+     - top pixel
+     - events dropped at a full event FIFO
+   * - 0x98C
+     - ``FRAMING``
+     - RO
+     - top pixel
+     - framing errors
+   * - 0x990
+     - ``LINES``
+     - RO
+     - top pixel
+     - lines started since the pixel reset
+   * - 0x9FC
+     - ``CLEAR``
+     - WO
+     - top pixel
+     - writing bit 0 as 1 clears the five counters
+   * - 0xC00
+     - ``ID``
+     - RO
+     - bus
+     - 0x57444554
+   * - 0xC04
+     - ``TAP_SEL``
+     - RW
+     - bus
+     - bits 1:0 the tap that partition reads address, bit 4 broadcast of
+       partition writes to every tap, reset 0x10
+   * - 0xC08
+     - ``STATUS``
+     - RO
+     - bus
+     - bit 0 pixel side in reset, bit 1 the last access ended in ERROR
+
+All counters are 32 bits and stop at 0xFFFFFFFF. A counter read returns a
+snapshot taken in one ``pix_clk`` cycle.
+
+Class entries
+~~~~~~~~~~~~~
+
+An entry is 64 bits: ``LO = {p01, p00}`` and ``HI = {count, p11}``, each field
+16 bits, P's entries in two's complement with steps of 2^-12 and ``count``
+unsigned. A write of ``LO`` is held in a staging register in the bus domain;
+a write of ``HI`` commits the staged ``LO`` and the written ``HI`` to the class
+store in one ``pix_clk`` cycle. A write of ``HI`` with no ``LO`` written since
+the last commit commits the staging register as it stands. A read of ``LO``
+fetches all 64 bits in one ``pix_clk`` cycle and keeps ``HI`` in a holding
+register, which a read of ``HI`` returns. A read of ``HI`` without a read of
+``LO`` before it returns the holding register as it stands.
+
+Settings
+~~~~~~~~
+
+A write to ``THRESH``, ``K``, ``TRAIN``, ``FLAT``, ``BOUND`` or ``ENABLE`` is
+acknowledged once it is held in the pixel domain, and takes effect at the next
+line start, in all four taps together. A read returns the value last written
+(which may not be in effect yet). With ``TAP_SEL`` bit 4 set, a partition
+write goes to every tap and completes when all four have acknowledged.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - class entry written while pixels of that class are in the class loop
+     - The write commits through the write-back register in a cycle with no
+       write-back, at most 20 ``pix_clk`` cycles after it reaches the
+       partition. Pixels that read the class before the commit are scored
+       with the old entry and their updates are cancelled. Pixels that read
+       it at or after the commit are scored with the new entry.
+   * - class entry read while pixels of that class are in the loop
+     - The read captures both words in one cycle with no write-back. It
+       returns the entry as it stands in the memory at that edge: updates
+       written at earlier edges are included, later ones are not.
+   * - setting written in mid-line
+     - Takes effect at the next line start, the same in every tap.
+   * - counter read while it counts
+     - A snapshot of one cycle; the count may move before the read returns.
+   * - AHB-Lite access during a pixel reset
+     - ERROR response, nothing written.
+   * - access that is already crossing when a pixel reset begins
+     - ERROR response; a write may or may not have taken effect.
+   * - ``hresetn`` while an access is crossing
+     - The pixel side completes it, the answer is discarded.
+   * - full merger queue
+     - the new event of that tap is dropped, ``MERGE_DROPS`` counts it and
+       the next event of that tap that is queued carries flag bit 4
+   * - full event FIFO
+     - the event from the merger is dropped and ``FIFO_DROPS`` counts it
+
+Partition ports
+---------------
+
+Every partition input and output is registered next to its pin. Cycle ``n``
+below is the ``pix_clk`` cycle in which a pixel's ``in_valid`` is high at the
+partition's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Cycle
+     - Description
+   * - ``pix_clk``, ``pix_rst_n``
+     - 1, 1
+     - in
+     -
+     - clock, and the top's synchronized reset (active low)
+   * - ``in_valid``
+     - 1
+     - in
+     - n
+     - the tap holds a pixel of a good line
+   * - ``in_line_start``
+     - 1
+     - in
+     - n
+     - the pixel is group 0 of its line; settings are applied here
+   * - ``in_test0``, ``in_test1``, ``in_ref0``, ``in_ref1``
+     - 10 each
+     - in
+     - n
+     - the tap's channels 0 and 1 of both dies
+   * - ``in_region``
+     - 4
+     - in
+     - n
+     - region index of the column
+   * - ``in_group``
+     - 10
+     - in
+     - n
+     - group index ``i``
+   * - ``in_line_tag``
+     - 2
+     - in
+     - n
+     - line number modulo 4
+   * - ``in_rows_valid``
+     - 2
+     - in
+     - n
+     - bit 0 row ``r-1`` exists, bit 1 row ``r-2`` exists
+   * - ``in_cur_left``, ``in_cur_right``
+     - 8, 8
+     - in
+     - n
+     - reference intensity of columns ``x-1`` and ``x+1`` in row ``r``, edge
+       column substituted
+   * - ``out_prev``
+     - 16
+     - out
+     - n + 4
+     - own column's rows: bits 7:0 row ``r-1``, bits 15:8 row ``r-2``, after
+       substitution of missing rows
+   * - ``in_prev_left``, ``in_prev_right``
+     - 16, 16
+     - in
+     - n + 6
+     - ``out_prev`` of columns ``x-1`` and ``x+1``, edge column substituted
+   * - ``event_valid``
+     - 1
+     - out
+     - n + L
+     - the pixel scored above its region's threshold; L is fixed and the same
+       for every tap
+   * - ``event_score``, ``event_class``, ``event_region``, ``event_flags``,
+       ``event_group``, ``event_line_tag``
+     - 16, 8, 4, 4, 10, 2
+     - out
+     - n + L
+     - the event's fields; flags bits 3:0 as in the event record
+   * - ``cfg_req``
+     - 1
+     - in
+     -
+     - one-cycle request from the loader
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 1, 9, 64
+     - in
+     -
+     - held from ``cfg_req`` until ``cfg_ack``
+   * - ``cfg_ack``
+     - 1
+     - out
+     -
+     - one-cycle answer, at most 24 cycles after ``cfg_req``
+   * - ``cfg_rdata``
+     - 64
+     - out
+     -
+     - read data, valid with ``cfg_ack``
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     -
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - 4, 4
+     - in, out
+     -
+     - four scan chains, stitched after placement
+
+``cfg_addr`` bit 8 at 0 selects class entry ``cfg_addr[7:0]`` (64 bits,
+``{count, p11, p01, p00}`` from bit 63 down). With bit 8 at 1, ``cfg_addr[4:0]``
+selects ``THRESH[0..15]`` (0 to 15), ``K`` (16), ``TRAIN`` (17) or ``FLAT`` (18),
+in the low bits of ``cfg_wdata`` and ``cfg_rdata``. A setting read returns the
+value last written. Only one request is outstanding at a time.
+
+The top substitutes edge columns: at group 0 tap 0's left neighbour is tap 0
+itself, and at group 1,023 tap 3's right neighbour is tap 3 itself, in both the
+current row and the previous rows.

@@ -1,0 +1,348 @@
+Kufstein-WDET plan
+==================
+
+Kufstein-WDET is the pattern-context whitening defect detector of a darkfield
+inspector's image ASIC, in IHP SG13G2. It compares every pixel of the test die
+with the same pixel of the reference die in two darkfield channels, whitens
+the difference with a 2x2 inverse covariance learned for the pixel's local
+pattern, and reports pixels whose whitened score is above a threshold. The
+pixel side runs at 135 MHz and the bus side at 75 MHz.
+
+This document is the specification. Ports, registers and the outcome of
+colliding requests are given in the interface manual.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+   * - top
+     - ``wdet_top``
+     - 1
+     - ``pix_clk``, ``hclk``
+   * - partition
+     - ``wdet_tap``
+     - ``u_tap0`` to ``u_tap3``, one master
+     - ``pix_clk``
+
+Each partition takes the pixels of one sensor tap, column ``4i + t`` of group
+``i`` for tap ``t``, one pixel per clock. The top holds the input capture, the
+tap distributor, the event merger, the event FIFO, the class-table loader and
+the AHB-Lite registers.
+
+Pixel processing
+----------------
+
+Reference intensity and the context window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference intensity of a pixel is ``I = (ref0 + ref1) >> 3``, 8 bits. The
+window of the pixel in row ``r``, column ``x`` holds the intensities of rows
+``r-2`` to ``r`` and columns ``x-1`` to ``x+1``. Written ``W[row][col]`` with
+rows and columns counted 0 to 2 from the top left, the scored pixel is
+``W[2][1]``.
+
+Columns outside the line repeat the edge column. A row that does not exist
+yet is replaced by the current row ``r``: in the first line after the pixel
+reset or after the enable rises both previous rows are replaced, and in the
+second line row ``r-2`` is. A line that is not scored because of a framing
+error still counts as a line for this rule, and its line store contents are
+undefined.
+
+Because only two line memories are kept, the window can not see row ``r+1``.
+The last row above a horizontal edge is therefore classed by the rows above
+it, as a flat pixel.
+
+Context classifier
+~~~~~~~~~~~~~~~~~~
+
+The class is 8 bits, ``{band, pattern}``. The band is ``W[2][1] >> 4``. Each
+pattern bit is set where the absolute difference across the window's centre
+is above the flatness threshold ``FLAT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Direction
+     - Compared intensities
+   * - 0
+     - horizontal
+     - ``W[1][0]`` and ``W[1][2]``
+   * - 1
+     - vertical
+     - ``W[0][1]`` and ``W[2][1]``
+   * - 2
+     - diagonal
+     - ``W[0][0]`` and ``W[2][2]``
+   * - 3
+     - anti-diagonal
+     - ``W[0][2]`` and ``W[2][0]``
+
+Difference former
+~~~~~~~~~~~~~~~~~
+
+``d0 = test0 - ref0`` and ``d1 = test1 - ref1``, 11-bit two's complement,
+-1,023 to 1,023.
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ``p00``, ``p01``, ``p11``
+     - 16-bit two's complement, steps of 2^-12 (range -8 to 8)
+   * - ``count``
+     - 16-bit unsigned, stops at 65,535
+   * - score, thresholds ``THRESH`` and ``TRAIN``
+     - 16-bit unsigned, steps of 2^-4
+   * - ``k``
+     - 3 to 8
+
+All shifts below are arithmetic and round toward minus infinity (``>>>``).
+
+Score
+~~~~~
+
+With P's entries and the differences as integers::
+
+    g0 = p00*d0 + p01*d1                  (steps of 2^-12)
+    g1 = p01*d0 + p11*d1
+    S  = d0*g0 + d1*g1                    (steps of 2^-12, signed)
+    score = 0               if S < 0
+          = 65535           if (S >>> 8) > 65535
+          = S >>> 8         otherwise
+
+Update
+~~~~~~
+
+With ``lambda = 1 - 2^-k`` and ``q = 2^k - 1 + s`` the new inverse is
+``P' = (P - g g' / q) / lambda``. It is computed as::
+
+    Q   = (2^k - 1) * 4096 + S            (q in steps of 2^-12)
+    Ql  = Q - (Q >>> k)                   (lambda * q)
+    L   = position of the leading one of Ql
+    qm  = Ql >> (L - 15)  if L >= 15      (16 bits, 2^15 <= qm < 2^16)
+          Ql << (15 - L)  otherwise
+    r   = floor(2^31 / qm)                (17 bits, 2^15 < r <= 2^16)
+    gs_i = g_i saturated to 22-bit two's complement
+    a_ij = gs_i * gs_j                    for ij = 00, 01, 11
+    b_ij = (a_ij >>> (L - 6)) saturated to 23-bit two's complement
+    C_ij = (b_ij * r) >>> 14              (g g' / (lambda q), steps of 2^-20)
+
+The scaled old entries come from the shift-and-add form of ``1/lambda``::
+
+    1/lambda = 1 + 2^-k (1 + 2^-k)(1 + 2^-2k)(1 + 2^-4k)   (to 2^-8k)
+
+    E_ij = p_ij * 256
+    t1 = E_ij >>> k
+    t2 = t1 + (t1 >>> k)
+    t3 = t2 + (t2 >>> 2k)
+    t4 = t3 + (t3 >>> 4k)
+    D_ij = E_ij + t4                      (P / lambda, steps of 2^-20)
+
+The result is rounded with a dither, so that increments smaller than half a
+step still move an entry on average::
+
+    F_ij = D_ij - C_ij
+    R_ij = (F_ij + u_ij) >>> 8            (u_ij from the dither generator)
+
+``u00 = lfsr[7:0]``, ``u01 = lfsr[11:4]`` and ``u11 = lfsr[15:8]``, where
+``lfsr`` is a 16-bit Fibonacci LFSR with taps at bits 15, 13, 12 and 10
+(``x^16 + x^14 + x^13 + x^11 + 1``), seeded 0xACE1 by the pixel reset. It
+shifts once, ``lfsr <= {lfsr[14:0], lfsr[15]^lfsr[13]^lfsr[12]^lfsr[10]}``,
+for every update that reaches the rounding stage, after its values are taken.
+
+Saturation and the positive-definite rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of ``R00``, ``R01`` and ``R11`` that lies outside -32,767 to 32,767 is
+clamped to the nearer bound. The clamped entries are written back, with
+``count + 1`` (stopping at 65,535), only if ``R00 > 0``, ``R11 > 0`` and
+``R00 * R11 > R01 * R01``. Otherwise the update is dropped and the class keeps
+its old entry and count.
+
+A clamped diagonal entry still lets the other entries train, so a channel
+that reads exactly zero for a long time can not freeze the class. The
+positive-definite test catches the rounded matrices that would be singular
+or indefinite, whatever their cause.
+
+Training condition
+~~~~~~~~~~~~~~~~~~
+
+A pixel updates its class when all of these hold: ``S >= 0``, ``score <
+TRAIN``, the class is not in flight, and the update path is free. The score
+of every pixel goes to the compare, updating or not.
+
+Smallest entry that trains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``d = 0`` an entry ``p`` grows by ``p / (2^k - 1)`` steps an update.
+Rounding to nearest would stop every entry below ``(2^k - 1) / 2`` steps. The
+dither removes that floor on average: an increment of ``f`` steps (0 < f < 1)
+is taken with probability ``f``. The table gives the floor that rounding to
+nearest would have, for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - 1/lambda
+     - floor with rounding to nearest (steps)
+   * - 3
+     - 8/7
+     - 4
+   * - 4
+     - 16/15
+     - 8
+   * - 5
+     - 32/31
+     - 16
+   * - 6
+     - 64/63
+     - 32
+   * - 7
+     - 128/127
+     - 64
+   * - 8
+     - 256/255
+     - 128
+
+Class loop
+----------
+
+Stage ``n`` is the ``n``-th cycle after a pixel's class address reaches the
+class memories' read port. The class memories are two two-port SRAMs, word
+``{p01, p00}`` and word ``{count, p11}``, at the same address. Port A reads,
+port B writes and, for configuration reads only, reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - address register drives port A; tag compare against stages 1 to 18,
+       registered as the in-flight flag and the bypass selects; the read is
+       suppressed when the write-back register writes the same class at
+       this edge
+   * - 1
+     - read data (about 5.3 ns), bypass multiplexer, capture
+   * - 2, 3
+     - ``g = P d``, four 16x11 products; ``D = P / lambda``
+   * - 4, 5
+     - ``S = d'g`` and ``a = gs gs'`` in parallel; end of 5: score to the
+       compare, update decision
+   * - 6
+     - ``Q``, ``Ql``
+   * - 7
+     - leading one, ``qm``
+   * - 8 to 12
+     - ``r = floor(2^31 / qm)``, digit recurrence
+   * - 13, 14
+     - ``b``, ``C = b r``, three 23x17 products
+   * - 15
+     - ``F``, dithered rounding, clamp
+   * - 16, 17
+     - positive-definite test, ``count + 1``; end of 17: write-back register
+   * - 18
+     - write-back register drives port B; the memories write at the end of
+       the cycle
+
+A pixel's class is thus read at the end of stage 0 and written at the end of
+stage 18, 18 cycles later.
+
+Update bit
+~~~~~~~~~~
+
+Every loop stage carries a valid bit, the pixel's class, ``k`` and an update
+bit. A pixel enters with its update bit set unless the class is in flight,
+that is, unless an entry of the same class at stages 1 to 16 holds its update
+bit. The bit counts as set while the decision is pending (stages 1 to 5). At
+the end of stage 5 it is cleared when the training condition fails or the
+update path is busy.
+
+The update path is busy when a configuration access is waiting for a free
+write-back slot, and, with ``UPDATE_INTERVAL`` = 2, also when the entry at
+stage 6 holds its update bit.
+
+Forwarding
+~~~~~~~~~~
+
+An entry of the same class at stage 17 or 18 when the pixel is at stage 0
+has its result forwarded: at stage 1 the write-back register (the entry that
+was at stage 17) and its one-cycle copy (the entry that was at stage 18) are
+bypass sources ahead of the memory word, the newer first. Such an entry does
+not block the pixel's update. An entry at stages 1 to 16 can not be
+forwarded, and the pixel is scored with the memory word.
+
+An entry with its update bit set at the end of stage 17 always loads the
+write-back register: with the new entries if the positive-definite test
+passed, and with its own old entries and count otherwise. A forwarded value
+is therefore always a complete entry.
+
+Blocking distances
+~~~~~~~~~~~~~~~~~~
+
+For a run of pixels of one class, one every cycle, below the training
+threshold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``UPDATE_INTERVAL``
+     - Pixels that update
+     - Distance between updates
+   * - 1
+     - the first, then every 17th
+     - 17 cycles
+   * - 2
+     - the first, then every 17th
+     - 17 cycles
+
+A pixel at distance 17 from the last updating one sees it at stage 17 and
+takes its result through the bypass. With alternating classes A and B, each
+class updates every 17 cycles as well when ``UPDATE_INTERVAL`` is 1. With
+``UPDATE_INTERVAL`` = 2 an update also clears the bit of the pixel one cycle
+behind it whatever its class.
+
+Configuration access
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration write of a class entry waits for a cycle in which the entry
+at stage 17 holds no update bit, loads the write-back register in that cycle,
+and clears the update bit of every entry of that class at stages 1 to 17. For
+the tag compare and the bypass, the write-back slot's class in that cycle is
+the configuration's. A configuration read waits for the same kind of cycle,
+reads both memories through port B, and answers a cycle later.
+
+While a configuration access waits, every pixel reaching the decision stage
+loses its update bit, so a free slot comes within 12 cycles.
+
+Settings
+~~~~~~~~
+
+A partition takes the settings written since the last line start when a
+pixel with ``in_line_start`` enters it, and every pixel is processed with
+the settings in effect when it entered.
+
+Resets
+------
+
+``pix_rst_n`` is synchronized for assertion and deassertion at the top, and
+each partition registers it at its pin. The memory enables are turned off
+first, and the rest of the pixel side is reset two cycles later, so no
+memory input changes while a write is enabled. The address and data
+registers of the memories have no reset. The tables therefore survive a
+pixel reset unchanged, except that an update in flight is lost.
