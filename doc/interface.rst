@@ -153,8 +153,15 @@ A framing error is counted, and the rest of the line is not scored, when the
 two valid inputs differ, when the two line-start inputs differ in a cycle with
 both valids high, when a line start comes before group 1,023 of the current
 line, or when valid falls inside a line. A group that arrives outside a line
-(valid without a line start after a finished line) is dropped and counted the
-same way. No pixel is scored while the enable register is 0.
+(valid without a line start after a finished or broken line) is dropped and
+counted the same way. At most one error is counted in a cycle. A line start
+that comes early ends the current line with one error and starts a new line,
+which is numbered, counted and scored normally. A line start seen on only one
+of the two inputs starts no line. Lines are numbered and counted in
+``LINES`` while the enable register is 0 too, but no pixel is scored then.
+
+The region of column ``x`` is the highest ``n`` with ``BOUND[n] <= x``, or 0
+where there is none.
 
 Event record
 ~~~~~~~~~~~~
@@ -186,8 +193,8 @@ Event record
      - bit 0 in flight (scored with an entry whose update was pending, or
        with a forwarded one), bit 1 trained (an update of the class started
        with this pixel), bit 2 raw score was negative, bit 3 score saturated
-       at 0xFFFF, bit 4 an event of this tap was dropped in the merger since
-       the previous event of this tap left, bits 7:5 zero
+       at 0xFFFF, bit 4 an event of this tap was dropped in the merger after the
+       previous event of this tap was queued, bits 7:5 zero
 
 An event is raised for a scored pixel whose score is above its region's
 threshold (strictly greater). Events leave in raster order: by line, then
@@ -214,7 +221,8 @@ AHB-Lite register map
 Only word accesses (``hsize`` = 2) to word-aligned addresses are served. Any
 other size, an unmapped address, a write of ``k`` outside 3 to 8, a read of a
 write-only field or any access to a pixel-side address during a pixel reset
-ends with a two-cycle ERROR response and changes nothing. ``hreadyout`` is
+ends with a two-cycle ERROR response and changes nothing. So does a write to
+a read-only register. ``hreadyout`` is
 low while a pixel-side access crosses to ``pix_clk`` and back, which takes at
 most 50 ``hclk`` cycles. The loader serves one access at a time.
 
@@ -290,7 +298,7 @@ most 50 ``hclk`` cycles. The loader serves one access at a time.
      - ``CLEAR``
      - WO
      - top pixel
-     - writing bit 0 as 1 clears the five counters
+     - writing bit 0 as 1 clears the five counters; line numbers go on
    * - 0xC00
      - ``ID``
      - RO
@@ -300,8 +308,8 @@ most 50 ``hclk`` cycles. The loader serves one access at a time.
      - ``TAP_SEL``
      - RW
      - bus
-     - bits 1:0 the tap that partition reads address, bit 4 broadcast of
-       partition writes to every tap, reset 0x10
+     - bits 1:0 the tap that partition reads and writes address, bit 4
+       broadcast of partition writes to every tap, reset 0x10
    * - 0xC08
      - ``STATUS``
      - RO

@@ -312,10 +312,15 @@ threshold:
      - 17 cycles
 
 A pixel at distance 17 from the last updating one sees it at stage 17 and
-takes its result through the bypass. With alternating classes A and B, each
-class updates every 17 cycles as well when ``UPDATE_INTERVAL`` is 1. With
+takes its result through the bypass. With classes A and B strictly
+alternating, a class recurs only at even distances, so it is blocked at 16
+and forwarded at 18, and each class updates every 18 cycles. With
 ``UPDATE_INTERVAL`` = 2 an update also clears the bit of the pixel one cycle
-behind it whatever its class.
+behind it, whatever its class.
+
+Note that a pixel that can not train still blocks its class while its
+decision is pending (stages 1 to 5). With ``TRAIN`` at 0 a run of one class
+therefore shows the in-flight flag on five pixels of every six.
 
 Configuration access
 ~~~~~~~~~~~~~~~~~~~~
@@ -346,3 +351,69 @@ first, and the rest of the pixel side is reset two cycles later, so no
 memory input changes while a write is enabled. The address and data
 registers of the memories have no reset. The tables therefore survive a
 pixel reset unchanged, except that an update in flight is lost.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A pixel reset is seen two cycles after the pin falls (synchronizer), turns
+the memory enables off in the next cycle at the partition's pin register,
+and resets the rest two cycles after that. Every pipeline register is then
+cleared in one edge. The bus side sees the pixel reset through a two-stage
+``hclk`` synchronizer, about four ``pix_clk`` cycles later. The minimum of 16
+``pix_clk`` cycles covers these seven to nine cycles with margin, so that the
+bus side reports the reset before it ends. A bus reset of 4 ``hclk`` cycles
+covers its two-stage synchronizer and one cycle of reset on every bus-side
+register.
+
+Throughput and line timing
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - peak pixel rate
+     - 540 Mpixel/s
+     - four taps at 135 MHz
+   * - sensor pixel rate
+     - 532 Mpixel/s
+     - 4,096 pixels a line at 130 kHz
+   * - line period at 130 kHz
+     - 1,038.5 cycles
+     - 7.692 us / 7.407 ns
+   * - line gap
+     - 14 or 15 cycles, alternating
+     - 1,038.5 - 1,024
+   * - class loop, read to write
+     - 18 cycles
+     - stage table above
+   * - merger absorption
+     - about 42 pixels
+     - a horizontal run of defects fills each of the four queues at 3/4
+       event a cycle, so 8 entries last 32/3 cycles, or 128/3 pixels
+
+A line gap of 14 cycles is shorter than the class loop, so pixels of one line
+are still in the loop when the next line starts. This is why ``k`` travels
+with each pixel and why settings change at a line start stage by stage.
+
+Clocking
+--------
+
+``pix_clk`` clocks the partitions and the top's pixel side, ``hclk`` the
+AHB-Lite registers and the loader's bus side. The two clocks are
+asynchronous and meet only in the loader's request and acknowledge handshake
+and in the synchronizer that shows the pixel reset to the bus side. No
+multi-bit value crosses bit by bit: the loader's command and data registers
+are held stable while the request is up.
+
+Each class and line memory is clocked about 0.8 ns ahead of its registers.
+The memories need about 1.05 ns of hold on their inputs at the slow corner,
+and an early clock both shortens that hold repair and lengthens the read path,
+on which the bypass multiplexer sits after 5.3 ns of read time.
+
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper) hold the update path's
+stage registers and the merger queues when they have no data. Their test
+enable is ``scan_en``. In mode ``shift`` both clocks run at 25 MHz and every
+flip-flop is on a chain.

@@ -1,0 +1,263 @@
+Kufstein-WDET timing constraints
+================================
+
+The top level ``wdet_top`` and the partition ``wdet_tap`` each have one set of
+constraints for the functional mode ``func`` and one for the scan shift mode
+``shift``. Both levels are timed flat, with propagated clocks once the clock
+tree is built, at the slow corner (1.08 V, 125 C) for setup and at the slow
+and fast corners for hold.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Levels
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``pix_clk``
+     - top, partition
+     - 7.407 ns
+     - 40 ns
+     - 0.222 ns (``shift`` 1.2 ns)
+     - 0.05 ns
+   * - ``hclk``
+     - top
+     - 13.333 ns
+     - 40 ns
+     - 0.4 ns (``shift`` 1.2 ns)
+     - 0.05 ns
+
+Setup uncertainty is 3% of each period. The modes are set by case analysis
+on the scan controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_mode``
+     - 0
+     - 1
+   * - ``pix_rst_n``, ``hresetn``
+     - free
+     - 1
+
+In ``shift`` the reset synchronizers are scan flip-flops of the chains, so
+``scan_mode`` must take them out of the reset paths while the chains shift.
+The resets themselves are held inactive, because a reset in mid-shift would
+clear the chains.
+
+Every input, the clock ports included, is driven by ``sg13g2_buf_4``, and
+every output is loaded with 20 fF (0.020 in the Liberty's unit of pF). Cells
+and nets are derated by 5% each way, early 0.95 and late 1.05. No slew limit
+is set on clock paths, so the Liberty's own limits apply.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers of its
+clock. Before the clock tree is built this is the ideal clock edge. Once it
+is built, the constraints name the register whose arrival lies nearest the
+mean at every corner as the reference pin. Every minimum delay is 0, so each
+port register must hold for data that changes at that mean arrival.
+
+.. list-table:: Top level, ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``test_*``
+     - ``pix_clk``
+     - 3.0 ns
+     -
+   * - ``ref_*``
+     - ``pix_clk``
+     - 3.3 ns
+     -
+   * - ``evt_ready``, ``evt_data``, ``evt_valid``
+     - ``pix_clk``
+     - 3.0 ns
+     - 3.0 ns
+   * - AHB-Lite
+     - ``hclk``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``scan_in``, ``scan_out``, chains 0 to 18
+     - ``pix_clk``
+     - 3.0 ns
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``, chain 19
+     - ``hclk``
+     - 6.0 ns
+     - 6.0 ns
+
+In ``shift`` every port of either level has 10 ns each way, against the
+clock of the registers behind it.
+
+The scan ports carry nothing in ``func``. They are given the budgets of the
+functional ports of their clock so that no port is left without a delay,
+and these budgets bind no specification.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition input and output is registered next to its pin, so the
+paths inside the partition are short and nearly the whole of each
+pin-to-pin path lies at the top. The longest top-level paths come from the
+floorplan. The four partitions stand in a row, about 990 um wide with
+channels of 40 um, and each has its pins on the west third of its south
+edge. The distributor, merger and loader registers lie in the 190 um strip
+below them. The overlap path from tap 0 to tap 3 (tap 3's right neighbour
+column, one register shorter than the other overlap paths) crosses about
+3.5 mm of that strip in one cycle. The loader's configuration requests to
+tap 3 and the read data back cross about as far.
+
+A repeated Metal5 wire at the slow corner was timed with the slow Liberty,
+at maximum RC for minimum width between two neighbours at minimum spacing
+(about 0.5 kOhm and 0.28 pF a millimetre).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater
+     - Spacing
+     - Delay a millimetre
+     - Slew at the next repeater
+   * - ``sg13g2_buf_4``
+     - 0.75 mm
+     - 0.72 ns
+     - 0.36 ns
+   * - ``sg13g2_buf_8``
+     - 0.75 mm
+     - 0.43 ns
+     - 0.20 ns
+   * - ``sg13g2_buf_8``
+     - 1.0 mm
+     - 0.40 ns
+     - 0.27 ns
+   * - ``sg13g2_buf_16``
+     - 1.0 mm
+     - 0.30 ns
+     - 0.20 ns
+
+With ``sg13g2_buf_8`` every 0.75 mm, 3.5 mm take about 1.5 ns. The figures
+below use the scan flip-flop ``sg13g2_sdfrbp_2`` at the slow corner (clock to
+output 0.41 ns, setup 0.37 ns), which stays legal after the kit update. The
+skew between a port register and the mean arrival is the 0.3 ns that
+sign-off allows at most.
+
+.. list-table:: Worst paths across the partition boundary, slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Input path
+     - Output path
+   * - top register, clock to output
+     - 0.45 ns
+     -
+   * - edge-column multiplexer in the distributor
+     - 0.3 ns
+     - 0.3 ns
+   * - 3.5 mm in the strip
+     - 1.5 ns
+     - 1.5 ns
+   * - strip to partition pins, 0.2 mm
+     - 0.1 ns
+     - 0.1 ns
+   * - setup of the top register
+     -
+     - 0.37 ns
+   * - 5% late derate, skew to the mean
+     - 0.42 ns
+     - 0.41 ns
+   * - top share, needed
+     - 2.8 ns
+     - 2.7 ns
+   * - partition pin buffer and up to 0.3 mm inside
+     - 0.3 ns
+     - 0.3 ns
+   * - partition register, setup or clock to output
+     - 0.37 ns
+     - 0.45 ns
+   * - 5% late derate, skew, setup uncertainty
+     - 0.56 ns
+     - 0.56 ns
+   * - partition share, needed
+     - 1.2 ns
+     - 1.3 ns
+
+Of the 7.407 ns period, the top gets 60% (4.444 ns) and the partition 40%
+(2.963 ns) on every path that crosses the boundary in either direction.
+Each side then keeps between 1.6 and 1.8 ns. The larger share goes to the top,
+because the length and detour of its wires in the crowded strip are the
+least certain figures here, while the partition's registers are placed at
+its pins. A partition input therefore has an input delay of 4.444 ns and a
+partition output an output delay of 4.444 ns.
+
+.. list-table:: Partition, ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+   * - ``in_*``, ``pix_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``
+     - 4.444 ns
+     -
+   * - ``out_prev``, ``event_*``, ``cfg_ack``, ``cfg_rdata``
+     -
+     - 4.444 ns
+   * - ``scan_in``, ``scan_out``
+     - 4.444 ns
+     - 4.444 ns
+
+The partition's ``pix_rst_n`` is the top's synchronized reset, and its pin
+register is an ordinary ``pix_clk`` input. In ``shift`` every partition
+port has 10 ns each way, as at the top.
+
+Exceptions
+----------
+
+The constraints hold no multicycle path and no false path inside one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level, mode
+     - Reason
+   * - maximum delay of 7.407 ns, ignoring clock latency, from ``hclk`` to
+       ``pix_clk`` and from ``pix_clk`` to ``hclk``, with hold cut
+     - top, both modes
+     - The two clocks are asynchronous and meet only in the class-table
+       loader's request and acknowledge handshake and the synchronizer of
+       the pixel reset status. One pixel period lets the held data settle
+       before the synchronized request or acknowledge samples it. Hold has
+       no meaning between unrelated edges.
+   * - maximum delay of 7.407 ns from ``pix_rst_n`` and of 13.333 ns from
+       ``hresetn``, ignoring clock latency, with hold cut
+     - top, ``func``
+     - The resets are asynchronous inputs that reach only the first stage of
+       their own synchronizer, so their wire is bounded by one period of
+       that clock.
+   * - ``scan_en``, ``scan_mode`` at 0
+     - both levels, ``func``
+     - Functional mode.
+   * - ``scan_en``, ``scan_mode``, ``pix_rst_n`` and ``hresetn`` at 1
+     - both levels, ``shift``
+     - Shift mode, with the resets held inactive.
+
+In ``shift`` the crossing bounds stay, since the data inputs are still
+timed while the scan inputs are selected, and hold between the two clocks is
+cut because their trees are not balanced against each other.

@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from wdet_model import (ENTRY_MAX, LFSR_SEED, SPEC_RULES, ClassLoop, Detector, Entry, Rules, lfsr_next,
+                        unpack_pixels, update_entry, whiten)
+
+STEP = 4096.0
+BROKEN = {
+    "dither": Rules(dither=False),
+    "clamp": Rules(clamp_keeps_update=False),
+    "pd": Rules(positive_definite=False),
+}
+
+results = []
+
+
+def report(name, passed, detail):
+    results.append(passed)
+    print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+
+
+class FixedTrainer:
+    def __init__(self, entry, k, rules):
+        self.entry = entry
+        self.k = k
+        self.rules = rules
+        self.lfsr = LFSR_SEED
+        self.dropped = 0
+
+    def step(self, d0, d1):
+        g0, g1, s = whiten(self.entry, d0, d1)
+        new_entry = update_entry(self.entry, g0, g1, s, self.k, self.lfsr, self.rules)
+        self.lfsr = lfsr_next(self.lfsr)
+        if new_entry is None:
+            self.dropped += 1
+        else:
+            self.entry = new_entry
+
+    def matrix(self):
+        return (self.entry.p00 / STEP, self.entry.p01 / STEP, self.entry.p11 / STEP)
+
+
+class FloatTrainer:
+    def __init__(self, entry, k):
+        self.p = [entry.p00 / STEP, entry.p01 / STEP, entry.p11 / STEP]
+        self.k = k
+
+    def step(self, d0, d1):
+        p00, p01, p11 = self.p
+        g0 = p00 * d0 + p01 * d1
+        g1 = p01 * d0 + p11 * d1
+        q = (1 << self.k) - 1 + d0 * g0 + d1 * g1
+        scale = 1.0 / (1.0 - 2.0 ** -self.k)
+        self.p = [(p00 - g0 * g0 / q) * scale, (p01 - g0 * g1 / q) * scale, (p11 - g1 * g1 / q) * scale]
+
+    def matrix(self):
+        return tuple(self.p)
+
+
+def gaussian_pair(rng, sigma0, sigma1, rho):
+    n0 = rng.gauss(0.0, 1.0)
+    n1 = rng.gauss(0.0, 1.0)
+    return round(sigma0 * n0), round(sigma1 * (rho * n0 + math.sqrt(1.0 - rho * rho) * n1))
+
+
+def norm(matrix):
+    p00, p01, p11 = matrix
+    return math.sqrt(p00 * p00 + 2 * p01 * p01 + p11 * p11)
+
+
+def distance(first, second):
+    return norm([a - b for a, b in zip(first, second)])
+
+
+def run_pair(k, samples, start, rules):
+    fixed = FixedTrainer(start, k, rules)
+    floating = FloatTrainer(start, k)
+    sum_fixed = [0.0, 0.0, 0.0]
+    sum_float = [0.0, 0.0, 0.0]
+    errors = []
+    half = len(samples) // 2
+    for index, (d0, d1) in enumerate(samples):
+        fixed.step(d0, d1)
+        floating.step(d0, d1)
+        if index >= half:
+            a = fixed.matrix()
+            b = floating.matrix()
+            for i in range(3):
+                sum_fixed[i] += a[i]
+                sum_float[i] += b[i]
+            errors.append(distance(a, b) / norm(b))
+    count = len(samples) - half
+    mean_fixed = [value / count for value in sum_fixed]
+    mean_float = [value / count for value in sum_float]
+    return fixed, floating, mean_fixed, mean_float, errors
+
+
+def steps(matrix):
+    return "(%s)" % ", ".join("%.1f" % (value * STEP) for value in matrix)
+
+
+def test_convergence(rules):
+    tolerance_mean = 0.02
+    tolerance_sample = 0.05
+    runs = (
+        ("k=3 sigma (2.0, 1.5)", 3, 100000, (2.0, 1.5, 0.4)),
+        ("k=8 sigma (2.0, 1.5)", 8, 200000, (2.0, 1.5, 0.4)),
+        ("k=8 sigma (6.0, 5.0)", 8, 200000, (6.0, 5.0, 0.4)),
+    )
+    for label, k, count, (sigma0, sigma1, rho) in runs:
+        rng = random.Random(1000 + k + int(sigma0))
+        samples = [gaussian_pair(rng, sigma0, sigma1, rho) for _ in range(count)]
+        fixed, floating, mean_fixed, mean_float, errors = run_pair(k, samples, Entry(1024, 0, 1024), rules)
+        mean_error = distance(mean_fixed, mean_float) / norm(mean_float)
+        average_error = sum(errors) / len(errors)
+        passed = mean_error <= tolerance_mean and average_error <= tolerance_sample and fixed.dropped == 0
+        report("R4 convergence %s" % label, passed,
+               "%d updates, mean P over the second half fixed %s float %s steps, relative difference %.4f "
+               "(limit %.2f); per-update relative difference mean %.4f max %.4f (limit on mean %.2f); "
+               "final fixed %s float %s; dropped updates %d"
+               % (count, steps(mean_fixed), steps(mean_float), mean_error, tolerance_mean, average_error,
+                  max(errors), tolerance_sample, steps(fixed.matrix()), steps(floating.matrix()), fixed.dropped))
+
+
+def test_zero_channel(rules):
+    rng = random.Random(2001)
+    fixed = FixedTrainer(Entry(1024, 0, 1024), 8, rules)
+    floating = FloatTrainer(Entry(1024, 0, 1024), 8)
+    for sigma in (2.0, 6.0):
+        for _ in range(3000):
+            d1 = round(rng.gauss(0.0, sigma))
+            fixed.step(0, d1)
+            floating.step(0, d1)
+        if sigma == 2.0:
+            p11_first = fixed.entry.p11
+            float_first = floating.p[2] * STEP
+    p11 = fixed.entry.p11
+    float_p11 = floating.p[2] * STEP
+    passed = fixed.entry.p00 == ENTRY_MAX and abs(p11 - float_p11) <= 0.15 * float_p11 and p11 < 0.5 * p11_first
+    report("zero channel keeps training p11 at k=8", passed,
+           "p00 %d; p11 after sigma 2: fixed %d float %.1f; after sigma 6: fixed %d float %.1f "
+           "(limit 15%%, and below half the first value); dropped updates %d"
+           % (fixed.entry.p00, p11_first, float_first, p11, float_p11, fixed.dropped))
+
+
+def test_low_entry_climbs(rules):
+    rng = random.Random(2002)
+    fixed = FixedTrainer(Entry(1024, 0, 1024), 8, rules)
+    floating = FloatTrainer(Entry(1024, 0, 1024), 8)
+    for _ in range(4000):
+        d0, d1 = gaussian_pair(rng, 5.9, 5.9, 0.0)
+        fixed.step(d0, d1)
+        floating.step(d0, d1)
+    low = fixed.entry
+    float_low = floating.matrix()
+    for _ in range(3000):
+        d0, d1 = gaussian_pair(rng, 1.0, 1.0, 0.0)
+        fixed.step(d0, d1)
+        floating.step(d0, d1)
+    high = fixed.entry
+    float_high = floating.matrix()
+    relative = distance(fixed.matrix(), float_high) / norm(float_high)
+    low_enough = low.p00 < 140 and low.p11 < 140
+    passed = low_enough and high.p00 > 5 * low.p00 and high.p11 > 5 * low.p11 and relative <= 0.15
+    report("entry lowered to about 111 steps climbs back at k=8", passed,
+           "after sigma 5.9: fixed (%d, %d, %d) float %s; after sigma 1.0: fixed (%d, %d, %d) float %s, "
+           "relative difference %.3f (limit 0.15, growth above 5x)"
+           % (low.p00, low.p01, low.p11, steps(float_low), high.p00, high.p01, high.p11, steps(float_high),
+              relative))
+
+
+def test_positive_definite(rules):
+    entry = Entry(1004, -1003, 1004)
+    g0, g1, s = whiten(entry, 136, 136)
+    lfsr = LFSR_SEED
+    written = dropped = bad = 0
+    for _ in range(65535):
+        new_entry = update_entry(entry, g0, g1, s, 3, lfsr, rules)
+        lfsr = lfsr_next(lfsr)
+        if new_entry is None:
+            dropped += 1
+            continue
+        written += 1
+        if not (new_entry.p00 > 0 and new_entry.p11 > 0 and new_entry.p00 * new_entry.p11 > new_entry.p01 ** 2):
+            bad += 1
+
+    loop = ClassLoop(rules=rules)
+    loop.load(0x42, entry)
+    score, flags = loop.process(0, 0x42, 3, 0x00C0, 136, 136)
+    first = loop.memory[0x42]
+    report("k=3 p00 = p11 = 1004, p01 = -1003, d = (136, 136) writes no singular entry", bad == 0,
+           "S %d, score %d, trained %d; over all 65,535 dither states %d written, %d dropped, %d written "
+           "singular or indefinite; at the reset seed the table holds (%d, %d, %d) count %d"
+           % (s, score, (flags >> 1) & 1, written, dropped, bad, first.p00, first.p01, first.p11, first.count))
+
+
+def test_blocking():
+    expected = {1: [0, 17, 34, 51, 68, 85], 2: [0, 17, 34, 51, 68, 85]}
+    for interval, starts in expected.items():
+        loop = ClassLoop(update_interval=interval)
+        loop.load(0x10, Entry(1024, 0, 1024))
+        trained = []
+        for cycle in range(100):
+            _, flags = loop.process(cycle, 0x10, 4, 0x00C0, 0, 0)
+            if flags & 2:
+                trained.append(cycle)
+        report("one-class run of 100 updates every 17 at UPDATE_INTERVAL %d" % interval, trained == starts,
+               "updates at %s" % trained)
+
+
+def read_hex(folder, name):
+    with open(os.path.join(folder, name)) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+def test_case_files(root):
+    if not os.path.isdir(root):
+        report("case files", False, "%s does not exist; run the generator first" % root)
+        return
+    for name in sorted(os.listdir(root)):
+        folder = os.path.join(root, name)
+        if not os.path.isdir(folder):
+            continue
+        meta = read_hex(folder, "meta.hex")
+        regs = read_hex(folder, "regs.hex")
+        stimulus = []
+        for value in read_hex(folder, "stim.hex"):
+            control = value >> 160
+            test = unpack_pixels((value >> 80) & ((1 << 80) - 1))
+            reference = unpack_pixels(value & ((1 << 80) - 1))
+            stimulus.append((control, test, reference))
+        events = read_hex(folder, "events.hex")
+        checks = read_hex(folder, "checks.hex")
+        trajectory = read_hex(folder, "traj.hex")
+        counts_match = meta[:5] == [len(stimulus), len(regs), len(events), len(checks), len(trajectory)]
+
+        model = Detector(update_interval=2 if name.endswith("_ui2") else 1)
+        accepted = all(model.write(value >> 32, value & 0xFFFFFFFF) for value in regs)
+        model.run(stimulus, bool(meta[5]))
+        events_match = [event.word for event in model.leaving] == events
+        reads_match = all(model.read(value >> 32) == value & 0xFFFFFFFF for value in checks)
+        report("case %s reproduces from its files" % name, counts_match and accepted and events_match and reads_match,
+               "%d cycles, %d events, %d checks, %d trajectory lines"
+               % (len(stimulus), len(events), len(checks), len(trajectory)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--break", dest="broken", choices=sorted(BROKEN),
+                        help="run the arithmetic checks with a deliberately wrong rule")
+    parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                         "cases"))
+    arguments = parser.parse_args()
+    rules = BROKEN[arguments.broken] if arguments.broken else SPEC_RULES
+    if arguments.broken:
+        print("running with the %s rule broken: %s" % (arguments.broken, rules))
+
+    test_convergence(rules)
+    test_zero_channel(rules)
+    test_low_entry_climbs(rules)
+    test_positive_definite(rules)
+    if not arguments.broken:
+        test_blocking()
+        test_case_files(arguments.cases)
+
+    failed = results.count(False)
+    print("%d passed, %d failed" % (results.count(True), failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
