@@ -47,10 +47,13 @@ module wdet_sram_2p (
     .B_BIST_BM(32'd0)
   );
 
-  // the macro returns undefined data when one port reads the word the other port writes
+  // the macro returns undefined data when one port reads the word the other port writes;
+  // enables are unknown only before the first reset, when no access is meant
   always @(posedge clk) begin
-    assert (!(a_en && b_en && b_write && a_addr == b_addr))
-      else $error("wdet_sram_2p: read and write of address %0d share an edge", a_addr);
+    if (!$isunknown({a_en, b_en, b_write})) begin
+      assert (!(a_en && b_en && b_write && a_addr == b_addr))
+        else $error("wdet_sram_2p: read and write of address %0d share an edge", a_addr);
+    end
   end
 
 endmodule

@@ -1,0 +1,24 @@
+include = "signoff/wdet_tap.limits.toml"
+design = "designs/wdet_tap.json"
+
+[files]
+synth = "build/wdet_tap/synth/wdet_tap.v"
+def = "build/wdet_tap/final/wdet_tap.def"
+gds = "build/wdet_tap/final/wdet_tap.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wdet_tap.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdet_tap.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
