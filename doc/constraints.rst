@@ -3,9 +3,9 @@ Kufstein-WDET timing constraints
 
 The top level ``wdet_top`` and the partition ``wdet_tap`` each have one set of
 constraints for the functional mode ``func`` and one for the scan shift mode
-``shift``. Both levels are timed flat, with propagated clocks once the clock
-tree is built, at the slow corner (1.08 V, 125 C) for setup and at the slow
-and fast corners for hold.
+``shift``. Each level is timed on its own flat netlist, with propagated
+clocks once the clock tree is built, at the slow corner (1.08 V, 125 C) for
+setup and at the slow and fast corners for hold.
 
 Clocks and modes
 ----------------
@@ -95,19 +95,22 @@ port register must hold for data that changes at that mean arrival.
      - 6.0 ns
    * - ``scan_in``, ``scan_out``, chains 0 to 18
      - ``pix_clk``
-     - 3.0 ns
-     - 3.0 ns
+     - 1.0 ns
+     - 1.0 ns
    * - ``scan_in``, ``scan_out``, chain 19
      - ``hclk``
-     - 6.0 ns
-     - 6.0 ns
+     - 1.0 ns
+     - 1.0 ns
 
 In ``shift`` every port of either level has 10 ns each way, against the
 clock of the registers behind it.
 
-The scan ports carry nothing in ``func``. They are given the budgets of the
-functional ports of their clock so that no port is left without a delay,
-and these budgets bind no specification.
+The scan ports carry nothing in ``func``, but every port must have a delay.
+The partitions' chains pass the top from pin to port without a register, so
+a ``func`` scan path at the top is the partition's own output path (at most
+2.963 ns, from its budget below), up to 4 mm of wire (1.8 ns) and the top's
+output delay. A delay of 1.0 ns keeps that within the period, where the
+3.0 ns of the event ports would not.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -123,9 +126,11 @@ column, one register shorter than the other overlap paths) crosses about
 3.5 mm of that strip in one cycle. The loader's configuration requests to
 tap 3 and the read data back cross about as far.
 
-A repeated Metal5 wire at the slow corner was timed with the slow Liberty,
-at maximum RC for minimum width between two neighbours at minimum spacing
-(about 0.5 kOhm and 0.28 pF a millimetre).
+A chain of repeaters on Metal5 was timed with the slow Liberty, each
+repeater driving a distributed wire at maximum RC for minimum width between
+two neighbours at minimum spacing (about 0.5 kOhm and 0.28 pF a millimetre).
+These figures, and those below, are estimates from the Liberty and the layer
+data, not from a layout.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +206,7 @@ Of the 7.407 ns period, the top gets 60% (4.444 ns) and the partition 40%
 (2.963 ns) on every path that crosses the boundary in either direction.
 Each side then keeps between 1.6 and 1.8 ns. The larger share goes to the top,
 because the length and detour of its wires in the crowded strip are the
-least certain figures here, while the partition's registers are placed at
+least certain figures here, while the partition's registers sit next to
 its pins. A partition input therefore has an input delay of 4.444 ns and a
 partition output an output delay of 4.444 ns.
 
@@ -250,11 +255,12 @@ The constraints hold no multicycle path and no false path inside one clock.
      - top, ``func``
      - The resets are asynchronous inputs that reach only the first stage of
        their own synchronizer, so their wire is bounded by one period of
-       that clock.
+       that clock. The synchronizer makes a hold miss harmless.
    * - ``scan_en``, ``scan_mode`` at 0
      - both levels, ``func``
      - Functional mode.
-   * - ``scan_en``, ``scan_mode``, ``pix_rst_n`` and ``hresetn`` at 1
+   * - ``scan_en``, ``scan_mode``, ``pix_rst_n`` and (at the top)
+       ``hresetn`` at 1
      - both levels, ``shift``
      - Shift mode, with the resets held inactive.
 
