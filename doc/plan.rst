@@ -240,25 +240,31 @@ port B writes and, for configuration reads only, reads.
    * - 1
      - read data (about 5.3 ns), bypass multiplexer, capture
    * - 2, 3
-     - ``g = P d``, four 16x11 products; ``D = P / lambda``
+     - ``g = P d``, four 16x11 products
    * - 4, 5
-     - ``S = d'g`` and ``a = gs gs'`` in parallel; end of 5: score to the
-       compare, update decision
+     - ``S = d'g``; end of 5: score to the compare, update decision
    * - 6
-     - ``Q``, ``Ql``
+     - ``Q``, ``Ql``; ``a = gs gs'`` first half
    * - 7
-     - leading one, ``qm``
+     - leading one, ``qm``; ``a`` second half
+   * - 8
+     - ``b``; reciprocal digits start
    * - 8 to 12
-     - ``r = floor(2^31 / qm)``, digit recurrence
+     - ``r = floor(2^31 / qm)``, radix-4 restoring recurrence
+   * - 12 to 14
+     - ``D = P / lambda`` by shift and add
    * - 13, 14
-     - ``b``, ``C = b r``, three 23x17 products
+     - ``C = b r``, three 23x17 products
    * - 15
-     - ``F``, dithered rounding, clamp
+     - ``F``, dithered rounding, clamp, LFSR step
    * - 16, 17
      - positive-definite test, ``count + 1``; end of 17: write-back register
    * - 18
      - write-back register drives port B; the memories write at the end of
        the cycle
+
+The update-only work (stages 6 to 17) sits behind clock gates that open
+only while an update is in flight.
 
 A pixel's class is thus read at the end of stage 0 and written at the end of
 stage 18, 18 cycles later.
@@ -287,10 +293,10 @@ bypass sources ahead of the memory word, the newer first. Such an entry does
 not block the pixel's update. An entry at stages 1 to 16 can not be
 forwarded, and the pixel is scored with the memory word.
 
-An entry with its update bit set at the end of stage 17 always loads the
-write-back register: with the new entries if the positive-definite test
-passed, and with its own old entries and count otherwise. A forwarded value
-is therefore always a complete entry.
+An update that fails the positive-definite test writes nothing. A pixel
+that selected it for forwarding then takes the memory word instead, which
+holds the same old entry, since no other update of that class can be in
+flight. A forwarded value is therefore always a complete entry.
 
 Blocking distances
 ~~~~~~~~~~~~~~~~~~
