@@ -1,0 +1,162 @@
+module wdet_merger (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic [3:0]       event_valid,
+  input  logic [3:0][15:0] event_score,
+  input  logic [3:0][7:0]  event_class,
+  input  logic [3:0][3:0]  event_region,
+  input  logic [3:0][3:0]  event_flags,
+  input  logic [3:0][9:0]  event_group,
+  input  logic [3:0][1:0]  event_line_tag,
+  input  logic [15:0]      line_number,
+  output logic             out_valid,
+  output logic [63:0]      out_event,
+  output logic [2:0]       drops
+);
+
+  localparam int DEPTH = 8;
+  localparam int WIDTH = 46;
+
+  logic [3:0][DEPTH-1:0][WIDTH-1:0] entry;
+  logic [3:0][WIDTH-1:0]            arriving;
+  logic [3:0][3:0]                  count;
+  logic [3:0]                       sticky;
+  logic [3:0]                       full;
+  logic [3:0]                       push;
+  logic [3:0]                       drop;
+  logic [3:0]                       pop;
+  logic [3:0]                       head_valid;
+  logic [3:0][12:0]                 head_key;
+  logic [3:0][DEPTH-1:0]            load_new;
+  logic [3:0][DEPTH-1:0]            shift;
+  logic [3:0][DEPTH-1:0]            take_arriving;
+  logic [3:0][DEPTH-1:0]            entry_clk;
+  logic [3:0][3:0][12:0]            key_difference;
+  logic [3:0][3:0]                  earlier;
+  logic [WIDTH-1:0]                 winner;
+  logic [1:0]                       winner_tap;
+  logic [3:0][2:0]                  line_low;
+  logic [12:0]                      line_high;
+
+  // arrivals: an event that finds its queue full at the start of the cycle is dropped
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      full[t] = count[t] == 4'(DEPTH);
+      push[t] = event_valid[t] & !full[t];
+      drop[t] = event_valid[t] & full[t];
+      line_low[t] = {line_number[2] ^ (event_line_tag[t] > line_number[1:0]), event_line_tag[t]};
+      arriving[t] = {line_low[t], event_group[t], event_score[t], event_class[t], event_region[t], sticky[t], event_flags[t]};
+    end
+  end
+
+  // queue storage shifts towards the head; each word has its own clock gate
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        load_new[t][i] = push[t] & (pop[t] ? count[t] == 4'(i + 1) : count[t] == 4'(i));
+        shift[t][i] = (i < DEPTH - 1) && pop[t] && count[t] > 4'(i + 1);
+      end
+    end
+  end
+
+  // a written word takes the arriving event when it is at or past the tail, so that its data
+  // select does not wait for the head order
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        take_arriving[t][i] = count[t] <= 4'(i + 1);
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_queue
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
+      logic [WIDTH-1:0] word;
+
+      wdet_clock_gate word_gate (
+        .clk(clk),
+        .enable(load_new[t][i] | shift[t][i]),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk[t][i])
+      );
+
+      if (i == DEPTH - 1) begin : g_last
+        always_ff @(posedge entry_clk[t][i]) begin
+          word <= arriving[t];
+        end
+      end else begin : g_inner
+        always_ff @(posedge entry_clk[t][i]) begin
+          word <= take_arriving[t][i] ? arriving[t] : entry[t][i + 1];
+        end
+      end
+
+      assign entry[t][i] = word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      sticky <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        count[t] <= count[t] + 4'(push[t]) - 4'(pop[t]);
+        sticky[t] <= drop[t] | (sticky[t] & !push[t]);
+      end
+    end
+  end
+
+  // head order: three line bits and group compared modulo 2^13, then tap
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      head_valid[t] = count[t] != 4'd0;
+      head_key[t] = entry[t][0][WIDTH-1:WIDTH-13];
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        key_difference[a][b] = head_key[a] - head_key[b];
+        earlier[a][b] = key_difference[a][b][12];
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      pop[t] = head_valid[t];
+      for (int u = 0; u < 4; u++) begin
+        if (u < t) begin
+          pop[t] = pop[t] & (!head_valid[u] | earlier[t][u]);
+        end else if (u > t) begin
+          pop[t] = pop[t] & (!head_valid[u] | !earlier[u][t]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    winner = '0;
+    winner_tap = 2'd0;
+    for (int t = 0; t < 4; t++) begin
+      if (pop[t]) begin
+        winner = winner | entry[t][0];
+        winner_tap = winner_tap | 2'(t);
+      end
+    end
+  end
+
+  // the line number is rebuilt from its three low bits and the line being distributed
+  assign line_high = (winner[WIDTH-1:WIDTH-3] > line_number[2:0]) ? line_number[15:3] - 13'd1 : line_number[15:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      drops <= '0;
+    end else begin
+      out_valid <= |pop;
+      drops <= 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_event <= {line_high, winner[45:43], winner[42:33], winner_tap, winner[32:17], winner[16:9], winner[8:5], 3'd0, winner[4:0]};
+  end
+
+endmodule
