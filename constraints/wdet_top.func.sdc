@@ -71,6 +71,13 @@ set_output_delay {*}$bus_outside -max 1.0 [get_ports scan_out[19]]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports scan_out[19]]
 
 # asynchronous resets
+# each reset gets a nominal arrival in its own domain only so that the
+# synchronizer's first stage counts as a timed endpoint; the maximum delay
+# below is the real bound
+set_input_delay {*}$pixel_outside -max 1.0 [get_ports pix_rst_n]
+set_input_delay {*}$pixel_outside -min 0.0 [get_ports pix_rst_n]
+set_input_delay {*}$bus_outside -max 1.0 [get_ports hresetn]
+set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 # pix_rst_n reaches only the first stage of its synchronizer, so bound that
 # wire by one pixel period and cut hold, which the synchronizer makes harmless
 set_max_delay -ignore_clock_latency 7.407 -from [get_ports pix_rst_n]

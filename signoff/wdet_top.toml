@@ -17,6 +17,12 @@ sdc = ["constraints/wdet_top.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# nominal reset arrivals; each reset is bounded by a maximum delay
+[[timing.port]]
+name = ["pix_rst_n", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
 # the partitions' chains pass the top without a register
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -1,0 +1,175 @@
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# cells as the sign-off reads them, from the flow's platform; memories from the kit
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MEMORY := RM_IHPSG13_2P_256x32_c2_bm_bist
+MEMORY_LEF := $(KIT)/sg13g2_sram/lef/$(MEMORY).lef
+CELL_LIBERTY_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIBERTY_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIBERTY_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MEMORY_LIBERTY_slow := $(KIT)/sg13g2_sram/lib/$(MEMORY)_slow_1p08V_125C.lib
+MEMORY_LIBERTY_typ := $(KIT)/sg13g2_sram/lib/$(MEMORY)_typ_1p20V_25C.lib
+MEMORY_LIBERTY_fast := $(KIT)/sg13g2_sram/lib/$(MEMORY)_fast_1p32V_m55C.lib
+CORNERS := slow typ fast
+
+DONT_USE_CELLS := sg13g2_IOPad* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+
+# folders whose files the constraints source
+SDC_READ_DIRS := /opt/signoff
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+
+TAP := $(BUILD)/wdet_tap
+TOP := $(BUILD)/wdet_top
+
+# a stamp holds the sums of a stage's inputs and changes only with them
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FLOW_KIT_ENV = FLOW_TECH_LEF=$(TECH_LEF) FLOW_PLATFORM=$(PLATFORM) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# partition
+TAP_SDC_FUNC := constraints/wdet_tap.func.sdc
+TAP_SDC_SHIFT := constraints/wdet_tap.shift.sdc
+TAP_LEF := $(CELL_LEF) $(MEMORY_LEF)
+TAP_LIBERTY_slow := $(CELL_LIBERTY_slow) $(MEMORY_LIBERTY_slow)
+TAP_LIBERTY_typ := $(CELL_LIBERTY_typ) $(MEMORY_LIBERTY_typ)
+TAP_LIBERTY_fast := $(CELL_LIBERTY_fast) $(MEMORY_LIBERTY_fast)
+TAP_ENV = $(FLOW_KIT_ENV) FLOW_RESULTS=$(TAP) FLOW_LEF='$(TAP_LEF)' \
+	FLOW_LIBERTY_SLOW='$(TAP_LIBERTY_slow)' FLOW_LIBERTY_TYP='$(TAP_LIBERTY_typ)' FLOW_LIBERTY_FAST='$(TAP_LIBERTY_fast)' \
+	FLOW_NETLIST=$(TAP)/synth/wdet_tap.v FLOW_SDC_FUNC=$(TAP_SDC_FUNC) FLOW_SDC_SHIFT=$(TAP_SDC_SHIFT)
+TAP_SCRIPTS := flow/wdet_tap/setup.tcl $(FLOW_LIBRARY)
+
+$(TAP)/synth.stamp: FORCE
+	$(call write_stamp,$(RTL) tools/synth.tcl $(TAP_SDC_FUNC) $(TAP_LIBERTY_slow),$(TECH_LEF) $(TAP_LEF) $(DONT_USE_CELLS) $(SDC_READ_DIRS))
+
+$(TAP)/synth/wdet_tap.v: $(TAP)/synth.stamp
+	@echo "synthesis: wdet_tap"
+	@rm -rf $(TAP)/synth && mkdir -p $(TAP)/synth
+	@SYNTH_TOP=wdet_tap SYNTH_OUT_DIR=$(TAP)/synth SYNTH_THREADS=$(SYNTHESIS_THREADS) \
+	SYNTH_LIBERTY='$(TAP_LIBERTY_slow)' SYNTH_LEF='$(TECH_LEF) $(TAP_LEF)' SYNTH_BLACKBOX= \
+	SYNTH_RTL='$(RTL)' SYNTH_SDC=$(TAP_SDC_FUNC) SYNTH_SDC_DIRS='$(SDC_READ_DIRS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(call synthesize,$(TAP)/synth/synth.log)
+
+$(TAP)/floorplan.stamp: $(TAP)/synth/wdet_tap.v FORCE
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_LIBERTY_slow) $(TAP_SCRIPTS) flow/wdet_tap/floorplan.tcl flow/wdet_tap/pins.tcl flow/wdet_tap/pdn.tcl)
+
+$(TAP)/floorplan.odb: $(TAP)/floorplan.stamp
+	@echo "floorplan: wdet_tap"
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/floorplan.tcl,$(TAP)/floorplan.log,$(LAYOUT_THREADS))
+
+$(TAP)/place.stamp: $(TAP)/floorplan.odb FORCE
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_SDC_SHIFT) $(TAP_LIBERTY_slow) $(TAP_SCRIPTS) flow/wdet_tap/place.tcl)
+
+$(TAP)/place.odb: $(TAP)/place.stamp
+	@echo "placement: wdet_tap"
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/place.tcl,$(TAP)/place.log,$(PLACEMENT_THREADS))
+
+$(TAP)/abstract.stamp: $(TAP)/place.odb FORCE
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(FLOW_LIBRARY) flow/wdet_tap/abstract.tcl,$(CORNERS))
+
+$(TAP)/abstract/wdet_tap.lef: $(TAP)/abstract.stamp
+	@echo "abstract: wdet_tap, corners $(CORNERS)"
+	@rm -rf $(TAP)/abstract && mkdir -p $(TAP)/abstract
+	@$(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) $(TAP_ENV) $(call layout,flow/wdet_tap/abstract.tcl,$(TAP)/abstract/$(corner).log,$(LAYOUT_THREADS));)
+
+check-floorplan-tap: $(TAP)/place.odb
+	@echo "floorplan check: wdet_tap"
+	@CHECK_LEVEL=wdet_tap CHECK_DB=$(TAP)/place.odb $(TAP_ENV) \
+	$(call layout,scripts/check_floorplan.tcl,$(TAP)/check_floorplan.log,$(LAYOUT_THREADS))
+	@tail -1 $(TAP)/check_floorplan.log
+
+# the check must fail on a placement that breaks the plan
+test-floorplan-check: $(TAP)/place.odb
+	@echo "floorplan check on a broken placement: wdet_tap"
+	@CHECK_LEVEL=wdet_tap CHECK_DB=$(TAP)/place.odb CHECK_EDIT=tests/flow/bad_tap_floorplan.tcl $(TAP_ENV) \
+	$(call layout_to_fail,scripts/check_floorplan.tcl,$(TAP)/check_bad_floorplan.log,$(LAYOUT_THREADS))
+	@while read -r line; do grep -qF "$$line" $(TAP)/check_bad_floorplan.log || { echo "not reported: $$line"; exit 1; }; done < tests/flow/bad_tap_floorplan.expected
+	@echo "floorplan check failed on the broken placement, as it must"
+
+ci-flow: check-floorplan-tap test-floorplan-check
+
+synth-tap: $(TAP)/synth/wdet_tap.v
+floorplan-tap: $(TAP)/floorplan.odb
+place-tap: $(TAP)/place.odb
+abstract-tap: $(TAP)/abstract/wdet_tap.lef
+
+# top
+TOP_SDC_FUNC := constraints/wdet_top.func.sdc
+TOP_SDC_SHIFT := constraints/wdet_top.shift.sdc
+TAP_ABSTRACT := $(TAP)/abstract
+TOP_LEF := $(CELL_LEF) $(MEMORY_LEF) $(TAP_ABSTRACT)/wdet_tap.lef
+TOP_LIBERTY_slow := $(CELL_LIBERTY_slow) $(TAP_ABSTRACT)/wdet_tap_slow.lib $(MEMORY_LIBERTY_slow)
+TOP_LIBERTY_typ := $(CELL_LIBERTY_typ) $(TAP_ABSTRACT)/wdet_tap_typ.lib $(MEMORY_LIBERTY_typ)
+TOP_LIBERTY_fast := $(CELL_LIBERTY_fast) $(TAP_ABSTRACT)/wdet_tap_fast.lib $(MEMORY_LIBERTY_fast)
+TOP_ENV = $(FLOW_KIT_ENV) FLOW_RESULTS=$(TOP) FLOW_LEF='$(TOP_LEF)' \
+	FLOW_LIBERTY_SLOW='$(TOP_LIBERTY_slow)' FLOW_LIBERTY_TYP='$(TOP_LIBERTY_typ)' FLOW_LIBERTY_FAST='$(TOP_LIBERTY_fast)' \
+	FLOW_NETLIST=$(TOP)/synth/wdet_top.v FLOW_SDC_FUNC=$(TOP_SDC_FUNC) FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT)
+TOP_SCRIPTS := flow/wdet_top/setup.tcl $(FLOW_LIBRARY)
+
+$(TOP)/synth.stamp: $(TAP)/abstract/wdet_tap.lef FORCE
+	$(call write_stamp,$(RTL) tools/synth.tcl $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TAP_ABSTRACT)/wdet_tap.lef,$(TECH_LEF) $(TOP_LEF) $(DONT_USE_CELLS) $(SDC_READ_DIRS))
+
+$(TOP)/synth/wdet_top.v: $(TOP)/synth.stamp
+	@echo "synthesis: wdet_top"
+	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	@SYNTH_TOP=wdet_top SYNTH_OUT_DIR=$(TOP)/synth SYNTH_THREADS=$(SYNTHESIS_THREADS) \
+	SYNTH_LIBERTY='$(TOP_LIBERTY_slow)' SYNTH_LEF='$(TECH_LEF) $(TOP_LEF)' SYNTH_BLACKBOX=wdet_tap \
+	SYNTH_RTL='$(RTL)' SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_SDC_DIRS='$(SDC_READ_DIRS)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(call synthesize,$(TOP)/synth/synth.log)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/wdet_top.v FORCE
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl flow/wdet_top/pins.tcl flow/wdet_top/pdn.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "floorplan: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/floorplan.tcl,$(TOP)/floorplan.log,$(LAYOUT_THREADS))
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) flow/wdet_top/place.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	@echo "placement: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/place.tcl,$(TOP)/place.log,$(PLACEMENT_THREADS))
+
+check-floorplan-top: $(TOP)/place.odb
+	@echo "floorplan check: wdet_top"
+	@CHECK_LEVEL=wdet_top CHECK_DB=$(TOP)/place.odb $(TOP_ENV) \
+	$(call layout,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log,$(LAYOUT_THREADS))
+	@tail -1 $(TOP)/check_floorplan.log
+
+synth-top: $(TOP)/synth/wdet_top.v
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/place.odb
+
+flow: place-top check-floorplan-tap check-floorplan-top
+
+# small pictures of the placed levels, in 16 colours
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1
+
+doc/images/wdet_tap.png: $(TAP)/place.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@$(TAP_ENV) $(call picture,$(TAP)/place.def,$(TAP)/wdet_tap.png,320)
+	@convert $(TAP)/wdet_tap.png -colors 16 PNG8:$@
+
+doc/images/wdet_top.png: $(TOP)/place.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@$(TOP_ENV) $(call picture,$(TOP)/place.def,$(TOP)/wdet_top.png,1400)
+	@convert $(TOP)/wdet_top.png -colors 16 PNG8:$@
+
+pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
+
+FORCE:
+
+.PHONY: synth-tap floorplan-tap place-tap abstract-tap check-floorplan-tap test-floorplan-check ci-flow
+.PHONY: synth-top floorplan-top place-top check-floorplan-top flow pictures FORCE

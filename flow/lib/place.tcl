@@ -1,0 +1,42 @@
+proc place_level {density chains band_height scan_buffer} {
+  global_placement -timing_driven -density $density
+  save_stage global_place
+  estimate_parasitics -placement
+  report_stage_timing global_place
+
+  foreach chain [stitch_scan_chains $chains $band_height $scan_buffer] {
+    puts "scan chain: [join $chain { }]"
+  }
+  global_connect
+  check_constraint_coverage
+  save_stage scan_stitch
+
+  # the enable is held by case analysis in the functional mode, yet it needs its buffer tree
+  estimate_parasitics -placement
+  repair_design -case_ports
+  save_stage repair_design
+
+  estimate_parasitics -placement
+  repair_timing -setup
+  save_stage repair_timing
+
+  detailed_placement
+
+  # legalizing moves cells off the places that repair chose, so repair once more on the legal placement
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+  check_placement
+  global_connect
+  check_supplies 0
+  estimate_parasitics -placement
+  report_stage_timing detailed_place
+  save_stage place
+}
+
+proc report_shift_mode {sdc} {
+  set_mode shift
+  set_timing_context $sdc
+  estimate_parasitics -placement
+  report_stage_timing place_shift
+}

@@ -1,0 +1,78 @@
+set here [file dirname [file normalize [info script]]]
+foreach library [glob $here/../lib/*.tcl] {
+  source $library
+}
+source $here/setup.tcl
+
+load_netlist $::env(FLOW_NETLIST) $design
+set_timing_context $::env(FLOW_SDC_FUNC)
+
+set db [ord::get_db]
+set site [[lindex [$db getLibs] 0] findSite CoreSite]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $units}]
+set row_height [expr {double([$site getHeight]) / $units}]
+set memory [$db findMaster $memory_master]
+set memory_width [expr {double([$memory getWidth]) / $units}]
+set memory_height [expr {double([$memory getHeight]) / $units}]
+set partition [$db findMaster $partition_master]
+set partition_width [expr {double([$partition getWidth]) / $units}]
+set partition_height [expr {double([$partition getHeight]) / $units}]
+
+# partitions in a row across the north, the strip below them sized from the measured area
+lassign [cell_area_with_scan $memory_master] cell_area macro_area
+set pitch [expr {$partition_width + $channel_width}]
+set core_width [expr {ceil((4 * $partition_width + 3 * $channel_width) / $site_width) * $site_width}]
+set channel_area [expr {3 * $channel_width * $partition_height}]
+set strip_height [expr {(($cell_area + $macro_area) / $core_utilization - $channel_area) / $core_width}]
+set strip_least [expr {$memory_height + $macro_halo + $strip_rows_above_memories * $row_height}]
+set strip_height [expr {max(round($strip_height / $row_height), ceil($strip_least / $row_height)) * $row_height}]
+set core_height [expr {$strip_height + $partition_height}]
+set margin_x [expr {ceil($core_space / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_space / $row_height) * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_routing_tracks
+
+set block [ord::get_db_block]
+set partition_x {}
+set index 0
+foreach name $partitions {
+  set x [expr {$core_x0 + $index * $pitch}]
+  place_fixed_macro $name $x [expr {$core_y1 - $partition_height}] R0 $partition_halo
+  dict set partition_x $name $x
+  incr index
+}
+
+dict for {role plan} $fifo_memories {
+  set name [instance_matching $memory_master [dict get $plan pattern]]
+  set x [expr {[dict get $partition_x [dict get $plan under]] + $partition_width - $memory_width}]
+  place_fixed_macro $name $x $core_y0 MX [lrepeat 4 $macro_halo]
+}
+cut_rows
+fail_on_faults "macro placement" [macro_placement_faults]
+
+set swapped [swap_scan_flops $scan_enable]
+puts "scan: $swapped flops swapped to their scan twins"
+
+source $here/pins.tcl
+source $here/pdn.tcl
+check_supplies 1
+
+file mkdir $::env(FLOW_RESULTS)/reports
+set report [open $::env(FLOW_RESULTS)/reports/floorplan.rpt w]
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "strip_um [format %.2f $strip_height]"
+puts $report "core_um [format {%.2f x %.2f} $core_width $core_height]"
+puts $report "die_um [format {%.2f x %.2f} [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]"
+puts $report "utilization [format %.3f [expr {($cell_area + $macro_area) / ($core_width * $core_height - 4 * $partition_width * $partition_height)}]]"
+close $report
+
+save_stage floorplan
