@@ -153,8 +153,11 @@ A framing error is counted, and the rest of the line is not scored, when the
 two valid inputs differ, when the two line-start inputs differ in a cycle with
 both valids high, when a line start comes before group 1,023 of the current
 line, or when valid falls inside a line. A group that arrives outside a line
-(valid without a line start after a finished or broken line) is dropped and
-counted the same way. At most one error is counted in a cycle. A line start
+(valid without a line start after a finished line) is dropped and counted
+the same way. After an error ends a line, the rest of that line is dropped
+without further counts until the next line start, except that cycles with
+differing valid inputs or differing line-start inputs are always counted. At
+most one error is counted in a cycle. A line start
 that comes early ends the current line with one error and starts a new line,
 which is numbered, counted and scored normally. A line start seen on only one
 of the two inputs starts no line. Lines are numbered and counted in

@@ -439,6 +439,7 @@ class Detector:
 
     def frame(self, stimulus):
         line_open = False
+        broken = False
         current = None
         for cycle, (control, test, reference) in enumerate(stimulus):
             test_valid = control & 1
@@ -461,15 +462,18 @@ class Detector:
                 self.lines.append(current)
                 current.groups.append((cycle, test, reference))
                 line_open = True
+                broken = False
             elif test_valid and line_open:
                 current.groups.append((cycle, test, reference))
                 if len(current.groups) == GROUPS:
                     line_open = False
-            elif test_valid or line_open:
+            elif line_open or (test_valid and not broken):
                 error = True
 
+            # the rest of a broken line is dropped without further counts
             if error:
                 self.count("framing")
+                broken = broken or line_open
                 line_open = False
 
     def run(self, stimulus, ready_low=False):

@@ -63,6 +63,7 @@ module wdet_ahb_regs (
   logic        is_id;
   logic        is_tap_sel;
   logic        is_status;
+  logic        read_only;
   logic        partition_setting;
   logic        pixel_side;
   logic        mapped;
@@ -100,9 +101,10 @@ module wdet_ahb_regs (
   assign partition_setting = is_thresh | is_k | is_train | is_flat;
   assign pixel_side = is_class | partition_setting | is_bound | is_enable | is_counter | is_clear;
   assign mapped = pixel_side | is_id | is_tap_sel | is_status;
-  assign refused = !word || !mapped || (is_clear && !hwrite) || (pixel_side && pixel_in_reset);
+  assign read_only = is_counter | is_id | is_status;
+  assign refused = !word || !mapped || (is_clear && !hwrite) || (read_only && hwrite) || (pixel_side && pixel_in_reset);
 
-  // class low-word writes and high-word reads stay on the bus side, and counter writes are ignored
+  // class low-word writes and high-word reads stay on the bus side
   assign crossing = (is_class && (hwrite == is_high)) || partition_setting || is_bound || is_enable || (is_counter && !hwrite) || is_clear;
 
   always_comb begin

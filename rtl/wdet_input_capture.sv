@@ -81,15 +81,16 @@ module wdet_input_capture (
   assign next_index = group_count + 10'd1;
   assign line_done = next_index == 10'd1023;
 
-  // a line start inside an unfinished line opens a line that is counted but not scored
+  // a line start inside an unfinished line ends it with an error and opens a new one;
+  // after a broken line, further groups are dropped without counts until a line start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_line <= 1'b0;
       aborted <= 1'b0;
       group_count <= '0;
     end else if (line_start) begin
-      in_line <= !in_line;
-      aborted <= in_line;
+      in_line <= 1'b1;
+      aborted <= 1'b0;
       group_count <= '0;
     end else if (in_line) begin
       in_line <= plain_group & !line_done;
@@ -117,7 +118,7 @@ module wdet_input_capture (
   end
 
   // group register
-  assign forward = line_start ? !in_line & enable_shadow : in_line & plain_group & enable_active;
+  assign forward = line_start ? enable_shadow : in_line & plain_group & enable_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

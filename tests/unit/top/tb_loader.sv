@@ -519,7 +519,7 @@ module tb_loader;
     expect_okay(1'b0, 12'hC08, '0, 32'h00000000);
     expect_okay(1'b1, 12'hC04, 32'hFFFFFFEE, '0);
     expect_okay(1'b0, 12'hC04, '0, 32'h00000002);
-    expect_okay(1'b1, 12'hC00, 32'h12345678, '0);
+    expect_error(1'b1, 12'hC00, 3'd2, '0);
     expect_okay(1'b0, 12'hC00, '0, 32'h57444554);
 
     // error responses
@@ -643,7 +643,7 @@ module tb_loader;
     expect_okay(1'b0, 12'h988, '0, 32'd1);
     expect_okay(1'b0, 12'h98C, '0, 32'd2);
     expect_okay(1'b0, 12'h990, '0, 32'd3);
-    expect_okay(1'b1, 12'h990, 32'd77, '0);
+    expect_error(1'b1, 12'h990, 3'd2, '0);
     expect_okay(1'b0, 12'h990, '0, 32'd3);
     expect_okay(1'b1, 12'h9FC, 32'd0, '0);
     expect_okay(1'b0, 12'h990, '0, 32'd3);

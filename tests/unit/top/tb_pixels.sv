@@ -385,10 +385,10 @@ module tb_pixels;
     send_line(1, 501, 1023, 1'b0, -1);
     idle(20);
 
-    // a line start before group 1,023 opens a line that is counted but not scored
+    // a line start before group 1,023 ends the line and opens one that is scored
     send_line(2, 0, 299, 1'b1, 299);
     framing_model++;
-    send_line(3, 0, 1023, 1'b1, -1);
+    send_line(3, 0, 1023, 1'b1, 1023);
     idle(14);
     send_line(0, 0, 1023, 1'b1, 1023);
 
