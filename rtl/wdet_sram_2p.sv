@@ -50,10 +50,8 @@ module wdet_sram_2p (
   // the macro returns undefined data when one port reads the word the other port writes;
   // enables are unknown only before the first reset, when no access is meant
   always @(posedge clk) begin
-    if (!$isunknown({a_en, b_en, b_write})) begin
-      assert (!(a_en && b_en && b_write && a_addr == b_addr))
-        else $error("wdet_sram_2p: read and write of address %0d share an edge", a_addr);
-    end
+    assert ($isunknown({a_en, b_en, b_write}) || !(a_en && b_en && b_write && a_addr == b_addr))
+      else $error("wdet_sram_2p: read and write of address %0d share an edge", a_addr);
   end
 
 endmodule
