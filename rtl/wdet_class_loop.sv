@@ -349,11 +349,14 @@ module wdet_class_loop #(
   end
 
   // stages 6 to 17: Sherman-Morrison update
-  wdet_update u_update (
+  wdet_update #(
+    .UPDATE_INTERVAL(UPDATE_INTERVAL)
+  ) u_update (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .stage_clk(stage_clk),
-    .stage15_round(update[15]),
+    .stage_update(update[16:6]),
     .stage5_s_low(stage5_s_low),
     .stage5_gs0(stage5_gs0),
     .stage5_gs1(stage5_gs1),

@@ -1,8 +1,7 @@
 module wdet_reciprocal (
-  input  logic [13:9] stage_clk,
+  input  logic [12:9] stage_clk,
   input  logic [15:0] stage8_qm,
-  input  logic [17:0] stage8_qm3,
-  output logic [16:0] stage13_r
+  output logic [16:0] stage12_r
 );
 
   // one radix-4 step of the restoring recurrence: the largest multiple of qm that fits
@@ -38,25 +37,23 @@ module wdet_reciprocal (
     return {digit, next};
   endfunction
 
+  logic [17:0] qm3;
+  logic        top_bit;
+  logic        first_three;
+  logic [17:0] first_remainder;
+  logic [17:0] step2;
   logic [15:0] stage9_qm;
   logic [15:0] stage10_qm;
   logic [15:0] stage11_qm;
-  logic [15:0] stage12_qm;
   logic [17:0] stage9_qm3;
   logic [17:0] stage10_qm3;
   logic [17:0] stage11_qm3;
-  logic [17:0] stage12_qm3;
   logic [15:0] stage9_remainder;
   logic [15:0] stage10_remainder;
   logic [15:0] stage11_remainder;
-  logic [15:0] stage12_remainder;
   logic [16:12] stage9_quotient;
   logic [16:8]  stage10_quotient;
   logic [16:4]  stage11_quotient;
-  logic [16:2]  stage12_quotient;
-  logic        top_bit;
-  logic [17:0] step1;
-  logic [17:0] step2;
   logic [17:0] step3;
   logic [17:0] step4;
   logic [17:0] step5;
@@ -64,18 +61,22 @@ module wdet_reciprocal (
   logic [17:0] step7;
   logic [17:0] step8;
 
+  // stage 8: quotient bits 16 to 12
+  assign qm3 = {2'b00, stage8_qm} + {1'b0, stage8_qm, 1'b0};
+
   // bit 16 is set only for qm = 2^15, which leaves no remainder
   assign top_bit = (stage8_qm == 16'h8000);
 
-  // stage 8: quotient bits 16 to 12
-  assign step1 = radix4_step(top_bit ? 16'd0 : 16'h8000, stage8_qm, stage8_qm3);
-  assign step2 = radix4_step(step1[15:0], stage8_qm, stage8_qm3);
+  // the first step starts from 2^15, so its digit is 3 up to qm = 43690 and 2 above
+  assign first_three = (stage8_qm <= 16'd43690);
+  assign first_remainder = first_three ? 18'h20000 - {2'b00, stage8_qm} - {1'b0, stage8_qm, 1'b0} : 18'h20000 - {1'b0, stage8_qm, 1'b0};
+  assign step2 = radix4_step(top_bit ? 16'd0 : first_remainder[15:0], stage8_qm, qm3);
 
   always_ff @(posedge stage_clk[9]) begin
     stage9_qm <= stage8_qm;
-    stage9_qm3 <= stage8_qm3;
+    stage9_qm3 <= qm3;
     stage9_remainder <= step2[15:0];
-    stage9_quotient <= {top_bit, step1[17:16], step2[17:16]};
+    stage9_quotient <= {top_bit, !top_bit, first_three && !top_bit, step2[17:16]};
   end
 
   // stage 9: bits 11 to 8
@@ -100,21 +101,12 @@ module wdet_reciprocal (
     stage11_quotient <= {stage10_quotient, step5[17:16], step6[17:16]};
   end
 
-  // stage 11: bits 3 and 2
+  // stage 11: bits 3 to 0
   assign step7 = radix4_step(stage11_remainder, stage11_qm, stage11_qm3);
+  assign step8 = radix4_step(step7[15:0], stage11_qm, stage11_qm3);
 
   always_ff @(posedge stage_clk[12]) begin
-    stage12_qm <= stage11_qm;
-    stage12_qm3 <= stage11_qm3;
-    stage12_remainder <= step7[15:0];
-    stage12_quotient <= {stage11_quotient, step7[17:16]};
-  end
-
-  // stage 12: bits 1 and 0
-  assign step8 = radix4_step(stage12_remainder, stage12_qm, stage12_qm3);
-
-  always_ff @(posedge stage_clk[13]) begin
-    stage13_r <= {stage12_quotient, step8[17:16]};
+    stage12_r <= {stage11_quotient, step7[17:16], step8[17:16]};
   end
 
 endmodule

@@ -109,6 +109,8 @@ module tb_class_loop;
   int blocked_count = 0;
   int clamped = 0;
   int config_in_traffic = 0;
+  int updates_apart [1:2] = '{0, 0};
+  int last_update = -100;
   int distance_seen [15:19];
   int last_seen [256];
   int cycle = 0;
@@ -295,7 +297,11 @@ module tb_class_loop;
       if (forward_17) forwarded_17++;
       if (forward_18) forwarded_18++;
     end
-    if (decision) updates_started++;
+    if (decision) begin
+      updates_started++;
+      if (cycle - last_update <= 2) updates_apart[cycle - last_update]++;
+      last_update = cycle;
+    end
     for (int index = 1; index <= 17; index++) stage[index] = next[index];
     wb_update = next_wb_update;
     wb_read = next_wb_read;
@@ -518,6 +524,14 @@ module tb_class_loop;
              blocked_count, forwarded_17, forwarded_18, config_in_traffic);
     $display("recurrences at distance 15..19: %0d %0d %0d %0d %0d",
              distance_seen[15], distance_seen[16], distance_seen[17], distance_seen[18], distance_seen[19]);
+    $display("updates started one cycle apart %0d, two cycles apart %0d", updates_apart[1], updates_apart[2]);
+
+    // the shared datapath passes a unit from one update to the next when they start two cycles apart
+    if (UPDATE_INTERVAL == 2 && updates_apart[2] == 0) begin
+      errors++;
+      $error("no two updates started two cycles apart");
+    end
+
     if (errors == 0) begin
       $display("class loop bench passed, UPDATE_INTERVAL %0d", UPDATE_INTERVAL);
     end else begin
