@@ -66,7 +66,7 @@
       "+test=config_traffic",
       "+test=pix_reset",
       "+test=bus_reset",
-      "+test=both_resets"
+      "+test=both_resets +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

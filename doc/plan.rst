@@ -244,24 +244,35 @@ port B writes and, for configuration reads only, reads.
    * - 4, 5
      - ``S = d'g``; end of 5: score to the compare, update decision
    * - 6
-     - ``Q``, ``Ql``; ``a = gs gs'`` first half
+     - ``Q`` and ``Ql`` as one three-input sum; ``a = gs gs'`` first half
    * - 7
      - leading one, ``qm``; ``a`` second half
    * - 8
      - ``b``; reciprocal digits start
-   * - 8 to 12
-     - ``r = floor(2^31 / qm)``, radix-4 restoring recurrence
-   * - 12 to 14
-     - ``D = P / lambda`` by shift and add
+   * - 8 to 11
+     - ``r = floor(2^31 / qm)``, restoring recurrence, two quotient bits a
+       stage after a first digit found by a constant compare
+   * - 11 to 14
+     - ``D = P / lambda``, one shift and add a stage; the dither is added
+       to ``D`` at stage 14, since ``E`` has no fraction bits
    * - 13, 14
      - ``C = b r``, three 23x17 products
    * - 15
-     - ``F``, dithered rounding, clamp, LFSR step
+     - ``F``, rounding, clamp, LFSR step
    * - 16, 17
      - positive-definite test, ``count + 1``; end of 17: write-back register
    * - 18
      - write-back register drives port B; the memories write at the end of
        the cycle
+
+With ``UPDATE_INTERVAL`` = 2 no two neighbouring stages hold an update, so
+each stage register holds its value for two cycles and one unit serves an
+update in two neighbouring stages. ``a01`` then follows ``a00`` on one
+multiplier (stages 7 and 8), ``C01`` precedes ``C00`` on one multiplier
+(stages 12 and 13), ``R01`` is rounded at stage 14 with the dither that the
+LFSR will hold at stage 15, ``R01 * R01`` and ``R00 * R11`` share one
+multiplier (stages 15 to 17), and ``D`` runs over stages 10 to 13. Results
+and the stages at which they are visible are the same at both settings.
 
 The update-only work (stages 6 to 17) sits behind clock gates that open
 only while an update is in flight.

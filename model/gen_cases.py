@@ -184,8 +184,12 @@ class Image:
         return result
 
 
+# the partition's setting, chosen at the first synthesis
+UPDATE_INTERVAL = 2
+
+
 class Case:
-    def __init__(self, name, seed, covers, tap_read=0, update_interval=1):
+    def __init__(self, name, seed, covers, tap_read=0, update_interval=UPDATE_INTERVAL):
         self.name = name
         self.covers = covers
         self.rng = random.Random(seed)
@@ -426,7 +430,7 @@ def bypass_line(rng):
     return image
 
 
-def case_bypass(name="bypass", update_interval=1, tap_read=1):
+def case_bypass(name="bypass", update_interval=UPDATE_INTERVAL, tap_read=1):
     case = Case(name, 202, "one-class runs of 100 pixels, alternating classes, recurrence at distances 1 to 20, one class at both ends of lines with gaps 14 to 17", tap_read=tap_read, update_interval=update_interval)
     thresholds(case, [0] * 16)
     case.setting(ADDR_K, 4)
@@ -437,10 +441,6 @@ def case_bypass(name="bypass", update_interval=1, tap_read=1):
     case.load_seen()
     case.check_classes = sorted(case.entries)
     return case
-
-
-def case_bypass_ui2():
-    return case_bypass("bypass_ui2", update_interval=2, tap_read=2)
 
 
 STRIPE_BOUNDS = (0, 250, 500, 777, 1000, 1290, 1500, 1800, 2100, 2300, 2600, 2900, 3100, 3500, 3800, 4090)
@@ -699,7 +699,6 @@ def case_resets():
 CASES = {
     "workload": case_workload,
     "bypass": case_bypass,
-    "bypass_ui2": case_bypass_ui2,
     "stripes": case_stripes,
     "saturate": case_saturate,
     "overflow": case_overflow,

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gen_cases import UPDATE_INTERVAL
 from wdet_model import (ENTRY_MAX, LFSR_SEED, SPEC_RULES, ClassLoop, Detector, Entry, Rules, lfsr_next,
                         unpack_pixels, update_entry, whiten)
 
@@ -240,7 +241,7 @@ def test_case_files(root):
         trajectory = read_hex(folder, "traj.hex")
         counts_match = meta[:5] == [len(stimulus), len(regs), len(events), len(checks), len(trajectory)]
 
-        model = Detector(update_interval=2 if name.endswith("_ui2") else 1)
+        model = Detector(update_interval=UPDATE_INTERVAL)
         accepted = all(model.write(value >> 32, value & 0xFFFFFFFF) for value in regs)
         model.run(stimulus, bool(meta[5]))
         events_match = [event.word for event in model.leaving] == events

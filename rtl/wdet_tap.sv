@@ -1,5 +1,5 @@
 module wdet_tap #(
-  parameter int UPDATE_INTERVAL = 1
+  parameter int UPDATE_INTERVAL = 2
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
