@@ -3,3 +3,39 @@
 
 include tools/tools.mk
 include flow/flow.mk
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# reference model and its cases
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+# each deliberately wrong model setting must make the model tests fail
+model-fault-test:
+	for fault in dither clamp pd; do \
+	  if python3 model/test_model.py --break $$fault > $(BUILD)/model_break_$$fault.log 2>&1; then \
+	    echo "model tests passed with --break $$fault"; exit 1; \
+	  fi; \
+	done
+	@echo "model tests fail on every planted fault"
+
+# sign-off groups that need only the sources
+function-tap:
+	signoff run signoff/wdet_tap.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tap_function
+
+function-top:
+	signoff run signoff/wdet_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
+
+# constraints against the placed partition and the synthesized top
+early-tap: $(TAP)/place.def
+	signoff run signoff/wdet_tap.toml --early $(TAP)/place.def --out $(SIGNOFF_OUT)/ci_tap_early
+
+early-top: $(TOP)/synth/wdet_top.v
+	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
+
+ci: model-test model-fault-test function-tap function-top ci-flow early-tap early-top
+
+.PHONY: cases model-test model-fault-test function-tap function-top early-tap early-top ci
