@@ -434,3 +434,93 @@ Clock gates (``sg13g2_slgcp_1`` behind a wrapper) hold the update path's
 stage registers and the merger queues when they have no data. Their test
 enable is ``scan_en``. In mode ``shift`` both clocks run at 25 MHz and every
 flip-flop is on a chain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Level
+     - Word
+     - Ports
+   * - line store A and B
+     - partition
+     - four 8-bit intensities
+     - A reads one word every four cycles, B writes one
+   * - class store low and high
+     - partition
+     - ``{p01, p00}`` and ``{count, p11}``
+     - A reads every pixel, B writes back or serves the configuration port
+   * - event FIFO low and high
+     - top
+     - 32 bits of an event each
+     - A reads the head, B writes the tail
+
+All are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper
+``wdet_sram_2p``, which ties ``A_DLY`` and ``B_DLY`` to 1, sets every byte mask
+and holds the BIST inputs off. The wrapper asserts in simulation that no read
+and write of one address share an edge.
+
+Floorplan
+---------
+
+The outline follows the measured areas of run r1 (see the run records). The
+partition's core is 972.96 x 1,893.78 um, at 51.9% utilization at the
+floorplan (standard cells plus memories over the core). Its four memories
+stand flush with its east side, one above another, from the north: line
+store A (pins down), a classifier band, line store B (pins up) and class
+store A (pins down) back to back, the whitening band, class store B (pins
+up), and the south band. The free height is split 0.15, 0.70 and 0.15
+between the three bands, because the class loop needs a band beside both
+class memories (a narrower whitening band pushed loop logic south of class
+store B and round the memory column). A logic column of 270 um runs the full
+height on the west. The partition's pins lie on the west third of its south
+edge, and its signals use Metal1 to Metal5.
+
+The top's core is 3,990.72 x 2,101.68 um. The four partitions stand in a row
+across the north with channels of 20.16 um, ``u_tap0`` at the west. A strip
+of 192.78 um along the south holds the input capture, distributor, merger,
+event FIFO and loader, with the AHB-Lite registers at its west end. The two
+FIFO memories lie at the strip's south side with their pins facing north,
+under the memory columns of ``u_tap1`` and ``u_tap2``, which carry no
+partition pins. The pixel pins run along the south edge in bus-bit order,
+test and reference alternating, and the AHB-Lite and scan pins are on the
+west edge. The top's utilization at the floorplan is 54.6% with the
+partitions left out of cells and core alike.
+
+The outline is about 1.9:1, not the 2.5:1 of the first estimate, because the
+partition's cell area is about 1.6 times that estimate. It is fixed at RTL
+freeze.
+
+Power grid
+----------
+
+The partition has Metal1 rails, Metal5 straps of 1.2 um over and between the
+memories (crossing their Metal4 supply pins), and TopMetal1 straps that carry
+its supply pins. Metal5 straps of 1.6 um or wider left rails unconnected, so
+1.2 um is used. The top has TopMetal1 and TopMetal2 straps, TopMetal2
+carrying chip power only, Metal5 straps over its FIFO memories, and
+TopMetal2 joined to each partition's TopMetal1 pins. The 2% static drop
+limit is shared as 1.0% in each level.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 3.0 ns on test pixels,
+3.3 ns on reference pixels, 3.0 ns each way on events and 6.0 ns each way on
+AHB-Lite. The partition's budgets are derived from the top's floorplan in
+the constraints manual (section *Partition budgets*): 4.444 ns (60% of the
+period) outside the partition on every functional input and output, which
+leaves 2.963 ns for the register next to each partition pin.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and
+stitched by location after global placement. The partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``) of about 1,280 flip-flops each. The top
+passes chain ``c`` of ``u_tap<t>`` on its chain ``4t + c`` and stitches its
+own ``pix_clk`` flip-flops on chains 16 to 18 and its ``hclk`` flip-flops on
+chain 19. No chain ends on a synchronizer's first stage.
