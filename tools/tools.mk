@@ -18,3 +18,64 @@ tool-versions:
 	@eqcheck --version
 
 .PHONY: tool-versions
+
+# equivalence with the RTL
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_BUDGET_S := 300
+EQUIVALENCE = $(BUILD)/equiv
+EQUIVALENCE_LIBERTY = $(CELL_LIBERTY_slow) $(MEMORY_LIBERTY_slow)
+
+# reference from the RTL: $(call equivalence_reference,TOP,FOLDER,OPTIONS)
+equivalence_reference = gatesyn ref --top $(1) $(foreach library,$(EQUIVALENCE_LIBERTY),--lib $(library)) $(3) \
+	--threads $(EQUIVALENCE_THREADS) -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL) > $(2)/ref.log 2>&1 \
+	|| { tail -n 20 $(2)/ref.log; exit 1; }
+
+# job file from its template: $(call equivalence_job,TEMPLATE,FOLDER)
+equivalence_job = libraries=$$(printf "'%s', " $(EQUIVALENCE_LIBERTY)) && \
+	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|' \
+	$(1) > $(2)/job.yaml
+
+# the checker refuses a path through a symbolic link, so it runs in the resolved folder: $(call equivalence_run,FOLDER)
+equivalence_run = (cd $(1) && cd "$$(pwd -P)" && exec eqcheck --config job.yaml > eqcheck.out 2>&1)
+
+# only exit 0 is a proof; 2 is no answer: $(call equivalence_check,FOLDER)
+equivalence_check = status=0; $(call equivalence_run,$(1)) || status=$$?; \
+	sed -n 's/^.*Verdict: //p' $(1)/eqcheck.out; \
+	test $$status -eq 0 || { echo "equivalence check: exit $$status, see $(1)/eqcheck.log"; exit 1; }
+
+# partition inputs, with the scan outputs taken off both sides: $(call equivalence_tap_inputs,FOLDER)
+define equivalence_tap_inputs
+@rm -rf $(1) && mkdir -p $(1)/in
+@$(call equivalence_reference,wdet_tap,$(1),--remove-port scan_out)
+@python3 tests/equiv/remove_ports.py $(TAP)/place.v $(1)/in/net.v scan_out
+@cp -r $(TAP)/synth/stages $(1)/in/stages
+@$(call equivalence_job,tools/equiv_tap.yaml,$(1))
+endef
+
+equiv-tap:
+	@echo "equivalence: wdet_tap placed netlist against the RTL"
+	$(call equivalence_tap_inputs,$(EQUIVALENCE)/tap)
+	@$(call equivalence_check,$(EQUIVALENCE)/tap)
+
+equiv-top:
+	@echo "equivalence: wdet_top synthesized netlist against the RTL, wdet_tap at its pins"
+	@rm -rf $(EQUIVALENCE)/top && mkdir -p $(EQUIVALENCE)/top/in
+	@$(call equivalence_reference,wdet_top,$(EQUIVALENCE)/top,--blackbox wdet_tap)
+	@cp $(TOP)/synth/wdet_top.v $(EQUIVALENCE)/top/in/net.v
+	@$(call equivalence_job,tools/equiv_top.yaml,$(EQUIVALENCE)/top)
+	@$(call equivalence_check,$(EQUIVALENCE)/top)
+
+# the check must find one changed gate; a run without a verdict does not count
+test-equiv-fault:
+	@echo "equivalence on a netlist with a planted fault: wdet_tap"
+	$(call equivalence_tap_inputs,$(EQUIVALENCE)/tap_fault)
+	@python3 tests/equiv/plant_fault.py $(EQUIVALENCE)/tap_fault/in/net.v $(EQUIVALENCE)/tap_fault/in/net.v
+	@status=0; $(call equivalence_run,$(EQUIVALENCE)/tap_fault) || status=$$?; \
+	sed -n 's/^.*\(suspect: \|Verdict: \)/\1/p' $(EQUIVALENCE)/tap_fault/eqcheck.out; \
+	case $$status in \
+	  1) echo "equivalence check failed on the planted fault, as it must" ;; \
+	  0) echo "equivalence check passed a netlist with a planted fault"; exit 1 ;; \
+	  *) echo "equivalence check gave no verdict on the planted fault: exit $$status"; exit 1 ;; \
+	esac
+
+.PHONY: equiv-tap equiv-top test-equiv-fault
