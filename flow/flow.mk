@@ -70,7 +70,7 @@ $(TAP)/floorplan.odb: $(TAP)/floorplan.stamp
 $(TAP)/place.stamp: $(TAP)/floorplan.odb FORCE
 	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_SDC_SHIFT) $(TAP_LIBERTY_slow) $(TAP_SCRIPTS) flow/wdet_tap/place.tcl)
 
-$(TAP)/place.odb: $(TAP)/place.stamp
+$(TAP)/place.odb $(TAP)/place.v &: $(TAP)/place.stamp
 	@echo "placement: wdet_tap"
 	@$(TAP_ENV) $(call layout,flow/wdet_tap/place.tcl,$(TAP)/place.log,$(PLACEMENT_THREADS))
 
@@ -96,7 +96,11 @@ test-floorplan-check: $(TAP)/place.odb
 	@while read -r line; do grep -qF "$$line" $(TAP)/check_bad_floorplan.log || { echo "not reported: $$line"; exit 1; }; done < tests/flow/bad_tap_floorplan.expected
 	@echo "floorplan check failed on the broken placement, as it must"
 
-ci-flow: check-floorplan-tap test-floorplan-check
+# equivalence with the RTL
+equiv-tap test-equiv-fault: $(TAP)/place.v
+equiv-top: $(TOP)/synth/wdet_top.v
+
+ci-flow: check-floorplan-tap test-floorplan-check equiv-tap test-equiv-fault equiv-top
 
 synth-tap: $(TAP)/synth/wdet_tap.v
 floorplan-tap: $(TAP)/floorplan.odb
