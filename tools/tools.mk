@@ -79,3 +79,10 @@ test-equiv-fault:
 	esac
 
 .PHONY: equiv-tap equiv-top test-equiv-fault
+
+# simulator
+SIMULATION_THREADS ?= 4
+
+# four-state run of a netlist bench, timing off: $(call simulate_netlist,TOP,FILES,INCLUDE_DIRS,DEFINES,LOG)
+simulate_netlist = poppy sim -nospecify --threads $(SIMULATION_THREADS) --top $(1) \
+	$(addprefix +incdir+,$(3)) $(addprefix +define+,$(4)) $(2) > $(5) 2>&1
