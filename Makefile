@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
