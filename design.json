@@ -75,6 +75,7 @@
       "+test=fifo_full",
       "+test=framing",
       "+test=config_traffic",
+      "+test=queues",
       "+test=pix_reset",
       "+test=bus_reset",
       "+test=both_resets +seed=3"

@@ -696,6 +696,81 @@ def case_resets():
     return case
 
 
+# band 0 holds a negative definite entry, so its pixels score 0 and never train; band 15 saturates
+QUEUE_QUIET = Entry(-1024, 0, -1024)
+QUEUE_FILL = Entry(16384, 0, 16384)
+QUEUE_TRAIN = Entry(16384, 0, 16384)
+QUEUE_TRAIN_BANDS = (1, 2, 3, 4, 5, 6)
+QUEUE_SPACINGS = (7, 8, 9, 10, 11, 13)
+QUEUE_RATES = (0.0, 0.0, 0.0, 0.1, 0.25, 0.5)
+
+
+class TrainingSlots:
+    def __init__(self):
+        self.count = 0
+        self.last = -100
+        self.next = 0
+
+
+def queue_line(rng, first_cycle, slots):
+    image = Image()
+    flat_groups(image, 0, GROUPS - 1, 8)
+    for column in range(COLUMNS):
+        image.difference[column] = [1, 0]
+
+    # segments in which one tap raises an event in nearly every group and the others fewer
+    group = 0
+    while group < GROUPS:
+        length = rng.randint(6, 30)
+        rates = [rng.choice(QUEUE_RATES) for _ in range(TAPS)]
+        rates[rng.randrange(TAPS)] = rng.choice((0.75, 1.0))
+        for member in range(group, min(group + length, GROUPS)):
+            for tap in range(TAPS):
+                if rng.random() < rates[tap]:
+                    column = 4 * member + tap
+                    image.set_intensity(column, 240)
+                    image.difference[column] = [rng.choice((-40, 40)), rng.choice((-40, 40))]
+        group += length
+
+    # training pixels in every tap, 7 to 13 cycles apart but never 12, so that no pixel trains 12 cycles after another
+    for member in range(GROUPS):
+        cycle = first_cycle + member
+        if cycle < slots.next or cycle - slots.last == 12:
+            continue
+        slots.last = cycle
+        slots.next = cycle + rng.choice(QUEUE_SPACINGS)
+        for tap in range(TAPS):
+            column = 4 * member + tap
+            band = QUEUE_TRAIN_BANDS[(slots.count + tap) % len(QUEUE_TRAIN_BANDS)]
+            image.set_intensity(column, 16 * band + 8)
+            if rng.random() < 0.2:
+                image.difference[column] = [rng.randint(-3, 3), rng.randint(-3, 3)]
+            else:
+                image.difference[column] = [0, 0]
+        slots.count += 1
+    return image
+
+
+def case_queues():
+    case = Case("queues", 909, "merger queues filling in one tap while others drain, sparse training beside class writes", tap_read=0)
+    rng = case.rng
+    case.entries[0x00] = QUEUE_QUIET
+    case.entries[0xF0] = QUEUE_FILL
+    for band in QUEUE_TRAIN_BANDS:
+        case.entries[16 * band] = QUEUE_TRAIN
+    thresholds(case, [0] * 16)
+    case.setting(ADDR_K, 4)
+    case.setting(ADDR_TRAIN, 0xFFFF)
+    case.setting(ADDR_FLAT, 0xFF)
+    case.idle(4)
+    slots = TrainingSlots()
+    for row in range(4):
+        image = queue_line(rng, len(case.stimulus), slots)
+        case.line(image, gap=14 if row % 2 == 0 else 15)
+    case.check_classes = sorted(case.entries)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "bypass": case_bypass,
@@ -705,6 +780,7 @@ CASES = {
     "fifo_full": case_fifo_full,
     "framing": case_framing,
     "resets": case_resets,
+    "queues": case_queues,
 }
 
 
