@@ -25,10 +25,10 @@ model-fault-test:
 
 # sign-off groups that need only the sources
 function-tap:
-	signoff run signoff/wdet_tap.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tap_function
+	signoff run signoff/wdet_tap.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tap_function
 
 function-top:
-	signoff run signoff/wdet_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/wdet_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_function
 
 # constraints against the placed partition and the synthesized top
 early-tap: $(TAP)/place.def
@@ -37,6 +37,6 @@ early-tap: $(TAP)/place.def
 early-top: $(TOP)/synth/wdet_top.v
 	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci: model-test model-fault-test function-tap function-top ci-flow early-tap early-top
+ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
 .PHONY: cases model-test model-fault-test function-tap function-top early-tap early-top ci
