@@ -1,6 +1,7 @@
 SYNTHESIS_THREADS ?= 4
 LAYOUT_THREADS ?= 4
 PLACEMENT_THREADS ?= 8
+ROUTING_THREADS ?= 8
 
 # synthesis: $(call synthesize,LOG)
 synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
