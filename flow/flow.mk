@@ -28,6 +28,11 @@ FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 TAP := $(BUILD)/wdet_tap
 TOP := $(BUILD)/wdet_top
 
+# drawn cells merged into a routed layout: $(call merge_gds,DEF,LEF_FILES,GDS_FILES,TOP_CELL,GDS)
+GDS_MERGE_FILES := scripts/merge_gds.py $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+merge_gds = klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd def_file=$(1) -rd lef='$(2)' \
+	-rd gds='$(3)' -rd top=$(4) -rd out=$(5) > $(5:.gds=.merge.log) 2>&1 || { tail -n 20 $(5:.gds=.merge.log); exit 1; }
+
 # a stamp holds the sums of a stage's inputs and changes only with them
 define write_stamp
 	@mkdir -p $(@D)
@@ -80,7 +85,45 @@ $(TAP)/abstract.stamp: $(TAP)/place.odb FORCE
 $(TAP)/abstract/wdet_tap.lef: $(TAP)/abstract.stamp
 	@echo "abstract: wdet_tap, corners $(CORNERS)"
 	@rm -rf $(TAP)/abstract && mkdir -p $(TAP)/abstract
-	@$(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) $(TAP_ENV) $(call layout,flow/wdet_tap/abstract.tcl,$(TAP)/abstract/$(corner).log,$(LAYOUT_THREADS));)
+	@$(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) FLOW_ABSTRACT_STAGE=place FLOW_ABSTRACT_DIR=$(TAP)/abstract $(TAP_ENV) \
+	$(call layout,flow/wdet_tap/abstract.tcl,$(TAP)/abstract/$(corner).log,$(LAYOUT_THREADS));)
+
+# clock tree, routing, final layout and hand-off views
+TAP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(MEMORY).gds
+TAP_TIMING := $(TAP_SDC_FUNC) $(TAP_SDC_SHIFT) $(TAP_LIBERTY_slow) $(TAP_LIBERTY_fast) $(TAP_SCRIPTS)
+
+$(TAP)/cts.stamp: $(TAP)/place.odb FORCE
+	$(call write_stamp,$< $(TAP_TIMING) flow/wdet_tap/clock.tcl)
+
+$(TAP)/cts.odb: $(TAP)/cts.stamp
+	@echo "clock tree: wdet_tap"
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/clock.tcl,$(TAP)/cts.log,$(ROUTING_THREADS))
+
+$(TAP)/route.stamp: $(TAP)/cts.odb FORCE
+	$(call write_stamp,$< $(TAP_TIMING) flow/wdet_tap/route.tcl)
+
+$(TAP)/route.odb: $(TAP)/route.stamp
+	@echo "routing: wdet_tap"
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/route.tcl,$(TAP)/route.log,$(ROUTING_THREADS))
+
+$(TAP)/final.stamp: $(TAP)/route.odb FORCE
+	$(call write_stamp,$< $(TAP_TIMING) flow/wdet_tap/final.tcl $(TAP_GDS) $(GDS_MERGE_FILES))
+
+$(TAP)/final.odb $(TAP)/final/wdet_tap.def $(TAP)/final/wdet_tap.v $(TAP)/final/wdet_tap.gds &: $(TAP)/final.stamp
+	@echo "final: wdet_tap"
+	@rm -rf $(TAP)/final && mkdir -p $(TAP)/final
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/final.tcl,$(TAP)/final.log,$(LAYOUT_THREADS))
+	@$(call merge_gds,$(TAP)/final/wdet_tap.def,$(TECH_LEF) $(TAP_LEF),$(TAP_GDS),wdet_tap,$(TAP)/final/wdet_tap.gds)
+
+$(TAP)/views.stamp: $(TAP)/final.odb FORCE
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_LIBERTY_slow) $(TAP_LIBERTY_typ) $(TAP_LIBERTY_fast) $(TAP_SCRIPTS) flow/wdet_tap/abstract.tcl,$(CORNERS))
+
+# each corner's timing view comes from a session with that corner alone
+$(TAP)/views/wdet_tap.lef: $(TAP)/views.stamp
+	@echo "views: wdet_tap, corners $(CORNERS)"
+	@rm -rf $(TAP)/views && mkdir -p $(TAP)/views
+	@$(foreach corner,$(CORNERS),FLOW_CORNER=$(corner) FLOW_ABSTRACT_STAGE=final FLOW_ABSTRACT_DIR=$(TAP)/views $(TAP_ENV) \
+	$(call layout,flow/wdet_tap/abstract.tcl,$(TAP)/views/$(corner).log,$(LAYOUT_THREADS));)
 
 check-floorplan-tap: $(TAP)/place.odb
 	@echo "floorplan check: wdet_tap"
@@ -106,11 +149,16 @@ synth-tap: $(TAP)/synth/wdet_tap.v
 floorplan-tap: $(TAP)/floorplan.odb
 place-tap: $(TAP)/place.odb
 abstract-tap: $(TAP)/abstract/wdet_tap.lef
+cts-tap: $(TAP)/cts.odb
+route-tap: $(TAP)/route.odb
+final-tap: $(TAP)/final/wdet_tap.gds
+views-tap: $(TAP)/views/wdet_tap.lef
 
 # top
 TOP_SDC_FUNC := constraints/wdet_top.func.sdc
 TOP_SDC_SHIFT := constraints/wdet_top.shift.sdc
-TAP_ABSTRACT := $(TAP)/abstract
+# the top stands on the partition's hand-off views; TAP_ABSTRACT=$(TAP)/abstract gives an early top on the placed partition
+TAP_ABSTRACT := $(TAP)/views
 TOP_LEF := $(CELL_LEF) $(MEMORY_LEF) $(TAP_ABSTRACT)/wdet_tap.lef
 TOP_LIBERTY_slow := $(CELL_LIBERTY_slow) $(TAP_ABSTRACT)/wdet_tap_slow.lib $(MEMORY_LIBERTY_slow)
 TOP_LIBERTY_typ := $(CELL_LIBERTY_typ) $(TAP_ABSTRACT)/wdet_tap_typ.lib $(MEMORY_LIBERTY_typ)
@@ -120,7 +168,7 @@ TOP_ENV = $(FLOW_KIT_ENV) FLOW_RESULTS=$(TOP) FLOW_LEF='$(TOP_LEF)' \
 	FLOW_NETLIST=$(TOP)/synth/wdet_top.v FLOW_SDC_FUNC=$(TOP_SDC_FUNC) FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT)
 TOP_SCRIPTS := flow/wdet_top/setup.tcl $(FLOW_LIBRARY)
 
-$(TOP)/synth.stamp: $(TAP)/abstract/wdet_tap.lef FORCE
+$(TOP)/synth.stamp: $(TAP_ABSTRACT)/wdet_tap.lef FORCE
 	$(call write_stamp,$(RTL) tools/synth.tcl $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TAP_ABSTRACT)/wdet_tap.lef,$(TECH_LEF) $(TOP_LEF) $(DONT_USE_CELLS) $(SDC_READ_DIRS))
 
 $(TOP)/synth/wdet_top.v: $(TOP)/synth.stamp
@@ -151,9 +199,42 @@ check-floorplan-top: $(TOP)/place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log,$(LAYOUT_THREADS))
 	@tail -1 $(TOP)/check_floorplan.log
 
+# clock tree, routing and final layout on the partition's views
+TOP_GDS := $(TAP_GDS) $(TAP)/final/wdet_tap.gds
+TOP_TIMING := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_LIBERTY_fast) $(TOP_SCRIPTS)
+
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/clock.tcl)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	@echo "clock tree: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/clock.tcl,$(TOP)/cts.log,$(ROUTING_THREADS))
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/route.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	@echo "routing: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/route.tcl,$(TOP)/route.log,$(ROUTING_THREADS))
+
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/final.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
+
+$(TOP)/final.odb $(TOP)/final/wdet_top.def $(TOP)/final/wdet_top.v $(TOP)/final/wdet_top.gds &: $(TOP)/final.stamp
+	@echo "final: wdet_top"
+	@rm -rf $(TOP)/final && mkdir -p $(TOP)/final
+	@$(TOP_ENV) $(call layout,flow/wdet_top/final.tcl,$(TOP)/final.log,$(LAYOUT_THREADS))
+	@$(call merge_gds,$(TOP)/final/wdet_top.def,$(TECH_LEF) $(TOP_LEF),$(TOP_GDS),wdet_top,$(TOP)/final/wdet_top.gds)
+
 synth-top: $(TOP)/synth/wdet_top.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final/wdet_top.gds
+
+# both levels to their GDS, and the partition's views
+layout: $(TAP)/views/wdet_tap.lef $(TOP)/final/wdet_top.gds
 
 flow: place-top check-floorplan-tap check-floorplan-top
 
@@ -175,5 +256,5 @@ pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
 
 FORCE:
 
-.PHONY: synth-tap floorplan-tap place-tap abstract-tap check-floorplan-tap test-floorplan-check ci-flow
-.PHONY: synth-top floorplan-top place-top check-floorplan-top flow pictures FORCE
+.PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top layout check-floorplan-top flow pictures FORCE

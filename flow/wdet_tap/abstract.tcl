@@ -5,19 +5,29 @@ foreach library [glob $here/../lib/*.tcl] {
 source $here/setup.tcl
 
 set corner $::env(FLOW_CORNER)
-set out_dir $::env(FLOW_RESULTS)/abstract
+set stage $::env(FLOW_ABSTRACT_STAGE)
+set out_dir $::env(FLOW_ABSTRACT_DIR)
+set routed [expr {$stage ne "place"}]
 
-read_db $::env(FLOW_RESULTS)/place.odb
+read_db $::env(FLOW_RESULTS)/$stage.odb
 read_libraries $corner
 
 # the model must not carry the slow library's port driver into every arc
 set sdc $out_dir/$design.model.sdc
 write_constraints_without $::env(FLOW_SDC_FUNC) set_driving_cell $sdc
+set ::clock_tree_built $routed
 read_constraints $sdc
 source $::env(FLOW_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  if {$routed} {
+    write_spef $out_dir/$design.spef
+  }
 }

@@ -51,3 +51,30 @@ set scan_chains {
 
 # placement
 set placement_density 0.60
+
+# clock tree and repair
+set corners {slow fast}
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_gate_master sg13g2_slgcp_1
+set max_fanout 8
+set memory_clock_name pix_clk
+set memory_clock_pins {A_CLK B_CLK}
+# each fifo memory is clocked this far ahead of its registers at the slow corner, which covers most of its inputs' hold
+set memory_clock_lead 0.8
+set memory_clock_tolerance 0.1
+set memory_clock_buffer sg13g2_buf_8
+set memory_clock_segment 250
+# the memories' inputs need hold margin beyond what the corners show
+set hold_margin 0.1
+
+# global routing and antennas
+# metal2 crowding slows detailed routing most, so global routing leaves it the widest share
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# detailed wires, and sign-off's extraction at the slow corner, load nets more than global routes foretell
+set electrical_margin 15
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill without decap cells, which break the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,20 @@
+set here [file dirname [file normalize [info script]]]
+foreach library [glob $here/../lib/*.tcl] {
+  source $library
+}
+source $here/setup.tcl
+
+load_stage_corners route $corners
+set ::clock_tree_built 1
+set_timing_modes $corners
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies 0
+write_final_views $design $fill_cells
+
+extract_for_timing
+report_stage_timing final
+report_stage_figures final
+append_figure final fill_cells [fill_cell_count]
