@@ -10,7 +10,9 @@ set channel_width 20.16
 set macro_halo 40
 # the side halos fill the channels, which stay free of cells
 set partition_halo {20.16 2 20.16 2}
-set strip_rows_above_memories 3
+# 25 rows above the fifo memories: with 3, some 1,236 nets crossed the strip
+# beside the memories where the router had 770 tracks
+set strip_rows_above_memories 25
 
 # event fifo memories at the strip's south side, pins facing north, each under the memory column of one partition
 set fifo_memories {
