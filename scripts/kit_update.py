@@ -22,11 +22,11 @@ class KitError(Exception):
 
 
 def installed_kit(pdk_root, flow_home):
-    cells = Path(pdk_root) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell"
+    # the cells come from the flow platform's copy, which the layout and sign-off read
     platform = Path(flow_home) / "platforms" / "ihp-sg13g2"
-    sources = {f"lib/sg13g2_stdcell_{corner}.lib": cells / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CORNERS}
-    sources["lef/sg13g2_stdcell.lef"] = cells / "lef" / "sg13g2_stdcell.lef"
-    sources["lef/sg13g2_tech.lef"] = cells / "lef" / "sg13g2_tech.lef"
+    sources = {f"lib/sg13g2_stdcell_{corner}.lib": platform / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CORNERS}
+    sources["lef/sg13g2_stdcell.lef"] = platform / "lef" / "sg13g2_stdcell.lef"
+    sources["lef/sg13g2_tech.lef"] = platform / "lef" / "sg13g2_tech.lef"
     sources["setRC.tcl"] = platform / "setRC.tcl"
     sources["rcx_patterns.rules"] = (platform / "rcx_patterns.rules").resolve()
     for path in sources.values():
