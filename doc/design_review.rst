@@ -1,0 +1,180 @@
+Kufstein-WDET design review
+===========================
+
+The plan was reviewed twice before the RTL was written, by reading it against
+the requirements. The table keeps each finding with its failing case, its
+severity, the fix that the specification now holds, and the test or run that
+covers it. Bench runs are runs of ``wdet_tb`` (``+test=NAME``); model tests
+are ``python3 model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A run of one class below the training threshold: whether a pixel
+       blocks its class depends on an update decision made after later
+       pixels have compared tags, so model and RTL could disagree.
+     - high
+     - Each loop stage carries an update bit, set on entry unless an older
+       entry of the class holds its bit, counted as set while pending and
+       cleared at stage 5. The plan gives the blocking distances.
+     - ``bypass`` (one-class runs, alternating classes, update counts and
+       final entries against the model); class-loop unit bench at both
+       ``UPDATE_INTERVAL`` values against the model
+   * - R2
+     - A class recurring at the write-back distance reads the word on the
+       edge it is written, and the memory returns undefined data.
+     - high
+     - The write-back register and its one-cycle copy are bypass sources,
+       the colliding read is suppressed, and the memory wrapper asserts that
+       no read and write of one address share an edge.
+     - ``bypass`` (recurrence at distances 1 to 20, one class at both ends
+       of lines with gaps 14 to 17); the assertion is active in every bench
+       run
+   * - R3
+     - With one latency for the exported rows, tap 3 sees column ``4i``
+       instead of ``4i + 4`` above the current row.
+     - high
+     - Per-direction latency in the distributor (2 registers in a group, 1
+       from tap 0 to tap 3, 3 from tap 3 to tap 0) and edge-column
+       substitution at groups 0 and 1,023.
+     - ``stripes`` (stripes of width 1, 2 and 3, patterns at columns 0 and
+       4,095); top unit bench ``tb_pixels``
+   * - R4
+     - At long forgetting factors a 16-bit entry stops rising while it can
+       still fall, and drifts far from the true inverse covariance.
+     - high
+     - ``k`` from 3 to 8, and a dither before rounding so that small
+       increments survive on average.
+     - model tests (convergence at ``k`` = 3 and 8 against a
+       floating-point update); ``workload`` against the bit-exact model
+   * - R5
+     - A class-entry write lands between an older pixel's read and its
+       write-back and is overwritten, or is read on its own write edge.
+     - medium
+     - The write commits through the write-back register in a cycle with no
+       write-back and clears the update bits of its class in the loop.
+     - ``config_traffic`` (writes at many distances from same-class
+       pixels), ``queues``; the class-loop Murphi model (``make model``)
+   * - R6
+     - An entry written in two 32-bit halves is seen half new, as an
+       indefinite matrix.
+     - medium
+     - The loader stages the low word and commits 64 bits in one cycle; a
+       read fetches both words at once and returns the high one from a
+       holding register.
+     - ``config_traffic`` (each score from one whole entry), ``queues``
+       (LO and HI reads with a crossing read between them)
+   * - R7
+     - Settings and counters crossing bit by bit show values never written;
+       a bus reset resets pixel-side settings at a random cycle.
+     - medium
+     - Every setting crosses through the loader's handshake and acts at the
+       next line start in all taps, ``k`` travels with each pixel, counters
+       are read as one-cycle snapshots, and a bus reset leaves pixel-side
+       settings alone.
+     - ``config_traffic`` (settings written mid-line and just after a line
+       start, counter reads in overload), ``bus_reset``; sign-off
+       ``crossings``; the loader Murphi model
+   * - R8
+     - A run of zero differences scales P until an entry saturates and P
+       turns indefinite, after which a defect trains on itself.
+     - medium
+     - The score is clamped at zero and a negative raw score never trains;
+       entries are clamped and the update is written only if the clamped
+       matrix is positive definite.
+     - ``saturate``; model tests
+   * - R9
+     - A pixel reset falling near a write-back edge changes the memory's
+       enable, address or data inside its hold window.
+     - medium
+     - Both resets are synchronized for assertion too; the partition turns
+       the memory enables off first and resets the rest two cycles later;
+       the memories' address and data registers have no reset.
+     - ``pix_reset`` (resets at many phases, read-back against the model's
+       trajectories), ``both_resets``; sign-off ``slack`` (hold at the
+       memories)
+   * - R10
+     - Four directions with three states do not fit 4 bits, the band was
+       ambiguous, and the window can not see row ``r+1``.
+     - medium
+     - One bit a direction (absolute difference above ``FLAT``), band from
+       the scored pixel, and the limitation stated in the plan.
+     - ``stripes`` (every pattern code and band, a horizontal edge);
+       partition unit bench ``tb_classifier``
+   * - R11
+     - A line counter sampled at the merger tags the last groups of a line
+       with the next line.
+     - medium
+     - The distributor sends each pixel's group index and line tag, which
+       return with the event; the merger orders lines modulo 2^16.
+     - ``overflow`` (defects at columns 4,080 to 4,095 with the shortest
+       gap); top unit bench ``tb_events`` (line numbers across the 16-bit
+       wrap, which no bench run reaches)
+   * - R12
+     - The memories need about 1.05 ns of hold on their inputs at the slow
+       corner, which a register at the pins does not give.
+     - medium
+     - Each memory's clock is taken from the tree ahead of its registers
+       (0.54 to 0.79 ns in the partition, 0.80 ns at the top) and the rest
+       is repaired at both corners with ``sg13g2_dlygate4sd3_1`` only.
+     - sign-off ``slack`` at the slow and fast corners; the kit-update
+       trial (hold after the capacitance rise)
+   * - R13
+     - The FIFO memories under the partitions' pins leave a band where
+       partition ports, memory pins and strip nets meet.
+     - medium
+     - Partition pins on the west third of the south edge; each FIFO memory
+       under the pin-free memory column of one partition; the strip is 25
+       rows taller above the memories so that its global route fits.
+     - global route of the top with no overflow (run records); the
+       floorplan check ``make check-floorplan-top``
+   * - R14
+     - Configuration reads wait for the read port; mismatched valid and
+       line start are undefined; the class memories start unknown; a long
+       defect run overflows a queue silently.
+     - low
+     - Reads go through the write port in a free cycle; framing errors are
+       specified and counted; the enable resets to 0; the merger absorbs
+       about 42 pixels a tap and counts drops.
+     - ``framing``, ``overflow``, ``fifo_full``, ``config_traffic``; the
+       four-state run ``make xprop-top``
+   * - S1
+     - A pixel reset synchronized only on deassertion reaches the memory
+       enables and the logic feeding the memories in the same edge, and can
+       write a partial word.
+     - high
+     - As R9: assertion synchronized too, memory enables off two cycles
+       before the logic reset, both within the 16-cycle minimum.
+     - ``pix_reset``, ``both_resets``; partition unit bench ``tb_tap``
+       (reset order in mid-line)
+   * - S2
+     - A channel that reads exactly zero grows its diagonal entry until the
+       update would saturate, and every later update of the class is dropped.
+     - high
+     - A saturated entry is clamped and the others are written; the update
+       is dropped only if the clamped matrix is not positive definite.
+     - model tests (zero channel at ``k`` = 8 keeps training ``p11``; seen
+       to fail with the old rule); ``saturate``
+   * - S3
+     - With rounding to nearest an entry lowered by training can not climb
+       back, since its best increment rounds to zero.
+     - high
+     - A 16-bit LFSR dither is added before the rounding shift, the same in
+       the model; a zero diagonal entry fails the positive-definite test.
+     - model tests (an entry at about 111 steps climbs back at ``k`` = 8;
+       seen to fail without the dither)
+   * - S4
+     - Rounding can make a positive-definite P singular (``p00 = p11 =
+       -p01``), so every common-mode defect scores zero.
+     - high
+     - Positive-definite test on the rounded entries before write-back; the
+       loop is rebudgeted to 18 cycles from read to write.
+     - model tests (the example over all dither states, no singular entry
+       written; seen to fail without the test); ``saturate``
