@@ -4,6 +4,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/signoff_checks.mk
 include flow/kit.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
