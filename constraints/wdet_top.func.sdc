@@ -27,19 +27,23 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 set pixel_outside [at_mean_arrival pix_clk]
+# flat, the partitions' registers arrive up to 0.17 ns before the top's own at
+# the fast corner, so the chip's mean arrival lies earlier than the top's;
+# pixel-clock inputs are held for data that changes 0.15 ns before it
+set pixel_hold_lead -0.15
 set bus_outside [at_mean_arrival hclk]
 
 # test pixels
 set_input_delay {*}$pixel_outside -max 3.0 [get_ports test_*]
-set_input_delay {*}$pixel_outside -min 0.0 [get_ports test_*]
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports test_*]
 
 # reference pixels
 set_input_delay {*}$pixel_outside -max 3.3 [get_ports ref_*]
-set_input_delay {*}$pixel_outside -min 0.0 [get_ports ref_*]
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports ref_*]
 
 # events
 set_input_delay {*}$pixel_outside -max 3.0 [get_ports evt_ready]
-set_input_delay {*}$pixel_outside -min 0.0 [get_ports evt_ready]
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports evt_ready]
 set_output_delay {*}$pixel_outside -max 3.0 [get_ports {evt_data[*] evt_valid}]
 set_output_delay {*}$pixel_outside -min 0.0 [get_ports {evt_data[*] evt_valid}]
 
@@ -62,7 +66,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend pixel_scan_out scan_out[$chain]
 }
 set_input_delay {*}$pixel_outside -max 1.0 [get_ports $pixel_scan_in]
-set_input_delay {*}$pixel_outside -min 0.0 [get_ports $pixel_scan_in]
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports $pixel_scan_in]
 set_output_delay {*}$pixel_outside -max 1.0 [get_ports $pixel_scan_out]
 set_output_delay {*}$pixel_outside -min 0.0 [get_ports $pixel_scan_out]
 set_input_delay {*}$bus_outside -max 1.0 [get_ports scan_in[19]]
@@ -75,7 +79,7 @@ set_output_delay {*}$bus_outside -min 0.0 [get_ports scan_out[19]]
 # synchronizer's first stage counts as a timed endpoint; the maximum delay
 # below is the real bound
 set_input_delay {*}$pixel_outside -max 1.0 [get_ports pix_rst_n]
-set_input_delay {*}$pixel_outside -min 0.0 [get_ports pix_rst_n]
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports pix_rst_n]
 set_input_delay {*}$bus_outside -max 1.0 [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 # pix_rst_n reaches only the first stage of its synchronizer, so bound that

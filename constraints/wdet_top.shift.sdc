@@ -31,6 +31,10 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 set pixel_outside [at_mean_arrival pix_clk]
+# flat, the partitions' registers arrive up to 0.17 ns before the top's own at
+# the fast corner, so the chip's mean arrival lies earlier than the top's;
+# pixel-clock inputs are held for data that changes 0.15 ns before it
+set pixel_hold_lead -0.15
 set bus_outside [at_mean_arrival hclk]
 
 # chains 0 to 18 shift on pix_clk and chain 19 on hclk
@@ -45,7 +49,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
 set pixel_inputs [get_ports [list test_* ref_* evt_ready {*}$pixel_scan_in]]
 set pixel_outputs [get_ports [list evt_data[*] evt_valid {*}$pixel_scan_out]]
 set_input_delay {*}$pixel_outside -max 10.0 $pixel_inputs
-set_input_delay {*}$pixel_outside -min 0.0 $pixel_inputs
+set_input_delay {*}$pixel_outside -min $pixel_hold_lead $pixel_inputs
 set_output_delay {*}$pixel_outside -max 10.0 $pixel_outputs
 set_output_delay {*}$pixel_outside -min 0.0 $pixel_outputs
 

@@ -4,7 +4,9 @@ set memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
 # floorplan
 set core_utilization 0.52
 set core_space 4.8
-set logic_column_width 270
+# 460 um rather than the plan's 270 brings the die to about 2.5:1 at the
+# measured cell area, which is about 1.6 times the first estimate
+set logic_column_width 460
 set macro_halo 40
 # the memory column closes every vertical track below topmetal1, so each band must hold the logic of the memories
 # that face it; the class loop between the class stores is about three quarters of the cells
