@@ -466,33 +466,37 @@ and write of one address share an edge.
 Floorplan
 ---------
 
-The outline follows the measured areas of run r1 (see the run records). The
-partition's core is 972.96 x 1,893.78 um, at 51.9% utilization at the
-floorplan (standard cells plus memories over the core). Its four memories
-stand flush with its east side, one above another, from the north: line
-store A (pins down), a classifier band, line store B (pins up) and class
-store A (pins down) back to back, the whitening band, class store B (pins
-up), and the south band. The free height is split 0.15, 0.70 and 0.15
-between the three bands, because the class loop needs a band beside both
-class memories (a narrower whitening band pushed loop logic south of class
-store B and round the memory column). A logic column of 270 um runs the full
-height on the west. The partition's pins lie on the west third of its south
-edge, and its signals use Metal1 to Metal5.
+The outline follows the measured areas (run records r1 to r4) and is fixed at
+RTL freeze. The partition's core is 1,163.04 x 1,583.82 um (die 1,172.64 x
+1,598.94 um), at 51.9% utilization at the floorplan (standard cells plus
+memories over the core). Its four memories stand flush with its east side,
+one above another, from the north: line store A (pins down), a classifier
+band, line store B (pins up) and class store A (pins down) back to back, the
+whitening band, class store B (pins up), and the south band. The free height
+is split 0.15, 0.70 and 0.15 between the three bands, because the class loop
+needs a band beside both class memories (a narrower whitening band pushed
+loop logic south of class store B and round the memory column, which closes
+every vertical track up to Metal5). A logic column of 460 um runs the full
+height on the west; with the plan's 270 um the die would be about 1.8:1 at
+the measured cell area. The partition's pins lie on the west third of its
+south edge, and its signals use Metal1 to Metal5.
 
-The top's core is 3,990.72 x 2,101.68 um. The four partitions stand in a row
-across the north with channels of 20.16 um, ``u_tap0`` at the west. A strip
-of 192.78 um along the south holds the input capture, distributor, merger,
-event FIFO and loader, with the AHB-Lite registers at its west end. The two
-FIFO memories lie at the strip's south side with their pins facing north,
-under the memory columns of ``u_tap1`` and ``u_tap2``, which carry no
-partition pins. The pixel pins run along the south edge in bus-bit order,
-test and reference alternating, and the AHB-Lite and scan pins are on the
-west edge. The top's utilization at the floorplan is 54.6% with the
-partitions left out of cells and core alike.
+The die is 4,771.20 x 1,893.78 um (2.52:1) and the top's core 4,751.04 x
+1,871.10 um. The four partitions stand in a row across the north with
+channels of 20.16 um, ``u_tap0`` at the west. A strip of 272.16 um along the
+south holds the input capture, distributor, merger, event FIFO and loader,
+with the AHB-Lite registers at its west end. The two FIFO memories lie at the
+strip's south side with their pins facing north, under the memory columns of
+``u_tap1`` and ``u_tap2``, which carry no partition pins. The pixel pins run
+along the south edge in bus-bit order, test and reference alternating, and
+the AHB-Lite and scan pins are on the west edge.
 
-The outline is about 1.9:1, not the 2.5:1 of the first estimate, because the
-partition's cell area is about 1.6 times that estimate. It is fixed at RTL
-freeze.
+The strip's height is set by routing, not by its cells. Some 1,236 nets
+cross the strip beside the FIFO memories, where only Metal3 and Metal5 run
+horizontally, and with the first estimate of 193 um the router counted 770
+tracks there. With 25 rows above the memories the top routes clean, but its
+utilization at the floorplan is 34.8% (partitions left out of cells and core
+alike) against the 55% target.
 
 Power grid
 ----------
@@ -524,3 +528,17 @@ stitched by location after global placement. The partition has four chains
 passes chain ``c`` of ``u_tap<t>`` on its chain ``4t + c`` and stitches its
 own ``pix_clk`` flip-flops on chains 16 to 18 and its ``hclk`` flip-flops on
 chain 19. No chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1613a57, the last commit that changed ``rtl/``.
+The outline above is the one that the frozen RTL's measured areas give. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, and is recorded in the run records.
+
+One weakness of the frozen RTL is known. After a line start that comes early,
+the partition does not fetch the first word of its line store again, so row
+``r-2`` of columns 0 to 15 of the new line comes from another word, although
+that row was stored whole. The classes of those 16 pixels can be wrong after
+such a framing error. No bench run covers it.
