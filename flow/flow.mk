@@ -217,7 +217,14 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@echo "routing: wdet_top"
 	@$(TOP_ENV) $(call layout,flow/wdet_top/route.tcl,$(TOP)/route.log,$(ROUTING_THREADS))
 
-$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/eco.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	@echo "routed hold repair: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/eco.tcl,$(TOP)/eco.log,$(ROUTING_THREADS))
+
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
 	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/final.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
 
 $(TOP)/final.odb $(TOP)/final/wdet_top.def $(TOP)/final/wdet_top.v $(TOP)/final/wdet_top.gds &: $(TOP)/final.stamp
@@ -231,6 +238,7 @@ floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final/wdet_top.gds
 
 # both levels to their GDS, and the partition's views
@@ -257,4 +265,4 @@ pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
 FORCE:
 
 .PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top layout check-floorplan-top flow pictures FORCE
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top layout check-floorplan-top flow pictures FORCE

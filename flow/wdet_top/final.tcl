@@ -4,7 +4,7 @@ foreach library [glob $here/../lib/*.tcl] {
 }
 source $here/setup.tcl
 
-load_stage_corners route $corners
+load_stage_corners eco $corners
 set ::clock_tree_built 1
 set_timing_modes $corners
 
