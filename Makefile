@@ -25,6 +25,10 @@ model-fault-test:
 	done
 	@echo "model tests fail on every planted fault"
 
+# model checks of the class loop and the loader's handshake, outside CI
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
+
 # sign-off groups that need only the sources
 function-tap:
 	signoff run signoff/wdet_tap.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tap_function
@@ -41,4 +45,4 @@ early-top: $(TOP)/synth/wdet_top.v
 
 ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
-.PHONY: cases model-test model-fault-test function-tap function-top early-tap early-top ci
+.PHONY: model cases model-test model-fault-test function-tap function-top early-tap early-top ci

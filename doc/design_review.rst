@@ -26,7 +26,8 @@ are ``python3 model/test_model.py``.
        cleared at stage 5. The plan gives the blocking distances.
      - ``bypass`` (one-class runs, alternating classes, update counts and
        final entries against the model); class-loop unit bench at both
-       ``UPDATE_INTERVAL`` values against the model
+       ``UPDATE_INTERVAL`` values against the model; the class-loop Murphi
+       model (``make model``), one update in flight a class
    * - R2
      - A class recurring at the write-back distance reads the word on the
        edge it is written, and the memory returns undefined data.
@@ -36,7 +37,7 @@ are ``python3 model/test_model.py``.
        no read and write of one address share an edge.
      - ``bypass`` (recurrence at distances 1 to 20, one class at both ends
        of lines with gaps 14 to 17); the assertion is active in every bench
-       run
+       run; the class-loop Murphi model (``make model``)
    * - R3
      - With one latency for the exported rows, tap 3 sees column ``4i``
        instead of ``4i + 4`` above the current row.
@@ -70,7 +71,8 @@ are ``python3 model/test_model.py``.
        read fetches both words at once and returns the high one from a
        holding register.
      - ``config_traffic`` (each score from one whole entry), ``queues``
-       (LO and HI reads with a crossing read between them)
+       (LO and HI reads with a crossing read between them); both Murphi
+       models (``make model``)
    * - R7
      - Settings and counters crossing bit by bit show values never written;
        a bus reset resets pixel-side settings at a random cycle.
@@ -81,7 +83,7 @@ are ``python3 model/test_model.py``.
        settings alone.
      - ``config_traffic`` (settings written mid-line and just after a line
        start, counter reads in overload), ``bus_reset``; sign-off
-       ``crossings``; the loader Murphi model
+       ``crossings``; the loader Murphi model (``make model``)
    * - R8
      - A run of zero differences scales P until an entry saturates and P
        turns indefinite, after which a defect trains on itself.
@@ -99,7 +101,8 @@ are ``python3 model/test_model.py``.
        the memories' address and data registers have no reset.
      - ``pix_reset`` (resets at many phases, read-back against the model's
        trajectories), ``both_resets``; sign-off ``slack`` (hold at the
-       memories)
+       memories); the loader Murphi model (``make model``, resets in every
+       cycle of a crossing)
    * - R10
      - Four directions with three states do not fit 4 bits, the band was
        ambiguous, and the window can not see row ``r+1``.
@@ -153,7 +156,7 @@ are ``python3 model/test_model.py``.
      - As R9: assertion synchronized too, memory enables off two cycles
        before the logic reset, both within the 16-cycle minimum.
      - ``pix_reset``, ``both_resets``; partition unit bench ``tb_tap``
-       (reset order in mid-line)
+       (reset order in mid-line); the loader Murphi model (``make model``)
    * - S2
      - A channel that reads exactly zero grows its diagonal entry until the
        update would saturate, and every later update of the class is dropped.

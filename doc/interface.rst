@@ -42,17 +42,19 @@ synchronizers are bypassed and the pin acts directly.
      - Effect
    * - ``pix_rst_n``
      - 16 ``pix_clk`` cycles
-     - Memory enables are forced off two cycles after the low level is
-       synchronized, and every other pixel-side register is reset two cycles
-       later still. Pixels, events and configuration accesses in flight are
+     - Memory enables are forced off one cycle after the synchronized low
+       level reaches the partition's pin register, and every other
+       pixel-side register is reset two cycles later, except the loader's
+       captured command and response, which hold data and have no reset. Pixels, events and configuration accesses in flight are
        lost. The class tables keep their contents. Every pixel-side setting
        (thresholds, ``k``, enable, region boundaries) returns to its reset
        value and the counters are cleared.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The AHB-Lite registers and the bus side of the loader are reset. A
-       loader access already handed to the pixel side completes there, and
-       its answer is discarded. Pixel-side settings and tables are kept.
+     - The AHB-Lite registers and the bus side of the loader are reset,
+       except its request and command registers, which are kept until the
+       handshake in progress completes. A loader access already handed to
+       the pixel side completes there, and its answer is discarded. Pixel-side settings and tables are kept.
    * - both
      - the longer of the two
      - Both of the above. The loader accepts its first access once both sides

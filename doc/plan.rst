@@ -297,10 +297,12 @@ stage 6 holds its update bit.
 Forwarding
 ~~~~~~~~~~
 
-An entry of the same class at stage 17 or 18 when the pixel is at stage 0
-has its result forwarded: at stage 1 the write-back register (the entry that
-was at stage 17) and its one-cycle copy (the entry that was at stage 18) are
-bypass sources ahead of the memory word, the newer first. Such an entry does
+An entry of the same class at stage 17 that holds its update bit, or a
+configuration write taking the write-back slot, has its result forwarded to a
+pixel at stage 0, and so has the write-back register when it writes: at stage
+1 the write-back register (the entry that was at stage 17) and its one-cycle
+copy (the entry that was at stage 18) are bypass sources ahead of the memory
+word, the newer first, each only if it was written. Such an entry does
 not block the pixel's update. An entry at stages 1 to 16 can not be
 forwarded, and the pixel is scored with the memory word.
 
@@ -346,8 +348,10 @@ A configuration write of a class entry waits for a cycle in which the entry
 at stage 17 holds no update bit, loads the write-back register in that cycle,
 and clears the update bit of every entry of that class at stages 1 to 17. For
 the tag compare and the bypass, the write-back slot's class in that cycle is
-the configuration's. A configuration read waits for the same kind of cycle,
-reads both memories through port B, and answers a cycle later.
+the configuration's. A configuration read takes the same kind of slot,
+reads both memories through port B in the next cycle (reading in the slot
+cycle itself would meet the write of the update that left stage 17 the cycle
+before), and answers after that.
 
 While a configuration access waits, every pixel reaching the decision stage
 loses its update bit, so a free slot comes within 12 cycles.

@@ -16,7 +16,6 @@ type
   tracked_t: 0..TRACKED-1;
   stage_t: 1..WRITE_SLOT;
   value_t: enum { CURRENT, STALE };
-  source_t: enum { MEMORY, WRITE_BACK, COPY };
   write_back_t: enum { EMPTY, WRITE, READ };
   request_t: enum { NO_REQUEST, WRITE_REQUEST, READ_REQUEST };
   config_t: enum { CONFIG_IDLE, CONFIG_WRITE, CONFIG_READ, CONFIG_READING };
@@ -25,7 +24,8 @@ type
     valid: boolean;
     class: class_t;
     update: boolean;
-    source: source_t;
+    select_write_back: boolean;
+    select_copy: boolean;
     value: value_t;
   end;
 
@@ -95,11 +95,13 @@ startstate "reset"
 end;
 end;
 
-ruleset pixel_valid: boolean; pixel_class: class_t; train: boolean;
+-- pass is the outcome of the positive-definite test at the write-back slot
+ruleset pixel_valid: boolean; pixel_class: class_t; train: boolean; pass: boolean;
         request: request_t; request_class: tracked_t do
 rule "clock"
   (pixel_valid | pixel_class = 0)
   & (train | loop[DECIDE].valid & loop[DECIDE].update)
+  & (pass | loop[WRITE_SLOT].valid & loop[WRITE_SLOT].update)
   & (request = NO_REQUEST & request_class = 0 | request != NO_REQUEST & config = CONFIG_IDLE)
 ==>
 var
@@ -109,6 +111,8 @@ var
   commit_class: class_t;
   config_commit: boolean;
   next_write_back: write_back_t;
+  forward: boolean;
+  use_write_back: boolean;
   busy: boolean;
   in_flight: boolean;
 begin
@@ -119,12 +123,14 @@ begin
   undefine commit_class;
   slot_taken := loop[WRITE_SLOT].valid & loop[WRITE_SLOT].update;
   if slot_taken then
-    if loop[WRITE_SLOT].class != OTHERS then
-      assert loop[WRITE_SLOT].value = CURRENT "update written over a newer entry";
+    if pass then
+      if loop[WRITE_SLOT].class != OTHERS then
+        assert loop[WRITE_SLOT].value = CURRENT "update written over a newer entry";
+      end;
+      commit := true;
+      commit_class := loop[WRITE_SLOT].class;
+      next_write_back := WRITE;
     end;
-    commit := true;
-    commit_class := loop[WRITE_SLOT].class;
-    next_write_back := WRITE;
   elsif config = CONFIG_WRITE then
     commit := true;
     config_commit := true;
@@ -147,14 +153,14 @@ begin
     next[2].class := loop[1].class;
     next[2].update := loop[1].update;
     if loop[1].class != OTHERS then
-      switch loop[1].source
-      case WRITE_BACK:
-        assert writes(loop[1].class) "bypass from a write-back register of another class";
+      use_write_back := loop[1].select_write_back & write_back = WRITE;
+      if use_write_back then
+        assert same(write_back_class, loop[1].class) "bypass from a write-back register of another class";
         next[2].value := write_back_value;
-      case COPY:
+      elsif loop[1].select_copy then
         assert copy_valid & same(copy_class, loop[1].class) "bypass from a copy of another class";
         next[2].value := copy_value;
-      case MEMORY:
+      else
         assert read_class = loop[1].class "scored with another class's word";
         next[2].value := read_value;
       end;
@@ -177,13 +183,12 @@ begin
     next[1].valid := true;
     next[1].class := pixel_class;
     next[1].update := !in_flight;
-    if commit & same(commit_class, pixel_class) then
-      next[1].source := WRITE_BACK;
-    elsif writes(pixel_class) then
-      next[1].source := COPY;
-    else
-      next[1].source := MEMORY;
+    forward := config_commit & same(commit_class, pixel_class);
+    if slot_taken then
+      forward := same(loop[WRITE_SLOT].class, pixel_class);
     end;
+    next[1].select_write_back := forward;
+    next[1].select_copy := writes(pixel_class);
   end;
 
   -- later stages

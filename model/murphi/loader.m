@@ -1,25 +1,24 @@
--- two partitions stand for four. time runs in steps of 1.48 ns, so that
--- pix_clk has a period of 5 steps and hclk of 9, at any phase.
+-- two partitions stand for four: a class-entry write goes to both, as with
+-- broadcast set, and a class-entry read to the first. time runs in steps of
+-- 1.48 ns, so that pix_clk has a period of 5 steps and hclk of 9, at any phase.
 const
   PIXEL_PERIOD: 5;
   BUS_PERIOD: 9;
   PARTITIONS: 2;
   PIXEL_RESET_CYCLES: 16;
   BUS_RESET_CYCLES: 4;
-  CHAIN: 5;
-  MEMORY_STAGE: 3;
-  TOP_STAGE: 4;
-  PARTITION_STAGE: 5;
+  DELAY: 4;
   COMMIT_SETS: 3;
+  OLD: 2;
 
 type
   partition_t: 0..PARTITIONS-1;
-  age_t: 0..3;
-  kind_t: enum { WRITE_ONE, WRITE_ALL, READ };
-  master_t: enum { NO_ACCESS, WRITE_ONE_ACCESS, WRITE_ALL_ACCESS, READ_ACCESS };
-  bus_state_t: enum { BUS_IDLE, BUS_REQUEST, BUS_RETURN };
-  pixel_state_t: enum { PIXEL_IDLE, PIXEL_BUSY, PIXEL_DONE };
-  port_state_t: enum { PORT_IDLE, PORT_WAIT, PORT_COMMIT, PORT_ACK };
+  age_t: 0..OLD;
+  kind_t: enum { WRITE, READ, TOP };
+  master_t: enum { NO_ACCESS, WRITE_ACCESS, READ_ACCESS, TOP_ACCESS, STAGING_WRITE };
+  ahb_t: enum { AHB_IDLE, AHB_CROSS };
+  loader_t: enum { LOADER_IDLE, LOADER_ISSUE, LOADER_WAIT, LOADER_ANSWER };
+  port_t: enum { PORT_IDLE, PORT_PIN, PORT_PENDING, PORT_WRITE_BACK, PORT_ANSWER, PORT_LOOP_ACK, PORT_ACK };
 
   sync_t: record
     first: boolean;
@@ -50,44 +49,45 @@ var
   -- bus side
   bus_reset_sync: sync_t;
   ack_sync: sync_t;
-  status_sync: sync_t;
-  bus_state: bus_state_t;
-  req: boolean;
-  bus_item: item_t;
+  ready_sync: sync_t;
+  ahb: ahb_t;
+  ahb_kind: kind_t;
+  issued: boolean;
+  request: boolean;
+  command: item_t;
 
   -- pixel side of the loader
   pixel_reset_sync: sync_t;
-  reset_chain: array [1..CHAIN] of boolean;
-  pixel_status: boolean;
-  req_sync: sync_t;
-  pixel_state: pixel_state_t;
-  abort: boolean;
-  pixel_item: item_t;
-  waiting: array [partition_t] of boolean;
-  request_out: boolean;
+  delay: array [1..DELAY] of boolean;
+  logic_reset: boolean;
+  in_reset: boolean;
+  request_sync: sync_t;
+  seen_low: boolean;
+  loader: loader_t;
+  held: item_t;
+  pending: array [partition_t] of boolean;
+  cfg_req: boolean;
   ack: boolean;
-  ack_in: array [partition_t] of boolean;
-  answer_in: answer_t;
-  read_data: answer_t;
+  ack_age: age_t;
+  response: answer_t;
 
   -- partition configuration ports
-  request_pin: array [partition_t] of boolean;
-  port_state: array [partition_t] of port_state_t;
+  port: array [partition_t] of port_t;
   port_item: array [partition_t] of item_t;
-  port_answer: answer_t;
-  ack_pin: array [partition_t] of boolean;
+  port_read: answer_t;
 
   -- checks
   checking: boolean;
-  bus_item_moved: boolean;
-  read_data_moved: boolean;
-  applied: array [partition_t] of array [0..2] of boolean;
+  command_moved: boolean;
+  staging_late: boolean;
+  response_moved: boolean;
+  applied: array [partition_t] of array [0..OLD-1] of boolean;
   newest: array [partition_t] of age_t;
   quiet_start: boolean;
 
 function targets(kind: kind_t; p: partition_t): boolean;
 begin
-  return kind = WRITE_ALL | p = 0;
+  return kind = WRITE | kind = READ & p = 0;
 end;
 
 function chosen(set: 0..COMMIT_SETS; p: partition_t): boolean;
@@ -105,8 +105,8 @@ end;
 
 function older(age: age_t): age_t;
 begin
-  if age = 3 then
-    return 3;
+  if age = OLD then
+    return OLD;
   end;
   return age + 1;
 end;
@@ -131,41 +131,36 @@ begin
   sync.earlier := input;
 end;
 
-procedure clear_sync(var sync: sync_t);
-begin
-  sync.first := false;
-  sync.second := false;
-end;
-
 function pixel_reset_activity(): boolean;
 begin
-  return pixel_reset_pin | pixel_reset_sync.first | pixel_reset_sync.second | pixel_status
-    | status_sync.first | status_sync.second
-    | exists s: 1..CHAIN do reset_chain[s] end;
+  return pixel_reset_pin | pixel_reset_sync.first | pixel_reset_sync.second | in_reset
+    | !ready_sync.first | !ready_sync.second
+    | exists s: 1..DELAY do delay[s] end;
 end;
 
 procedure age_items();
 begin
-  if !isundefined(pixel_item.age) then
-    pixel_item.age := older(pixel_item.age);
+  if !isundefined(held.age) then
+    held.age := older(held.age);
   end;
   for p: partition_t do
     if !isundefined(port_item[p].age) then
       port_item[p].age := older(port_item[p].age);
     end;
-    applied[p][2] := applied[p][1];
-    applied[p][1] := applied[p][0];
+    for a := OLD - 1 to 1 by -1 do
+      applied[p][a] := applied[p][a - 1];
+    end;
     applied[p][0] := false;
     newest[p] := older(newest[p]);
   end;
-  if !isundefined(answer_in.age) then
-    answer_in.age := older(answer_in.age);
+  if !isundefined(response.age) then
+    response.age := older(response.age);
   end;
-  if !isundefined(read_data.age) then
-    read_data.age := older(read_data.age);
+  if !isundefined(ack_age) then
+    ack_age := older(ack_age);
   end;
-  if !isundefined(port_answer.age) then
-    port_answer.age := older(port_answer.age);
+  if !isundefined(port_read.age) then
+    port_read.age := older(port_read.age);
   end;
 end;
 
@@ -174,7 +169,7 @@ begin
   if checking then
     assert age <= newest[p] "an older write took effect after a newer one";
   end;
-  if age < 3 then
+  if age < OLD then
     if checking then
       assert !applied[p][age] "a write took effect twice";
     end;
@@ -183,8 +178,9 @@ begin
   newest[p] := age;
 end;
 
-ruleset start_phase: 0..BUS_PERIOD - 1; start_req: boolean; start_ack: boolean; start_status: boolean;
-        start_ack_sync: boolean; start_req_sync: boolean; start_status_sync: boolean do
+ruleset start_phase: 0..BUS_PERIOD - 1; start_request: boolean; start_ack: boolean;
+        start_ready: boolean; start_seen_low: boolean; start_ack_sync: boolean;
+        start_ready_sync: boolean; start_request_sync: boolean do
 startstate "power up"
   phase := start_phase;
   pixel_reset_pin := true;
@@ -199,48 +195,49 @@ startstate "power up"
   ack_sync.first := start_ack_sync;
   ack_sync.second := start_ack_sync;
   ack_sync.earlier := start_ack;
-  status_sync.first := start_status_sync;
-  status_sync.second := start_status_sync;
-  status_sync.earlier := start_status;
-  bus_state := BUS_IDLE;
-  req := start_req;
-  bus_item.kind := WRITE_ALL;
-  bus_item.age := 3;
+  ready_sync.first := start_ready_sync;
+  ready_sync.second := start_ready_sync;
+  ready_sync.earlier := start_ready;
+  ahb := AHB_IDLE;
+  undefine ahb_kind;
+  issued := false;
+  request := start_request;
+  command.kind := WRITE;
+  command.age := OLD;
 
   pixel_reset_sync.first := false;
   pixel_reset_sync.second := false;
   pixel_reset_sync.earlier := true;
-  for s: 1..CHAIN do
-    reset_chain[s] := false;
+  for s: 1..DELAY do
+    delay[s] := false;
   end;
-  pixel_status := start_status;
-  req_sync.first := start_req_sync;
-  req_sync.second := start_req_sync;
-  req_sync.earlier := start_req;
-  pixel_state := PIXEL_IDLE;
-  abort := false;
-  undefine pixel_item;
+  logic_reset := false;
+  in_reset := !start_ready;
+  request_sync.first := start_request_sync;
+  request_sync.second := start_request_sync;
+  request_sync.earlier := start_request;
+  seen_low := start_seen_low;
+  loader := LOADER_IDLE;
+  undefine held;
   for p: partition_t do
-    waiting[p] := false;
-    ack_in[p] := false;
-    request_pin[p] := false;
-    port_state[p] := PORT_IDLE;
+    pending[p] := false;
+    port[p] := PORT_IDLE;
     undefine port_item[p];
-    ack_pin[p] := false;
-    applied[p][0] := false;
-    applied[p][1] := false;
-    applied[p][2] := false;
-    newest[p] := 3;
+    for a: 0..OLD-1 do
+      applied[p][a] := false;
+    end;
+    newest[p] := OLD;
   end;
-  request_out := false;
+  cfg_req := false;
   ack := start_ack;
-  undefine answer_in;
-  undefine read_data;
-  undefine port_answer;
+  ack_age := OLD;
+  undefine response;
+  undefine port_read;
 
   checking := false;
-  bus_item_moved := false;
-  read_data_moved := false;
+  command_moved := false;
+  staging_late := false;
+  response_moved := false;
   quiet_start := false;
 end;
 end;
@@ -280,252 +277,271 @@ begin
   undefine bus_reset_count;
 end;
 
-ruleset reset_late: boolean; req_late: boolean; commits: 0..COMMIT_SETS do
+ruleset reset_late: boolean; request_late: boolean; commits: 0..COMMIT_SETS do
 rule "pix_clk"
   phase >= 0
   & (!reset_late | pixel_reset_sync.earlier != pixel_reset_pin)
-  & (!req_late | phase >= BUS_PERIOD - 1 & req_sync.earlier != req)
-  & forall p: partition_t do chosen(commits, p) -> port_state[p] = PORT_WAIT end
+  & (!request_late | phase >= BUS_PERIOD - 1 & request_sync.earlier != request)
+  & forall p: partition_t do chosen(commits, p) -> port[p] = PORT_PENDING end
 ==>
 var
-  old_chain: array [1..CHAIN] of boolean;
-  top_held: boolean;
-  partition_held: boolean;
+  reset_held: boolean;
+  was_in_reset: boolean;
   memory_off: boolean;
-  req_seen: boolean;
-  old_request: boolean;
-  old_ack_pin: array [partition_t] of boolean;
-  old_answer: answer_t;
-  done: boolean;
+  request_seen: boolean;
+  old_cfg_req: boolean;
+  old_port: array [partition_t] of port_t;
+  answered: boolean;
 begin
   phase := phase - PIXEL_PERIOD;
   ack_sync.earlier := ack;
-  status_sync.earlier := pixel_status;
+  ready_sync.earlier := !in_reset;
   if pixel_reset_pin & pixel_reset_count < PIXEL_RESET_CYCLES then
     pixel_reset_count := pixel_reset_count + 1;
   end;
 
   -- reset synchronizer and sequence
-  old_chain := reset_chain;
-  pixel_status := pixel_reset_sync.second | reset_chain[1] | reset_chain[2];
-  for s := CHAIN to 2 by -1 do
-    reset_chain[s] := reset_chain[s - 1];
+  memory_off := delay[1] | delay[DELAY];
+  was_in_reset := in_reset;
+  in_reset := pixel_reset_sync.second | delay[3];
+  reset_held := logic_reset | delay[1] & delay[2];
+  logic_reset := delay[1] & delay[2];
+  for s := DELAY to 2 by -1 do
+    delay[s] := delay[s - 1];
   end;
-  reset_chain[1] := pixel_reset_sync.second;
+  delay[1] := pixel_reset_sync.second;
   sample_pin(pixel_reset_sync, pixel_reset_pin, reset_late);
-  top_held := old_chain[TOP_STAGE] | reset_chain[TOP_STAGE];
-  partition_held := old_chain[PARTITION_STAGE] | reset_chain[PARTITION_STAGE];
-  memory_off := old_chain[MEMORY_STAGE];
 
   -- partition configuration ports
-  old_request := request_out;
-  old_ack_pin := ack_pin;
-  old_answer := port_answer;
-  if partition_held then
-    for p: partition_t do
-      request_pin[p] := false;
-      port_state[p] := PORT_IDLE;
+  old_cfg_req := cfg_req;
+  old_port := port;
+  for p: partition_t do
+    if reset_held then
+      port[p] := PORT_IDLE;
       undefine port_item[p];
-      ack_pin[p] := false;
-    end;
-    undefine port_answer;
-  else
-    for p: partition_t do
-      if checking then
-        assert !(request_pin[p] & port_state[p] != PORT_IDLE) "request while the port is busy";
-      end;
-      ack_pin[p] := false;
-      switch port_state[p]
-      case PORT_IDLE:
-        if request_pin[p] then
-          port_item[p] := pixel_item;
-          port_state[p] := PORT_WAIT;
-        end;
-      case PORT_WAIT:
+    else
+      switch port[p]
+      case PORT_PIN:
+        port[p] := PORT_PENDING;
+      case PORT_PENDING:
         if chosen(commits, p) then
-          port_state[p] := PORT_COMMIT;
+          port[p] := PORT_WRITE_BACK;
         end;
-      case PORT_COMMIT:
+      case PORT_WRITE_BACK:
+        if checking then
+          assert held = port_item[p] "request fields changed while a partition holds them";
+        end;
         if port_item[p].kind = READ then
-          port_answer.age := port_item[p].age;
-          port_answer.good := !memory_off;
+          port_read.age := port_item[p].age;
+          port_read.good := !memory_off;
         elsif !memory_off then
           take_effect(p, port_item[p].age);
         end;
-        port_state[p] := PORT_ACK;
-        ack_pin[p] := true;
+        port[p] := PORT_ANSWER;
+      case PORT_ANSWER:
+        port[p] := PORT_LOOP_ACK;
+      case PORT_LOOP_ACK:
+        port[p] := PORT_ACK;
       case PORT_ACK:
-        port_state[p] := PORT_IDLE;
+        port[p] := PORT_IDLE;
         undefine port_item[p];
-        if p = 0 then
-          undefine port_answer;
-        end;
       end;
-      request_pin[p] := old_request & targets(pixel_item.kind, p);
+      if old_cfg_req & targets(held.kind, p) then
+        if checking then
+          assert old_port[p] = PORT_IDLE "request while the port is busy";
+        end;
+        port[p] := PORT_PIN;
+        port_item[p] := held;
+      end;
     end;
   end;
 
   -- loader, pixel side
-  req_seen := req_sync.second;
-  if top_held then
-    clear_sync(req_sync);
-    pixel_state := PIXEL_IDLE;
-    abort := false;
+  request_seen := request_sync.second;
+  sample(request_sync, request, request_late);
+  if reset_held then
+    seen_low := false;
+    loader := LOADER_IDLE;
     for p: partition_t do
-      waiting[p] := false;
-      ack_in[p] := false;
+      pending[p] := false;
     end;
-    request_out := false;
+    cfg_req := false;
     ack := false;
-    undefine answer_in;
   else
-    sample(req_sync, req, req_late);
-    request_out := false;
-    switch pixel_state
-    case PIXEL_IDLE:
-      if checking then
-        assert !(exists p: partition_t do ack_in[p] end) "partition answer with no request";
-      end;
-      if req_seen then
+    cfg_req := false;
+    if checking then
+      assert !((loader = LOADER_ISSUE | loader = LOADER_WAIT) & !request_seen & !was_in_reset)
+        "request withdrawn during an access";
+      assert loader = LOADER_WAIT | forall p: partition_t do old_port[p] != PORT_ACK end
+        "partition answer with no request";
+    end;
+    switch loader
+    case LOADER_IDLE:
+      if request_seen & seen_low then
         if checking then
-          assert !bus_item_moved "request fields sampled while they change";
+          assert !command_moved "request fields sampled while they change";
+          assert !staging_late "staging register written after the request";
         end;
-        pixel_item := bus_item;
-        pixel_state := PIXEL_BUSY;
-        abort := false;
-        request_out := true;
-        for p: partition_t do
-          waiting[p] := targets(bus_item.kind, p);
-        end;
+        held := command;
+        loader := LOADER_ISSUE;
       end;
-    case PIXEL_BUSY:
-      for p: partition_t do
-        if ack_in[p] then
-          if checking then
-            assert waiting[p] "partition answer with no request";
-          end;
-          waiting[p] := false;
-        end;
-      end;
-      if !req_seen then
-        abort := true;
-      end;
-      done := !(exists p: partition_t do waiting[p] end);
-      if done & abort then
-        pixel_state := PIXEL_IDLE;
-        undefine answer_in;
-      elsif done then
-        if pixel_item.kind = READ then
-          read_data := answer_in;
-          read_data_moved := true;
-        end;
-        undefine answer_in;
+    case LOADER_ISSUE:
+      if held.kind = TOP then
+        response.age := held.age;
+        response.good := true;
+        response_moved := true;
         ack := true;
-        pixel_state := PIXEL_DONE;
+        ack_age := held.age;
+        loader := LOADER_ANSWER;
+      else
+        cfg_req := true;
+        for p: partition_t do
+          pending[p] := targets(held.kind, p);
+        end;
+        loader := LOADER_WAIT;
       end;
-    case PIXEL_DONE:
-      if checking then
-        assert !(exists p: partition_t do ack_in[p] end) "partition answer with no request";
+    case LOADER_WAIT:
+      for p: partition_t do
+        if old_port[p] = PORT_ACK then
+          if checking then
+            assert pending[p] "partition answer with no request";
+          end;
+          if held.kind = READ & p = 0 then
+            response := port_read;
+            response_moved := true;
+          end;
+          pending[p] := false;
+        end;
       end;
-      if !req_seen then
+      answered := forall p: partition_t do !pending[p] end;
+      if answered then
+        ack := true;
+        ack_age := held.age;
+        loader := LOADER_ANSWER;
+      end;
+    case LOADER_ANSWER:
+      if !request_seen then
         ack := false;
-        pixel_state := PIXEL_IDLE;
+        loader := LOADER_IDLE;
       end;
     end;
-    for p: partition_t do
-      ack_in[p] := old_ack_pin[p];
-    end;
-    if old_ack_pin[0] & !isundefined(old_answer.age) then
-      answer_in := old_answer;
+    if !request_seen then
+      seen_low := true;
     end;
   end;
 
-  bus_item_moved := false;
+  if reset_held | port[0] = PORT_IDLE then
+    undefine port_read;
+  end;
+  command_moved := false;
 end;
 end;
 
-ruleset reset_late: boolean; ack_late: boolean; status_late: boolean; master: master_t do
+ruleset reset_late: boolean; ack_late: boolean; ready_late: boolean; master: master_t do
 rule "hclk"
   phase <= 0
   & (!reset_late | bus_reset_sync.earlier != bus_reset_pin)
   & (!ack_late | phase <= 1 - PIXEL_PERIOD & ack_sync.earlier != ack)
-  & (!status_late | phase <= 1 - PIXEL_PERIOD & status_sync.earlier != pixel_status)
-  & (master = NO_ACCESS | bus_state = BUS_IDLE & !status_sync.second & !bus_reset_pin)
+  & (!ready_late | phase <= 1 - PIXEL_PERIOD & ready_sync.earlier = in_reset)
+  & (master = NO_ACCESS | ahb = AHB_IDLE & !bus_reset_pin & !bus_reset_sync.second & ready_sync.second)
 ==>
 var
   ack_seen: boolean;
-  status_seen: boolean;
-  held: boolean;
+  ready_seen: boolean;
+  bus_held: boolean;
+  start: boolean;
+  done: boolean;
 begin
   phase := phase + BUS_PERIOD;
-  req_sync.earlier := req;
+  request_sync.earlier := request;
   if bus_reset_pin & bus_reset_count < BUS_RESET_CYCLES then
     bus_reset_count := bus_reset_count + 1;
   end;
 
   ack_seen := ack_sync.second;
-  status_seen := status_sync.second;
-  held := bus_reset_sync.second;
+  ready_seen := ready_sync.second;
+  bus_held := bus_reset_sync.second;
   sample_pin(bus_reset_sync, bus_reset_pin, reset_late);
-  held := held | bus_reset_sync.second;
+  bus_held := bus_held | bus_reset_sync.second;
   sample(ack_sync, ack, ack_late);
-  sample(status_sync, pixel_status, status_late);
+  sample(ready_sync, !in_reset, ready_late);
 
-  if held then
-    req := false;
-    bus_state := BUS_RETURN;
+  start := ahb = AHB_CROSS & !issued & !request & !ack_seen & ready_seen;
+  done := ahb = AHB_CROSS & issued & request & ack_seen;
+
+  -- handshake request and command, kept through a bus reset
+  if !ready_seen then
+    request := false;
+  elsif start then
+    request := true;
+  elsif ack_seen then
+    request := false;
+  end;
+  if start then
+    age_items();
+    command.kind := ahb_kind;
+    command.age := 0;
+    command_moved := true;
+    staging_late := false;
+  end;
+
+  if bus_held then
+    ahb := AHB_IDLE;
+    undefine ahb_kind;
+    issued := false;
   else
-    switch bus_state
-    case BUS_IDLE:
-      if checking then
-        assert !ack_seen "acknowledge with no request";
+    if master = STAGING_WRITE then
+      command_moved := true;
+      if request then
+        staging_late := true;
       end;
-      if master != NO_ACCESS & !status_seen then
-        checking := true;
-        age_items();
-        switch master
-        case WRITE_ONE_ACCESS:
-          bus_item.kind := WRITE_ONE;
-        case WRITE_ALL_ACCESS:
-          bus_item.kind := WRITE_ALL;
-        case READ_ACCESS:
-          bus_item.kind := READ;
-        end;
-        bus_item.age := 0;
-        bus_item_moved := true;
-        quiet_start := !pixel_reset_activity();
-        req := true;
-        bus_state := BUS_REQUEST;
+    elsif master != NO_ACCESS then
+      checking := true;
+      quiet_start := !pixel_reset_activity();
+      ahb := AHB_CROSS;
+      switch master
+      case WRITE_ACCESS:
+        ahb_kind := WRITE;
+      case READ_ACCESS:
+        ahb_kind := READ;
+      else
+        ahb_kind := TOP;
       end;
-    case BUS_REQUEST:
-      if status_seen then
+    end;
+    if ahb = AHB_CROSS & master = NO_ACCESS then
+      if !ready_seen then
         assert !quiet_start "access refused with no pixel reset";
-        req := false;
-        bus_state := BUS_RETURN;
-      elsif ack_seen then
-        if bus_item.kind = READ then
-          assert read_data.age = 0 & read_data.good "read answered with another access's data";
-          assert !read_data_moved "read data sampled while it changes";
-        else
+        ahb := AHB_IDLE;
+        undefine ahb_kind;
+        issued := false;
+      elsif done then
+        assert ack_age = 0 "acknowledge of another access";
+        switch ahb_kind
+        case WRITE:
           for p: partition_t do
-            if targets(bus_item.kind, p) then
-              assert applied[p][0] "write answered OKAY without taking effect";
-            end;
+            assert applied[p][0] "write answered OKAY without taking effect";
           end;
+        case READ, TOP:
+          assert response.age = 0 & response.good "read answered with another access's data";
+          assert !response_moved "read data sampled while it changes";
         end;
-        req := false;
-        bus_state := BUS_RETURN;
-      end;
-    case BUS_RETURN:
-      if !ack_seen & !status_seen then
-        bus_state := BUS_IDLE;
+        ahb := AHB_IDLE;
+        undefine ahb_kind;
+        issued := false;
+      elsif start then
+        issued := true;
       end;
     end;
   end;
 
-  read_data_moved := false;
+  response_moved := false;
 end;
 end;
 
+invariant "no request lost"
+  forall p: partition_t do
+    (checking & loader = LOADER_WAIT & pending[p] & !logic_reset) -> (cfg_req | port[p] != PORT_IDLE)
+  end;
+
 liveness "bus returns to idle"
-  bus_state = BUS_IDLE;
+  ahb = AHB_IDLE;
