@@ -246,18 +246,18 @@ layout: $(TAP)/views/wdet_tap.lef $(TOP)/final/wdet_top.gds
 
 flow: place-top check-floorplan-tap check-floorplan-top
 
-# small pictures of the placed levels, in 16 colours
+# small pictures of the routed levels, in 16 colours
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) \
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(2:.png=.log) 2>&1
 
-doc/images/wdet_tap.png: $(TAP)/place.odb scripts/layout_picture.tcl
+doc/images/wdet_tap.png: $(TAP)/final/wdet_tap.def scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	@$(TAP_ENV) $(call picture,$(TAP)/place.def,$(TAP)/wdet_tap.png,320)
+	@$(TAP_ENV) $(call picture,$(TAP)/final/wdet_tap.def,$(TAP)/wdet_tap.png,320)
 	@convert $(TAP)/wdet_tap.png -colors 16 PNG8:$@
 
-doc/images/wdet_top.png: $(TOP)/place.odb scripts/layout_picture.tcl
+doc/images/wdet_top.png: $(TOP)/final/wdet_top.def scripts/layout_picture.tcl
 	@mkdir -p $(@D)
-	@$(TOP_ENV) $(call picture,$(TOP)/place.def,$(TOP)/wdet_top.png,1400)
+	@$(TOP_ENV) $(call picture,$(TOP)/final/wdet_top.def,$(TOP)/wdet_top.png,1400)
 	@convert $(TOP)/wdet_top.png -colors 16 PNG8:$@
 
 pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
