@@ -53,3 +53,113 @@ says otherwise. Runs that decided something have a record beside this file.
      - not run
      - 318,529 um2 cells
      - placement
+   * - r2
+     - 6cdb66d, fda6c96
+     - partition
+     - GDS
+     - +0.537
+     - 0
+     - +0.062 fast
+     - none
+     - 0
+     - 622,230 um2 cells, 55% final
+     - route
+   * - r2
+     - fda6c96
+     - top
+     - GDS (strip of 25 rows)
+     - +0.460
+     - 0
+     - +0.084 fast
+     - none
+     - 0
+     - strip 272 um, 40.3% at the floorplan
+     - route
+   * - s1
+     - fda6c96
+     - partition
+     - whole sign-off
+     - +0.522
+     - 0
+     - +0.058
+     - none
+     - 0
+     - drc, lvs, ir clean; record missing
+     - route
+   * - r3
+     - fda6c96 with a 460 um column
+     - both
+     - GDS (scratch worktree)
+     - +0.288 / +0.845
+     - 0
+     - +0.072 / +0.079 fast
+     - none
+     - 0
+     - die 4,771 x 1,894 um
+     - route
+   * - r4
+     - 26d900c
+     - both
+     - GDS
+     - +0.288 / +0.800
+     - 0
+     - +0.072 / +0.038 fast
+     - none
+     - 0
+     - top 34.8% at the floorplan
+     - route
+   * - r5
+     - 0da5c43
+     - top
+     - GDS
+     - +0.595
+     - 0
+     - -0.025 fast
+     - none
+     - 0
+     - input lead -0.30 ns
+     - route
+   * - r6
+     - e4a5747
+     - top
+     - GDS after the routed hold ECO
+     - +0.659
+     - 0
+     - +0.136 fast
+     - none
+     - 0
+     - 520 cells added
+     - route
+   * - f6
+     - e4a5747
+     - flat chip
+     - own flat timing
+     - +0.288
+     - 0
+     - +0.050 fast
+     - -
+     - -
+     - both modes, both corners
+     - route
+   * - k1
+     - f3eb5b7 on fda6c96's partition
+     - partition
+     - kit-update trial
+     - +0.415 (from +0.537)
+     - 0
+     - +0.079 fast
+     - -
+     - -
+     - 4,952 banned flip-flops
+     - kit_trial
+   * - s2
+     - e4a5747
+     - partition
+     - whole sign-off
+     - +0.221
+     - 0
+     - +0.078
+     - none
+     - 0
+     - SIGNOFF PASS
+     - route

@@ -105,3 +105,64 @@ hold +0.072 ns (fast), top setup +0.845 ns and hold +0.079 ns (fast). The
 top's utilization at the floorplan falls to 34.8%, since the strip keeps its
 272 um and grows in width. The wider column was taken, because the outline
 then meets its target and the top's utilization misses it in either case.
+
+Runs r4 to r6: the committed outline, the input hold budget and the ECO
+----------------------------------------------------------------------
+
+Run r4 (commit 26d900c) built both levels with the 460 um column: partition
+setup +0.288 ns and hold +0.072 ns at the fast corner, top setup +0.800 ns
+and hold +0.038 ns, no router violation at either level. The project's flat
+timing still missed hold by 66 ps on the top's input captures with a lead of
+0.15 ns::
+
+  u_capture.test_pin[47]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.07    1.00   -0.07 (VIOLATED)
+
+The lead went to 0.30 ns (run r5, commit 0da5c43). Hold repair at the clock
+tree and on the global routes then left -25 ps at the fast corner after
+detailed routing, so a routed hold-repair stage was added (run r6, commit
+e4a5747). It repairs hold on the extracted wires with every placed cell
+locked and routes only the changed nets: 520 cells were added, hold became
++0.136 ns at the fast corner and setup +0.659 ns at the slow one, with no
+router violation.
+
+.. list-table:: Flat timing of the chip, layout of e4a5747 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Setup WNS
+     - Hold WNS
+   * - slow
+     - func
+     - +0.288
+     - +0.114
+   * - slow
+     - shift
+     - +5.745
+     - +0.114
+   * - fast
+     - func
+     - +2.773
+     - +0.050
+   * - fast
+     - shift
+     - +6.756
+     - +0.050
+
+Flat, the partitions' registers arrive 0.27 to 0.34 ns (slow) and 0.09 to
+0.12 ns (fast) before the top's own. The memories' clocks lead their
+registers by 0.42 ns (line stores) and 0.59 to 0.60 ns (class stores) in the
+partition and by 0.80 to 0.99 ns at the top, at the slow corner; the plan's
+0.8 ns is not reached in the partition, where the tree reaches the north
+only about 1.1 ns after the root, but hold at every memory input is met at
+both corners.
+
+Run s2: whole sign-off of the partition
+---------------------------------------
+
+``signoff run signoff/wdet_tap.toml --record`` on the layout of e4a5747 took
+25 minutes (DRC 14 of them) and ended in SIGNOFF PASS with 28 checks passed.
+Setup slack +0.221 ns and hold slack +0.078 ns with extracted parasitics at
+maximum and minimum RC, power 28.1 mW on the workload, static drop 0.06% on
+VDD fed from the partition's TopMetal1 pins. The excerpt is in
+``excerpts/signoff_wdet_tap.txt``.
