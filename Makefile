@@ -43,6 +43,13 @@ early-tap: $(TAP)/place.def
 early-top: $(TOP)/synth/wdet_top.v
 	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
+# every level from its sources to GDS, the sign-off command on each level, then
+# the project's own checks; make -k runs them all and reports every miss
+signoff: layout
+	signoff run signoff/wdet_tap.toml
+	signoff run signoff/wdet_top.toml
+	$(MAKE) scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial
+
 ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
-.PHONY: model cases model-test model-fault-test function-tap function-top early-tap early-top ci
+.PHONY: signoff model cases model-test model-fault-test function-tap function-top early-tap early-top ci
