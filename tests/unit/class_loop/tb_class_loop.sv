@@ -429,6 +429,14 @@ module tb_class_loop;
     config_gap = 0;
   endtask
 
+  // the shared units at UPDATE_INTERVAL = 2 assume that no two neighbouring stages hold an update
+  always @(posedge clk) begin
+    if (UPDATE_INTERVAL == 2 && rst_n) begin
+      assert (!(|(dut.update[16:7] & dut.update[15:6])))
+        else $error("updates in neighbouring stages share a unit");
+    end
+  end
+
   function automatic bit [15:0] random_train();
     case (next_random(4))
       0: return 16'h00C0;
