@@ -47,10 +47,20 @@ module wdet_sram_2p (
     .B_BIST_BM(32'd0)
   );
 
-  // the macro returns undefined data when one port reads the word the other port writes;
-  // enables are unknown only before the first reset, when no access is meant
+  // the macro returns undefined data when one port reads the word the other port writes.
+  // the check starts at the first edge with both ports idle, which every reset gives,
+  // since before it the enables hold whatever the registers powered up with
+  logic waiting_for_idle;
+
   always @(posedge clk) begin
-    assert ($isunknown({a_en, b_en, b_write}) || !(a_en && b_en && b_write && a_addr == b_addr))
+    if (!a_en && !b_en) begin
+      waiting_for_idle <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    assert ($isunknown({a_en, b_en, b_write, waiting_for_idle}) || waiting_for_idle
+            || !(a_en && b_en && b_write && a_addr == b_addr))
       else $error("wdet_sram_2p: read and write of address %0d share an edge", a_addr);
   end
 
