@@ -539,9 +539,11 @@ RTL freeze
 The RTL is frozen at commit 1613a57, the last commit that changed ``rtl/``.
 The outline above is the one that the frozen RTL's measured areas give. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records. One such change has been made
-(commit 128e043, an assertion moved from the class loop to its unit bench
-after a failing gate-level sign-off run); it changes no logic.
+test, and is recorded in the run records. Two such changes have been made,
+both for a failing gate-level sign-off run and neither changing logic: an
+assertion moved from the class loop to its unit bench (commit 128e043), and
+the memory wrapper's collision check started at the first idle edge (commit
+e0e5b2b).
 
 One weakness of the frozen RTL is known. After a line start that comes early,
 the partition does not fetch the first word of its line store again, so row
