@@ -166,3 +166,11 @@ Setup slack +0.221 ns and hold slack +0.078 ns with extracted parasitics at
 maximum and minimum RC, power 28.1 mW on the workload, static drop 0.06% on
 VDD fed from the partition's TopMetal1 pins. The excerpt is in
 ``excerpts/signoff_wdet_tap.txt``.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make layout`` in a fresh clone of commit e0e5b2b, with an empty
+environment, built both levels to GDS in 7.4 minutes, and the final DEF and
+netlist of each level and the partition's synthesized netlist were byte for
+byte those of the working build.

@@ -9,38 +9,49 @@ region's threshold. The top level `wdet_top` holds four copies of one hardened
 partition `wdet_tap`, one per sensor tap, with 18 two-port SRAMs in all, and
 runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 
-![Placed top level: four partitions in a row over the south strip](doc/images/wdet_top.png)
+![Routed top level: four partitions in a row over the south strip](doc/images/wdet_top.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
-the review findings with their covers in `doc/design_review.rst`.
+the review findings with their covers in `doc/design_review.rst`. The RTL is
+frozen at commit 1613a57 (two later changes touch assertions only, see
+`runs/rtl_after_freeze.rst`).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size and meet setup after placement; clock trees, routing, GDS and the
-full sign-off runs are open. Figures below come from commit 1613a57 unless a
-row says otherwise.
+TOP_STATUS_PARAGRAPH
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload`, signoff `bench`, 1613a57 | met |
-| partition setup after placement, slow corner | at least -0.37 ns | +0.548 ns | r1 | met |
-| top setup after placement, slow corner | at least -0.37 ns | +0.769 ns | r1 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s2 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
+| top sign-off | SIGNOFF PASS | TOP_VERDICT | t1 | TOP_STATE |
+| partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
+| top setup / hold | no negative slack | TOP_SLACK | t1 | TOP_SLACK_STATE |
+| flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.050 ns | own check, f6 | met |
+| setup after placement | at least -0.37 ns | partition +0.548, top +0.769 ns | r1 | met |
 | partition cells (plan) | about 19,000 | 30,876 (`UPDATE_INTERVAL` = 2) | r1 synthesis | over the plan, within the locked 38,000 |
 | top cells (plan) | about 14,000 | 10,932 | r1 synthesis | under the plan |
-| partition utilization | 52% | 51.9% at the floorplan, 53.8% placed | r1 | met at the floorplan |
-| top utilization (partitions left out) | 55% | 54.6% at the floorplan | r1 | met at the floorplan |
-| channels between partitions | at most 40 um | 20.16 um | r1 | met |
-| outline | about 2.5:1 | 4,010.88 x 2,124.36 um, 1.89:1 | r1 | open, fixed at RTL freeze |
-| sign-off groups lock, design, bench | pass | pass at both levels | signoff `--only lock,design,bench`, 1613a57 | met |
-| coverage, lines and branches | 90% | passes at the top | signoff `--only coverage`, 1613a57 | met |
-| setup and hold at both corners, routed | no negative slack | not run | | open |
-| static IR drop | 1.0% a level | not run | | open |
-| DRC and LVS | clean | not run | | open |
-| kit update ECO | clean sign-off | derivation script only | | open |
+| partition utilization | 52% | 51.9% at the floorplan, 54.7% final | own check, r4 | met |
+| top utilization (partitions left out) | 55% | 34.8% at the floorplan | own check, r4 | **missed**, listed in `signoff/pending` |
+| channels between partitions | at most 40 um | 20.16 um | r4 | met |
+| outline | about 2.5:1 | 4,771.20 x 1,893.78 um, 2.52:1 | r4 | met |
+| static IR drop | 1.0% a level | partition 0.06% on VDD; top TOP_IR | s3, t1 | TOP_IR_STATE |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check | met |
+| scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check | met |
+| no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run | met |
+| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants` | met |
+| kit update, setup margin before the ECO | | 0.415 ns left of 0.537 ns, 4,952 banned flip-flops a partition | k1 | measured; ECO not started |
 
-The records of the runs are in `runs/`.
+Figures come from the layout of commit e4a5747 (RTL unchanged in the
+netlists since 1613a57) unless a row names an earlier run. Runs and their
+records are in `runs/`; short excerpts of the sign-off reports are in
+`runs/excerpts/`.
+
+Open work, beyond the misses above: the kit-update ECO and its sign-off, the
+memory clocks' lead in the partition (0.42 to 0.60 ns at the slow corner
+against the plan's 0.8 ns; hold is met), and one known RTL weakness after an
+early line start (`doc/plan.rst`, section *RTL freeze*).
 
 ## Running it
 
@@ -49,19 +60,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests (and checks that they fail on planted
-faults), the sign-off command's `lock`, `design` and `bench` groups at both
-levels, the partition's flow through placement with the floorplan and scan
-check (which must also fail on a corrupted placement), and the sign-off
-command's early constraint checks at both levels.
-
-Other targets:
+faults), the sign-off command's `lock`, `design`, `bench` and `mutants` groups
+at both levels and `coverage` at the top, the partition's flow through
+placement with the floorplan and scan check (which must also fail on a
+corrupted placement), the equivalence checks with their planted fault, the
+partition's scan-shift simulation, and the sign-off command's early constraint
+checks at both levels.
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each, then the project's own checks |
+| `make layout` | both levels to GDS and the partition's hand-off views |
 | `make flow` | both levels through detailed placement, with the floorplan checks |
+| `make signoff-checks` | flat timing, utilization, clock skew and insertion delay, TopMetal2 spacing |
+| `make scan-sim-tap scan-sim-top xprop-top` | scan shift through every chain, four-state run after reset |
+| `make kit-update kit-trial` | derive the updated kit and time the routed partition on it |
+| `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
+| `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make model-test` | the reference model's tests |
 
 Build outputs go to `build/`, which may be a link to a folder outside the
 checkout.
@@ -72,8 +88,9 @@ The project needs the machine's sign-off command `signoff`, which judges every
 level; only its verdict SIGNOFF PASS counts as signed off. Synthesis, the
 router, the simulator and the equivalence checker are described in
 `tools/README.rst`, with their versions and the step each one runs. The layout
-scripts use OpenROAD's commands and variables. The reference model and its case
-generator need Python 3 with NumPy.
+scripts use OpenROAD's commands and variables. KLayout merges the GDS and
+checks TopMetal2 spacing. The reference model and its case generator need
+Python 3 with NumPy, and `make model` needs Debian's `rumur`.
 
 ## Layout of the repository
 
@@ -81,11 +98,11 @@ generator need Python 3 with NumPy.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `model/` | the bit-exact reference model, the case generator and the model tests |
+| `model/` | the bit-exact reference model, the case generator, the model tests and the Murphi models |
 | `tests/` | generated test cases, unit benches and checks of the project's scripts |
 | `constraints/` | SDC files per level and mode |
-| `flow/` | the layout flow's Tcl, per level |
-| `scripts/` | the floorplan check, the layout picture and the kit-update derivation |
-| `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | the table of runs and their records |
+| `flow/` | the layout flow's Tcl and make rules, per level |
+| `scripts/` | the project's own checks, the layout picture, the GDS merge and the kit-update derivation |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `runs/` | the table of runs, their records and sign-off excerpts |
 | `tools/` | everything that names the team's tools |
