@@ -163,3 +163,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF PASS
      - route
+   * - s3
+     - e0e5b2b (layout of e4a5747)
+     - partition
+     - whole sign-off, recorded
+     - +0.221
+     - 0
+     - +0.078
+     - none
+     - 0
+     - SIGNOFF PASS; runs/signoff.csv
+     - route
