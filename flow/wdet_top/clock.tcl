@@ -10,6 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a buffer at every port that switches
 buffer_ports
+
+# buffer_ports passes over inputs that a mode holds by case analysis, and the
+# shift constraints hold both resets, so each reset gets its buffer here
+foreach port {pix_rst_n hresetn} {
+  insert_buffer -net $port -buffer_cell $reset_port_buffer -buffer_name input_$port -net_name ${port}_buffered
+}
 detailed_placement
 
 # memories leave the tree while it is built, and join it early afterwards
