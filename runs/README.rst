@@ -174,3 +174,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF PASS; runs/signoff.csv
      - route
+   * - r8
+     - d230258
+     - top
+     - GDS, reset inputs buffered
+     - +0.509
+     - 0
+     - +0.137 fast
+     - none
+     - 0
+     - 17,008 instances
+     - route
+   * - f8
+     - d230258
+     - flat chip
+     - own flat timing
+     - +0.288
+     - 0
+     - +0.039 fast
+     - -
+     - -
+     - both modes, both corners
+     - route

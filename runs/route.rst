@@ -174,3 +174,17 @@ Rebuild from a clean checkout
 environment, built both levels to GDS in 7.4 minutes, and the final DEF and
 netlist of each level and the partition's synthesized netlist were byte for
 byte those of the working build.
+
+Run r8: the top's reset inputs buffered (commit d230258)
+---------------------------------------------------------
+
+The top's first whole sign-off on the layout of e4a5747 failed one item::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: hresetn
+
+``buffer_ports`` passes over inputs that a mode holds by case analysis, and
+the shift constraints hold both resets, so ``hresetn`` drove its synchronizer
+and the reset bypass directly. The clock stage now puts a buffer behind each
+reset input. The rebuilt top routes with setup +0.509 ns and hold +0.137 ns at
+the fast corner and no router violation, and flat timing of the chip gives
+setup +0.288 ns and hold +0.039 ns (fast), both modes.

@@ -27,8 +27,8 @@ The partition is signed off: its whole sign-off run gives SIGNOFF PASS. The top'
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
 | top sign-off | SIGNOFF PASS | not yet run in full on this layout | t1 | open |
 | partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
-| top setup / hold | no negative slack | +0.659 / +0.136 ns (flow, extracted) | t1 | +0.659 / +0.136 ns (flow, extracted)_STATE |
-| flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.050 ns | own check, f6 | met |
+| top setup / hold | no negative slack | +0.509 / +0.137 ns (flow, extracted) | t1 | +0.509 / +0.137 ns (flow, extracted)_STATE |
+| flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.039 ns | own check, f8 | met |
 | setup after placement | at least -0.37 ns | partition +0.548, top +0.769 ns | r1 | met |
 | partition cells (plan) | about 19,000 | 30,876 (`UPDATE_INTERVAL` = 2) | r1 synthesis | over the plan, within the locked 38,000 |
 | top cells (plan) | about 14,000 | 10,932 | r1 synthesis | under the plan |
@@ -43,8 +43,8 @@ The partition is signed off: its whole sign-off run gives SIGNOFF PASS. The top'
 | mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants` | met |
 | kit update, setup margin before the ECO | | 0.415 ns left of 0.537 ns, 4,952 banned flip-flops a partition | k1 | measured; ECO not started |
 
-Figures come from the layout of commit e4a5747 (RTL unchanged in the
-netlists since 1613a57) unless a row names an earlier run. Runs and their
+Figures come from the layouts of commit e4a5747 (partition) and d230258 (top,
+reset inputs buffered), with the RTL unchanged in the netlists since 1613a57, unless a row names an earlier run. Runs and their
 records are in `runs/`; short excerpts of the sign-off reports are in
 `runs/excerpts/`.
 
