@@ -13,6 +13,7 @@ buffer_ports
 
 # buffer_ports passes over inputs that a mode holds by case analysis, and the
 # shift constraints hold both resets, so each reset gets its buffer here
+set reset_port_buffer sg13g2_buf_4
 foreach port {pix_rst_n hresetn} {
   insert_buffer -net $port -buffer_cell $reset_port_buffer -buffer_name input_$port -net_name ${port}_buffered
 }

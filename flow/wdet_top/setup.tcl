@@ -46,7 +46,6 @@ set clock_layers Metal2-TopMetal1
 set scan_enable scan_en
 set scan_band_height 30.24
 set scan_output_buffer sg13g2_buf_2
-set reset_port_buffer sg13g2_buf_4
 set scan_chains {
   pix_clk {in {scan_in[16] scan_in[17] scan_in[18]} out {scan_out[16] scan_out[17] scan_out[18]}}
   hclk {in {scan_in[19]} out {scan_out[19]}}
