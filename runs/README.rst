@@ -196,3 +196,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - both modes, both corners
      - route
+   * - t1
+     - d230258
+     - top
+     - whole sign-off (DRC and LVS unfinished at landing)
+     - -0.157
+     - -0.221
+     - met
+     - none
+     - 0
+     - 23 passed; slack, electrical failed
+     - route

@@ -188,3 +188,28 @@ and the reset bypass directly. The clock stage now puts a buffer behind each
 reset input. The rebuilt top routes with setup +0.509 ns and hold +0.137 ns at
 the fast corner and no router violation, and flat timing of the chip gives
 setup +0.288 ns and hold +0.039 ns (fast), both modes.
+
+Run t1: whole sign-off of the top (layout of d230258)
+------------------------------------------------------
+
+``signoff run signoff/wdet_top.toml`` on the top built from the partition's
+views passed 23 checks, among them bench, gatesim, equiv, rtl, crossings,
+structure, placement, macros, grid, routing, antenna, power, ir, mutants,
+coverage, clocks, sdc, constrained and exceptions. Two failed::
+
+  fail setup/func/slow_1p08V_125C: -0.15665 ns (at least 0), u_distributor.prev_delay1[12]$_DFF_P_/Q to u_tap3/in_prev_right[12]; 3 of 7993 endpoints miss, by 0.2205 ns in all
+  fail slew/func/slow_1p08V_125C: 7 pins over; worst u_distributor.in_cur_right[26]$_DFF_P_/SCE 2.851 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer6696/Y 341.5 fF (at most 300), u_fifo.evt_data[12]$_DFFE_PP_/Q 317.4 fF (at most 300)
+
+The flow times and repairs the top on the platform's nominal extraction
+rules, where the same path has +0.509 ns, while sign-off takes the slow
+corner at maximum RC (1.12 times the rules' capacitance). The overlap path
+from tap 0 to tap 3 crosses about 3.5 mm of the strip in one cycle, so it
+feels the difference most, and the scan enable tree and two long nets were
+sized without the margin. An earlier run on the layout of e4a5747, before the
+reset inputs were buffered, passed slack and failed only the reset port's
+buffer; inserting the two buffers at the clock stage moved the repair enough
+to lose that margin. The next step is to repair the top against maximum RC
+(a setup and electrical margin in the routed ECO stage). The three misses
+stand in ``signoff/pending``. The run's DRC and LVS were still running when
+the session had to land, so neither is judged for the top.

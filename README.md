@@ -19,15 +19,24 @@ frozen at commit 1613a57 (two later changes touch assertions only, see
 
 ## Status
 
-The partition is signed off: its whole sign-off run gives SIGNOFF PASS. The top's whole sign-off run on the same layout is in progress at this commit, so the design as a whole is **not signed off**; the top's figures below come from the top's own flow and the project's own checks.
+The partition is signed off: its whole sign-off run gives SIGNOFF PASS (run
+s3). The design as a whole is **not signed off**. The top's whole sign-off
+run on the layout of commit d230258 (run t1) passed 23 checks, among them
+bench, gatesim, equiv, rtl, crossings, routing, antenna, grid, power, ir,
+mutants, clocks and constraints, and failed two: ``slack`` (setup -0.157 ns
+at the slow corner on three endpoints of the tap 0 to tap 3 overlap path) and
+``electrical`` (slew and capacitance on a few pins at the slow corner). Both
+come from repairing the top on nominal extraction while sign-off times
+maximum RC; they stand in ``signoff/pending``. The run's DRC and LVS had not
+finished when this commit was made.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s2 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
-| top sign-off | SIGNOFF PASS | not yet run in full on this layout | t1 | open |
+| top sign-off | SIGNOFF PASS | 23 checks passed, slack and electrical failed, DRC and LVS unfinished | t1 | open |
 | partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
-| top setup / hold | no negative slack | +0.509 / +0.137 ns (flow, extracted) | t1 | +0.509 / +0.137 ns (flow, extracted)_STATE |
+| top setup / hold, sign-off | no negative slack | setup -0.157 ns at the slow corner (+0.509 ns in the flow's nominal extraction), hold met | t1 | **missed**, listed in `signoff/pending` |
 | flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.039 ns | own check, f8 | met |
 | setup after placement | at least -0.37 ns | partition +0.548, top +0.769 ns | r1 | met |
 | partition cells (plan) | about 19,000 | 30,876 (`UPDATE_INTERVAL` = 2) | r1 synthesis | over the plan, within the locked 38,000 |
@@ -36,7 +45,7 @@ The partition is signed off: its whole sign-off run gives SIGNOFF PASS. The top'
 | top utilization (partitions left out) | 55% | 34.8% at the floorplan | own check, r4 | **missed**, listed in `signoff/pending` |
 | channels between partitions | at most 40 um | 20.16 um | r4 | met |
 | outline | about 2.5:1 | 4,771.20 x 1,893.78 um, 2.52:1 | r4 | met |
-| static IR drop | 1.0% a level | partition 0.06% on VDD; top not yet measured | s3, t1 | not yet measured_STATE |
+| static IR drop | 1.0% a level | partition 0.06% on VDD; the top passes the sign-off `ir` check (fed from its TopMetal2 pins) | s3, t1 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check | met |
 | scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check | met |
 | no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run | met |
