@@ -199,11 +199,11 @@ says otherwise. Runs that decided something have a record beside this file.
    * - t1
      - d230258
      - top
-     - whole sign-off (DRC and LVS unfinished at landing)
+     - whole sign-off (LVS clean, DRC unfinished at landing)
      - -0.157
      - -0.221
      - met
      - none
      - 0
-     - 23 passed; slack, electrical failed
+     - 24 passed, LVS clean; slack, electrical failed
      - route

@@ -193,9 +193,9 @@ Run t1: whole sign-off of the top (layout of d230258)
 ------------------------------------------------------
 
 ``signoff run signoff/wdet_top.toml`` on the top built from the partition's
-views passed 23 checks, among them bench, gatesim, equiv, rtl, crossings,
+views passed 24 checks, among them bench, gatesim, equiv, rtl, crossings,
 structure, placement, macros, grid, routing, antenna, power, ir, mutants,
-coverage, clocks, sdc, constrained and exceptions. Two failed::
+coverage, clocks, sdc, constrained, exceptions and lvs. Two failed::
 
   fail setup/func/slow_1p08V_125C: -0.15665 ns (at least 0), u_distributor.prev_delay1[12]$_DFF_P_/Q to u_tap3/in_prev_right[12]; 3 of 7993 endpoints miss, by 0.2205 ns in all
   fail slew/func/slow_1p08V_125C: 7 pins over; worst u_distributor.in_cur_right[26]$_DFF_P_/SCE 2.851 ns (at most 2.507)
@@ -211,5 +211,5 @@ reset inputs were buffered, passed slack and failed only the reset port's
 buffer; inserting the two buffers at the clock stage moved the repair enough
 to lose that margin. The next step is to repair the top against maximum RC
 (a setup and electrical margin in the routed ECO stage). The three misses
-stand in ``signoff/pending``. The run's DRC and LVS were still running when
-the session had to land, so neither is judged for the top.
+stand in ``signoff/pending``. LVS passed (11 of 11 items); the run's DRC was still
+running when the session had to land, so it is not judged for the top.

@@ -21,20 +21,20 @@ frozen at commit 1613a57 (two later changes touch assertions only, see
 
 The partition is signed off: its whole sign-off run gives SIGNOFF PASS (run
 s3). The design as a whole is **not signed off**. The top's whole sign-off
-run on the layout of commit d230258 (run t1) passed 23 checks, among them
+run on the layout of commit d230258 (run t1) passed 24 checks, among them
 bench, gatesim, equiv, rtl, crossings, routing, antenna, grid, power, ir,
 mutants, clocks and constraints, and failed two: ``slack`` (setup -0.157 ns
 at the slow corner on three endpoints of the tap 0 to tap 3 overlap path) and
 ``electrical`` (slew and capacitance on a few pins at the slow corner). Both
 come from repairing the top on nominal extraction while sign-off times
-maximum RC; they stand in ``signoff/pending``. The run's DRC and LVS had not
+maximum RC; they stand in ``signoff/pending``. Its LVS is clean; its DRC had not
 finished when this commit was made.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s2 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
-| top sign-off | SIGNOFF PASS | 23 checks passed, slack and electrical failed, DRC and LVS unfinished | t1 | open |
+| top sign-off | SIGNOFF PASS | 24 checks passed, slack and electrical failed, LVS clean, DRC unfinished | t1 | open |
 | partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
 | top setup / hold, sign-off | no negative slack | setup -0.157 ns at the slow corner (+0.509 ns in the flow's nominal extraction), hold met | t1 | **missed**, listed in `signoff/pending` |
 | flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.039 ns | own check, f8 | met |
