@@ -218,14 +218,14 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@$(TOP_ENV) $(call layout,flow/wdet_top/route.tcl,$(TOP)/route.log,$(ROUTING_THREADS))
 
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/eco.tcl)
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/eco.tcl scripts/extraction.tcl)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	@echo "routed hold repair: wdet_top"
+	@echo "routed repair on the sign-off's corners: wdet_top"
 	@$(TOP_ENV) $(call layout,flow/wdet_top/eco.tcl,$(TOP)/eco.log,$(ROUTING_THREADS))
 
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/final.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
+	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/final.tcl scripts/extraction.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
 
 $(TOP)/final.odb $(TOP)/final/wdet_top.def $(TOP)/final/wdet_top.v $(TOP)/final/wdet_top.gds &: $(TOP)/final.stamp
 	@echo "final: wdet_top"

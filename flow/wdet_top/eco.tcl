@@ -3,38 +3,148 @@ foreach library [glob $here/../lib/*.tcl] {
   source $library
 }
 source $here/setup.tcl
+source $here/../../scripts/extraction.tcl
 
-load_stage_corners route $corners
-set ::clock_tree_built 1
-set_timing_modes $corners
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_routing_adjustments $routing_adjustments
-set reports $::env(FLOW_RESULTS)/reports
+# Routed repair on the parasitics that sign-off times. The flow's stages before
+# this one time the nominal extraction with the platform's estimation
+# resistances; there the top met setup by +0.509 ns, while the sign-off's
+# maximum RC (run t1) missed it by 0.157 ns on the 3.5 mm path from the
+# distributor to u_tap3, and missed slew and capacitance limits on long nets.
+# This stage extracts at the sign-off's corners, repairs setup, hold and
+# electrical limits on those parasitics with margins, and routes again only the
+# nets whose pins were added, removed or moved.
 
-# detailed routing leaves a few hold misses that the global routes did not show;
-# they are repaired on the extracted wires with every placed cell locked, so
-# only new and resized cells move and only their nets are routed again
-extract_for_timing
-set locked {}
-foreach instance [[ord::get_db_block] getInsts] {
-  if {[$instance getPlacementStatus] eq "PLACED"} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
+define_corners {*}$corners
+read_db $::env(FLOW_RESULTS)/route.odb
+foreach corner $corners {
+  foreach library $::env(FLOW_LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $library
   }
 }
+set ::clock_tree_built 1
+set reports $::env(FLOW_RESULTS)/reports
+set rules $::env(FLOW_PLATFORM)/rcx_patterns.rules
 
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
+# func scenes read each corner's parasitics by corner, shift scenes by name
+proc set_modes_on_parasitics {corners} {
+  set_mode func
+  set_timing_context $::env(FLOW_SDC_FUNC)
+  set_mode shift
+  read_constraints $::env(FLOW_SDC_SHIFT)
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty $::env(FLOW_LIBERTY_[string toupper $corner]) -spef rc_$corner
+  }
+  set_mode func
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-global_connect
 
-extract_for_timing
+# The func constraints hold the scan controls by case analysis, under which the
+# timer gives their nets no slew; sign-off still judges those nets' slew (run
+# t1: 7 scan-enable pins over), so electrical repair and its report free them.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports $::scan_controls]
+}
+
+proc hold_scan_controls {} {
+  set_case_analysis 0 [get_ports $::scan_controls]
+}
+
+# slew and capacitance over the limits, on the parasitics last read
+proc report_electrical {stage} {
+  set file $::env(FLOW_RESULTS)/reports/$stage.electrical.rpt
+  free_scan_controls
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  hold_scan_controls
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+  set count [regexp -all -line {\(VIOLATED\)} $text]
+  append_figure $stage electrical_violations $count
+  return $count
+}
+
+annotate_corners $::env(FLOW_TECH_LEF) $rules $corners $reports/eco_parasitics
+foreach corner $corners {
+  read_spef -name rc_$corner $reports/eco_parasitics/$corner.spef
+}
+set_modes_on_parasitics $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_adjustments $routing_adjustments
+report_stage_timing eco_before
+report_stage_figures eco_before
+report_electrical eco_before
+
+# each signal net's pins with their cells' places and masters
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set here {}
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      lappend here [list [$instance getName] [[$iterm getMTerm] getName] [$instance getLocation] \
+        [$instance getOrient] [[$instance getMaster] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend here [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $here]
+  }
+  return $pins
+}
+
+# One round: repair on the parasitics last read, legalize, route again the
+# nets whose pins changed, and read the parasitics of the new wires. It returns
+# the electrical violations left, with the scan controls free.
+proc repair_round {round electrical_margin} {
+  global corners rules reports setup_margin hold_margin
+  set pins_before [net_pins]
+  global_route -start_incremental
+  free_scan_controls
+  repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
+  hold_scan_controls
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_round$round.drc.rpt -verbose 1
+  global_connect
+  # func scenes read the new parasitics by corner; the shift scenes keep those
+  # read before the first round
+  annotate_corners $::env(FLOW_TECH_LEF) $rules $corners $reports/eco_parasitics_round$round
+  report_stage_figures eco_round$round
+  append_figure eco_round$round nets_routed_again $touched
+  append_figure eco_round$round router_violations [count_violations $reports/eco_round$round.drc.rpt]
+  return [report_electrical eco_round$round]
+}
+
+# a round that leaves a violation is followed by one with a wider electrical margin
+set rounds 0
+set margin $electrical_margin
+while {1} {
+  incr rounds
+  set left [repair_round $rounds $margin]
+  set setup [worst_slack -max -scene [lindex $corners 0]]
+  set hold [worst_slack -min -scene [lindex $corners end]]
+  if {($left == 0 && $setup >= 0 && $hold >= 0) || $rounds == $eco_rounds} {
+    break
+  }
+  incr margin $electrical_margin_step
+}
+save_stage eco
 report_stage_timing eco
 report_stage_figures eco
-append_figure eco router_violations [count_violations $reports/eco.drc.rpt]
-save_stage eco
+append_figure eco rounds $rounds
+append_figure eco electrical_violations $left
