@@ -14,21 +14,30 @@ FLAT_PARTITIONS := u_tap0 u_tap1 u_tap2 u_tap3
 # flat timing over the whole hierarchy
 FLAT := $(CHECKS)/flat_timing
 FLAT_FAULT := $(CHECKS)/flat_timing_fault
-TOP_SPEF := $(CHECKS)/parasitics/wdet_top.spef
-TAP_SPEF := $(TAP)/views/wdet_tap.spef
+FLAT_SPEF := $(CHECKS)/parasitics
 FLAT_NETLISTS := $(TOP)/final/wdet_top.v $(TAP)/final/wdet_tap.v
-FLAT_INPUTS := $(FLAT_NETLISTS) $(TOP_SPEF) $(TAP)/views/wdet_tap.lef scripts/flat_timing.tcl scripts/clock_arrivals.tcl
+FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach level,wdet_top wdet_tap,$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/$(level)/$(corner).spef)) \
+	$(TAP)/views/wdet_tap.lef scripts/flat_timing.tcl scripts/clock_arrivals.tcl
 
-# the top's wires, extracted as the partition's were for its views
-$(TOP_SPEF): $(TOP)/final.odb scripts/write_spef.tcl
-	@mkdir -p $(@D)
-	@CHECK_DB=$< CHECK_SPEF=$@ FLOW_PLATFORM=$(PLATFORM) $(call layout,scripts/write_spef.tcl,$(@:.spef=.log),$(CHECK_THREADS))
+# each level's wires at the sign-off's corners (maximum RC slow, minimum RC fast), from its final layout
+parasitics_environment = CHECK_DB=$(1) CHECK_CORNERS='$(CHECK_CORNERS)' CHECK_SPEF_DIR=$(2) \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_PLATFORM=$(PLATFORM)
+
+$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/wdet_top/$(corner).spef) &: $(TOP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
+	@mkdir -p $(FLAT_SPEF)/wdet_top
+	@$(call parasitics_environment,$<,$(FLAT_SPEF)/wdet_top) \
+	$(call layout,scripts/write_spef.tcl,$(FLAT_SPEF)/wdet_top.log,$(CHECK_THREADS))
+
+$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/wdet_tap/$(corner).spef) &: $(TAP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
+	@mkdir -p $(FLAT_SPEF)/wdet_tap
+	@$(call parasitics_environment,$<,$(FLAT_SPEF)/wdet_tap) \
+	$(call layout,scripts/write_spef.tcl,$(FLAT_SPEF)/wdet_tap.log,$(CHECK_THREADS))
 
 # one corner and mode a session; CHECK is slack or clocks: $(call flat_environment,CORNER,MODE,CHECK,PARTITION_SPEF,FOLDER)
 flat_environment = FLAT_CHECK=$(3) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP=wdet_top FLAT_PARTITIONS='$(FLAT_PARTITIONS)' \
 	FLAT_LEF='$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF)' \
 	FLAT_LIBERTY='$(CELL_LIBERTY_$(1)) $(MEMORY_LIBERTY_$(1))' FLAT_NETLISTS='$(FLAT_NETLISTS)' \
-	FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PARTITION_SPEF=$(4) FLAT_SDC=constraints/wdet_top.$(2).sdc \
+	FLAT_TOP_SPEF=$(FLAT_SPEF)/wdet_top/$(1).spef FLAT_PARTITION_SPEF=$(4) FLAT_SDC=constraints/wdet_top.$(2).sdc \
 	FLAT_REPORT=$(5)/$(1)_$(2)_$(3).rpt FLOW_PLATFORM=$(PLATFORM)
 
 flat-timing: $(FLAT_INPUTS)
@@ -36,14 +45,14 @@ flat-timing: $(FLAT_INPUTS)
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(TIMING_MODES),\
-	$(call check_session,$(call flat_environment,$(corner),$(mode),slack,$(TAP_SPEF),$(FLAT)),scripts/flat_timing.tcl,$(FLAT)/$(corner)_$(mode).log,flat timing))) \
+	$(call check_session,$(call flat_environment,$(corner),$(mode),slack,$(FLAT_SPEF)/wdet_tap/$(corner).spef,$(FLAT)),scripts/flat_timing.tcl,$(FLAT)/$(corner)_$(mode).log,flat timing))) \
 	exit $$status
 
 # the check must fail on partition wires of ten times their capacitance
 test-flat-timing: $(FLAT_INPUTS)
 	@echo "flat timing on partition parasitics with ten times their capacitance: slow corner, func mode"
 	@rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
-	@python3 tests/signoff_checks/scale_spef.py $(TAP_SPEF) $(FLAT_FAULT)/wdet_tap.spef 10
+	@python3 tests/signoff_checks/scale_spef.py $(FLAT_SPEF)/wdet_tap/slow.spef $(FLAT_FAULT)/wdet_tap.spef 10
 	@$(call flat_environment,slow,func,slack,$(FLAT_FAULT)/wdet_tap.spef,$(FLAT_FAULT)) \
 	$(call layout_to_fail,scripts/flat_timing.tcl,$(FLAT_FAULT)/slow_func.log,$(CHECK_THREADS))
 	@grep -h '^flat timing' $(FLAT_FAULT)/slow_func.log
@@ -101,7 +110,7 @@ clock-skew: $(TAP)/final.odb $(TOP)/final.odb $(FLAT_INPUTS) scripts/clock_skew.
 	$(foreach level,wdet_tap wdet_top,$(foreach corner,$(CHECK_CORNERS),\
 	$(call check_session,$(call skew_environment,$(level),$(corner),$(BUILD)/$(level)/final.odb),scripts/clock_skew.tcl,$(CLOCK_SKEW)/$(level)_$(corner).log,\(clock skew\|memory lead\)))) \
 	$(foreach corner,$(CHECK_CORNERS),\
-	$(call check_session,$(call flat_environment,$(corner),func,clocks,$(TAP_SPEF),$(CLOCK_SKEW)),scripts/flat_timing.tcl,$(CLOCK_SKEW)/flat_$(corner).log,flat clock)) \
+	$(call check_session,$(call flat_environment,$(corner),func,clocks,$(FLAT_SPEF)/wdet_tap/$(corner).spef,$(CLOCK_SKEW)),scripts/flat_timing.tcl,$(CLOCK_SKEW)/flat_$(corner).log,flat clock)) \
 	exit $$status
 
 # the check must fail on a partition with one register's clock pin left open

@@ -40,8 +40,9 @@ proc restore_technology_resistances {lef} {
   }
 }
 
-# one nominal extraction, written once and read at each corner with its capacitance scale
-proc annotate_corners {lef rules corners folder} {
+# one nominal extraction, written once and again at each corner with its
+# capacitance scale; returns the corners' files
+proc write_corner_parasitics {lef rules corners folder} {
   restore_technology_resistances $lef
   extract_parasitics -ext_model_file $rules
   file mkdir $folder
@@ -50,6 +51,7 @@ proc annotate_corners {lef rules corners folder} {
   set in [open $nominal]
   set text [read $in]
   close $in
+  set files {}
   foreach corner $corners {
     set scale [dict get $::extraction_capacitance_scale $corner]
     set scaled $text
@@ -60,6 +62,14 @@ proc annotate_corners {lef rules corners folder} {
     set out [open $file w]
     puts -nonewline $out $scaled
     close $out
+    dict set files $corner $file
+  }
+  return $files
+}
+
+# the corners' parasitics, each read for its corner
+proc annotate_corners {lef rules corners folder} {
+  dict for {corner file} [write_corner_parasitics $lef $rules $corners $folder] {
     read_spef -corner $corner $file
   }
 }
