@@ -207,3 +207,36 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - 24 passed, LVS clean; slack, electrical failed
      - route
+   * - r10
+     - 78b44b1 (layout unchanged at 63f4712)
+     - top
+     - GDS, routed repair on the sign-off's corners (three rounds)
+     - +0.153
+     - 0
+     - +0.139 fast
+     - none
+     - 0
+     - 17,731 cells without fill (16,598 before the repair)
+     - signoff_corners
+   * - t2
+     - 78b44b1
+     - top
+     - whole sign-off, extra DRC rules included (48.8 min)
+     - +0.214
+     - 0
+     - +0.139
+     - none
+     - 0
+     - SIGNOFF PASS, 30 checks passed
+     - signoff_corners
+   * - f10
+     - 63f4712 (layouts of e4a5747 and 78b44b1)
+     - flat chip
+     - own flat timing on the sign-off's corners
+     - +0.195
+     - 0
+     - +0.082 fast
+     - -
+     - -
+     - both modes, both corners
+     - signoff_corners

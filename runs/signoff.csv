@@ -15,3 +15,20 @@ wdet_tap,setup_slack_ns,0.220665
 wdet_tap,synth_cells,30872
 wdet_tap,timed_endpoints,22818
 wdet_tap,wire_length_um,1.83843e+06
+wdet_top,bench_cycles,6299
+wdet_top,bench_mpixels_per_s,532.54
+wdet_top,bench_workload_end_ns,100765
+wdet_top,bench_workload_start_ns,54137.8
+wdet_top,cell_area_um2,352436
+wdet_top,core_area_um2,1.27508e+06
+wdet_top,die_area_um2,9.0356e+06
+wdet_top,excepted_endpoints,596
+wdet_top,exceptions,18
+wdet_top,hold_slack_ns,0.138943
+wdet_top,max_delays_ns,20.74
+wdet_top,period_ns,7.407
+wdet_top,power_mw,129.812
+wdet_top,setup_slack_ns,0.213886
+wdet_top,synth_cells,10915
+wdet_top,timed_endpoints,16713
+wdet_top,wire_length_um,3.04852e+06

@@ -1,0 +1,137 @@
+Repair of the top on the sign-off's corners
+===========================================
+
+Runs t1 (layout of d230258), r10 (layout of 78b44b1), t2 (whole sign-off of
+the top on r10) and f10 (flat timing on r10).
+
+What failed
+-----------
+
+The top's whole sign-off run t1 failed ``slack`` and ``electrical`` at the
+slow corner, where the flow's last report had setup +0.509 ns and no
+electrical violation::
+
+  fail setup/func/slow_1p08V_125C: -0.157 ns, u_distributor.prev_delay1[12] to u_tap3/in_prev_right[12]
+  fail slew/func/slow_1p08V_125C: 7 pins over; worst u_distributor.in_cur_right[26]$_DFF_P_/SCE 2.851 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: rebuffer6696/Y 341.5 fF, u_fifo.evt_data[12]$_DFF_PP_/Q 317.4 fF (at most 300)
+
+The worst path ran from the distributor over 1.86 mm of one net, driven by a
+``sg13g2_buf_2``, to ``u_tap3``: 0.459 pF, 1.89 ns slew at the far pin and
+0.69 ns of wire delay at sign-off.
+
+Diagnosis
+---------
+
+Three differences between the flow's timing and sign-off's, found by timing
+the layout of t1 in one session with each set of parasitics:
+
+1. Capacitance. The sign-off's SPEF files of t1 carry ``*C_UNIT 1.12 PF``
+   at the slow corner and ``0.88 PF`` at the fast one, on one nominal
+   extraction; the flow timed nominal capacitance at both.
+2. Resistance. The platform's RC script (``set_layer_rc``) writes its
+   estimation resistances into the technology layers, and the extractor reads
+   them from there: vias of 2 ohm against the technology LEF's 20, and other
+   per-square values on Metal1 to Metal5. Sign-off reads the layout from its
+   DEF and LEF afresh and so extracts with the LEF's values. On the worst net
+   the flow's extraction gave 1,035 ohm and the sign-off's 3,075 ohm, for the
+   same 1,859 um of wire.
+3. Scan controls. The func and shift constraints hold ``scan_en`` and
+   ``scan_mode`` by case analysis; the timer then gives their nets no slew
+   and repair never sees them, while sign-off judges those nets' slew. All
+   seven slew pins of t1 were scan-enable pins of one net driven by a
+   ``sg13g2_buf_1`` over 1.2 mm (427 fF).
+
+.. list-table:: The layout of t1 timed in one session (slow-corner setup, fast-corner hold, ns)
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup
+     - Hold
+   * - flow's extraction (platform resistances, nominal capacitance)
+     - +0.508
+     - +0.137
+   * - the same, capacitance x 1.12 slow and x 0.88 fast
+     - -0.013
+     - not judged
+   * - technology LEF's resistances, capacitance x 1.12 / x 0.88
+     - -0.148
+     - +0.117
+   * - sign-off's own SPEF files of t1
+     - -0.157
+     - +0.088
+   * - sign-off (one corner a session)
+     - -0.157
+     - +0.055
+
+The third row is within 9 ps of sign-off's setup. Its hold reads 62 ps better
+than sign-off's: 29 ps between the two sets of parasitics and 33 ps between a
+session with both corners loaded and sign-off's one corner a session. The
+hold margin of 0.1 ns is larger than that gap; on r10 the flow and sign-off
+both read +0.139 ns.
+
+Fix
+---
+
+``scripts/extraction.tcl`` restores the technology LEF's resistances,
+extracts once with the kit's rules and writes each corner's SPEF with its
+capacitance scale. The top's routed repair stage (``flow/wdet_top/eco.tcl``)
+reads those parasitics, frees the scan controls of case analysis for the
+electrical repair and its report, repairs slew and capacitance (margin 15%),
+setup (margin 0.1 ns) and hold (margin 0.1 ns), legalizes, destroys the wires
+of every net whose pins were added, removed or moved, and routes those again.
+A round that leaves a violation is followed by one with a 10% wider
+electrical margin, three rounds at most. The final stage reports the same
+corners, with the constraints read again after the parasitics, since the port
+budgets count from the registers' mean clock arrival. The flat timing and
+flat clock checks read both levels' final layouts extracted the same way.
+
+The partition's flow still times the nominal extraction with the platform's
+resistances; its whole sign-off passed (run s3, setup +0.221 ns, hold
++0.078 ns), and the flat check f10 times its wires at the sign-off's corners.
+
+Figures after the fix
+---------------------
+
+.. list-table:: Top, routed repair of run r10 (flow's figures on the sign-off's corners, ns)
+   :header-rows: 1
+
+   * - Step
+     - Setup, slow
+     - Hold, fast
+     - Electrical violations
+     - Nets routed again
+   * - routed, before the repair
+     - -0.147
+     - -0.112
+     - 12
+     -
+   * - round 1 (margin 15%)
+     - +0.161
+     - +0.140
+     - 1 (310 fF on ``rebuffer2207/X``)
+     - 1,420
+   * - round 2 (margin 25%)
+     - +0.121
+     - +0.138
+     - 1
+     - 568
+   * - round 3 (margin 35%)
+     - +0.154
+     - +0.139
+     - 0
+     - 1,149
+   * - final report
+     - +0.153
+     - +0.139
+     - not reported
+     -
+
+The rounds added 1,133 cells to the top (16,598 to 17,731 without fill) and
+left no router violation. Sign-off's ``slack``, ``electrical`` and ``clocks``
+groups on r10 (``--only``, before the whole run t2): all passed, setup
++0.214 ns, hold +0.139 ns.
+
+Flat timing f10 (own check, both levels' final layouts at the sign-off's
+corners): setup +0.195 ns at the slow corner, hold +0.082 ns at the fast
+corner, both modes, no negative slack; before the fix (f8, nominal
+extraction) it read +0.288 ns and +0.039 ns.

@@ -19,25 +19,25 @@ frozen at commit 1613a57 (two later changes touch assertions only, see
 
 ## Status
 
-The partition is signed off: its whole sign-off run gives SIGNOFF PASS (run
-s3). The design as a whole is **not signed off**. The top's whole sign-off
-run on the layout of commit d230258 (run t1) passed 24 checks, among them
-bench, gatesim, equiv, rtl, crossings, routing, antenna, grid, power, ir,
-mutants, clocks and constraints, and failed two: ``slack`` (setup -0.157 ns
-at the slow corner on three endpoints of the tap 0 to tap 3 overlap path) and
-``electrical`` (slew and capacitance on a few pins at the slow corner). Both
-come from repairing the top on nominal extraction while sign-off times
-maximum RC; they stand in ``signoff/pending``. Its LVS is clean; its DRC had not
-finished when this commit was made.
+Both levels are signed off. The partition's whole sign-off run gives SIGNOFF
+PASS (run s3, layout of commit e4a5747), and so does the top's (run t2, layout
+of commit 78b44b1, 30 checks passed, DRC with the kit's extra rules
+included). The top's first whole run t1 had failed ``slack`` (-0.157 ns) and
+``electrical``, because the flow had repaired it on the nominal extraction
+with the platform's estimation resistances while sign-off times maximum RC
+with the technology LEF's resistances; the top's routed repair stage now
+repairs on the sign-off's corners (`runs/signoff_corners.rst`). One target is
+missed and listed in ``signoff/pending``: the top's utilization (34.8%
+against 55%).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s2 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
-| top sign-off | SIGNOFF PASS | 24 checks passed, slack and electrical failed, LVS clean, DRC unfinished | t1 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | t2 | met |
 | partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
-| top setup / hold, sign-off | no negative slack | setup -0.157 ns at the slow corner (+0.509 ns in the flow's nominal extraction), hold met | t1 | **missed**, listed in `signoff/pending` |
-| flat timing of the chip, both corners and modes | no negative slack | setup +0.288, hold +0.039 ns | own check, f8 | met |
+| top setup / hold, sign-off | no negative slack | +0.214 / +0.139 ns (t1 before the repair on the sign-off's corners: -0.157 ns setup) | t2 | met |
+| flat timing of the chip on the sign-off's corners, both modes | no negative slack | setup +0.195, hold +0.082 ns | own check, f10 | met |
 | setup after placement | at least -0.37 ns | partition +0.548, top +0.769 ns | r1 | met |
 | partition cells (plan) | about 19,000 | 30,876 (`UPDATE_INTERVAL` = 2) | r1 synthesis | over the plan, within the locked 38,000 |
 | top cells (plan) | about 14,000 | 10,932 | r1 synthesis | under the plan |
@@ -45,22 +45,28 @@ finished when this commit was made.
 | top utilization (partitions left out) | 55% | 34.8% at the floorplan | own check, r4 | **missed**, listed in `signoff/pending` |
 | channels between partitions | at most 40 um | 20.16 um | r4 | met |
 | outline | about 2.5:1 | 4,771.20 x 1,893.78 um, 2.52:1 | r4 | met |
-| static IR drop | 1.0% a level | partition 0.06% on VDD; the top passes the sign-off `ir` check (fed from its TopMetal2 pins) | s3, t1 | met |
+| static IR drop | 1.0% a level | partition 0.06% on VDD; the top passes the sign-off `ir` check (fed from its TopMetal2 pins) | s3, t2 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check | met |
 | scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check | met |
 | no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run | met |
-| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants` | met |
+| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants`, s3 and t2 | met |
 | kit update, setup margin before the ECO | | 0.415 ns left of 0.537 ns, 4,952 banned flip-flops a partition | k1 | measured; ECO not started |
 
-Figures come from the layouts of commit e4a5747 (partition) and d230258 (top,
-reset inputs buffered), with the RTL unchanged in the netlists since 1613a57, unless a row names an earlier run. Runs and their
-records are in `runs/`; short excerpts of the sign-off reports are in
+Figures come from the layouts of commit e4a5747 (partition) and 78b44b1
+(top; its DEF is rebuilt byte-identically at 63f4712), with the RTL unchanged
+in the netlists since 1613a57, unless a row names an earlier run. Runs and
+their records are in `runs/`; short excerpts of the sign-off reports are in
 `runs/excerpts/`.
 
-Open work, beyond the misses above: the kit-update ECO and its sign-off, the
+Open work, beyond the miss above: the kit-update ECO and its sign-off, the
 memory clocks' lead in the partition (0.42 to 0.60 ns at the slow corner
 against the plan's 0.8 ns; hold is met), and one known RTL weakness after an
-early line start (`doc/plan.rst`, section *RTL freeze*).
+early line start (`doc/plan.rst`, section *RTL freeze*). Known weaknesses of
+the flow: the partition's stages still time the nominal extraction with the
+platform's estimation resistances (its sign-off passed regardless), and the
+partition's hand-off timing views are written from that extraction; the top's
+routed repair reports its shift-mode scenes on the parasitics read before the
+repair.
 
 ## Running it
 
