@@ -44,11 +44,14 @@ early-top: $(TOP)/synth/wdet_top.v
 	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
 # every level from its sources to GDS, the sign-off command on each level, then
-# the project's own checks; make -k runs them all and reports every miss
+# the project's own checks; each part runs whatever an earlier one gave, and
+# the target fails if any part failed
 signoff: layout
-	signoff run signoff/wdet_tap.toml
-	signoff run signoff/wdet_top.toml
-	$(MAKE) scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial
+	@status=0; \
+	signoff run signoff/wdet_tap.toml || status=1; \
+	signoff run signoff/wdet_top.toml || status=1; \
+	$(MAKE) -k scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial || status=1; \
+	exit $$status
 
 ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
