@@ -1,4 +1,8 @@
-KIT_UPDATE := $(BUILD)/kit_update
+# the derived kit never lies inside the repository: with build/ a folder of the
+# checkout rather than a link out of it, it goes to a folder of its own under TMPDIR
+BUILD_RESOLVED := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))
+KIT_UPDATE_OUTSIDE := $(or $(TMPDIR),/tmp)/wdet-kit-update-$(shell printf %s '$(CURDIR)' | sha256sum | cut -c1-12)
+KIT_UPDATE := $(if $(filter $(CURDIR)/%,$(BUILD_RESOLVED)),$(KIT_UPDATE_OUTSIDE),$(BUILD)/kit_update)
 KIT_ARGUMENTS := --pdk-root $(PDK_ROOT) --flow-home $(FLOW_HOME)
 
 # derived kit
