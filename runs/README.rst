@@ -240,3 +240,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - both modes, both corners
      - signoff_corners
+   * - c1
+     - 63f4712 (own checks at 9ff30b8 and 6b116da)
+     - both
+     - make signoff from a clean checkout (83.5 min to the top's verdict)
+     - +0.221 / +0.214
+     - 0
+     - +0.078 / +0.139
+     - none
+     - 0
+     - partition SIGNOFF PASS; top 29 checks passed, record failed (no top rows in that commit's runs/signoff.csv); figures equal to s3 and t2
+     - signoff_corners
+   * - k2
+     - 9ff30b8 and 6b116da, layout of e4a5747
+     - partition
+     - kit-update trial, clean checkout
+     - +0.165 (from +0.288)
+     - 0
+     - +0.084 fast
+     - -
+     - -
+     - 5,020 banned flip-flops in the partition, 3,317 in the top
+     - kit_trial

@@ -126,3 +126,44 @@ typical corner was not timed. The derived technology LEF and cell LEF were not
 read, because the database keeps its own technology and extraction takes the
 capacitance from the rules alone. The memories' Liberty is unchanged by the
 kit update.
+
+Run k2: the frozen layout, from a clean checkout
+------------------------------------------------
+
+``make kit-trial`` in a clean checkout at commit 9ff30b8 with the derived
+kit's folder moved out of the checkout (commit 6b116da), on the partition's
+layout of e4a5747 (the one signed off in s3) and the top's of 78b44b1. Same
+derivation and same timing as k1 (the flow's nominal extraction at both
+corners, the platform's estimation resistances).
+
+.. list-table:: Partition, k2 (ns)
+   :header-rows: 1
+
+   * - Case
+     - Setup, slow
+     - Lost
+     - Hold, fast
+   * - installed kit
+     - +0.288
+     -
+     - +0.072
+   * - derived wire values, installed libraries
+     - +0.165
+     - 0.123
+     - +0.084
+   * - derived libraries, installed wire values
+     - +0.288
+     - 0.000
+     - +0.072
+   * - derived libraries and wire values
+     - +0.165
+     - 0.123
+     - +0.084
+
+Banned instances: 5,020 ``sg13g2_sdfrbpq_1`` in the partition (final layout
+and netlist alike) and 3,317 in the top's final netlist; none of the other
+banned cells. The partition loses 0.123 ns to the 12% capacitance on this
+layout, as k1 did on the older one. Its sign-off slack at maximum RC is
++0.221 ns (s3); the derived kit's slack at sign-off's corners was not timed;
+0.221 less the 0.123 ns lost here gives about +0.10 ns before the ECO, an
+estimate and not a run.

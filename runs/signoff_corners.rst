@@ -135,3 +135,25 @@ Flat timing f10 (own check, both levels' final layouts at the sign-off's
 corners): setup +0.195 ns at the slow corner, hold +0.082 ns at the fast
 corner, both modes, no negative slack; before the fix (f8, nominal
 extraction) it read +0.288 ns and +0.039 ns.
+
+From a clean checkout (run c1)
+------------------------------
+
+``make signoff`` in a fresh clone of commit 63f4712, with its build folder
+inside the clone and an empty HOME, rebuilt both levels from the sources and
+ran the sign-off command on each: the partition gave SIGNOFF PASS with the
+figures of s3, and the top passed 29 checks with t2's figures (setup
++0.21389 ns, hold +0.13894 ns, the same cell area, wire length and power) and
+failed ``record``, since that commit's ``runs/signoff.csv`` had no row for the
+top yet (they came in 9ff30b8). After updating the clone to 9ff30b8, the
+top's ``slack``, ``size`` and ``record`` groups passed (record 5 of 5).
+
+make then stopped before the own checks; they were run in the same clone:
+scan shift (4 partition chains, and 20 at the top with the partitions' inside, 0 wrong), the four-state run (0 unknown control
+outputs), flat timing f10's figures (setup +0.195, hold +0.082 ns),
+utilization (the top's listed miss, 34.8%), clock skew, TopMetal2 spacing,
+and the kit trial, which failed because the derived kit may not lie inside
+the checkout. Two fixes followed: make signoff runs every part whatever an
+earlier one gave (d8bf81c), and the derived kit goes outside a checkout whose
+build folder lies inside it (6b116da), after which the kit trial ran (k2).
+The whole make signoff was not run again after those two fixes.

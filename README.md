@@ -50,13 +50,20 @@ against 55%).
 | scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check | met |
 | no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run | met |
 | mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants`, s3 and t2 | met |
-| kit update, setup margin before the ECO | | 0.415 ns left of 0.537 ns, 4,952 banned flip-flops a partition | k1 | measured; ECO not started |
+| kit update, setup margin before the ECO | | frozen partition on the flow's nominal extraction: 0.165 ns left of 0.288 ns; 5,020 banned flip-flops a partition, 3,317 in the top | k2 | measured; ECO not started |
 
 Figures come from the layouts of commit e4a5747 (partition) and 78b44b1
 (top; its DEF is rebuilt byte-identically at 63f4712), with the RTL unchanged
 in the netlists since 1613a57, unless a row names an earlier run. Runs and
 their records are in `runs/`; short excerpts of the sign-off reports are in
 `runs/excerpts/`.
+
+`make signoff` ran from a clean checkout once (run c1, commit 63f4712): both
+levels rebuilt to GDS, the partition's sign-off passed with the figures of s3
+and the top's repeated t2's figures but failed ``record``, whose rows were
+committed afterwards; its own checks were then run one by one in that
+checkout, and two fixes to the target followed, after which the whole target
+was not run again (`runs/signoff_corners.rst`).
 
 Open work, beyond the miss above: the kit-update ECO and its sign-off, the
 memory clocks' lead in the partition (0.42 to 0.60 ns at the slow corner
