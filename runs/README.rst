@@ -262,3 +262,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - 5,020 banned flip-flops in the partition, 3,317 in the top
      - kit_trial
+   * - s4
+     - 286c95b, layout of e4a5747
+     - partition
+     - whole sign-off again (34.3 min), after a stray run emptied s3's report folder
+     - +0.221
+     - 0
+     - +0.078
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks, record 18 of 18 equal to s3
+     - signoff_corners
