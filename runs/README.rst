@@ -273,3 +273,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF PASS, 29 checks, record 18 of 18 equal to s3
      - signoff_corners
+   * - c2
+     - adf5cd6
+     - both
+     - make signoff from a clean checkout, empty HOME (102.8 min)
+     - +0.221 / +0.214
+     - 0
+     - +0.078 / +0.139
+     - none
+     - 0
+     - SIGNOFF PASS at both levels; every own check ran; the target fails on the listed utilization miss alone
+     - signoff_corners

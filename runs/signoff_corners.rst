@@ -156,4 +156,12 @@ and the kit trial, which failed because the derived kit may not lie inside
 the checkout. Two fixes followed: make signoff runs every part whatever an
 earlier one gave (d8bf81c), and the derived kit goes outside a checkout whose
 build folder lies inside it (6b116da), after which the kit trial ran (k2).
-The whole make signoff was not run again after those two fixes.
+
+Run c2 then ran the whole ``make signoff`` in a fresh clone of adf5cd6 (build
+folder inside the clone, empty HOME, 102.8 minutes): SIGNOFF PASS for the
+partition (28 checks) and the top (30 checks, DRC with the extra rules), both
+with the figures of s3 and t2; scan shift 4 and 20 chains with 0 wrong; the
+four-state run with 0 unknown control outputs; flat timing with no negative
+slack in either mode at either corner; clock skew, TopMetal2 spacing and the
+kit trial (k2's figures) ran. The only failing part was utilization (the top's
+34.8%, listed in ``signoff/pending``), so the target exits non-zero.

@@ -58,12 +58,10 @@ in the netlists since 1613a57, unless a row names an earlier run. Runs and
 their records are in `runs/`; short excerpts of the sign-off reports are in
 `runs/excerpts/`.
 
-`make signoff` ran from a clean checkout once (run c1, commit 63f4712): both
-levels rebuilt to GDS, the partition's sign-off passed with the figures of s3
-and the top's repeated t2's figures but failed ``record``, whose rows were
-committed afterwards; its own checks were then run one by one in that
-checkout, and two fixes to the target followed, after which the whole target
-was not run again (`runs/signoff_corners.rst`).
+`make signoff` ran in full from a clean checkout of commit adf5cd6 (run c2,
+103 minutes): both levels rebuilt to GDS, SIGNOFF PASS at both with the
+figures of s3 and t2, and every own check ran; the target exits non-zero on
+the one listed miss, the top's utilization (`runs/signoff_corners.rst`).
 
 Open work, beyond the miss above: the kit-update ECO and its sign-off, the
 memory clocks' lead in the partition (0.42 to 0.60 ns at the slow corner
