@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wdet_model import (ADDR_BOUND, ADDR_ENABLE, ADDR_EVENTS, ADDR_FIFO_DROPS, ADDR_FLAT, ADDR_FRAMING, ADDR_ID,
                         ADDR_K, ADDR_LINES, ADDR_MERGE_DROPS, ADDR_STATUS, ADDR_TAP_SEL, ADDR_THRESH, ADDR_TRAIN,
-                        CLASSES, COLUMNS, GROUPS, TAPS, Detector, Entry, pack_pixels)
+                        CLASSES, COLUMNS, GROUPS, TAPS, Detector, Entry, PartitionSettings, classify, pack_pixels)
 
 COMMAND = "python3 model/gen_cases.py"
 TAIL_CYCLES = 64
@@ -132,7 +132,9 @@ files wherever possible.
   scored as usual. A group with one line-start input high starts no line.
 * Columns of a cut line that never arrived keep the line store's older row,
   and the last pixel before the cut takes itself as its right neighbour. The
-  ``framing`` case keeps the reference image uniform, so neither choice shows.
+  ``framing`` case varies the reference image only in columns 0 to 15, cuts no
+  line there and keeps column 0 of a line that starts early at the level of
+  the rest, so neither choice shows.
 * The line number and ``LINES`` count every line start, scored or not.
   ``ENABLE`` restarts the missing-row rule at the line where it takes effect.
 * The region is the highest ``n`` with ``BOUND[n]`` at or below the column
@@ -622,6 +624,17 @@ def case_fifo_full():
 
 
 FRAMING_LEVEL = 100
+FRAMING_CLASS = 0x60
+EDGE_COLUMNS = 16
+EDGE_LEVELS = (40, 70, 100, 130, 160, 190)
+
+# rows r-2 keep well away from the background level and scored rows within FLAT of it, so that the background
+# read as row r-2 clears the vertical bit of every column
+EDGE_FAR_LEVELS = (40, 70, 130, 160, 190)
+EDGE_NEAR_LEVELS = (92, 96, 100, 104, 108)
+
+# groups received before each early line start, ending on every byte lane of a line store word
+EARLY_CUTS = (6, 259, 389, 604, 1023)
 
 
 def framing_line(rng, defects):
@@ -632,8 +645,51 @@ def framing_line(rng, defects):
     return image
 
 
+def framing_entry(cls):
+    if cls == FRAMING_CLASS:
+        return UNIT_ENTRY
+    return Entry(1024 + 32 * cls, 0, 1024)
+
+
+def edge_row(rng, levels):
+    return [rng.choice(levels) for _ in range(EDGE_COLUMNS)]
+
+
+def edge_line(row, defects=False):
+    image = Image()
+    flat_groups(image, 0, GROUPS - 1, FRAMING_LEVEL)
+    for column, value in enumerate(row):
+        image.set_intensity(column, value)
+        if defects:
+            image.difference[column] = [5, 5]
+    return image
+
+
+def edge_classes(above2, above, row):
+    def value(values, column):
+        return values[column] if column < EDGE_COLUMNS else FRAMING_LEVEL
+
+    flat = PartitionSettings().flat
+    classes = []
+    for column in range(EDGE_COLUMNS):
+        columns = (max(column - 1, 0), column, column + 1)
+        window = [[value(values, x) for x in columns] for values in (above2, above, row)]
+        classes.append(classify(window, flat))
+    return classes
+
+
+def check_early_start(count, above2, above, row):
+    # every other line store word holds the background level, so row r-2 read from any of them must change every class
+    right = edge_classes(above2, above, row)
+    wrong = edge_classes([FRAMING_LEVEL] * EDGE_COLUMNS, above, row)
+    same = [column for column in range(EDGE_COLUMNS) if right[column] == wrong[column]]
+    if same:
+        raise SystemExit("framing: after the cut at %d groups a wrong row r-2 keeps the class of columns %s"
+                         % (count, same))
+
+
 def case_framing():
-    case = Case("framing", 707, "valids differing, line starts differing, early line start, valid falling, groups outside a line", tap_read=2)
+    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2", tap_read=2)
     rng = case.rng
     thresholds(case, [0x0040] * 16)
     case.setting(ADDR_K, 4)
@@ -676,8 +732,25 @@ def case_framing():
     case.cycle(0x5, *quiet[0])
     case.idle(14)
     case.line(framing_line(rng, (20, 1000)), gap=14)
-    case.load_seen()
-    case.check_classes = sorted(case.entries)
+
+    # early line starts, each new line with events in columns 0 to 15 whose classes need rows r-1 and r-2.
+    # column 0 of the new line stays at the background level, because it is the right neighbour of the last pixel
+    # before the cut in one reading and not in the other.
+    for count in EARLY_CUTS:
+        above2 = edge_row(rng, EDGE_FAR_LEVELS)
+        above = edge_row(rng, EDGE_LEVELS)
+        row = [FRAMING_LEVEL] + edge_row(rng, EDGE_NEAR_LEVELS)[1:]
+        check_early_start(count, above2, above, row)
+        case.line(edge_line(above2), gap=14)
+        groups = edge_line(above).groups()
+        for group in range(count):
+            case.cycle(0xF if group == 0 else 0x5, *groups[group])
+        case.line(edge_line(row, defects=True), gap=14)
+
+    # every class is loaded, so that a wrong class still scores, and with its own score
+    for cls in range(CLASSES):
+        case.entries[cls] = framing_entry(cls)
+    case.check_classes = sorted(case.classes_seen())
     return case
 
 
