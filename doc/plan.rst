@@ -539,14 +539,14 @@ RTL freeze
 The RTL is frozen at commit 1613a57, the last commit that changed ``rtl/``.
 The outline above is the one that the frozen RTL's measured areas give. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records. Two such changes have been made,
-both for a failing gate-level sign-off run and neither changing logic: an
+test, and is recorded in the run records. Three such changes have been made.
+Two were for a failing gate-level sign-off run and change no logic: an
 assertion moved from the class loop to its unit bench (commit 128e043), and
 the memory wrapper's collision check started at the first idle edge (commit
-e0e5b2b).
+e0e5b2b). The third mends the line store after an early line start, which the
+``framing`` run showed: the new line's group 0 reads word 0 of the line store
+itself, so rows r-1 and r-2 of columns 0 to 15 come from the right word.
 
-One weakness of the frozen RTL is known. After a line start that comes early,
-the partition does not fetch the first word of its line store again, so row
-``r-2`` of columns 0 to 15 of the new line comes from another word, although
-that row was stored whole. The classes of those 16 pixels can be wrong after
-such a framing error. No bench run covers it.
+One weakness is known. After a line cut after exactly 4 or 5 groups, row r-1
+of columns 0 to 15 of the next line is read before the cut line's word 0 is
+written, so it holds the older line. No bench run covers it.

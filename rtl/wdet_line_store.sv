@@ -23,11 +23,15 @@ module wdet_line_store (
   logic             read_request;
   logic [7:0]       read_address_next;
   logic [7:0]       read_address;
+  logic             first_group;
+  logic [7:0]       port_address;
   logic [7:0]       write_address;
   logic [3:0][7:0]  write_word;
   logic [3:0]       lane_clk;
   logic [1:0]       write_next;
   logic [1:0]       read_enable;
+  logic [1:0]       first_read;
+  logic [1:0]       port_enable;
   logic [1:0]       write_enable;
   logic [1:0]       read_done;
   logic [1:0]       capture_clk;
@@ -82,6 +86,11 @@ module wdet_line_store (
     write_address <= stage2_group[9:2];
   end
 
+  // group 0 reads word 0 in its own stage 1 cycle, past the read registers,
+  // because after an early line start no earlier cycle knows that word 0 is needed
+  assign first_group = stage1_valid && stage1_group == 10'd0;
+  assign port_address = first_group ? 8'd0 : read_address;
+
   // memory banks
   for (genvar bank = 0; bank < 2; bank++) begin : bank_gen
     // after a line cut at group 3 the first fetch of word 0 meets its write and is dropped, and the second fetch reads the new word
@@ -90,18 +99,21 @@ module wdet_line_store (
       read_enable[bank] <= mem_enable && read_request && !(write_next[bank] && stage2_group[9:2] == read_address_next);
     end
 
+    assign first_read[bank] = mem_enable && !(write_enable[bank] && write_address == 8'd0);
+    assign port_enable[bank] = first_group ? first_read[bank] : read_enable[bank];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_done[bank] <= 1'b0;
       end else begin
-        read_done[bank] <= read_enable[bank];
+        read_done[bank] <= port_enable[bank];
       end
     end
 
     wdet_sram_2p u_memory (
       .clk(clk),
-      .a_en(read_enable[bank]),
-      .a_addr(read_address),
+      .a_en(port_enable[bank]),
+      .a_addr(port_address),
       .a_rdata(read_word[bank]),
       .b_en(write_enable[bank]),
       .b_write(1'b1),
