@@ -80,7 +80,7 @@ $(TAP)/place.odb $(TAP)/place.v &: $(TAP)/place.stamp
 	@$(TAP_ENV) $(call layout,flow/wdet_tap/place.tcl,$(TAP)/place.log,$(PLACEMENT_THREADS))
 
 $(TAP)/abstract.stamp: $(TAP)/place.odb FORCE
-	$(call write_stamp,$< $(TAP_SDC_FUNC) $(FLOW_LIBRARY) flow/wdet_tap/abstract.tcl,$(CORNERS))
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(FLOW_LIBRARY) flow/wdet_tap/abstract.tcl scripts/extraction.tcl,$(CORNERS))
 
 $(TAP)/abstract/wdet_tap.lef: $(TAP)/abstract.stamp
 	@echo "abstract: wdet_tap, corners $(CORNERS)"
@@ -106,17 +106,24 @@ $(TAP)/route.odb: $(TAP)/route.stamp
 	@echo "routing: wdet_tap"
 	@$(TAP_ENV) $(call layout,flow/wdet_tap/route.tcl,$(TAP)/route.log,$(ROUTING_THREADS))
 
-$(TAP)/final.stamp: $(TAP)/route.odb FORCE
-	$(call write_stamp,$< $(TAP_TIMING) flow/wdet_tap/final.tcl $(TAP_GDS) $(GDS_MERGE_FILES))
+$(TAP)/eco.stamp: $(TAP)/route.odb FORCE
+	$(call write_stamp,$< $(TAP_TIMING) flow/eco.tcl scripts/extraction.tcl)
+
+$(TAP)/eco.odb: $(TAP)/eco.stamp
+	@echo "routed repair on the sign-off's corners: wdet_tap"
+	@FLOW_SETUP=flow/wdet_tap/setup.tcl $(TAP_ENV) $(call layout,flow/eco.tcl,$(TAP)/eco.log,$(ROUTING_THREADS))
+
+$(TAP)/final.stamp: $(TAP)/eco.odb FORCE
+	$(call write_stamp,$< $(TAP_TIMING) flow/final.tcl scripts/extraction.tcl $(TAP_GDS) $(GDS_MERGE_FILES))
 
 $(TAP)/final.odb $(TAP)/final/wdet_tap.def $(TAP)/final/wdet_tap.v $(TAP)/final/wdet_tap.gds &: $(TAP)/final.stamp
 	@echo "final: wdet_tap"
 	@rm -rf $(TAP)/final && mkdir -p $(TAP)/final
-	@$(TAP_ENV) $(call layout,flow/wdet_tap/final.tcl,$(TAP)/final.log,$(LAYOUT_THREADS))
+	@FLOW_SETUP=flow/wdet_tap/setup.tcl $(TAP_ENV) $(call layout,flow/final.tcl,$(TAP)/final.log,$(LAYOUT_THREADS))
 	@$(call merge_gds,$(TAP)/final/wdet_tap.def,$(TECH_LEF) $(TAP_LEF),$(TAP_GDS),wdet_tap,$(TAP)/final/wdet_tap.gds)
 
 $(TAP)/views.stamp: $(TAP)/final.odb FORCE
-	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_LIBERTY_slow) $(TAP_LIBERTY_typ) $(TAP_LIBERTY_fast) $(TAP_SCRIPTS) flow/wdet_tap/abstract.tcl,$(CORNERS))
+	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_LIBERTY_slow) $(TAP_LIBERTY_typ) $(TAP_LIBERTY_fast) $(TAP_SCRIPTS) flow/wdet_tap/abstract.tcl scripts/extraction.tcl,$(CORNERS))
 
 # each corner's timing view comes from a session with that corner alone
 $(TAP)/views/wdet_tap.lef: $(TAP)/views.stamp
@@ -151,6 +158,7 @@ place-tap: $(TAP)/place.odb
 abstract-tap: $(TAP)/abstract/wdet_tap.lef
 cts-tap: $(TAP)/cts.odb
 route-tap: $(TAP)/route.odb
+eco-tap: $(TAP)/eco.odb
 final-tap: $(TAP)/final/wdet_tap.gds
 views-tap: $(TAP)/views/wdet_tap.lef
 
@@ -218,19 +226,19 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	@$(TOP_ENV) $(call layout,flow/wdet_top/route.tcl,$(TOP)/route.log,$(ROUTING_THREADS))
 
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/eco.tcl scripts/extraction.tcl)
+	$(call write_stamp,$< $(TOP_TIMING) flow/eco.tcl scripts/extraction.tcl)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	@echo "routed repair on the sign-off's corners: wdet_top"
-	@$(TOP_ENV) $(call layout,flow/wdet_top/eco.tcl,$(TOP)/eco.log,$(ROUTING_THREADS))
+	@FLOW_SETUP=flow/wdet_top/setup.tcl $(TOP_ENV) $(call layout,flow/eco.tcl,$(TOP)/eco.log,$(ROUTING_THREADS))
 
 $(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/final.tcl scripts/extraction.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
+	$(call write_stamp,$< $(TOP_TIMING) flow/final.tcl scripts/extraction.tcl $(TOP_GDS) $(GDS_MERGE_FILES))
 
 $(TOP)/final.odb $(TOP)/final/wdet_top.def $(TOP)/final/wdet_top.v $(TOP)/final/wdet_top.gds &: $(TOP)/final.stamp
 	@echo "final: wdet_top"
 	@rm -rf $(TOP)/final && mkdir -p $(TOP)/final
-	@$(TOP_ENV) $(call layout,flow/wdet_top/final.tcl,$(TOP)/final.log,$(LAYOUT_THREADS))
+	@FLOW_SETUP=flow/wdet_top/setup.tcl $(TOP_ENV) $(call layout,flow/final.tcl,$(TOP)/final.log,$(LAYOUT_THREADS))
 	@$(call merge_gds,$(TOP)/final/wdet_top.def,$(TECH_LEF) $(TOP_LEF),$(TOP_GDS),wdet_top,$(TOP)/final/wdet_top.gds)
 
 synth-top: $(TOP)/synth/wdet_top.v
@@ -264,5 +272,5 @@ pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
 
 FORCE:
 
-.PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
+.PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap eco-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top layout check-floorplan-top flow pictures FORCE

@@ -15,9 +15,18 @@ proc set_timing_modes {corners} {
   set_mode shift
   read_constraints $::env(FLOW_SDC_SHIFT)
   foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty $::env(FLOW_LIBERTY_[string toupper $corner])
+    define_shift_scene $corner
   }
   set_mode func
+}
+
+# a shift scene reads parasitics by name, and a new name replaces them
+proc define_shift_scene {corner {parasitics ""}} {
+  set options [list -mode shift -liberty $::env(FLOW_LIBERTY_[string toupper $corner])]
+  if {$parasitics ne ""} {
+    lappend options -spef $parasitics
+  }
+  define_scene shift_$corner {*}$options
 }
 
 # port budgets count from the registers' mean arrival once the tree stands, so both modes read their constraints again
@@ -37,8 +46,7 @@ proc report_stage_figures {stage} {
   set file $::env(FLOW_RESULTS)/reports/$stage.figures.rpt
   file mkdir [file dirname $file]
   set out [open $file w]
-  foreach scene [sta::scenes] {
-    set name [$scene name]
+  foreach name [lsort -unique [lmap scene [sta::scenes] {$scene name}]] {
     puts $out [format "%-12s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" $name \
       [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
       [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]

@@ -3,6 +3,7 @@ foreach library [glob $here/../lib/*.tcl] {
   source $library
 }
 source $here/setup.tcl
+source $here/../../scripts/extraction.tcl
 
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_ABSTRACT_STAGE)
@@ -17,17 +18,19 @@ set sdc $out_dir/$design.model.sdc
 write_constraints_without $::env(FLOW_SDC_FUNC) set_driving_cell $sdc
 set ::clock_tree_built $routed
 read_constraints $sdc
-source $::env(FLOW_PLATFORM)/setRC.tcl
+
+# a routed view times the sign-off's parasitics at its corner, and its port
+# budgets count from the registers' clock arrival on those wires
 if {$routed} {
-  extract_for_timing
+  set parasitics [write_corner_parasitics $::env(FLOW_TECH_LEF) $::env(FLOW_PLATFORM)/rcx_patterns.rules $corner $out_dir/parasitics_$corner]
+  read_spef [dict get $parasitics $corner]
+  read_constraints $sdc
 } else {
+  source $::env(FLOW_PLATFORM)/setRC.tcl
   estimate_parasitics -placement
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-  if {$routed} {
-    write_spef $out_dir/$design.spef
-  }
 }

@@ -41,6 +41,8 @@ set clock_layers Metal2-Metal5
 
 # scan
 set scan_enable scan_en
+# the ports that the func constraints hold low by case analysis
+set scan_controls {scan_en scan_mode}
 set scan_band_height 30.24
 set scan_output_buffer sg13g2_buf_2
 set scan_chains {
@@ -65,6 +67,12 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_segment 250
 # the memories' inputs need hold margin beyond what the corners show
 set hold_margin 0.1
+# the routed repair works on the sign-off's parasitics, where a net routed
+# again after a repair can still lose some tens of ps
+set setup_margin 0.1
+# routed repair rounds at most, each with a wider electrical margin than the last
+set eco_rounds 3
+set electrical_margin_step 10
 
 # global routing and antennas
 # metal2 crowding slows detailed routing most, so global routing leaves it the widest share
