@@ -1,5 +1,11 @@
 proc place_level {density chains band_height scan_buffer} {
   global_placement -timing_driven -density $density
+
+  # synthesis leaves one tie cell of each kind, whose nets span the level; a
+  # tie cell beside each load keeps constants out of the routing (at the top,
+  # 60 to 77 such nets crossed the strip beside its memories)
+  repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+  repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
   save_stage global_place
   estimate_parasitics -placement
   report_stage_timing global_place
