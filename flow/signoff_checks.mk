@@ -9,6 +9,8 @@ check_session = if ( $(1) $(call layout,$(2),$(3),$(CHECK_THREADS)) ) > /dev/nul
 
 TIMING_MODES := func shift
 CHECK_CORNERS := slow fast
+# flat timing at every corner that sign-off times
+FLAT_CORNERS := slow typ fast
 FLAT_PARTITIONS := u_tap0 u_tap1 u_tap2 u_tap3
 
 # flat timing over the whole hierarchy
@@ -16,19 +18,19 @@ FLAT := $(CHECKS)/flat_timing
 FLAT_FAULT := $(CHECKS)/flat_timing_fault
 FLAT_SPEF := $(CHECKS)/parasitics
 FLAT_NETLISTS := $(TOP)/final/wdet_top.v $(TAP)/final/wdet_tap.v
-FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach level,wdet_top wdet_tap,$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/$(level)/$(corner).spef)) \
+FLAT_INPUTS := $(FLAT_NETLISTS) $(foreach level,wdet_top wdet_tap,$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF)/$(level)/$(corner).spef)) \
 	$(TAP)/views/wdet_tap.lef scripts/flat_timing.tcl scripts/clock_arrivals.tcl
 
 # each level's wires at the sign-off's corners (maximum RC slow, minimum RC fast), from its final layout
-parasitics_environment = CHECK_DB=$(1) CHECK_CORNERS='$(CHECK_CORNERS)' CHECK_SPEF_DIR=$(2) \
+parasitics_environment = CHECK_DB=$(1) CHECK_CORNERS='$(FLAT_CORNERS)' CHECK_SPEF_DIR=$(2) \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_PLATFORM=$(PLATFORM)
 
-$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/wdet_top/$(corner).spef) &: $(TOP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
+$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF)/wdet_top/$(corner).spef) &: $(TOP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
 	@mkdir -p $(FLAT_SPEF)/wdet_top
 	@$(call parasitics_environment,$<,$(FLAT_SPEF)/wdet_top) \
 	$(call layout,scripts/write_spef.tcl,$(FLAT_SPEF)/wdet_top.log,$(CHECK_THREADS))
 
-$(foreach corner,$(CHECK_CORNERS),$(FLAT_SPEF)/wdet_tap/$(corner).spef) &: $(TAP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
+$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF)/wdet_tap/$(corner).spef) &: $(TAP)/final.odb scripts/write_spef.tcl scripts/extraction.tcl
 	@mkdir -p $(FLAT_SPEF)/wdet_tap
 	@$(call parasitics_environment,$<,$(FLAT_SPEF)/wdet_tap) \
 	$(call layout,scripts/write_spef.tcl,$(FLAT_SPEF)/wdet_tap.log,$(CHECK_THREADS))
@@ -41,11 +43,27 @@ flat_environment = FLAT_CHECK=$(3) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP=wdet
 	FLAT_REPORT=$(5)/$(1)_$(2)_$(3).rpt FLOW_PLATFORM=$(PLATFORM)
 
 flat-timing: $(FLAT_INPUTS)
-	@echo "flat timing: wdet_top with four wdet_tap, both modes at both corners"
+	@echo "flat timing: wdet_top with four wdet_tap, both modes at every corner"
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TIMING_MODES),\
 	$(call check_session,$(call flat_environment,$(corner),$(mode),slack,$(FLAT_SPEF)/wdet_tap/$(corner).spef,$(FLAT)),scripts/flat_timing.tcl,$(FLAT)/$(corner)_$(mode).log,flat timing))) \
+	exit $$status
+
+# the same paths through the partitions' timing views, as the top's sign-off
+# times them, to compare with the flat run
+VIEW_TIMING := $(CHECKS)/view_timing
+view_environment = $(call flat_environment,$(1),$(2),slack,,$(VIEW_TIMING)) \
+	FLAT_NETLISTS=$(TOP)/final/wdet_top.v FLAT_LIBERTY='$(CELL_LIBERTY_$(1)) $(TAP)/views/wdet_tap_$(1).lib $(MEMORY_LIBERTY_$(1))' \
+	FLAT_LEF='$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF) $(TAP)/views/wdet_tap.lef'
+
+view-timing: $(FLAT_INPUTS)
+	@echo "timing through the partition's views: wdet_top, both modes at every corner"
+	@rm -rf $(VIEW_TIMING) && mkdir -p $(VIEW_TIMING)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	$(call check_session,$(call view_environment,$(corner),$(mode)),scripts/flat_timing.tcl,$(VIEW_TIMING)/$(corner)_$(mode).log,flat timing)\
+	grep -q 'top-level paths' $(VIEW_TIMING)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
 	exit $$status
 
 # the check must fail on partition wires of ten times their capacitance

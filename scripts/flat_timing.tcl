@@ -23,8 +23,12 @@ foreach netlist $::env(FLAT_NETLISTS) {
 # the hierarchy stays, so that each partition's parasitics can be read under its instance
 link_design -hier $::env(FLAT_TOP)
 
+# with the partitions' timing views in place of their netlists there are no partition wires to read
 proc read_parasitics {} {
   read_spef $::env(FLAT_TOP_SPEF)
+  if {$::env(FLAT_PARTITION_SPEF) eq ""} {
+    return
+  }
   foreach partition $::env(FLAT_PARTITIONS) {
     read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
   }
@@ -126,6 +130,40 @@ proc worst_slack_from {objects side} {
 foreach {origin objects} [list ports [all_inputs -no_clocks] registers [all_registers -clock_pins]] {
   say "$name: from $origin: setup wns [worst_slack_from $objects max] ns, hold wns [worst_slack_from $objects min] ns"
 }
+
+# the paths that the top's sign-off times through the partitions' views: those
+# through a partition's pins and those that end at the top's own cells or
+# ports. Only those launched by registers are compared, since a port's budget
+# counts from the mean arrival of all registers, which differs between the two.
+proc worst_slack_of {side args} {
+  set slacks [lmap path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {get_property $path slack}]
+  if {![llength $slacks]} {
+    return none
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+proc worst_top_slack {partitions side} {
+  set boundary [get_pins -of_objects [get_cells $partitions]]
+  set top_ends [all_outputs]
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    if {![in_partition [get_full_name $pin] $partitions]} {
+      lappend top_ends $pin
+    }
+  }
+  set slacks {}
+  set launch [list -from [all_registers -clock_pins]]
+  foreach paths [list [list {*}$launch -through $boundary] [list {*}$launch -to $top_ends]] {
+    set slack [worst_slack_of $side {*}$paths]
+    if {$slack ne "none"} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    error "no top-level path found"
+  }
+  format %.3f [tcl::mathfunc::min {*}$slacks]
+}
+say "$name: top-level paths from registers: setup wns [worst_top_slack $partitions max] ns, hold wns [worst_top_slack $partitions min] ns"
 
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   say "$name: no negative slack"
