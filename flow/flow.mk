@@ -274,3 +274,23 @@ FORCE:
 
 .PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap eco-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top layout check-floorplan-top flow pictures FORCE
+
+# what crosses the top's south strip: a global route that keeps its overflow, and a count of the
+# nets across vertical cuts of the strip by class
+STRIP_CENSUS := $(BUILD)/strip_census
+
+$(STRIP_CENSUS)/global_route.odb: $(TOP)/cts.odb scripts/strip_global_route.tcl
+	@echo "global route for the strip census: wdet_top"
+	@mkdir -p $(STRIP_CENSUS)
+	@$(TOP_ENV) STRIP_OUT=$(STRIP_CENSUS) $(call layout,scripts/strip_global_route.tcl,$(STRIP_CENSUS)/global_route.log,$(ROUTING_THREADS))
+
+strip-census: $(STRIP_CENSUS)/global_route.odb scripts/strip_census.tcl scripts/strip_congestion_map.py
+	@echo "strip census: wdet_top"
+	@CENSUS_DB=$(STRIP_CENSUS)/global_route.odb CENSUS_REPORT=$(STRIP_CENSUS)/strip_census.tsv \
+	CENSUS_NETS=$(STRIP_CENSUS)/strip_census_nets.txt CENSUS_CONGESTION=$(STRIP_CENSUS)/global_route.congestion.rpt \
+	$(TOP_ENV) $(call layout,scripts/strip_census.tcl,$(STRIP_CENSUS)/strip_census.log,$(LAYOUT_THREADS))
+	@grep -h '^census' $(STRIP_CENSUS)/strip_census.log | tail -n 5
+	@python3 scripts/strip_congestion_map.py --congestion $(STRIP_CENSUS)/global_route.congestion.rpt \
+	  --def $(STRIP_CENSUS)/global_route.def --lef $(TOP_LEF) --out $(STRIP_CENSUS)/strip_congestion.png
+
+.PHONY: strip-census
