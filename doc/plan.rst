@@ -485,22 +485,37 @@ height on the west; with the plan's 270 um the die would be about 1.8:1 at
 the measured cell area. The partition's pins lie on the west third of its
 south edge, and its signals use Metal1 to Metal5.
 
-The die is 4,771.20 x 1,893.78 um (2.52:1) and the top's core 4,751.04 x
-1,871.10 um. The four partitions stand in a row across the north with
-channels of 20.16 um, ``u_tap0`` at the west. A strip of 272.16 um along the
-south holds the input capture, distributor, merger, event FIFO and loader,
-with the AHB-Lite registers at its west end. The two FIFO memories lie at the
-strip's south side with their pins facing north, under the memory columns of
-``u_tap1`` and ``u_tap2``, which carry no partition pins. The pixel pins run
-along the south edge in bus-bit order, test and reference alternating, and
-the AHB-Lite and scan pins are on the west edge.
+The die is 4,771.20 x 1,810.62 um (2.64:1) and the top's core 4,751.04 x
+1,787.94 um. The four partitions stand in a row across the north with
+channels of 20.16 um, ``u_tap0`` at the west. ``u_tap0`` is mirrored about
+its vertical axis, so that its pins lie on the east third of its south edge,
+facing those of ``u_tap1`` across their channel. A strip of 189.00 um along
+the south holds the input capture, distributor, merger, event FIFO, loaders,
+settings and AHB-Lite registers. The two FIFO memories lie at the strip's
+south side with their pins facing north, at its two ends, below the pin-free
+parts of ``u_tap0`` (west) and ``u_tap3`` (east), with a keep-out of 10 um on
+their inner sides. The pixel pins run along the south edge in bus-bit order,
+test and reference alternating; those above a FIFO memory are on TopMetal1.
+Each half of the event data has its pins beside the FIFO memory that holds
+it (bits 0 to 31 at the west, 32 to 63 at the east), and the valids, line
+starts, event handshake, pixel clock and reset are at the middle of the south
+edge. The AHB-Lite and scan pins are on the west edge beside the strip, on
+Metal5, which alone runs over the west memory there.
 
-The strip's height is set by routing, not by its cells. Some 1,236 nets
-cross the strip beside the FIFO memories, where only Metal3 and Metal5 run
-horizontally, and with the first estimate of 193 um the router counted 770
-tracks there. With 25 rows above the memories the top routes clean, but its
-utilization at the floorplan is 34.8% (partitions left out of cells and core
-alike) against the 55% target.
+The strip's height is set by routing, not by its cells. Only Metal3 and
+Metal5 run horizontally in it, and over a FIFO memory only Metal5. A count of
+the nets that cross the strip (run record *Nets across the south strip*) showed that with the
+memories under ``u_tap1`` and ``u_tap2`` the nets that the pins alone force
+across the memories outnumber the tracks there at any strip near the area
+goal, so the memories moved to the ends, where the fewest nets cross. With
+tie cells beside their loads, the event data pins split by memory and
+Metal3's global-routing adjustment at 0.3, the middle of the strip still
+needed about 660 tracks against the 578 that 170 um gives, and the strip was
+set to 189 um, where the router leaves 4,844 gcell edges over their adjusted
+capacity (10,052 tracks, against 23,145 for the earlier 272 um strip). The
+top's utilization at the floorplan is then 48.6% (partitions left out of
+cells and core alike) against the 55% target, and the die is 8.64 mm2
+against the goal of 8.56 mm2.
 
 Power grid
 ----------

@@ -25,7 +25,7 @@ set targets {
   wdet_top {
     utilization 0.55
     utilization_growth 0.08
-    halo 40
+    halo 10
     top_layer TopMetal1
     supply_pin_layer TopMetal2
     chains {pix_clk {16 17 18} hclk {19}}
@@ -57,8 +57,9 @@ set macros [lmap instance [$block getInsts] {
 if {$core_utilization != [dict get $target utilization]} {
   miss "setting: core utilization $core_utilization, plan [dict get $target utilization]"
 }
-if {$macro_halo < [dict get $target halo]} {
-  miss "setting: macro halo $macro_halo um, plan [dict get $target halo] um"
+set halo [expr {$level eq "wdet_top" ? $fifo_halo : $macro_halo}]
+if {$halo < [dict get $target halo]} {
+  miss "setting: macro halo $halo um, plan [dict get $target halo] um"
 }
 if {[lindex [split $signal_layers -] end] ne [dict get $target top_layer]} {
   miss "setting: signal layers $signal_layers, plan up to [dict get $target top_layer]"
@@ -353,8 +354,9 @@ if {$level eq "wdet_top"} {
       miss "partition $name is missing"
       continue
     }
-    if {[[$instance getMaster] getName] ne $partition_master || [$instance getOrient] ne "R0"} {
-      miss "partition $name is [[$instance getMaster] getName] in [$instance getOrient], plan $partition_master in R0"
+    set orientation [dict get $partition_orientations $name]
+    if {[[$instance getMaster] getName] ne $partition_master || [$instance getOrient] ne $orientation} {
+      miss "partition $name is [[$instance getMaster] getName] in [$instance getOrient], plan $partition_master in $orientation"
     }
     if {[[$instance getBBox] yMax] != [$core yMax]} {
       miss "partition $name is not flush with the north side of the core"
@@ -403,8 +405,7 @@ if {$level eq "wdet_top"} {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set shapes [[$iterm getMTerm] getMPins]
       if {![llength $shapes]} continue
-      set box [[lindex [[lindex $shapes 0] getGeometry] 0] getBox]
-      set x [expr {[[$instance getBBox] xMin] + [$box xMin]}]
+      set x [[$iterm getBBox] xMin]
       foreach span $fifo_spans {
         if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
           miss "partition pin $name/[[$iterm getMTerm] getName] lies above a fifo memory"

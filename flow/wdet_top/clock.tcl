@@ -30,7 +30,7 @@ report_cts -out_file $::env(FLOW_RESULTS)/reports/cts.rpt
 read_constraints_after_tree
 estimate_parasitics -placement
 foreach row [clock_memories_early $detached $memory_clock_name $memory_clock_lead $memory_clock_tolerance \
-    $memory_clock_buffer $memory_clock_segment $max_fanout $macro_halo slow] {
+    $memory_clock_buffer $memory_clock_segment $max_fanout $fifo_halo slow] {
   puts "memory clock: [join $row { }]"
 }
 detailed_placement

@@ -25,7 +25,7 @@ set pitch [expr {$partition_width + $channel_width}]
 set core_width [expr {ceil((4 * $partition_width + 3 * $channel_width) / $site_width) * $site_width}]
 set channel_area [expr {3 * $channel_width * $partition_height}]
 set strip_height [expr {(($cell_area + $macro_area) / $core_utilization - $channel_area) / $core_width}]
-set strip_least [expr {$memory_height + $macro_halo + $strip_rows_above_memories * $row_height}]
+set strip_least [expr {$memory_height + $fifo_halo + $strip_rows_above_memories * $row_height}]
 set strip_height [expr {max(round($strip_height / $row_height), ceil($strip_least / $row_height)) * $row_height}]
 set core_height [expr {$strip_height + $partition_height}]
 set margin_x [expr {ceil($core_space / $site_width) * $site_width}]
@@ -45,15 +45,27 @@ set partition_x {}
 set index 0
 foreach name $partitions {
   set x [expr {$core_x0 + $index * $pitch}]
-  place_fixed_macro $name $x [expr {$core_y1 - $partition_height}] R0 $partition_halo
+  place_fixed_macro $name $x [expr {$core_y1 - $partition_height}] [dict get $partition_orientations $name] $partition_halo
   dict set partition_x $name $x
   incr index
 }
 
 dict for {role plan} $fifo_memories {
   set name [instance_matching $memory_master [dict get $plan pattern]]
-  set x [expr {[dict get $partition_x [dict get $plan under]] + $partition_width - $memory_width}]
-  place_fixed_macro $name $x $core_y0 MX [lrepeat 4 $macro_halo]
+  if {[dict get $plan side] eq "west"} {
+    set x $core_x0
+    set halo [list 0 0 $fifo_halo $fifo_halo]
+  } else {
+    set x [expr {$core_x1 - $memory_width}]
+    set halo [list $fifo_halo 0 0 $fifo_halo]
+  }
+  place_fixed_macro $name $x $core_y0 MX $halo
+
+  # cut_rows keeps rows that only the keep-out above the memory reaches, so a blockage closes them
+  set box [[$block findInst $name] getBBox]
+  set reach [expr {round($fifo_halo * $units)}]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $reach, [[$block getCoreArea] xMin])}] [$box yMin] \
+    [expr {min([$box xMax] + $reach, [[$block getCoreArea] xMax])}] [expr {[$box yMax] + $reach}]
 }
 cut_rows
 fail_on_faults "macro placement" [macro_placement_faults]

@@ -29,24 +29,33 @@ foreach pin $pixel_pins {
   incr index
 }
 
-# valid, line start, clock, reset and events between the two fifo memories, clear of the pixel pins
-set south_group {test_valid test_line_start ref_valid ref_line_start evt_ready evt_valid}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend south_group "evt_data\[$bit\]"
-}
-lappend south_group pix_clk pix_rst_n
-for {set bit 32} {$bit < 64} {incr bit} {
-  lappend south_group "evt_data\[$bit\]"
-}
-set gap_centre [expr {([lindex $fifo_spans 0 1] + [lindex $fifo_spans 1 0]) / 2}]
-set x [expr {$gap_centre - ([llength $south_group] + 8) * $south_group_pitch / 2}]
-foreach pin $south_group {
-  while {[llength [lmap taken $pixel_x {if {abs($taken - $x) >= $south_group_pitch} continue; set taken}]]} {
-    set x [expr {$x + $south_group_pitch}]
+# each half of the event data beside its fifo memory, so that the read data stay at their end of the strip;
+# valids, line starts, the event handshake, clock and reset at the middle
+proc place_pin_group {pins x_start pitch layer y taken} {
+  set x $x_start
+  foreach pin $pins {
+    while {[llength [lmap other $taken {if {abs($other - $x) >= $pitch} continue; set other}]]} {
+      set x [expr {$x + $pitch}]
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
   }
-  place_pin -pin_name $pin -layer $south_group_pin_layer -location [list $x $die_y0] -force_to_die_boundary
-  set x [expr {$x + $south_group_pitch}]
 }
+proc event_pins {range} {
+  set pins {}
+  for {set bit [lindex $range 0]} {$bit <= [lindex $range 1]} {incr bit} {
+    lappend pins "evt_data\[$bit\]"
+  }
+  return $pins
+}
+set event_low [event_pins [dict get $event_pin_bits low]]
+set event_high [event_pins [dict get $event_pin_bits high]]
+set low_x [expr {[lindex $fifo_spans 0 1] + $fifo_halo}]
+place_pin_group $event_low $low_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
+set high_x [expr {[lindex $fifo_spans 1 0] - $fifo_halo - ([llength $event_high] + 8) * $south_group_pitch}]
+place_pin_group $event_high $high_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
+set middle_x [expr {($core_x0 + $core_x1) / 2 - ([llength $middle_pins] + 4) * $south_group_pitch / 2}]
+place_pin_group $middle_pins $middle_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
 
 # bus and scan on the west edge beside the strip
 set west_names [lsort -unique [lmap port [get_ports $west_pins] {get_name $port}]]

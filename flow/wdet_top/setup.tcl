@@ -7,25 +7,33 @@ set partitions {u_tap0 u_tap1 u_tap2 u_tap3}
 set core_utilization 0.55
 set core_space 10
 set channel_width 20.16
-set macro_halo 40
 # the side halos fill the channels, which stay free of cells
 set partition_halo {20.16 2 20.16 2}
-# 25 rows above the fifo memories: with 3, some 1,236 nets crossed the strip
-# beside the memories where the router had 770 tracks
-set strip_rows_above_memories 25
+# u_tap0 is mirrored so that its pins face u_tap1's across their channel, which
+# frees the west end of the strip for a fifo memory (runs/strip_census.rst)
+set partition_orientations {u_tap0 MY u_tap1 R0 u_tap2 R0 u_tap3 R0}
+# rows above the fifo memories, whose strip carries every crossing there on metal5 and these rows' metal3
+set strip_rows_above_memories 11
 
-# event fifo memories at the strip's south side, pins facing north, each under the memory column of one partition
+# event fifo memories at the strip's south side, pins facing north, at the two
+# ends of the strip, where the fewest nets must cross (runs/strip_census.rst)
 set fifo_memories {
-  fifo_low  {pattern {*u_fifo*low_memory*}  under u_tap1}
-  fifo_high {pattern {*u_fifo*high_memory*} under u_tap2}
+  fifo_low  {pattern {*u_fifo*low_memory*}  under u_tap0 side west}
+  fifo_high {pattern {*u_fifo*high_memory*} under u_tap3 side east}
 }
+# the ends stand flush with the core, and the strip above them is kept to the memory pins' access
+set fifo_halo 10
 
 # pins
 set pixel_pin_layer Metal4
 set crossing_pin_layer TopMetal1
 set south_group_pin_layer Metal4
 set south_group_pitch 2.4
-set west_pin_layers {Metal3 Metal5}
+# event data bits by the fifo memory that holds them, first and last
+set event_pin_bits {low {0 31} high {32 63}}
+set middle_pins {test_valid test_line_start ref_valid ref_line_start evt_ready evt_valid pix_clk pix_rst_n}
+# metal3 is closed over the west fifo memory, which the west pins lie beside
+set west_pin_layers {Metal5}
 set west_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp scan_en scan_mode scan_in* scan_out*}
 
 # power grid
@@ -80,7 +88,7 @@ set electrical_margin_step 10
 
 # global routing and antennas
 # metal2 crowding slows detailed routing most, so global routing leaves it the widest share
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # detailed wires, and sign-off's extraction at the slow corner, load nets more than global routes foretell
 set electrical_margin 15
 set antenna_diode sg13g2_antennanp
