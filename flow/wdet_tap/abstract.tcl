@@ -31,6 +31,20 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# the top mirrors one copy, which the view must allow: the writer gives no symmetry, which means R0 alone
+proc allow_mirroring {lef} {
+  set in [open $lef]
+  set text [read $in]
+  close $in
+  if {[regsub -line {^(\s*SIZE [^\n]*;)$} $text "\\1\n  SYMMETRY X Y ;" text] != 1} {
+    error "$lef: no SIZE line"
+  }
+  set out [open $lef w]
+  puts -nonewline $out $text
+  close $out
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  allow_mirroring $out_dir/$design.lef
 }
