@@ -564,4 +564,5 @@ itself, so rows r-1 and r-2 of columns 0 to 15 come from the right word.
 
 One weakness is known. After a line cut after exactly 4 or 5 groups, row r-1
 of columns 0 to 15 of the next line is read before the cut line's word 0 is
-written, so it holds the older line. No bench run covers it.
+written, so it holds the older line. The ``framing`` run cuts lines there,
+but keeps those columns at one level so that the difference does not show.

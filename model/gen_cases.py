@@ -135,6 +135,13 @@ files wherever possible.
   ``framing`` case varies the reference image only in columns 0 to 15, cuts no
   line there and keeps column 0 of a line that starts early at the level of
   the rest, so neither choice shows.
+* After a cut after exactly 4 or 5 groups the line store gives the next line
+  an older row r-1 in columns 0 to 15 (*Kufstein-WDET plan*, section *RTL
+  freeze*). The ``framing`` case keeps those columns at the level of the rest
+  in the cut line, the lines just before and after it and, for a cut after 4
+  groups, the line two before it, so the older row does not show. After 5
+  groups the older row comes from columns 16 to 31, which are at that level
+  in every line.
 * The line number and ``LINES`` count every line start, scored or not.
   ``ENABLE`` restarts the missing-row rule at the line where it takes effect.
 * The region is the highest ``n`` with ``BOUND[n]`` at or below the column
@@ -636,6 +643,10 @@ EDGE_NEAR_LEVELS = (92, 96, 100, 104, 108)
 # groups received before each early line start, ending on every byte lane of a line store word
 EARLY_CUTS = (6, 259, 389, 604, 1023)
 
+# cuts after exactly 5 and 4 groups. the order puts the two cuts of each length on lines of both parities, so that
+# both line store banks see them, and gives every cut after 4 groups a plain line two before it
+SHORT_CUTS = (5, 4, 5, 4)
+
 
 def framing_line(rng, defects):
     image = Image()
@@ -688,8 +699,37 @@ def check_early_start(count, above2, above, row):
                          % (count, same))
 
 
+def line_starts(case):
+    return sum(1 for control, _, _ in case.stimulus if control == 0xF)
+
+
+def collision_row(rng):
+    # word 0 of the line two before a cut after 5 groups, which a first read that meets the cut line's write would
+    # return. it is drawn so that, as row r-1 of the next line, it changes the class of every column
+    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
+    right = edge_classes(plain, plain, plain)
+    while True:
+        older = edge_row(rng, EDGE_FAR_LEVELS)
+        wrong = edge_classes(plain, older, plain)
+        if all(right[column] != wrong[column] for column in range(EDGE_COLUMNS)):
+            return older
+
+
+def check_short_cut(count, older, before, row):
+    # the model takes row r-1 of columns 0 to 15 from the plain cut line. the line store gives word 0 of the line two
+    # before after 4 groups, and its word 1 after 5 groups, which is background in every line here
+    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
+    held = older if count == 4 else plain
+    right = edge_classes(before, plain, row)
+    wrong = edge_classes(before, held, row)
+    changed = [column for column in range(EDGE_COLUMNS) if right[column] != wrong[column]]
+    if changed:
+        raise SystemExit("framing: after the cut at %d groups the line store's older row changes the class of columns %s"
+                         % (count, changed))
+
+
 def case_framing():
-    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2", tap_read=2)
+    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2, early line starts after exactly 4 and 5 groups on both line parities", tap_read=2)
     rng = case.rng
     thresholds(case, [0x0040] * 16)
     case.setting(ADDR_K, 4)
@@ -746,6 +786,29 @@ def case_framing():
         for group in range(count):
             case.cycle(0xF if group == 0 else 0x5, *groups[group])
         case.line(edge_line(row, defects=True), gap=14)
+
+    # cuts after exactly 5 and 4 groups, each followed by a plain line with events in columns 0 to 15. the cut line
+    # and the lines next to it are plain there, so the older row that the next line reads as row r-1 can not show.
+    # only the line two before a cut after 5 groups varies, so that a read of word 0 at the edge of its write changes
+    # every class of the next line.
+    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
+    rows = [row]
+    parities = {count: set() for count in SHORT_CUTS}
+    for count in SHORT_CUTS:
+        if count == 5:
+            rows.append(collision_row(rng))
+            case.line(edge_line(rows[-1]), gap=14)
+        rows.append(plain)
+        case.line(edge_line(plain), gap=14)
+        check_short_cut(count, rows[-2], rows[-1], plain)
+        parities[count].add(line_starts(case) % 2)
+        groups = edge_line(plain).groups()
+        for group in range(count):
+            case.cycle(0xF if group == 0 else 0x5, *groups[group])
+        rows.extend([plain, plain])
+        case.line(edge_line(plain, defects=True), gap=14)
+    if any(len(found) < 2 for found in parities.values()):
+        raise SystemExit("framing: the short cuts miss a line parity: %s" % parities)
 
     # every class is loaded, so that a wrong class still scores, and with its own score
     for cls in range(CLASSES):
