@@ -133,9 +133,10 @@ are ``python3 model/test_model.py``.
      - The FIFO memories under the partitions' pins leave a band where
        partition ports, memory pins and strip nets meet.
      - medium
-     - Partition pins on the west third of the south edge; each FIFO memory
-       under the pin-free memory column of one partition; the strip is 25
-       rows taller above the memories so that its global route fits.
+     - Partition pins on a third of the south edge; each FIFO memory under
+       the pin-free part of a partition, at the strip's two ends since the
+       strip census (``u_tap0`` mirrored); the strip is as tall as its global
+       route needs.
      - global route of the top with no overflow (run records); the
        floorplan check ``make check-floorplan-top``
    * - R14
@@ -181,3 +182,95 @@ are ``python3 model/test_model.py``.
        loop is rebudgeted to 18 cycles from read to write.
      - model tests (the example over all dither states, no singular entry
        written; seen to fail without the test); ``saturate``
+
+Review of the top's floorplan after the strip census
+----------------------------------------------------
+
+The floorplan that moved the FIFO memories to the strip's ends and mirrored
+``u_tap0`` was reviewed once more against the requirements, by reading the
+plan's *Floorplan* section, the strip census, the top's floorplan scripts and
+constraints, and two trial layouts. The review did not run sign-off,
+extraction, IR-drop analysis or the kit's derived libraries; its timing
+figures come from global routes and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Rows inside the 10 um keep-outs above the FIFO memories were not cut
+       (the row cutter keeps rows that only a keep-out reaches), so 773
+       cells stood there on a Metal1 rail with vias only at its ends.
+     - high
+     - A placement blockage over each keep-out; the rails there carry no
+       cells.
+     - ``make check-floorplan-top`` (keep-outs; one miss left, utilization);
+       sign-off ``ir`` at the top
+   * - F2
+     - Utilization and die area miss their targets, and the outline is
+       2.64:1.
+     - high
+     - Listed in ``signoff/pending`` with the census and what limits the
+       strip.
+     - ``make check-floorplan-top``; sign-off ``goals``
+   * - F3
+     - A trial build of the floorplan missed setup by 0.714 ns after the
+       global-route repair, and its detailed route was stopped with
+       violations left.
+     - high
+     - The floorplan is judged on the flow's own layout, routed with the
+       rebuilt partition's views (runs r11 to r13: 0 router violations).
+     - sign-off ``slack``, ``drc`` at the top
+   * - F4
+     - A 12% rise of wire capacitance takes 0.45 to 0.73 ns from paths that
+       cross the strip (an estimate on global routes), more than the routed
+       margin, and the kit-update ECO freezes outline, pins and macros.
+     - high
+     - Open: the top's kit trial on this floorplan decides whether the ECO
+       needs more than repair.
+     - ``make kit-trial`` with the top; the ECO's sign-off
+   * - F5
+     - ``evt_ready`` reaches both FIFO memories' read enables and the 64
+       output-register enables across 1.7 mm each way, combinationally.
+     - medium
+     - Open: a registered ready needs an interface change; the path is
+       timed at sign-off.
+     - sign-off ``slack`` (port budget on ``evt_ready``); ``fifo_full``
+   * - F6
+     - The bus and scan pins on Metal5 beside the west memory are placed
+       before the power grid, and some lie within spacing of Metal5 straps.
+     - medium
+     - None beyond the router's own repair; the final route has no
+       violation.
+     - router violations; sign-off ``drc``
+   * - F7
+     - Pixel pins on TopMetal1 above the memories are placed on tracks, not
+       between the TopMetal1 straps.
+     - medium
+     - As F6.
+     - sign-off ``drc``
+   * - F8
+     - The memories' clocks lead their registers by less than the plan's
+       0.8 ns (0.67 to 0.74 ns at the top), and the clock stage accepts that.
+     - medium
+     - Listed with the partition's lead; hold is met.
+     - sign-off ``slack`` at the fast corner
+   * - F9
+     - The partition's view gave no SYMMETRY, so a mirrored copy went beyond
+       what the view allows.
+     - low
+     - The view now allows X and Y symmetry.
+     - sign-off ``drc`` and ``lvs`` at the top
+   * - F10
+     - The constraints' derivation and R13 still described the earlier
+       floorplan, and the interface manual gives no pin positions for the
+       split event bus.
+     - low
+     - Both documents updated; the event pins' positions are in the plan's
+       *Floorplan* section.
+     - reading
