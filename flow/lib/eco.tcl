@@ -74,6 +74,35 @@ proc net_pins {} {
   return $pins
 }
 
+# Hold buffers that an earlier stage put on a path that now misses setup stay
+# there, since setup repair does not take them out (the top's evt_ready path
+# missed by 0.18 ns behind five of them with 0.29 ns of hold slack). Each is
+# removed while the hold slack through it, less a buffer's delay, keeps the
+# margin.
+proc remove_excess_hold_buffers {margin buffer_delay} {
+  set removed {}
+  while {1} {
+    set found ""
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![string match hold* [get_full_name $cell]]} continue
+        if {[get_property $pin slack_min] - $buffer_delay >= $margin} {
+          set found [get_full_name $cell]
+          break
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} break
+    remove_buffers $found
+    lappend removed $found
+  }
+  return $removed
+}
+
 # One round: repair on the parasitics last read, legalize, route again the
 # nets whose pins changed, and extract the new wires for every scene. It
 # returns the electrical violations left, with the scan controls free.
@@ -85,6 +114,7 @@ proc repair_round {round electrical_margin} {
   free_scan_controls
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
   hold_scan_controls
+  set removed [remove_excess_hold_buffers $hold_margin $::hold_buffer_delay]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -104,6 +134,7 @@ proc repair_round {round electrical_margin} {
   global_connect
   annotate_scenes $corners $reports/eco_parasitics_round$round
   report_stage_figures eco_round$round
+  append_figure eco_round$round hold_buffers_removed [llength $removed]
   append_figure eco_round$round nets_routed_again $touched
   append_figure eco_round$round router_violations [count_violations $reports/eco_round$round.drc.rpt]
   return [report_electrical eco_round$round]

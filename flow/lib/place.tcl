@@ -1,4 +1,4 @@
-proc place_level {density chains band_height scan_buffer} {
+proc place_level {density chains band_height scan_buffer {chain_shape serpentine}} {
   global_placement -timing_driven -density $density
 
   # synthesis leaves one tie cell of each kind, whose nets span the level; a
@@ -10,7 +10,7 @@ proc place_level {density chains band_height scan_buffer} {
   estimate_parasitics -placement
   report_stage_timing global_place
 
-  foreach chain [stitch_scan_chains $chains $band_height $scan_buffer] {
+  foreach chain [stitch_scan_chains $chains $band_height $scan_buffer $chain_shape] {
     puts "scan chain: [join $chain { }]"
   }
   global_connect

@@ -86,6 +86,33 @@ proc serpentine_order {instances band_height} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
+# The flops split into horizontal slabs, one a chain, and each chain runs
+# west to east through its slab's lower half and back through its upper
+# half, so that both its ends lie at the west, beside the scan ports.
+proc loop_orders {instances count} {
+  set by_height [lmap entry [lsort -integer -index 0 [lmap instance $instances {
+    list [lindex [$instance getLocation] 1] $instance
+  }]] {lindex $entry 1}]
+  set total [llength $by_height]
+  set orders {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slab [lrange $by_height [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $slab] / 2}]
+    set keyed {}
+    foreach instance [lrange $slab 0 [expr {$half - 1}]] {
+      lappend keyed [list [lindex [$instance getLocation] 0] $instance]
+    }
+    set outward [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set keyed {}
+    foreach instance [lrange $slab $half end] {
+      lappend keyed [list [lindex [$instance getLocation] 0] $instance]
+    }
+    set back [lmap entry [lsort -integer -decreasing -index 0 $keyed] {lindex $entry 1}]
+    lappend orders [concat $outward $back]
+  }
+  return $orders
+}
+
 proc is_synchronizer_input {instance} {
   string match *sync_stage1* [$instance getName]
 }
@@ -111,7 +138,7 @@ proc connect_scan_output {block port driver_net location buffer_master} {
   $buffer setPlacementStatus PLACED
 }
 
-proc stitch_scan_chains {chains band_height buffer_master} {
+proc stitch_scan_chains {chains band_height buffer_master {shape serpentine}} {
   set block [ord::get_db_block]
   set flops {}
   foreach instance [$block getInsts] {
@@ -124,15 +151,21 @@ proc stitch_scan_chains {chains band_height buffer_master} {
   }
   set report {}
   dict for {clock ports} $chains {
-    set order [serpentine_order [dict get $flops $clock] [expr {round($band_height * [$block getDbUnitsPerMicron])}]]
     set inputs [dict get $ports in]
     set outputs [dict get $ports out]
     set count [llength $inputs]
-    set total [llength $order]
+    if {$shape eq "loops"} {
+      set orders [loop_orders [dict get $flops $clock] $count]
+    } else {
+      set order [serpentine_order [dict get $flops $clock] [expr {round($band_height * [$block getDbUnitsPerMicron])}]]
+      set total [llength $order]
+      set orders {}
+      for {set chain 0} {$chain < $count} {incr chain} {
+        lappend orders [lrange $order [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+      }
+    }
     for {set chain 0} {$chain < $count} {incr chain} {
-      set first [expr {$chain * $total / $count}]
-      set last [expr {($chain + 1) * $total / $count - 1}]
-      set members [lrange $order $first $last]
+      set members [lindex $orders $chain]
       if {[is_synchronizer_input [lindex $members end]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
       }

@@ -67,6 +67,8 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_segment 250
 # the memories' inputs need hold margin beyond what the corners show
 set hold_margin 0.1
+# the most that one hold buffer delays its path at the fast corner
+set hold_buffer_delay 0.1
 # the routed repair works on the sign-off's parasitics, where a net routed
 # again after a repair can still lose some tens of ps
 set setup_margin 0.1

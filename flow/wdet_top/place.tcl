@@ -8,7 +8,7 @@ load_stage floorplan
 set_timing_context $::env(FLOW_SDC_FUNC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-place_level $placement_density $scan_chains $scan_band_height $scan_output_buffer
+place_level $placement_density $scan_chains $scan_band_height $scan_output_buffer $scan_chain_shape
 
 # the shift mode replaces the functional one, so it comes last
 report_shift_mode $::env(FLOW_SDC_SHIFT)

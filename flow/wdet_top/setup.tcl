@@ -55,6 +55,9 @@ set scan_enable scan_en
 # the ports that the func constraints hold low by case analysis
 set scan_controls {scan_en scan_mode}
 set scan_band_height 30.24
+# each chain leaves and returns to the west edge, where its ports are: a chain
+# that ended at the strip's east end gave a 4.7 mm path to its scan output
+set scan_chain_shape loops
 set scan_output_buffer sg13g2_buf_2
 set scan_chains {
   pix_clk {in {scan_in[16] scan_in[17] scan_in[18]} out {scan_out[16] scan_out[17] scan_out[18]}}
@@ -79,6 +82,8 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_segment 250
 # the memories' inputs need hold margin beyond what the corners show
 set hold_margin 0.1
+# the most that one hold buffer delays its path at the fast corner
+set hold_buffer_delay 0.1
 # the routed repair works on the sign-off's parasitics, where one long net
 # rerouted after a repair can still lose some tens of ps
 set setup_margin 0.1
