@@ -63,7 +63,7 @@ view-timing: $(FLAT_INPUTS)
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TIMING_MODES),\
 	$(call check_session,$(call view_environment,$(corner),$(mode)),scripts/flat_timing.tcl,$(VIEW_TIMING)/$(corner)_$(mode).log,flat timing)\
-	grep -q 'top-level paths' $(VIEW_TIMING)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
+	grep -q 'paths across partition pins' $(VIEW_TIMING)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
 	exit $$status
 
 # the check must fail on partition wires of ten times their capacitance

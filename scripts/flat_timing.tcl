@@ -131,39 +131,34 @@ foreach {origin objects} [list ports [all_inputs -no_clocks] registers [all_regi
   say "$name: from $origin: setup wns [worst_slack_from $objects max] ns, hold wns [worst_slack_from $objects min] ns"
 }
 
-# the paths that the top's sign-off times through the partitions' views: those
-# through a partition's pins and those that end at the top's own cells or
-# ports. Only those launched by registers are compared, since a port's budget
+# the paths that the top's sign-off times through the partitions' views, in
+# two groups: those across a partition's pins, and those between the top's own
+# registers. Only paths between registers are compared, since a port's budget
 # counts from the mean arrival of all registers, which differs between the two.
 proc worst_slack_of {side args} {
   set slacks [lmap path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {get_property $path slack}]
   if {![llength $slacks]} {
-    return none
-  }
-  tcl::mathfunc::min {*}$slacks
-}
-proc worst_top_slack {partitions side} {
-  set boundary [get_pins -of_objects [get_cells $partitions]]
-  set top_ends [all_outputs]
-  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
-    if {![in_partition [get_full_name $pin] $partitions]} {
-      lappend top_ends $pin
-    }
-  }
-  set slacks {}
-  set launch [list -from [all_registers -clock_pins]]
-  foreach paths [list [list {*}$launch -through $boundary] [list {*}$launch -to $top_ends]] {
-    set slack [worst_slack_of $side {*}$paths]
-    if {$slack ne "none"} {
-      lappend slacks $slack
-    }
-  }
-  if {![llength $slacks]} {
-    error "no top-level path found"
+    error "no path found for $args"
   }
   format %.3f [tcl::mathfunc::min {*}$slacks]
 }
-say "$name: top-level paths from registers: setup wns [worst_top_slack $partitions max] ns, hold wns [worst_top_slack $partitions min] ns"
+set boundary [get_pins -of_objects [get_cells $partitions]]
+set top_registers {}
+set top_data_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![in_partition [get_full_name $pin] $partitions]} {
+    lappend top_registers $pin
+  }
+}
+foreach pin [all_registers -data_pins] {
+  if {![in_partition [get_full_name $pin] $partitions]} {
+    lappend top_data_pins $pin
+  }
+}
+set across [list -from [all_registers -clock_pins] -through $boundary -to [all_registers -data_pins]]
+set own [list -from $top_registers -to $top_data_pins]
+say "$name: paths across partition pins: setup wns [worst_slack_of max {*}$across] ns, hold wns [worst_slack_of min {*}$across] ns"
+say "$name: paths between the top's registers: setup wns [worst_slack_of max {*}$own] ns, hold wns [worst_slack_of min {*}$own] ns"
 
 if {$setup_wns >= 0 && $hold_wns >= 0} {
   say "$name: no negative slack"
