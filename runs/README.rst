@@ -284,3 +284,113 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF PASS at both levels; every own check ran; the target fails on the listed utilization miss alone
      - signoff_corners
+   * - census
+     - 3d6ea1f, strip of 181.44 um
+     - top
+     - global route with overflow kept, strip census
+     - -1.829 at global route
+     - -19.19
+     - -
+     - 122,892 tracks
+     - -
+     - 47 cuts, 340 to 389 nets forced over a FIFO memory with 311 tracks
+     - strip_census
+   * - A
+     - 3d6ea1f with the memories at the strip's ends, u_tap0 mirrored
+     - top
+     - global route with overflow kept
+     - +0.791 placed
+     - 0
+     - -
+     - 61,503 tracks
+     - -
+     - strip 166.32 um, die 8.53 mm2; 686 nets at the worst middle cut against 486 tracks
+     - strip_census
+   * - B
+     - A with split event pins, Metal3 adjustment 0.3
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - GRT-0116
+     - -
+     - strip 170.10 um: 1,273 nets across x = 1,490 to 2,678 um against 1,161 tracks
+     - strip_census
+   * - C
+     - B with a 189 um strip
+     - top
+     - global route
+     - -0.714 after repair (old views)
+     - -4.293
+     - -
+     - 10,052 tracks soft
+     - -
+     - the flow's global route passes; detailed route stopped, the same floorplan routed in r11 to r15
+     - strip_census
+   * - r11
+     - 5eea5b1 (line-store change, sign-off extraction, views per corner)
+     - partition
+     - GDS and views
+     - +0.400
+     - 0
+     - +0.132 fast
+     - none
+     - 0
+     - routed repair: 1 round, 1,622 nets rerouted; flow time 2 min 40 s
+     - partition_views
+   * - r11-r13
+     - 4d51430, 4b39226
+     - top
+     - GDS, floorplan C
+     - +0.156 / +0.153
+     - 0
+     - +0.106 / +0.112 fast
+     - 4,667 edges, 8,918 tracks soft
+     - 0
+     - r12 closes the keep-outs above the memories; r13 adds the view's symmetry; flat check: scan output path -0.086 ns
+     - strip_census
+   * - r14
+     - r13 with scan chains out and back to the west edge
+     - top
+     - GDS
+     - -0.176
+     - -0.193
+     - +0.096 fast
+     - -
+     - 0
+     - evt_ready to u_fifo.held[8] behind five hold buffers; routed repair stopped after 3 rounds
+     - partition_views
+   * - r15
+     - c74d83f
+     - top
+     - GDS
+     - +0.090
+     - 0
+     - +0.088 fast
+     - 3,909 edges, 7,392 tracks soft
+     - 0
+     - routed repair removed 11 hold buffers in 1 round; die 4,771.20 x 1,810.62 um
+     - partition_views
+   * - v1
+     - adf5cd6 clean checkout (layouts of e4a5747 and 78b44b1)
+     - top
+     - timing through the views against flat timing
+     - +0.436 / +0.466 across partitions
+     - 0
+     - +0.233 / +0.247 fast
+     - -
+     - -
+     - views 30 to 45 ps worse for setup, 14 to 99 ps for hold
+     - partition_views
+   * - v2
+     - d5e28ee (layouts r11 and r15)
+     - top
+     - timing through the views against flat timing
+     - +0.216 / +0.215 across partitions
+     - 0
+     - +0.293 / +0.294 fast
+     - -
+     - -
+     - within 1 ps at every corner and mode; flat check passes (+0.123 setup, +0.018 hold)
+     - partition_views

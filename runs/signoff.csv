@@ -3,18 +3,18 @@ wdet_tap,bench_cycles,6299
 wdet_tap,bench_mpixels_per_s,532.54
 wdet_tap,bench_workload_end_ns,100765
 wdet_tap,bench_workload_start_ns,54137.8
-wdet_tap,cell_area_um2,623424
+wdet_tap,cell_area_um2,627879
 wdet_tap,core_area_um2,1.84205e+06
 wdet_tap,die_area_um2,1.87498e+06
 wdet_tap,excepted_endpoints,0
 wdet_tap,exceptions,5
-wdet_tap,hold_slack_ns,0.078053
+wdet_tap,hold_slack_ns,0.126588
 wdet_tap,period_ns,7.407
-wdet_tap,power_mw,28.1223
-wdet_tap,setup_slack_ns,0.220665
-wdet_tap,synth_cells,30872
+wdet_tap,power_mw,28.4551
+wdet_tap,setup_slack_ns,0.502643
+wdet_tap,synth_cells,30831
 wdet_tap,timed_endpoints,22818
-wdet_tap,wire_length_um,1.83843e+06
+wdet_tap,wire_length_um,1.89648e+06
 wdet_top,bench_cycles,6299
 wdet_top,bench_mpixels_per_s,532.54
 wdet_top,bench_workload_end_ns,100765

@@ -1,0 +1,121 @@
+The partition on the sign-off's extraction, and its timing views
+================================================================
+
+Runs r11 (partition on commit 5eea5b1 with the line-store change), r15 (top
+on commit 4b39226 with the hold-buffer removal of the routed repair), v1 and
+v2 (timing through the partition's views against flat timing).
+
+What was wrong
+--------------
+
+The partition's repair stages and its hand-off views timed the nominal
+extraction with the platform's estimation resistances (vias of 2 ohm against
+the technology LEF's 20), at nominal capacitance at every corner, while
+sign-off times the LEF's resistances with capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one. The top's sign-off slack is timed
+through those views, and its shift-mode scenes in the routed repair kept the
+parasitics read before the repair.
+
+What changed
+------------
+
+The partition now has the top's routed repair stage (``flow/eco.tcl``),
+which extracts once with the LEF's resistances, writes each corner's
+parasitics with its capacitance scale, and repairs slew, capacitance, setup
+and hold on them; both levels' final stages time every scene the same way.
+Each of the partition's timing views is written in a session of its own,
+from that extraction at its corner and from the functional constraints
+without any ``set_driving_cell``, and the port budgets are read again once
+the wires are annotated. Shift-mode scenes read every new extraction by a
+name of their own, after each repair round and in the final stage.
+
+.. list-table:: The partition's final stage (slow setup, fast hold, ns)
+   :header-rows: 1
+
+   * - Run
+     - Extraction
+     - Setup
+     - Hold
+   * - r4 (layout of e4a5747)
+     - nominal, platform resistances
+     - +0.288
+     - +0.072
+   * - s3 (sign-off of that layout)
+     - sign-off's
+     - +0.221
+     - +0.078
+   * - r11
+     - sign-off's corners
+     - +0.400
+     - +0.132
+
+The routed repair of r11 took one round, rerouted 1,622 nets with no router
+violation and left no electrical violation.
+
+Views against flat timing
+-------------------------
+
+``make view-timing`` times the top with the partition's views, as sign-off
+does, and ``make flat-timing`` times the top with the four partitions' routed
+netlists and their parasitics; both read the same top parasitics at each
+corner. The figures are for paths between registers that cross a partition's
+pins. Port paths are left out, since their budgets count from the mean clock
+arrival of all registers, which the partitions' registers move in a flat run.
+Run v1 is on the clean checkout of adf5cd6 (top layout of 78b44b1, views of
+e4a5747), run v2 on r15.
+
+.. list-table:: Worst slack across partition pins, views / flat (ns)
+   :header-rows: 1
+
+   * - Corner, mode
+     - v1 setup
+     - v1 hold
+     - v2 setup
+     - v2 hold
+   * - slow, func
+     - 0.436 / 0.466
+     - 0.666 / 0.765
+     - 0.216 / 0.215
+     - 0.742 / 0.742
+   * - slow, shift
+     - 32.051 / 32.081
+     - 0.666 / 0.765
+     - 31.831 / 31.830
+     - 0.742 / 0.742
+   * - typ, func
+     - 2.992 / 3.036
+     - 0.396 / 0.453
+     - 2.936 / 2.936
+     - 0.453 / 0.453
+   * - typ, shift
+     - 34.607 / 34.651
+     - 0.396 / 0.453
+     - 34.551 / 34.551
+     - 0.453 / 0.453
+   * - fast, func
+     - 4.443 / 4.488
+     - 0.233 / 0.247
+     - 4.383 / 4.383
+     - 0.293 / 0.294
+   * - fast, shift
+     - 36.058 / 36.103
+     - 0.233 / 0.247
+     - 35.998 / 35.998
+     - 0.293 / 0.294
+
+With the old views the top read paths across the partitions 30 to 45 ps
+worse for setup and 14 to 99 ps worse for hold than flat timing did. With
+the views from the sign-off's extraction they agree within 1 ps at every
+corner and mode. Paths between the top's own registers read the same in
+both runs (v2: setup +0.123, +2.937 and +4.470 ns, hold +0.362, +0.232 and
++0.137 ns at the slow, typical and fast corners).
+
+Not covered
+-----------
+
+Port paths differ between the two timings by the shift of the mean clock
+arrival (about 0.24 ns at the slow corner in r13's flat run, where the path from
+a scan chain's last flip-flop to its output port read -0.086 ns flat, while
+the worst path through the views read +0.153 ns); the
+flat check judges them with the chip's mean, and r15 meets it (+0.123 ns
+overall at the slow corner, hold +0.018 ns at the fast one).
