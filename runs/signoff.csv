@@ -19,16 +19,16 @@ wdet_top,bench_cycles,6299
 wdet_top,bench_mpixels_per_s,532.54
 wdet_top,bench_workload_end_ns,100765
 wdet_top,bench_workload_start_ns,54137.8
-wdet_top,cell_area_um2,352436
-wdet_top,core_area_um2,1.27508e+06
-wdet_top,die_area_um2,9.0356e+06
+wdet_top,cell_area_um2,350646
+wdet_top,core_area_um2,879988
+wdet_top,die_area_um2,8.63883e+06
 wdet_top,excepted_endpoints,596
 wdet_top,exceptions,18
-wdet_top,hold_slack_ns,0.138943
+wdet_top,hold_slack_ns,0.092985
 wdet_top,max_delays_ns,20.74
 wdet_top,period_ns,7.407
-wdet_top,power_mw,129.812
-wdet_top,setup_slack_ns,0.213886
-wdet_top,synth_cells,10915
+wdet_top,power_mw,130.954
+wdet_top,setup_slack_ns,0.143738
+wdet_top,synth_cells,11120
 wdet_top,timed_endpoints,16713
-wdet_top,wire_length_um,3.04852e+06
+wdet_top,wire_length_um,2.83528e+06
