@@ -535,8 +535,27 @@ def case_stripes():
     return case
 
 
+def saturate_levels(image):
+    flat_groups(image, 0, GROUPS - 1, 0x70)
+    flat_groups(image, 0, 299, 0x28)
+    flat_groups(image, 305, 504, 0x38)
+    flat_groups(image, 510, 759, 0x58)
+    flat_groups(image, 765, 899, 0x98)
+    flat_groups(image, 905, 1019, 0xB8)
+
+
+# one pixel of class 0xE2 in tap 2 trains with S = 17,863 and qm = 0x9135. the last quotient bit of its
+# reciprocal (57,769) depends on remainder bit 5 of the first step at stage 10, and with the dither of that update
+# a reciprocal one higher changes p00 and p01 of the written entry
+RECIPROCAL_LEVEL = 0xE8
+RECIPROCAL_CLASS = 0xE2
+RECIPROCAL_ENTRY = Entry(24124, 11002, 17863)
+RECIPROCAL_COLUMN = 4 * 20 + 2
+RECIPROCAL_DIFFERENCE = (0, -1)
+
+
 def case_saturate():
-    case = Case("saturate", 404, "zero differences to full scale, clamp to a singular entry, a zero channel, near-singular and indefinite loaded entries", tap_read=2)
+    case = Case("saturate", 404, "zero differences to full scale, clamp to a singular entry, a zero channel, near-singular and indefinite loaded entries, an update whose reciprocal needs its last quotient bit", tap_read=2)
     rng = case.rng
     case.entries[0x20] = Entry(1024, 300, 1024)
     case.entries[0x30] = Entry(8192, 7000, 8192)
@@ -548,12 +567,7 @@ def case_saturate():
     case.idle(4)
     for row in range(4):
         image = Image()
-        flat_groups(image, 0, GROUPS - 1, 0x70)
-        flat_groups(image, 0, 299, 0x28)
-        flat_groups(image, 305, 504, 0x38)
-        flat_groups(image, 510, 759, 0x58)
-        flat_groups(image, 765, 899, 0x98)
-        flat_groups(image, 905, 1019, 0xB8)
+        saturate_levels(image)
         for column in range(4 * 510, 4 * 760):
             image.difference[column] = [0, round(rng.gauss(0.0, 3.0 if row < 2 else 1.5))]
         for column in range(4 * 765, 4 * 900):
@@ -570,6 +584,13 @@ def case_saturate():
             image.difference[4 * 600 + row] = [0, 25]
             image.difference[4 * 800 + 2 * row] = [12, -12]
         case.line(image, gap=14 if row % 2 == 0 else 15)
+
+    image = Image()
+    saturate_levels(image)
+    image.set_intensity(RECIPROCAL_COLUMN, RECIPROCAL_LEVEL)
+    image.difference[RECIPROCAL_COLUMN] = list(RECIPROCAL_DIFFERENCE)
+    case.line(image, gap=14)
+    case.entries[RECIPROCAL_CLASS] = RECIPROCAL_ENTRY
     case.load_seen(Entry(1024, 0, 1024))
     case.check_classes = sorted(case.entries)
     return case
