@@ -511,9 +511,10 @@ goal, so the memories moved to the ends, where the fewest nets cross. With
 tie cells beside their loads, the event data pins split by memory and
 Metal3's global-routing adjustment at 0.3, the middle of the strip still
 needed about 660 tracks against the 578 that 170 um gives, and the strip was
-set to 189 um, where the router leaves 4,844 gcell edges over their adjusted
-capacity (10,052 tracks, against 23,145 for the earlier 272 um strip). The
-top's utilization at the floorplan is then 48.6% (partitions left out of
+set to 189 um, where the router leaves 3,909 gcell edges over their adjusted
+capacity (7,392 tracks, against 23,145 for the earlier 272 um strip) and
+the detailed route has no violation. The
+top's utilization at the floorplan is then 48.7% (partitions left out of
 cells and core alike) against the 55% target, and the die is 8.64 mm2
 against the goal of 8.56 mm2.
 

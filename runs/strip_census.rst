@@ -600,7 +600,7 @@ returns its own 64-bit read data; the least assumed above, 86, needs a
 narrower or chained read bus, which is an RTL change that was not made.
 
 Floorplan C is kept. Its die of 4,771.20 x 1,810.62 um (8.64 mm2) misses the
-goal of 8.56 mm2 by 0.9%, and its utilization at the floorplan is 48.6%
+goal of 8.56 mm2 by 0.9%, and its utilization at the floorplan is 48.7%
 against 55%. What limits it is the nets across the middle of the strip:
 about 390 forced by the pins and about 600 routed, against 3.4 horizontal
 tracks per um of strip on Metal3 and Metal5.
