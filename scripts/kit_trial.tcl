@@ -3,29 +3,11 @@ foreach library [glob $root/flow/lib/*.tcl] {
   source $library
 }
 source $root/flow/wdet_tap/setup.tcl
+source $root/scripts/kit_manifest.tcl
 
 set case $::env(KIT_TRIAL_CASE)
 set reports $::env(FLOW_RESULTS)/reports
 file mkdir $reports
-
-# banned cells and the installed file behind each derived one
-proc read_manifest {file} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  if {![regexp {"banned_cells":\s*\{([^\}]*)\}} $text -> entries]} {
-    error "$file lists no banned cells"
-  }
-  set banned [lsort [lmap {match name} [regexp -all -inline {"([^"]+)":} $entries] {set name}]]
-  set sources {}
-  set files [string range $text [string first {"files":} $text] end]
-  foreach entry [regexp -all -inline {\{[^\{\}]*\}} $files] {
-    if {[regexp {"file":\s*"([^"]+)"} $entry -> name] && [regexp {"source":\s*"([^"]+)"} $entry -> source]} {
-      dict set sources $name $source
-    }
-  }
-  list $banned $sources
-}
 
 # a copy of a Liberty file with only the named cells, under a library name of its own
 proc write_cell_subset {source cells name file} {
