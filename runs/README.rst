@@ -394,3 +394,80 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - within 1 ps at every corner and mode; flat check passes (+0.123 setup, +0.018 hold)
      - partition_views
+   * - s6
+     - 5c5471f, layout r11
+     - partition
+     - whole sign-off (32.5 min)
+     - +0.503
+     - 0
+     - +0.127
+     - none
+     - 0
+     - 29 checks passed; record failed (setup +0.503 against the recorded +0.221, wire length +3%)
+     - partition_views
+   * - s7
+     - 1318d8f (figures of s6 recorded), layout r11
+     - partition
+     - whole sign-off (29.6 min)
+     - +0.503
+     - 0
+     - +0.127
+     - none
+     - 0
+     - SIGNOFF PASS; the saturate case changed while it ran, so s8 repeats it
+     - partition_views
+   * - t3
+     - c74d83f, layouts r11 and r15
+     - top
+     - sign-off groups slack, power, routing, size, placement and others, for the record
+     - +0.144
+     - 0
+     - +0.093
+     - none
+     - -
+     - record failed on power (17.13 mW: the partition's report was being rewritten, so its power was left out) and wire length
+     - partition_views
+   * - s8
+     - 16b350d, layout r11
+     - partition
+     - whole sign-off (22.7 min)
+     - +0.503
+     - 0
+     - +0.127
+     - none
+     - 0
+     - SIGNOFF PASS, 30 checks; mutants 27 of 30 and 19 of 20; IR drop 0.041% VDD
+     - partition_views
+   * - ci5
+     - 965ad80
+     - both
+     - CI from a clean clone, empty HOME (13.2 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - t4
+     - 16b350d, layouts r11 and r15
+     - top
+     - whole sign-off (34.8 min)
+     - +0.144
+     - 0
+     - +0.093 fast
+     - none
+     - 0
+     - SIGNOFF OPEN: 30 checks passed, goal die_area_um2 8.6388e6 against at most 8.56e6 (listed); record 19 of 19; mutants 26/30 and 17/20; IR 0.054%
+     - strip_census, partition_views
+   * - k3
+     - 16b350d, layout r11
+     - partition
+     - kit-update ECO on the derived kit (43 s)
+     - +0.208
+     - 0
+     - +0.145 fast
+     - none
+     - 0
+     - 4,974 banned flip-flops swapped, 11,903 nets routed again, 283 instances changed by the repair (0.8%); not signed off
+     - -

@@ -14,64 +14,88 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
 the review findings with their covers in `doc/design_review.rst`. The RTL is
-frozen at commit 1613a57 (two later changes touch assertions only, see
-`runs/rtl_after_freeze.rst`).
+frozen at commit 1613a57; three later changes are recorded in
+`runs/rtl_after_freeze.rst`, two of them assertions only and one the line
+store's read of word 0 after an early line start (commit 3e028a2).
 
 ## Status
 
-Both levels are signed off. The partition's whole sign-off run gives SIGNOFF
-PASS (run s3, layout of commit e4a5747), and so does the top's (run t2, layout
-of commit 78b44b1, 30 checks passed, DRC with the kit's extra rules
-included). The top's first whole run t1 had failed ``slack`` (-0.157 ns) and
-``electrical``, because the flow had repaired it on the nominal extraction
-with the platform's estimation resistances while sign-off times maximum RC
-with the technology LEF's resistances; the top's routed repair stage now
-repairs on the sign-off's corners (`runs/signoff_corners.rst`). One target is
-missed and listed in ``signoff/pending``: the top's utilization (34.8%
-against 55%).
+The partition is signed off: its whole sign-off run gives SIGNOFF PASS (run
+s8, layout r11). The top's whole run passes all 30 of its checks but one goal
+and so ends SIGNOFF OPEN (run t4, layout r15): its die is 8.639 mm2 against
+the goal of at most 8.56 mm2, which is listed in ``signoff/pending`` with the
+top's utilization (48.7% against 55%). The top is therefore not signed off.
+
+Since the earlier sign-offs (s3, t2) the line store reads word 0 after an
+early line start, with the ``framing`` run as its reason
+(`runs/rtl_after_freeze.rst`); both levels repair and time on the sign-off's
+extraction, and the partition's timing views are written from it, one corner
+a session, so that the top's timing through the views agrees with flat
+timing within 1 ps (`runs/partition_views.rst`); and the top's floorplan was
+designed from a census of the nets across its south strip: the FIFO memories
+stand at the strip's two ends and ``u_tap0`` is mirrored, which took the
+strip from 272 to 189 um and the die from 9.04 to 8.64 mm2
+(`runs/strip_census.rst`). What limits the strip is the roughly 600 nets
+routed across its middle (about 390 forced by the pin positions) on Metal3
+and Metal5 alone.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s2 | met |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | s3 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | t2 | met |
-| partition setup / hold, extracted, slow and fast corners | no negative slack | +0.221 / +0.078 ns | s3 | met |
-| top setup / hold, sign-off | no negative slack | +0.214 / +0.139 ns (t1 before the repair on the sign-off's corners: -0.157 ns setup) | t2 | met |
-| flat timing of the chip on the sign-off's corners, both modes | no negative slack | setup +0.195, hold +0.082 ns | own check, f10 | met |
-| setup after placement | at least -0.37 ns | partition +0.548, top +0.769 ns | r1 | met |
-| partition cells (plan) | about 19,000 | 30,876 (`UPDATE_INTERVAL` = 2) | r1 synthesis | over the plan, within the locked 38,000 |
-| top cells (plan) | about 14,000 | 10,932 | r1 synthesis | under the plan |
-| partition utilization | 52% | 51.9% at the floorplan, 54.7% final | own check, r4 | met |
-| top utilization (partitions left out) | 55% | 34.8% at the floorplan | own check, r4 | **missed**, listed in `signoff/pending` |
-| channels between partitions | at most 40 um | 20.16 um | r4 | met |
-| outline | about 2.5:1 | 4,771.20 x 1,893.78 um, 2.52:1 | r4 | met |
-| static IR drop | 1.0% a level | partition 0.06% on VDD; the top passes the sign-off `ir` check (fed from its TopMetal2 pins) | s3, t2 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check | met |
-| scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check | met |
-| no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run | met |
-| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 26/30 and 18/20 | sign-off `mutants`, s3 and t2 | met |
-| kit update, setup margin before the ECO | | frozen partition on the flow's nominal extraction: 0.165 ns left of 0.288 ns; 5,020 banned flip-flops a partition, 3,317 in the top | k2 | measured; ECO not started |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s8 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | s8 | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks passed, the die-area goal missed (listed) | t4 | **missed** |
+| partition setup / hold, sign-off | no negative slack | +0.503 / +0.127 ns | s8 | met |
+| top setup / hold, sign-off | no negative slack | +0.144 / +0.093 ns | t4 | met |
+| flat timing of the chip on the sign-off's corners, both modes | no negative slack | setup +0.123, hold +0.018 ns (worst at the slow and fast corners, typical included) | own check, f13 | met |
+| partition's views against flat timing, paths across partition pins | within about 10 ps | within 1 ps at every corner and mode (before: 30 to 45 ps setup, 14 to 99 ps hold) | v2 (v1) | met |
+| setup after placement | at least -0.37 ns | partition +0.528, top +0.937 ns | r11, r15 | met |
+| partition cells (plan) | about 19,000 | 30,831 (`UPDATE_INTERVAL` = 2) | s8 synthesis | over the plan, within the locked 38,000 |
+| top cells (plan) | about 14,000 | 11,120 | t4 synthesis | under the plan |
+| partition utilization | 52% | 51.9% at the floorplan, 55.0% final | own check, r11 | met |
+| partition die area | at most 1.88 mm2 | 1.875 mm2 | s8 | met |
+| top utilization (partitions left out) | 55% | 48.7% at the floorplan, 54.6% final | own check, r15 | **missed**, listed in `signoff/pending` |
+| top die area | at most 8.56 mm2 | 8.639 mm2 (4,771.20 x 1,810.62 um) | t4 | **missed** by 0.9%, listed in `signoff/pending` |
+| channels between partitions | at most 40 um | 20.16 um | r15 | met |
+| outline | about 2.5:1 | 2.64:1 | r15 | near; the partition row sets the width |
+| static IR drop | 1.0% a level | partition 0.041% on VDD; top 0.054% on VDD | s8, t4 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, r15 | met |
+| scan shift through every chain | every chain shifts | 4 partition chains, 20 top chains, 0 wrong | own check, r15 | met |
+| no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run, r15 | met |
+| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 27/30 and 19/20; survivors and why each is invisible at the pins in `tb/README.rst` | sign-off `mutants`, s8 and t4 | met |
+| kit update, setup margin before the ECO | | frozen partition on the flow's nominal extraction: 0.165 ns left of 0.288 ns; 5,020 banned flip-flops a partition, 3,317 in the top | k2 (earlier layout) | measured; ECO not started |
 
-Figures come from the layouts of commit e4a5747 (partition) and 78b44b1
-(top; its DEF is rebuilt byte-identically at 63f4712), with the RTL unchanged
-in the netlists since 1613a57, unless a row names an earlier run. Runs and
-their records are in `runs/`; short excerpts of the sign-off reports are in
-`runs/excerpts/`.
+Figures come from the layouts of run r11 (partition, commit 5eea5b1, rebuilt
+byte-identically at c74d83f) and r15 (top, commit c74d83f), unless a row names
+another run. Runs and their records are in `runs/`; short excerpts of the
+sign-off reports are in `runs/excerpts/`, and the rows that sign-off's
+`record` check compares are in `runs/signoff.csv`.
 
-`make signoff` ran in full from a clean checkout of commit adf5cd6 (run c2,
-103 minutes): both levels rebuilt to GDS, SIGNOFF PASS at both with the
-figures of s3 and t2, and every own check ran; the target exits non-zero on
-the one listed miss, the top's utilization (`runs/signoff_corners.rst`).
+`make ci` passed from a clean clone of commit 965ad80 with an empty HOME
+(run ci5, 13.2 minutes). The whole `make signoff` has not been run from a
+clean checkout since these changes; its parts ran in the work folder (s8, t4
+and the own checks of r15, which fail only on the listed utilization).
 
-Open work, beyond the miss above: the kit-update ECO and its sign-off, the
-memory clocks' lead in the partition (0.42 to 0.60 ns at the slow corner
-against the plan's 0.8 ns; hold is met), and one known RTL weakness after an
-early line start (`doc/plan.rst`, section *RTL freeze*). Known weaknesses of
-the flow: the partition's stages still time the nominal extraction with the
-platform's estimation resistances (its sign-off passed regardless), and the
-partition's hand-off timing views are written from that extraction; the top's
-routed repair reports its shift-mode scenes on the parasitics read before the
-repair.
+Open work, beyond the two misses above:
+
+- The kit-update ECO and its sign-off. A first ECO stage (`make kit-eco-tap
+  kit-eco-top`, `flow/kit_eco.tcl`) swaps the banned cells to their twins and
+  repairs on the derived kit: on the partition it swapped 4,974 flip-flops,
+  routed clean and kept +0.208 ns setup and +0.145 ns hold with 0.8% of the
+  instances changed by the repair; the top's run had not finished when this
+  was written, and neither level has been signed off on the derived kit.
+  The floorplan's review (`doc/design_review.rst`, F4) estimates that the
+  capacitance rise takes 0.45 to 0.73 ns from paths across the top's strip.
+- ``evt_ready`` reaches both FIFO memories' enables and the FIFO's output
+  registers combinationally across the strip; it is the top's worst setup
+  path (+0.144 ns in t4).
+- The memories' clocks lead their registers by less than the plan's 0.8 ns
+  in the partition (0.56 to 0.68 ns at the slow corner) and by 0.40 ns (east)
+  and 1.02 ns (west) at the top; hold is met.
+- After a line cut after exactly 4 or 5 groups, row r-1 of columns 0 to 15
+  of the next line holds the older line (`doc/plan.rst`, *RTL freeze*).
+- The bench cannot reach bit 18 of ``FIFO_DROPS`` (a surviving mutant).
+- In flat timing the worst hold is +0.018 ns on a port path at the fast
+  corner, since ports count from the chip's mean clock arrival.
 
 ## Running it
 
@@ -94,7 +118,10 @@ checks at both levels.
 | `make flow` | both levels through detailed placement, with the floorplan checks |
 | `make signoff-checks` | flat timing, utilization, clock skew and insertion delay, TopMetal2 spacing |
 | `make scan-sim-tap scan-sim-top xprop-top` | scan shift through every chain, four-state run after reset |
+| `make view-timing` | the top timed through the partition's views, beside flat timing |
+| `make strip-census` | the nets across the top's south strip, by class, on a global route that keeps its overflow |
 | `make kit-update kit-trial` | derive the updated kit and time the routed partition on it |
+| `make kit-eco-tap kit-eco-top` | the kit-update ECO of each routed level on the derived kit (not yet signed off) |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
