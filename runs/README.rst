@@ -471,3 +471,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - 4,974 banned flip-flops swapped, 11,903 nets routed again, 283 instances changed by the repair (0.8%); not signed off
      - -
+   * - k4
+     - 14226fe, layouts r15 and k3
+     - top
+     - kit-update ECO on the derived kit, stopped
+     - -1.351 after the swap, +0.018 after two rounds
+     - -57.308 after the swap, then 0
+     - +0.099 fast
+     - -
+     - 0 after rounds 1 and 2; round 3 stopped at 362 to 792 violations
+     - 3,328 flip-flops swapped, 9,795 nets routed again, 93 hold buffers removed in round 1; 2 electrical violations left
+     - -

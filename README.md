@@ -81,8 +81,12 @@ Open work, beyond the two misses above:
   kit-eco-top`, `flow/kit_eco.tcl`) swaps the banned cells to their twins and
   repairs on the derived kit: on the partition it swapped 4,974 flip-flops,
   routed clean and kept +0.208 ns setup and +0.145 ns hold with 0.8% of the
-  instances changed by the repair; the top's run had not finished when this
-  was written, and neither level has been signed off on the derived kit.
+  instances changed by the repair. On the top (run k4) the swap of 3,328
+  flip-flops left setup at -1.351 ns at the slow corner (loader read path);
+  two repair rounds routed clean and reached +0.018 ns with two electrical
+  violations left, and the third round's detailed route did not converge
+  and was stopped after about 40 minutes. Neither level has been signed off
+  on the derived kit.
   The floorplan's review (`doc/design_review.rst`, F4) estimates that the
   capacitance rise takes 0.45 to 0.73 ns from paths across the top's strip.
 - ``evt_ready`` reaches both FIFO memories' enables and the FIFO's output
