@@ -482,3 +482,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0 after rounds 1 and 2; round 3 stopped at 362 to 792 violations
      - 3,328 flip-flops swapped, 9,795 nets routed again, 93 hold buffers removed in round 1; 2 electrical violations left
      - -
+   * - ci6
+     - 892528a
+     - both
+     - CI from a clean clone, empty HOME (10.4 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

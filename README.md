@@ -70,8 +70,8 @@ another run. Runs and their records are in `runs/`; short excerpts of the
 sign-off reports are in `runs/excerpts/`, and the rows that sign-off's
 `record` check compares are in `runs/signoff.csv`.
 
-`make ci` passed from a clean clone of commit 965ad80 with an empty HOME
-(run ci5, 13.2 minutes). The whole `make signoff` has not been run from a
+`make ci` passed from a clean clone of commit 892528a with an empty HOME
+(run ci6, 10.4 minutes). The whole `make signoff` has not been run from a
 clean checkout since these changes; its parts ran in the work folder (s8, t4
 and the own checks of r15, which fail only on the listed utilization).
 
