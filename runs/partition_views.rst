@@ -110,6 +110,44 @@ corner and mode. Paths between the top's own registers read the same in
 both runs (v2: setup +0.123, +2.937 and +4.470 ns, hold +0.362, +0.232 and
 +0.137 ns at the slow, typical and fast corners).
 
+The sign-off's own figures
+--------------------------
+
+The sign-off's worst paths at the top run between the top's own cells and
+ports (``evt_ready`` to the FIFO at the slow corner, capture registers in
+hold), so its overall slack does not pass through the views. Beside it, the
+same overall figures of the own timing through the views (v2):
+
+.. list-table:: Worst slack of t4 against view timing v2, setup / hold (ns)
+   :header-rows: 1
+
+   * - Corner, mode
+     - t4 (sign-off)
+     - v2 (views)
+   * - slow, func
+     - 0.144 / 0.314
+     - 0.091 / 0.315
+   * - slow, shift
+     - 5.805 / 0.314
+     - 5.732 / 0.315
+   * - typ, func
+     - 1.660 / 0.175
+     - 1.633 / 0.173
+   * - typ, shift
+     - 6.461 / 0.175
+     - 6.421 / 0.173
+   * - fast, func
+     - 2.529 / 0.093
+     - 2.516 / 0.092
+   * - fast, shift
+     - 6.837 / 0.093
+     - 6.812 / 0.092
+
+Hold agrees within 2 ps. Setup reads 13 to 73 ps better at sign-off, on
+paths that touch no partition (the worst one is the port path from
+``evt_ready``), so the difference lies in the top's own extraction or port
+budgets, not in the views; it was not traced further.
+
 Not covered
 -----------
 
