@@ -493,3 +493,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - c3
+     - 6ce66bb
+     - both
+     - make signoff from a clean clone, empty HOME (81.4 min)
+     - +0.503 / +0.144
+     - 0
+     - +0.127 / +0.093
+     - none
+     - 0
+     - layouts byte-identical to r11 and r15; partition SIGNOFF PASS, top SIGNOFF OPEN (die-area goal, listed); own checks ran, only the listed utilization fails
+     - -

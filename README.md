@@ -71,9 +71,11 @@ sign-off reports are in `runs/excerpts/`, and the rows that sign-off's
 `record` check compares are in `runs/signoff.csv`.
 
 `make ci` passed from a clean clone of commit 892528a with an empty HOME
-(run ci6, 10.4 minutes). The whole `make signoff` has not been run from a
-clean checkout since these changes; its parts ran in the work folder (s8, t4
-and the own checks of r15, which fail only on the listed utilization).
+(run ci6, 10.4 minutes). `make signoff` ran in full from a clean clone of
+commit 6ce66bb with an empty HOME (run c3, 81.4 minutes): both layouts came
+out byte-identical to r11 and r15, the partition gave SIGNOFF PASS and the top
+SIGNOFF OPEN on the listed die-area goal, every own check ran, and the target
+exits non-zero on the listed utilization miss alone.
 
 Open work, beyond the two misses above:
 
