@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/kit.mk
+include flow/pins.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 

@@ -188,11 +188,12 @@ $(TOP)/synth/wdet_top.v: $(TOP)/synth.stamp
 	$(call synthesize,$(TOP)/synth/synth.log)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/wdet_top.v FORCE
-	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl flow/wdet_top/pins.tcl flow/wdet_top/pdn.tcl)
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl flow/wdet_top/pins.tcl $(TOP_PIN_FILE) flow/wdet_top/pdn.tcl)
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+# the pins come from the committed pin file, whose check runs first and alone never makes the floorplan stale
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | check-pin-file
 	@echo "floorplan: wdet_top"
-	@$(TOP_ENV) $(call layout,flow/wdet_top/floorplan.tcl,$(TOP)/floorplan.log,$(LAYOUT_THREADS))
+	@$(TOP_ENV) FLOW_PIN_FILE=$(TOP_PIN_FILE) $(call layout,flow/wdet_top/floorplan.tcl,$(TOP)/floorplan.log,$(LAYOUT_THREADS))
 
 $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) flow/wdet_top/place.tcl)
