@@ -59,160 +59,13 @@ proc unlock_cells {locked} {
   }
 }
 
-# A wider twin keeps its origin, and the cells of its row on the side with
-# the nearer free site step aside by the overlap. The placer would instead
-# carry the cell to the nearest gap of its whole width, which in the top's full
-# strip rows lay up to a millimetre away.
-proc row_obstacles {row} {
-  set block [ord::get_db_block]
-  set box [$row getBBox]
-  set obstacles {}
-  set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
-  foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} continue
-    lappend boxes [$instance getBBox]
-    set halo [$instance getHalo]
-    if {$halo ne "NULL"} {
-      set bbox [$instance getBBox]
-      lappend obstacles [list [expr {[$bbox xMin] - [$halo xMin]}] [expr {[$bbox xMax] + [$halo xMax]}] \
-        [expr {[$bbox yMin] - [$halo yMin]}] [expr {[$bbox yMax] + [$halo yMax]}]]
-    }
-  }
-  foreach other $boxes {
-    lappend obstacles [list [$other xMin] [$other xMax] [$other yMin] [$other yMax]]
-  }
-  set found {}
-  foreach obstacle $obstacles {
-    lassign $obstacle x0 x1 y0 y1
-    if {$y1 <= [$box yMin] || $y0 >= [$box yMax] || $x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
-    lappend found [list $x0 $x1 ""]
-  }
-  return $found
-}
-
-proc widen_in_place {widened} {
-  set block [ord::get_db_block]
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $row]
-  }
-  # cells by row segment, with obstacles as cells that never move
-  set members {}
-  foreach instance [$block getInsts] {
-    set master [$instance getMaster]
-    if {[$master isBlock] || [$instance getPlacementStatus] eq "NONE"} continue
-    set box [$instance getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach segment [dict get $rows [$box yMin]] {
-      lassign $segment x0 x1 row
-      if {[$box xMin] >= $x0 && [$box xMin] < $x1} {
-        set member [expr {[$instance getPlacementStatus] eq "PLACED" ? $instance : ""}]
-        dict lappend members $row [list [$box xMin] [$box xMax] $member]
-        break
-      }
-    }
-  }
-  set moved {}
-  set unresolved 0
-  foreach instance $widened {
-    set box [$instance getBBox]
-    set row ""
-    foreach segment [dict get $rows [$box yMin]] {
-      lassign $segment x0 x1 candidate
-      if {[$box xMin] >= $x0 && [$box xMin] < $x1} {
-        set row $candidate
-      }
-    }
-    if {$row eq "" || ![dict exists $members $row]} {
-      incr unresolved
-      continue
-    }
-    if {![dict exists $rows obstacles$row]} {
-      dict set rows obstacles$row 1
-      dict set members $row [concat [dict get $members $row] [row_obstacles $row]]
-    }
-    set cells [lsort -integer -index 0 [dict get $members $row]]
-    set index [lsearch -exact -index 2 $cells $instance]
-    set cells [lreplace $cells $index $index [list [$box xMin] [$box xMax] $instance]]
-    set row_box [$row getBBox]
-    set plans {}
-    # push to the east
-    set plan {}
-    set edge [$box xMax]
-    set feasible 0
-    for {set next [expr {$index + 1}]} {1} {incr next} {
-      if {$next >= [llength $cells]} {
-        set feasible [expr {$edge <= [$row_box xMax]}]
-        break
-      }
-      lassign [lindex $cells $next] x0 x1 other
-      if {$x0 >= $edge} {
-        set feasible 1
-        break
-      }
-      if {$other eq ""} break
-      set shift [expr {$edge - $x0}]
-      lappend plan [list $next $shift]
-      set edge [expr {$x1 + $shift}]
-    }
-    if {$feasible} {
-      lappend plans $plan
-    }
-    # the widened cell and its western neighbours to the west
-    set overlap 0
-    if {$index + 1 < [llength $cells]} {
-      set overlap [expr {[$box xMax] - [lindex $cells [expr {$index + 1}] 0]}]
-    }
-    if {$overlap > 0} {
-      set plan [list [list $index [expr {-$overlap}]]]
-      set edge [expr {[$box xMin] - $overlap}]
-      set feasible 0
-      for {set next [expr {$index - 1}]} {1} {incr next -1} {
-        if {$next < 0} {
-          set feasible [expr {$edge >= [$row_box xMin]}]
-          break
-        }
-        lassign [lindex $cells $next] x0 x1 other
-        if {$x1 <= $edge} {
-          set feasible 1
-          break
-        }
-        if {$other eq ""} break
-        set shift [expr {$edge - $x1}]
-        lappend plan [list $next $shift]
-        set edge [expr {$x0 + $shift}]
-      }
-      if {$feasible} {
-        lappend plans $plan
-      }
-    }
-    if {![llength $plans]} {
-      incr unresolved
-      continue
-    }
-    set best [lindex [lsort -integer -index 0 [lmap plan $plans {list [llength [lsearch -all -inline -not -index 0 $plan $index]] $plan}]] 0 1]
-    foreach step $best {
-      lassign $step position shift
-      lassign [lindex $cells $position] x0 x1 other
-      lassign [$other getLocation] x y
-      $other setLocation [expr {$x + $shift}] $y
-      set cells [lreplace $cells $position $position [list [expr {$x0 + $shift}] [expr {$x1 + $shift}] $other]]
-      if {$other ne $instance} {
-        dict set moved [$other getName] 1
-      }
-    }
-    dict set members $row $cells
-  }
-  list [dict size $moved] $unresolved
-}
-
 # Changed cells are legalized with every other cell locked, and the placer
 # takes each to the nearest gap of its width. In the top's full strip rows
 # that gap lay up to a millimetre away (353 cells over 12 rows in a first
-# trial). A cell that lands beyond the limit goes back to its place, and its
-# row's cells step aside, or else the cells around it are freed in a window
-# that doubles each try.
+# trial), and pushing the row's cells aside moved five or six of them for
+# each such cell. A cell that lands beyond the limit goes back to its place
+# and is held there, and only the cells that it overlaps are freed, to go to
+# the nearest gaps of their own, smaller, widths.
 proc return_far_cells {start limit} {
   set block [ord::get_db_block]
   set reach [expr {$limit * [$block getDbUnitsPerMicron]}]
@@ -229,9 +82,18 @@ proc return_far_cells {start limit} {
   return $far
 }
 
-proc legalize_locally {before limit window} {
+proc overlaps {box spans} {
+  foreach span $spans {
+    lassign $span x0 x1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc legalize_locally {before limit} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set start {}
   foreach instance [$block getInsts] {
     set name [$instance getName]
@@ -243,59 +105,74 @@ proc legalize_locally {before limit window} {
   set locked [lock_unchanged_cells $before]
   detailed_placement
   set stuck [return_far_cells $start $limit]
-  set stepped 0
-  if {[llength $stuck]} {
-    unlock_cells $locked
-    set in_rows [lmap instance $stuck {
-      if {![dict exists $before [$instance getName]]} continue
-      set instance
-    }]
-    lassign [widen_in_place $in_rows] stepped unresolved
-    puts "kit eco: [llength $stuck] cells beyond [format %.1f $limit] um, $stepped cells stepped aside, $unresolved left"
-    set locked [lock_unchanged_cells $before]
-    detailed_placement
-    set stuck [return_far_cells $start $limit]
-  }
-  set freed 0
-  for {set attempt 0} {[llength $stuck] && $attempt < 4} {incr attempt} {
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set reach [expr {round($window * $units)}]
+  set evicted {}
+  for {set attempt 0} {[llength $stuck] && $attempt < 3} {incr attempt} {
+    # held cells by row, no two of which overlap
+    set held {}
+    set rows {}
+    foreach cell $stuck {
+      set box [$cell getBBox]
+      if {[dict exists $rows [$box yMin]] && [overlaps $box [dict get $rows [$box yMin]]]} continue
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+      $cell setPlacementStatus LOCKED
+      lappend held $cell
+    }
     set still_locked {}
     foreach instance $locked {
-      lassign [$instance getLocation] x y
-      set near 0
-      foreach cell $stuck {
-        lassign [$cell getLocation] cx cy
-        if {abs($y - $cy) <= $row_height && abs($x - $cx) <= $reach} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
+      set box [$instance getBBox]
+      if {[dict exists $rows [$box yMin]] && [overlaps $box [dict get $rows [$box yMin]]]} {
         $instance setPlacementStatus PLACED
-        dict set start [$instance getName] [$instance getLocation]
-        incr freed
+        dict set evicted [$instance getName] 1
       } else {
         lappend still_locked $instance
       }
     }
     set locked $still_locked
-    puts "kit eco: [llength $stuck] cells beyond [format %.1f $limit] um, $freed neighbours freed within [format %.1f $window] um"
+    # changed cells already within the limit stay where they are
+    dict for {name location} $start {
+      set instance [$block findInst $name]
+      if {$instance in $stuck} continue
+      set box [$instance getBBox]
+      if {[dict exists $rows [$box yMin]] && [overlaps $box [dict get $rows [$box yMin]]]} continue
+      $instance setPlacementStatus LOCKED
+      lappend held $instance
+    }
+    puts "kit eco: [llength $stuck] cells beyond [format %.1f $limit] um, [llength $held] held, [dict size $evicted] cells beside them freed"
     detailed_placement
+    foreach cell $held {
+      $cell setPlacementStatus PLACED
+    }
     set stuck [return_far_cells $start $limit]
-    set window [expr {$window * 2}]
   }
-  if {[llength $stuck]} {
-    detailed_placement
-  }
+  # a held cell that is still out of place, such as a twin at a row's end, goes to the nearest legal site
+  detailed_placement
   unlock_cells $locked
-  list $stepped [llength $stuck]
+  check_placement
+  list [dict size $evicted] [llength $stuck]
+}
+
+# each signal net's pin shapes, so that a twin whose input pins lie where the banned cell's did leaves their nets alone
+proc net_pin_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set here {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend here [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend here [$bterm getName]
+    }
+    dict set shapes [$net getName] [lsort $here]
+  }
+  return $shapes
 }
 
 # wires of every net whose pins were added, removed or moved are taken up for the router
 proc release_changed_nets {pins_before} {
   set touched 0
-  dict for {name pins} [net_pins] {
+  dict for {name pins} [net_pin_shapes] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       set wire [[[ord::get_db_block] findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -309,7 +186,6 @@ proc release_changed_nets {pins_before} {
 
 # legalization around changed cells, in um
 set local_move_limit 50.0
-set neighbour_window 5.0
 
 # one for one, flip-flops to their drive-2 twins and delay cells to the kept one
 set kept_delay_cell sg13g2_dlygate4sd3_1
@@ -330,18 +206,27 @@ foreach master $banned {
   }
 }
 set frozen [standard_cells]
-set pins_before [net_pins]
+set pins_before [net_pin_shapes]
 set swapped {}
+set swap_location {}
 global_route -start_incremental
 foreach instance [$block getInsts] {
   set master [[$instance getMaster] getName]
   if {[dict exists $twins $master]} {
-    $instance swapMaster [[ord::get_db] findMaster [dict get $twins $master]]
+    # a mirrored twin grows to the west, so that its pins stay where they were
+    set twin [[ord::get_db] findMaster [dict get $twins $master]]
+    set growth [expr {[$twin getWidth] - [[$instance getMaster] getWidth]}]
+    if {[$instance getOrient] in {R180 MY}} {
+      lassign [$instance getLocation] x y
+      $instance setLocation [expr {$x - $growth}] $y
+    }
+    $instance swapMaster $twin
     dict set swapped [$instance getName] $master
+    dict set swap_location [$instance getName] [$instance getLocation]
   }
 }
 remove_fillers
-lassign [legalize_locally $frozen $local_move_limit $neighbour_window] stepped_aside far
+lassign [legalize_locally $frozen $local_move_limit] evicted far
 set released [release_changed_nets $pins_before]
 global_route -end_incremental
 detailed_route -output_drc $reports/kit_swap.drc.rpt -verbose 1
@@ -360,7 +245,7 @@ set_routing_adjustments $routing_adjustments
 report_stage_timing kit_swap
 report_stage_figures kit_swap
 append_figure kit_swap banned_cells_swapped [dict size $swapped]
-append_figure kit_swap cells_stepped_aside $stepped_aside
+append_figure kit_swap cells_freed_for_twins $evicted
 append_figure kit_swap cells_beyond_move_limit $far
 append_figure kit_swap nets_routed_again $released
 append_figure kit_swap router_violations [count_violations $reports/kit_swap.drc.rpt]
@@ -371,7 +256,7 @@ proc kit_repair_round {round} {
   global corners setup_margin hold_margin electrical_margin
   set reports $::env(FLOW_RESULTS)/reports
   set before [standard_cells]
-  set pins_before [net_pins]
+  set pins_before [net_pin_shapes]
   global_route -start_incremental
   free_scan_controls
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
@@ -379,7 +264,7 @@ proc kit_repair_round {round} {
   set removed [remove_excess_hold_buffers $hold_margin $::hold_buffer_delay]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  lassign [legalize_locally $before $::local_move_limit $::neighbour_window] stepped far
+  lassign [legalize_locally $before $::local_move_limit] evicted far
   set released [release_changed_nets $pins_before]
   global_route -end_incremental
   detailed_route -output_drc $reports/kit_round$round.drc.rpt -verbose 1
@@ -433,7 +318,7 @@ proc kit_sizing_round {round} {
   global corners
   set reports $::env(FLOW_RESULTS)/reports
   set before [standard_cells]
-  set pins_before [net_pins]
+  set pins_before [net_pin_shapes]
   set resized {}
   global_route -start_incremental
   foreach name [electrical_drivers] {
@@ -447,7 +332,7 @@ proc kit_sizing_round {round} {
     }
     lappend resized "$name $master"
   }
-  lassign [legalize_locally $before $::local_move_limit $::neighbour_window] stepped far
+  lassign [legalize_locally $before $::local_move_limit] evicted far
   set released [release_changed_nets $pins_before]
   global_route -end_incremental
   detailed_route -output_drc $reports/kit_round$round.drc.rpt -verbose 1
@@ -508,8 +393,10 @@ dict for {name cell} $after {
   set was_swapped [dict exists $swapped $name]
   if {$master ne [lindex $cell 0] && !($was_swapped && [lindex $cell 0] eq [dict get $twins $master])} {
     dict incr counts resized
-  } elseif {$location ne [lindex $cell 1] || $orient ne [lindex $cell 2]} {
-    dict incr counts [expr {$was_swapped ? "swapped_and_moved" : "moved"}]
+  } elseif {$was_swapped && ([dict get $swap_location $name] ne [lindex $cell 1] || $orient ne [lindex $cell 2])} {
+    dict incr counts swapped_and_moved
+  } elseif {!$was_swapped && ($location ne [lindex $cell 1] || $orient ne [lindex $cell 2])} {
+    dict incr counts moved
   }
 }
 dict for {name cell} $frozen {
