@@ -169,6 +169,32 @@ proc net_pin_shapes {} {
   return $shapes
 }
 
+# Over the west fifo memory, where every crossing shares Metal5 and TopMetal1,
+# a first route can end with a few dozen violations (k16). The nets that they
+# name are taken up and routed again on another seed, at most twice.
+proc route_changed_nets {report} {
+  detailed_route -output_drc $report -verbose 1
+  for {set try 1} {$try <= 2 && [count_violations $report] > 0} {incr try} {
+    set in [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
+    close $in
+    global_route -start_incremental
+    set taken 0
+    foreach name $names {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} [string range $name 4 end]]]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    global_route -end_incremental
+    puts "kit eco: [count_violations $report] router violations, $taken nets routed again on seed $try"
+    detailed_route -output_drc $report -verbose 1 -or_seed $try
+  }
+}
+
 # wires of every net whose pins were added, removed or moved are taken up for the router
 proc release_changed_nets {pins_before} {
   set touched 0
@@ -229,8 +255,9 @@ remove_fillers
 lassign [legalize_locally $frozen $local_move_limit] evicted far
 set released [release_changed_nets $pins_before]
 global_route -end_incremental
-detailed_route -output_drc $reports/kit_swap.drc.rpt -verbose 1
+route_changed_nets $reports/kit_swap.drc.rpt
 global_connect
+save_stage kit_swap
 puts "kit eco: [dict size $swapped] banned cells swapped, $released nets routed again"
 
 set ::clock_tree_built 1
@@ -267,7 +294,7 @@ proc kit_repair_round {round} {
   lassign [legalize_locally $before $::local_move_limit] evicted far
   set released [release_changed_nets $pins_before]
   global_route -end_incremental
-  detailed_route -output_drc $reports/kit_round$round.drc.rpt -verbose 1
+  route_changed_nets $reports/kit_round$round.drc.rpt
   global_connect
   annotate_scenes $corners $reports/kit_parasitics_round$round
   report_stage_figures kit_round$round
@@ -335,7 +362,7 @@ proc kit_sizing_round {round} {
   lassign [legalize_locally $before $::local_move_limit] evicted far
   set released [release_changed_nets $pins_before]
   global_route -end_incremental
-  detailed_route -output_drc $reports/kit_round$round.drc.rpt -verbose 1
+  route_changed_nets $reports/kit_round$round.drc.rpt
   global_connect
   annotate_scenes $corners $reports/kit_parasitics_round$round
   report_stage_figures kit_round$round

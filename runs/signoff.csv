@@ -15,6 +15,22 @@ wdet_tap,setup_slack_ns,0.502643
 wdet_tap,synth_cells,30831
 wdet_tap,timed_endpoints,22818
 wdet_tap,wire_length_um,1.89648e+06
+wdet_tap_eco,bench_cycles,6299
+wdet_tap_eco,bench_mpixels_per_s,532.54
+wdet_tap_eco,bench_workload_end_ns,100765
+wdet_tap_eco,bench_workload_start_ns,54137.8
+wdet_tap_eco,cell_area_um2,638783
+wdet_tap_eco,core_area_um2,1.84205e+06
+wdet_tap_eco,die_area_um2,1.87498e+06
+wdet_tap_eco,excepted_endpoints,0
+wdet_tap_eco,exceptions,5
+wdet_tap_eco,hold_slack_ns,0.144095
+wdet_tap_eco,period_ns,7.407
+wdet_tap_eco,power_mw,29.0096
+wdet_tap_eco,setup_slack_ns,0.246211
+wdet_tap_eco,synth_cells,37204
+wdet_tap_eco,timed_endpoints,22818
+wdet_tap_eco,wire_length_um,1.91291e+06
 wdet_top,bench_cycles,6299
 wdet_top,bench_mpixels_per_s,532.54
 wdet_top,bench_workload_end_ns,100765
