@@ -122,3 +122,14 @@ kit-eco-top: $(KIT_TOP)/final/wdet_top.gds kit-eco-rules
 kit-eco: kit-eco-tap kit-eco-top
 
 .PHONY: kit-eco-tap kit-eco-top kit-eco kit-eco-rules
+
+# scan shift through every chain of the ECO's netlists, whose flip-flops are the drive-2 twins
+scan-sim-eco-tap: $(KIT_TAP)/final/wdet_tap.v
+	@echo "scan shift: wdet_tap netlist after the kit-update ECO"
+	$(call scan_shift,$(CHECKS)/scan_eco_tap,wdet_tap,$<)
+
+scan-sim-eco-top: $(KIT_TOP)/final/wdet_top.v $(KIT_TAP)/final/wdet_tap.v
+	@echo "scan shift: wdet_top netlist after the kit-update ECO, with the ECO's wdet_tap netlist"
+	$(call scan_shift,$(CHECKS)/scan_eco_top,wdet_top,$^,--partitions $(TOP_PARTITIONS))
+
+.PHONY: scan-sim-eco-tap scan-sim-eco-top

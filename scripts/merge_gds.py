@@ -34,5 +34,8 @@ for cell in layout.top_cells():
     if cell.cell_index() != top_cell.cell_index():
         cell.delete()
 
-layout.write(out)
+# no time stamps, so that the same database always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"merge: {out} with {layout.cells()} cells")
