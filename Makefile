@@ -7,6 +7,7 @@ include flow/checks.mk
 include flow/signoff_checks.mk
 include flow/kit.mk
 include flow/pins.mk
+include flow/eco_checks.mk
 include flow/handoff.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -1,0 +1,23 @@
+{
+  "wdet_tap": {
+    "sg13g2_dlygate4sd1_1": 0,
+    "sg13g2_dlygate4sd2_1": 0,
+    "sg13g2_sdfbbp_1": 0,
+    "sg13g2_sdfrbp_1": 0,
+    "sg13g2_sdfrbpq_1": 4974
+  },
+  "wdet_top": {
+    "sg13g2_dlygate4sd1_1": 0,
+    "sg13g2_dlygate4sd2_1": 0,
+    "sg13g2_sdfbbp_1": 0,
+    "sg13g2_sdfrbp_1": 0,
+    "sg13g2_sdfrbpq_1": 3328
+  },
+  "chip": {
+    "sg13g2_dlygate4sd1_1": 0,
+    "sg13g2_dlygate4sd2_1": 0,
+    "sg13g2_sdfbbp_1": 0,
+    "sg13g2_sdfrbp_1": 0,
+    "sg13g2_sdfrbpq_1": 23224
+  }
+}
