@@ -81,6 +81,48 @@ test-equiv-fault:
 
 .PHONY: equiv-tap equiv-top test-equiv-fault
 
+# the kit-update ECO's netlist against the frozen one: $(call equivalence_eco_inputs,FROZEN,ECO,TEMPLATE,FOLDER)
+define equivalence_eco_inputs
+@rm -rf $(4) && mkdir -p $(4)/in
+@cp $(1) $(4)/in/frozen.v
+@cp $(2) $(4)/in/eco.v
+@$(call equivalence_job,$(3),$(4))
+endef
+
+equiv-eco-tap:
+	@echo "equivalence: wdet_tap after the kit-update ECO against the frozen netlist"
+	$(call equivalence_eco_inputs,$(TAP)/final/wdet_tap.v,$(KIT_TAP)/final/wdet_tap.v,tools/equiv_eco_tap.yaml,$(EQUIVALENCE)/eco_tap)
+	@$(call equivalence_check,$(EQUIVALENCE)/eco_tap)
+
+# the partition is a box, read from its frozen timing view
+equiv-eco-top:
+	@echo "equivalence: wdet_top after the kit-update ECO against the frozen netlist, wdet_tap at its pins"
+	$(call equivalence_eco_inputs,$(TOP)/final/wdet_top.v,$(KIT_TOP)/final/wdet_top.v,tools/equiv_eco_top.yaml,$(EQUIVALENCE)/eco_top)
+	@cp $(TAP_ABSTRACT)/wdet_tap_slow.lib $(EQUIVALENCE)/eco_top/in/wdet_tap.lib
+	@$(call equivalence_check,$(EQUIVALENCE)/eco_top)
+
+# a planted fault must end in exit 1; a run without a verdict does not count: $(call equivalence_fault_check,FOLDER)
+equivalence_fault_check = status=0; $(call equivalence_run,$(1)) || status=$$?; \
+	sed -n 's/^.*\(suspect: \|Verdict: \)/\1/p' $(1)/eqcheck.out; \
+	case $$status in \
+	  1) echo "equivalence check failed on the planted fault, as it must" ;; \
+	  0) echo "equivalence check passed an ECO netlist with a planted fault"; exit 1 ;; \
+	  *) echo "equivalence check gave no verdict on the planted fault: exit $$status"; exit 1 ;; \
+	esac
+
+test-equiv-eco-fault:
+	@echo "equivalence on ECO netlists with a planted fault: wdet_tap"
+	$(call equivalence_eco_inputs,$(TAP)/final/wdet_tap.v,$(KIT_TAP)/final/wdet_tap.v,tools/equiv_eco_tap.yaml,$(EQUIVALENCE)/eco_tap_fault)
+	@python3 tests/equiv/plant_fault.py $(EQUIVALENCE)/eco_tap_fault/in/eco.v $(EQUIVALENCE)/eco_tap_fault/in/eco.v
+	@$(call equivalence_fault_check,$(EQUIVALENCE)/eco_tap_fault)
+	@echo "equivalence on ECO netlists with a planted fault: wdet_top"
+	$(call equivalence_eco_inputs,$(TOP)/final/wdet_top.v,$(KIT_TOP)/final/wdet_top.v,tools/equiv_eco_top.yaml,$(EQUIVALENCE)/eco_top_fault)
+	@cp $(TAP_ABSTRACT)/wdet_tap_slow.lib $(EQUIVALENCE)/eco_top_fault/in/wdet_tap.lib
+	@python3 tests/equiv/plant_fault.py $(EQUIVALENCE)/eco_top_fault/in/eco.v $(EQUIVALENCE)/eco_top_fault/in/eco.v
+	@$(call equivalence_fault_check,$(EQUIVALENCE)/eco_top_fault)
+
+.PHONY: equiv-eco-tap equiv-eco-top test-equiv-eco-fault
+
 # simulator
 SIMULATION_THREADS ?= 4
 
