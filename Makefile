@@ -46,16 +46,37 @@ early-tap: $(TAP)/place.def
 early-top: $(TOP)/synth/wdet_top.v
 	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-# every level from its sources to GDS, the sign-off command on each level, then
-# the project's own checks; each part runs whatever an earlier one gave, and
-# the target fails if any part failed
-signoff: layout
+# every level from its sources to GDS, the kit-update ECO of each level, the
+# sign-off command on the frozen and the ECO configurations, then the
+# project's own checks and the hand-off views; the frozen and the ECO sign-off
+# runs go side by side, each part runs whatever an earlier one gave, and the
+# target fails if any part failed
+SIGNOFF_KIT := -D kit=$(KIT_UPDATE)
+signoff_chain = ( status=0; $(foreach configuration,$(1),signoff run signoff/$(configuration).toml $(2) || status=1;) exit $$status )
+
+signoff: layout kit-eco
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/wdet_tap.toml || status=1; \
-	signoff run signoff/wdet_top.toml || status=1; \
-	$(MAKE) -k scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial || status=1; \
+	$(call signoff_chain,wdet_tap wdet_top) > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
+	$(call signoff_chain,wdet_tap_eco wdet_top_eco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log; \
+	$(MAKE) -k scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial \
+	  scan-sim-eco-tap scan-sim-eco-top eco-checks handoff || status=1; \
+	exit $$status
+
+# the release bars on each configuration, one after another
+release:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for configuration in wdet_tap wdet_top; do \
+	  signoff run signoff/$$configuration.toml --release --out $(SIGNOFF_OUT)/release_$$configuration || status=1; \
+	done; \
+	for configuration in wdet_tap_eco wdet_top_eco; do \
+	  signoff run signoff/$$configuration.toml --release $(SIGNOFF_KIT) --out $(SIGNOFF_OUT)/release_$$configuration || status=1; \
+	done; \
 	exit $$status
 
 ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
-.PHONY: signoff model cases model-test model-fault-test function-tap function-top early-tap early-top ci
+.PHONY: signoff release model cases model-test model-fault-test function-tap function-top early-tap early-top ci

@@ -212,6 +212,7 @@ proc release_changed_nets {pins_before} {
 
 # legalization around changed cells, in um
 set local_move_limit 50.0
+set swap_move_limit [expr {[info exists ::env(KIT_SWAP_MOVE_LIMIT)] ? $::env(KIT_SWAP_MOVE_LIMIT) : $local_move_limit}]
 
 # one for one, flip-flops to their drive-2 twins and delay cells to the kept one
 set kept_delay_cell sg13g2_dlygate4sd3_1
@@ -252,13 +253,19 @@ foreach instance [$block getInsts] {
   }
 }
 remove_fillers
-lassign [legalize_locally $frozen $local_move_limit] evicted far
+lassign [legalize_locally $frozen $swap_move_limit] evicted far
 set released [release_changed_nets $pins_before]
 global_route -end_incremental
 route_changed_nets $reports/kit_swap.drc.rpt
 global_connect
 save_stage kit_swap
 puts "kit eco: [dict size $swapped] banned cells swapped, $released nets routed again"
+
+# Repair keeps the frozen logic and ties, changes a few cells at a time, and
+# moves no cell and no part of the clock tree: by default it places a crowded
+# die again behind the tree, which in run k17 went with 1,492 new buffers and
+# a route that did not converge.
+set_opt_config -keep_logic 1 -keep_tie_cells 1
 
 set ::clock_tree_built 1
 set_mode func
@@ -289,8 +296,8 @@ proc kit_repair_round {round} {
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
   hold_scan_controls
   set removed [remove_excess_hold_buffers $hold_margin $::hold_buffer_delay]
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
   lassign [legalize_locally $before $::local_move_limit] evicted far
   set released [release_changed_nets $pins_before]
   global_route -end_incremental
@@ -383,8 +390,8 @@ proc met {left} {
     && [worst_slack -min -scene shift_[lindex $corners end]] >= 0}
 }
 
-# two rounds of repair, then at most two of sizing
-set kit_repair_rounds 2
+# at most three rounds of repair, then at most two of sizing
+set kit_repair_rounds 3
 set kit_sizing_rounds 2
 set rounds 0
 set left -1

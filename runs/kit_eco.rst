@@ -1,0 +1,93 @@
+Kit-update ECO
+==============
+
+The kit update bans the drive-1 scan flip-flops and the two shortest delay
+cells and raises Metal1 to Metal5 capacitance by 12%. ``make kit-update``
+derives the kit into the build folder, and ``flow/kit_eco.tcl`` works on the
+frozen routed database of each level: every banned instance takes its
+drive-2 twin, the changed cells are legalized, the nets whose pin shapes
+changed are routed again, and repair rounds on the derived parasitics
+follow. The frozen layouts are those of runs r11 (partition) and r15 (top),
+rebuilt by ``make layout``. Every banned instance is a
+``sg13g2_sdfrbpq_1``: 4,974 in the partition and 3,328 in the top. The
+twin ``sg13g2_sdfrbpq_2`` is one site (0.48 um) wider, and its input pins lie
+where the banned cell's do, while its Q pin differs.
+
+Legalization
+------------
+
+The first stage (runs k3, k4) legalized the rows freely after the swap. In
+the top that moved neighbours across the full strip rows, and 9,795 nets
+were routed again. Locking every unchanged cell (k6) then let the placer
+carry a twin to the nearest gap of its full width, which in the top's strip
+lay up to 1,107 um away (353 cells over 12 rows), and the route ended with
+5,811 violations over the west FIFO memory. Pushing the row's cells aside
+for each twin beyond 50 um (k9, k12) moved 1,094 to 1,587 neighbours.
+
+The stage now keeps every twin's input pins in place (a mirrored twin grows
+to the west), so only the Q net and the nets of cells that moved are routed
+again, and a twin that the placer would carry beyond 50 um is held at its
+place while only the cells that it overlaps are freed. Holding every twin in
+place instead (k21) freed 971 cells and left setup at -1.372 ns against
+-1.007 ns with the 50 um limit (k20), since the freed cells moved further.
+
+.. list-table:: Swap stage of the top
+   :header-rows: 1
+
+   * - Run
+     - Legalization
+     - Neighbours moved
+     - Nets routed again
+     - Router violations
+     - Setup after the swap (ns)
+   * - k4
+     - free
+     - not counted
+     - 9,795
+     - 0
+     - -1.351
+   * - k6
+     - unchanged cells locked
+     - 0
+     - 7,971
+     - 5,811, stopped
+     - not timed
+   * - k9
+     - locked, rows pushed beyond 50 um
+     - 1,094 and more
+     - 8,840
+     - 0
+     - -1.362
+   * - k20
+     - locked, pins kept, overlapped cells freed beyond 50 um
+     - 272
+     - 6,877
+     - 0
+     - -1.007
+   * - k21
+     - as k20, every twin held
+     - 971
+     - 6,908
+     - 0
+     - -1.372
+
+Repair
+------
+
+Repair rounds extract at the sign-off's corners with the derived rules and
+repair slew and capacitance, setup and hold, with the unchanged cells locked
+while the new and resized cells are legalized. By default the resizer also
+moves cells along late paths and places a crowded die again behind the clock
+tree. In k17 that went with 1,492 new buffers in the first round and a global
+route that stopped on congestion (GRT-0232). The rounds now keep the frozen
+logic and ties and change a few cells at a time, with no cell moved and the
+clock tree left as it is.
+
+Partition
+---------
+
+Run k16 (commit 7e7ddf9): 4,974 twins, 3,144 in place and 1,830 legalized to
+another site, 11 cells freed, 257 buffers added and one cell resized in one
+repair round: 269 of 37,204 standard cells changed beyond the swaps (0.72%).
+The route was clean at the first pass. Sign-off run e3 on this layout gave
+SIGNOFF PASS with setup +0.246 ns and hold +0.144 ns on the derived kit.
