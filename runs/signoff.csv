@@ -22,6 +22,7 @@ wdet_tap_eco,bench_workload_start_ns,54137.8
 wdet_tap_eco,cell_area_um2,638783
 wdet_tap_eco,core_area_um2,1.84205e+06
 wdet_tap_eco,die_area_um2,1.87498e+06
+wdet_tap_eco,eco_cells_added_removed,257
 wdet_tap_eco,excepted_endpoints,0
 wdet_tap_eco,exceptions,5
 wdet_tap_eco,hold_slack_ns,0.144095
