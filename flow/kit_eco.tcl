@@ -170,18 +170,50 @@ proc net_pin_shapes {} {
 }
 
 # Over the west fifo memory, where every crossing shares Metal5 and TopMetal1,
-# a first route can end with a few dozen violations (k16). The nets that they
-# name are taken up and routed again on another seed, at most twice.
+# a route can end with a few violations (k16, and 10 shorts beside the west
+# pins in the second round of k22). The nets that they name, and those with a
+# pin within 10 um of one, are taken up and routed again on another seed, at
+# most four times.
+proc violation_nets {report reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+    lappend boxes [list [expr {($x0 - $reach) * $units}] [expr {($y0 - $reach) * $units}] \
+      [expr {($x1 + $reach) * $units}] [expr {($y1 + $reach) * $units}]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          dict set names [$net getName] 1
+          break
+        }
+      }
+      if {[dict exists $names [$net getName]]} break
+    }
+  }
+  dict keys $names
+}
+
 proc route_changed_nets {report} {
   detailed_route -output_drc $report -verbose 1
-  for {set try 1} {$try <= 2 && [count_violations $report] > 0} {incr try} {
-    set in [open $report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
-    close $in
+  for {set try 1} {$try <= 4 && [count_violations $report] > 0} {incr try} {
+    set names [violation_nets $report 10]
     global_route -start_incremental
     set taken 0
     foreach name $names {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} [string range $name 4 end]]]
+      set net [[ord::get_db_block] findNet $name]
       if {$net eq "NULL" || [$net isSpecial]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {

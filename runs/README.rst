@@ -504,3 +504,69 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - layouts byte-identical to r11 and r15; partition SIGNOFF PASS, top SIGNOFF OPEN (die-area goal, listed); own checks ran, only the listed utilization fails
      - -
+   * - k16
+     - 7e7ddf9, layout r11
+     - partition
+     - kit-update ECO on the derived kit (about 1 min)
+     - +0.138 (flow)
+     - 0
+     - +0.144 fast
+     - none
+     - 0
+     - 4,974 twins (3,144 in place), 11 cells freed, 269 of 37,204 instances changed beyond the swaps (0.72%)
+     - kit_eco
+   * - e3
+     - d29c905, layout k16
+     - partition
+     - whole ECO sign-off on the derived kit (22.9 min)
+     - +0.246
+     - 0
+     - +0.144 fast
+     - none
+     - 0
+     - SIGNOFF PASS: 30 checks passed; figures recorded
+     - kit_eco
+   * - k17
+     - d29c905, layouts r15 and k16
+     - top
+     - kit-update ECO, stopped in round 1
+     - -1.007 after the swap
+     - -44.506
+     - +0.103 fast
+     - GRT-0232 in round 1
+     - 0 after the swap
+     - 272 cells freed; round 1 added 1,492 buffers and its reroute stopped on congestion
+     - kit_eco
+   * - k20
+     - 4d79b95 less three rounds, layouts r15 and k16
+     - top
+     - kit-update ECO, two rounds, stopped
+     - -0.131 after round 1
+     - -0.437
+     - +0.116 fast
+     - none
+     - 0 after round 1
+     - 272 cells freed; round 1 added 92 buffers and 165 hold buffers, resized 244 cells, removed 73 hold buffers
+     - kit_eco
+   * - k21
+     - as k20, every twin held
+     - top
+     - kit-update ECO, stopped after the swap
+     - -1.372 after the swap
+     - -60.868
+     - +0.086 fast
+     - none
+     - 0 after the swap
+     - 971 cells freed
+     - kit_eco
+   * - ci7
+     - 1c1de6e
+     - both
+     - CI from a clean clone, empty HOME (11.8 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
