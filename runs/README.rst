@@ -570,3 +570,102 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - e4
+     - 4d79b95, layout k16 with the GDS written without time stamps
+     - partition
+     - release run of the ECO configuration (about 10 min)
+     - +0.246
+     - 0
+     - +0.144 fast
+     - none
+     - 0
+     - SIGNOFF FAIL on record alone: the new goal figure had no row; 30 checks passed
+     - kit_eco
+   * - e5
+     - d7ebdc0, layout k22 (DEF equal to k16)
+     - partition
+     - release run of the ECO configuration (9.7 min)
+     - +0.246
+     - 0
+     - +0.144 fast
+     - none
+     - 0
+     - SIGNOFF PASS: 31 checks passed, release bars included; IR 0.042%
+     - kit_eco
+   * - rel-tap
+     - 7046f90, layout r11
+     - partition
+     - release run of the frozen configuration
+     - +0.503
+     - 0
+     - +0.127 fast
+     - none
+     - 0
+     - SIGNOFF PASS: 30 checks passed
+     - -
+   * - rel-top
+     - 7046f90, layouts r11 and r15
+     - top
+     - release run of the frozen configuration
+     - +0.144
+     - 0
+     - +0.093 fast
+     - none
+     - 0
+     - SIGNOFF FAIL: 30 checks passed, goal die_area_um2 8.6388e6 against at most 8.56e6 (a release accepts no listed item)
+     - -
+   * - c4
+     - 7046f90
+     - both
+     - make signoff from a clean clone, empty HOME, stopped in the top's ECO to free the machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - frozen DEF and GDS of both levels and the partition's ECO DEF byte-identical to the working build's; no sign-off ran
+     - kit_eco
+   * - k22
+     - 4d79b95
+     - partition
+     - make kit-eco: the partition's ECO (about 1 min)
+     - +0.138 (flow)
+     - 0
+     - +0.144 fast
+     - none
+     - 0
+     - DEF byte-identical to k16; 269 of 37,204 changed beyond the swaps
+     - kit_eco
+   * - k23
+     - 7046f90, layouts r15 and k22
+     - top
+     - make kit-eco-top: swap, three repair rounds, fill, GDS
+     - +0.054 (flow)
+     - 0
+     - +0.094 fast
+     - none
+     - 0
+     - 3,328 twins (1,420 in place), 272 cells freed; 983 of 17,530 changed beyond the swaps (5.61%, listed)
+     - kit_eco
+   * - rec-top
+     - 7046f90, layout k23
+     - top
+     - ECO sign-off, figure groups only, --record
+     - +0.053
+     - 0
+     - +0.097 fast
+     - none
+     - -
+     - figures recorded; 382 cells added or removed by the sign-off's count
+     - kit_eco
+   * - f14
+     - 7046f90, layouts k22 and k23
+     - both
+     - own checks of the ECO: census, equivalence, scan shift, flat timing on the derived kit
+     - -0.255 flat
+     - -0.444
+     - -0.012 fast, flat
+     - -
+     - -
+     - no banned instance; both levels proved equivalent to the frozen netlists; 24 chains shift with 0 wrong; flat timing misses (listed)
+     - kit_eco

@@ -91,3 +91,64 @@ another site, 11 cells freed, 257 buffers added and one cell resized in one
 repair round: 269 of 37,204 standard cells changed beyond the swaps (0.72%).
 The route was clean at the first pass. Sign-off run e3 on this layout gave
 SIGNOFF PASS with setup +0.246 ns and hold +0.144 ns on the derived kit.
+
+Top
+---
+
+Run k23 (``make kit-eco-top`` at commit 7046f90, on the partition's ECO
+views of k22): 3,328 twins, 1,420 in place and 1,908 legalized to another
+site, 272 cells freed for twins that had no room within 50 um. Three repair
+rounds followed, each routed clean after at most two retries, and the last
+left no slew or capacitance violation.
+
+.. list-table:: Top, k23 (flow's timing on the derived extraction)
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Nets routed again
+     - Router violations
+   * - after the swap
+     - -1.007
+     - +0.103
+     - 6,877
+     - 0
+   * - round 1
+     - -0.169
+     - +0.112
+     - 911
+     - 0
+   * - round 2, one capacitance violation left
+     - +0.052
+     - +0.116
+     - 260
+     - 0
+   * - round 3 (+0.051), then fill and final extraction
+     - +0.054
+     - +0.094
+     - 64
+     - 0
+
+The worst paths after the swap were the reset tree into the capture
+registers (recovery), the loader's read path and the data into ``u_tap3``,
+all long nets across the strip that the swap's reroute had lengthened. The
+repair removed 73 hold buffers that stood on late paths, added 330 cells
+(buffers and hold buffers) and resized 265.
+
+The sign-off's own figures (run rec-top, ``--only`` the figure groups with
+``--record``) give setup +0.053 ns and hold +0.097 ns, and 382 cells added or
+removed. The project's census counts 983 of 17,530 standard cells changed
+beyond the swaps (5.61%): 330 added, 73 removed, 265 resized and 315 moved.
+That misses the 5% limit by 107 cells and is listed in ``signoff/pending``.
+Three legalizations (free rows, pushed rows, freed neighbours) and two repair
+settings were tried. The cause is the strip's full rows, where 3,328 twins
+each need one more site, and the repair of the long nets that the reroute
+lengthened.
+
+Flat timing of the ECO'd chip on the derived kit (run f14) misses by
+0.255 ns at the slow corner on the func-mode paths from the partitions' last
+scan flip-flops to ``scan_out[12]``, ``[8]`` and ``[13]``, and by 0.012 ns
+hold at the fast corner from ``test_pix[0]`` to its capture register. The
+top's own sign-off times the partitions by their models and does not see
+either. Both are listed.

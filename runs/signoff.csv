@@ -49,3 +49,21 @@ wdet_top,setup_slack_ns,0.143738
 wdet_top,synth_cells,11120
 wdet_top,timed_endpoints,16713
 wdet_top,wire_length_um,2.83528e+06
+wdet_top_eco,bench_cycles,6299
+wdet_top_eco,bench_mpixels_per_s,532.54
+wdet_top_eco,bench_workload_end_ns,100765
+wdet_top_eco,bench_workload_start_ns,54137.8
+wdet_top_eco,cell_area_um2,359580
+wdet_top_eco,core_area_um2,879988
+wdet_top_eco,die_area_um2,8.63883e+06
+wdet_top_eco,eco_cells_added_removed,382
+wdet_top_eco,excepted_endpoints,596
+wdet_top_eco,exceptions,18
+wdet_top_eco,hold_slack_ns,0.096803
+wdet_top_eco,max_delays_ns,20.74
+wdet_top_eco,period_ns,7.407
+wdet_top_eco,power_mw,133.98
+wdet_top_eco,setup_slack_ns,0.053292
+wdet_top_eco,synth_cells,16695
+wdet_top_eco,timed_endpoints,16713
+wdet_top_eco,wire_length_um,2.94389e+06

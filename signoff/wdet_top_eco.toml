@@ -24,3 +24,11 @@ reason = "the frozen netlist that the ECO starts from holds the scan chains"
 [frozen]
 start = "build/wdet_top/final/wdet_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
+
+# the cells that the sign-off itself sees added or removed stay within 5% of
+# the frozen level's 17,530 standard cells; resized and moved cells are
+# counted against the same limit by the project's census
+[[goal]]
+figure = "eco_cells_added_removed"
+value = "cells_added + cells_removed"
+max = 876
