@@ -11,8 +11,11 @@ leave on the south edge, and AHB-Lite and scan on the west edge.
 
 The block is handed over from the kit-update ECO of each level, on the
 derived kit that bans the drive-1 scan flip-flops and the two shortest delay
-cells and raises Metal1 to Metal5 wire capacitance by 12%. Neither level is
-signed off on the derived kit yet (section *Open items*).
+cells and raises Metal1 to Metal5 wire capacitance by 12%. The partition is
+signed off on the derived kit (release run e5, SIGNOFF PASS). The top is not
+signed off: on the derived kit it misses the die-area goal of its frozen
+outline, which the ECO keeps, and clock slew at the typical corner on 21
+pins (section *Open items*).
 
 Hand-off views
 --------------
@@ -294,11 +297,16 @@ levels add.
      - 0.054% (0.651 mV)
      - 0.063% (0.753 mV)
      - run t4, frozen layout
-   * - ECO
-     - 1.0% a level
-     - not yet measured
-     - not yet measured
-     - none
+   * - partition, ECO
+     - 1.0%
+     - 0.038% (0.451 mV)
+     - 0.042% (0.502 mV)
+     - run e5, layout k22
+   * - top, ECO
+     - 1.0%
+     - 0.055% (0.664 mV)
+     - 0.067% (0.798 mV)
+     - run e6, layout k23
 
 Scan
 ----
@@ -332,9 +340,11 @@ stage.
 The lengths were traced on the placed netlists of layouts r11 and r15, where
 the shift simulation passed through all 20 chains. The partition's chains
 pass the top without a register, and the top's own chains leave the west
-edge and return to it. The ECO swaps the banned flip-flops in place and
-does not stitch the chains again. The shift simulation has not been run on
-the ECO netlists.
+edge and return to it. The ECO swaps the banned flip-flops for their twins
+and does not stitch the chains again, so the chains and their lengths are
+unchanged. The shift simulation passed through the four chains of the
+partition's ECO netlist (layout k22) and through all 20 chains of the top's
+ECO netlist with the partition's (layout k23), with no wrong bit.
 
 In ``shift`` each port has a budget of 10 ns each way. In ``func`` the top's
 scan ports carry nothing and are given 1 ns each way, so that no port is
@@ -379,10 +389,20 @@ corners in both modes (run v2).
 Open items
 ----------
 
-- The kit-update ECO is not signed off at either level. The top's first ECO
-  (run k4) reached +0.018 ns setup after two repair rounds with two
-  electrical violations left, and its third round was stopped. The
-  hand-off views are built from the ECO databases as they stand.
+- The top is not signed off after the kit-update ECO. Its ECO layout (k23)
+  routes clean and meets setup (+0.053 ns) and hold (+0.097 ns) on the
+  derived kit, and every check passes but the die-area goal of the frozen
+  outline, which the ECO keeps, and clock slew at the typical corner: 21 of
+  3,550 clock pins reach up to 189.6 ps against 150 ps, worst at the
+  loader's registers (release run e6).
+- The top's ECO changed 983 of its 17,530 standard cells beyond the
+  one-for-one swaps (5.61%, own census) against the 5% limit. The partition's
+  changed 269 of 37,204 (0.72%).
+- Flat timing of the ECO'd chip on the derived kit misses setup by 0.255 ns
+  at the slow corner on the func-mode paths from the partitions' last scan
+  flip-flops to ``scan_out[12]``, ``[8]`` and ``[13]``, and hold by 0.012 ns
+  at the fast corner from ``test_pix[0]`` to its capture register (run f14).
+  The chip's own timing must budget these two pins.
 - The top is not signed off on the frozen design: its die is 8.639 mm2
   against the goal of at most 8.56 mm2 (run t4, 0.9% over), because the
   south strip needs 189 um for the nets routed across its middle.
@@ -404,5 +424,3 @@ Open items
   (*Kufstein-WDET plan*, section *RTL freeze*).
 - The testbench cannot reach bit 18 of ``FIFO_DROPS``, which leaves one
   mutant alive.
-- The static IR drop of the ECO layouts and the shift simulation of the ECO
-  netlists are not yet measured.

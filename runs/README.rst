@@ -669,3 +669,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - no banned instance; both levels proved equivalent to the frozen netlists; 24 chains shift with 0 wrong; flat timing misses (listed)
      - kit_eco
+   * - e6
+     - 7046f90, layouts k22 and k23
+     - top
+     - release run of the ECO configuration (9.9 min)
+     - +0.053
+     - 0
+     - +0.097 fast
+     - none
+     - 0
+     - SIGNOFF FAIL: 30 checks passed; goal die_area_um2 and clock slew at the typical corner (189.6 ps against 150 ps on 21 pins) failed, both listed; record 20 of 20; IR 0.067%
+     - kit_eco

@@ -152,3 +152,14 @@ scan flip-flops to ``scan_out[12]``, ``[8]`` and ``[13]``, and by 0.012 ns
 hold at the fast corner from ``test_pix[0]`` to its capture register. The
 top's own sign-off times the partitions by their models and does not see
 either. Both are listed.
+
+Release runs
+------------
+
+The partition's ECO configuration gave SIGNOFF PASS with the release bars
+(run e5, 31 checks). The top's (run e6) passed 30 checks and failed two: the
+die-area goal of the frozen outline, and clock slew at the typical corner,
+where 21 of 3,550 clock pins reach up to 189.6 ps against 150 ps, worst at
+``u_loader_pix.data[31]``. The ECO keeps the clock tree as built, while twins
+moved to other sites and the derived capacitance loads its leaf nets more.
+No sizing step on those leaf drivers was made, and both items are listed.
