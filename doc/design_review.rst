@@ -231,9 +231,11 @@ figures come from global routes and are estimates.
        cross the strip (an estimate on global routes), more than the routed
        margin, and the kit-update ECO freezes outline, pins and macros.
      - high
-     - Open: the top's kit trial on this floorplan decides whether the ECO
-       needs more than repair.
-     - ``make kit-trial`` with the top; the ECO's sign-off
+     - Repair sufficed for timing: after the swaps the top stood at -1.007 ns,
+       mostly from nets that the reroute lengthened across the strip, and
+       three repair rounds brought it to +0.053 ns at sign-off (runs k23,
+       e6). The changes went over the 5% limit (5.61%), listed.
+     - ``make kit-eco``; the ECO's sign-off (e6); ``runs/kit_eco.rst``
    * - F5
      - ``evt_ready`` reaches both FIFO memories' read enables and the 64
        output-register enables across 1.7 mm each way, combinationally.
