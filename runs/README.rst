@@ -680,3 +680,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF FAIL: 30 checks passed; goal die_area_um2 and clock slew at the typical corner (189.6 ps against 150 ps on 21 pins) failed, both listed; record 20 of 20; IR 0.067%
      - kit_eco
+   * - ci8
+     - 90aa206
+     - both
+     - CI from a clean clone, empty HOME (9.7 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

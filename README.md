@@ -66,7 +66,8 @@ and one pixel input (listed).
 | mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 27/30 and 19/20; survivors and why each is invisible at the pins in `tb/README.rst` | sign-off `mutants`, s8 and t4 | met |
 
 Frozen figures come from the layouts of run r11 (partition) and r15 (top),
-rebuilt byte-identically since; ECO figures from the ECO layouts k22
+whose DEF files have been rebuilt byte-identically since (the GDS files now
+carry no time stamps); ECO figures from the ECO layouts k22
 (partition, the same DEF as k16) and k23 (top), built by commit
 7046f90. Runs and their records are in `runs/` (the ECO in
 `runs/kit_eco.rst`), short excerpts of the sign-off reports in
@@ -118,7 +119,7 @@ of the project's constraints (`doc/integration.rst`).
 (run c4, stopped in the top's ECO, rebuilt the frozen layouts and the
 partition's ECO byte-identically). The last complete run is c3 at commit
 6ce66bb, before the ECO, in 81.4 minutes. `make ci` passed from a clean
-clone of commit 1c1de6e with an empty HOME (run ci7, 11.8 minutes).
+clone of commit 90aa206 with an empty HOME (run ci8, 9.7 minutes).
 
 Open work, beyond the misses above:
 
