@@ -161,7 +161,11 @@ without further counts until the next line start, except that cycles with
 differing valid inputs or differing line-start inputs are always counted. At
 most one error is counted in a cycle. A line start
 that comes early ends the current line with one error and starts a new line,
-which is numbered, counted and scored normally. A line start seen on only one
+which is numbered, counted and scored normally. The groups of a line that
+ends early are scored, and the lines after it read it as the plan states in
+*Reference intensity and the context window*: the columns that arrived hold
+the cut line, those that never arrived hold the line store's older row, and
+its last pixel is the right edge of the line. A line start seen on only one
 of the two inputs starts no line. Lines are numbered and counted in
 ``LINES`` while the enable register is 0 too, but no pixel is scored then.
 

@@ -50,9 +50,26 @@ rows and columns counted 0 to 2 from the top left, the scored pixel is
 Columns outside the line repeat the edge column. A row that does not exist
 yet is replaced by the current row ``r``: in the first line after the pixel
 reset or after the enable rises both previous rows are replaced, and in the
-second line row ``r-2`` is. A line that is not scored because of a framing
-error still counts as a line for this rule, and its line store contents are
-undefined.
+second line row ``r-2`` is. A line that is not scored because the enable is
+0 still counts as a line for this rule, and what the line store holds for it
+is undefined.
+
+A line that ends early, after ``g`` groups (a framing error or an early line
+start, ``1 <= g < 1,024``), is scored up to its last group, and the lines
+after it see it as follows, whether the next line starts in the cycle after
+its last group or later:
+
+* Columns ``0`` to ``4g-1``, which arrived, hold the cut line's intensities,
+  those of a partly filled last line-store word (``g`` not a multiple of 4)
+  included.
+* Columns ``4g`` to 4,095, which never arrived, hold what the line store held
+  there before: the same column of the latest earlier line of the same line
+  number parity that reached it. Where no such line has arrived since the
+  enable rose, the value is undefined.
+* The last pixel before the cut, column ``4g-1``, is the right edge of its
+  line: the right column of its window repeats its own column in all three
+  rows, as at column 4,095. This holds for a cut by an early line start, by a
+  falling valid and by any other framing error.
 
 Because only two line memories are kept, the window can not see row ``r+1``.
 The last row above a horizontal edge is therefore classed by the rows above
