@@ -5,6 +5,7 @@ import os
 import random
 import shutil
 import sys
+from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -130,18 +131,20 @@ files wherever possible.
 * A line start before group 1,023 counts one framing error, ends the current
   line and starts a new line, which is numbered, counted in ``LINES`` and
   scored as usual. A group with one line-start input high starts no line.
-* Columns of a cut line that never arrived keep the line store's older row,
-  and the last pixel before the cut takes itself as its right neighbour. The
-  ``framing`` case varies the reference image only in columns 0 to 15, cuts no
-  line there and keeps column 0 of a line that starts early at the level of
-  the rest, so neither choice shows.
-* After a cut after exactly 4 or 5 groups the line store gives the next line
-  an older row r-1 in columns 0 to 15 (*Kufstein-WDET plan*, section *RTL
-  freeze*). The ``framing`` case keeps those columns at the level of the rest
-  in the cut line, the lines just before and after it and, for a cut after 4
-  groups, the line two before it, so the older row does not show. After 5
-  groups the older row comes from columns 16 to 31, which are at that level
-  in every line.
+* The lines after a line that ends early read it as the plan states
+  (*Kufstein-WDET plan*, section *Reference intensity and the context
+  window*), and the ``framing`` case is built so that every other reading
+  shows. Cuts after exactly 4 and 5 groups on both line parities, and cuts
+  inside words 0, 1 and 5, are each followed by two lines of 40 groups with
+  events where those lines read the cut line as row r-1 and row r-2. The
+  levels vary in columns 0 to 127 of every line around these cuts, so that
+  the arrived columns, the rest of a partly filled last word and the columns
+  never reached all change classes. The last pixel before an early line
+  start, a falling valid, differing valids and differing line starts carries
+  an event whose class changes if any of its rows takes the right neighbour
+  from column x+1 of the line store, from the pins in the next cycle or from
+  the next line's column 0. The generator works out every event under each
+  of these wrong readings and stops if one of them changes no class.
 * The line number and ``LINES`` count every line start, scored or not.
   ``ENABLE`` restarts the missing-row rule at the line where it takes effect.
 * The region is the highest ``n`` with ``BOUND[n]`` at or below the column
@@ -212,6 +215,7 @@ class Case:
         self.check_classes = None
         self.k = 4
         self.last_pixels = ([[0, 0]] * TAPS, [[0, 0]] * TAPS)
+        self.verify = None
 
     def cycle(self, control, test, reference):
         self.stimulus.append((control, [list(p) for p in test], [list(p) for p in reference]))
@@ -265,6 +269,8 @@ class Case:
             if not model.write(address, value):
                 raise SystemExit("%s: register write %03x rejected" % (self.name, address))
         model.run(self.stimulus, self.ready_low)
+        if self.verify is not None:
+            self.verify(model)
 
         reads = [ADDR_EVENTS, ADDR_MERGE_DROPS, ADDR_FIFO_DROPS, ADDR_FRAMING, ADDR_LINES]
         classes = self.check_classes
@@ -653,6 +659,7 @@ def case_fifo_full():
 
 FRAMING_LEVEL = 100
 FRAMING_CLASS = 0x60
+FRAMING_FLAT = PartitionSettings().flat
 EDGE_COLUMNS = 16
 EDGE_LEVELS = (40, 70, 100, 130, 160, 190)
 
@@ -664,9 +671,43 @@ EDGE_NEAR_LEVELS = (92, 96, 100, 104, 108)
 # groups received before each early line start, ending on every byte lane of a line store word
 EARLY_CUTS = (6, 259, 389, 604, 1023)
 
-# cuts after exactly 5 and 4 groups. the order puts the two cuts of each length on lines of both parities, so that
-# both line store banks see them, and gives every cut after 4 groups a plain line two before it
-SHORT_CUTS = (5, 4, 5, 4)
+# lines between the short cuts: 40 groups, varied in words 0 to 7 and ended by a falling valid
+SHORT_GROUPS = 40
+SHORT_COLUMNS = 128
+SHORT_GAP = 14
+
+# groups received, how the line ends and the idle cycles after the cycle that ends it. the cuts after exactly 4 and
+# 5 groups come three lines apart, so that each length falls on both line parities, and the others end inside
+# words 0, 1 and 5
+SHORT_CUTS = ((4, "early", 0), (5, "early", 0), (5, "early", 0), (4, "early", 0), (1, "early", 0), (2, "fall", 0),
+              (3, "valids", 14), (6, "early", 0), (7, "fall", 14), (21, "starts", 0))
+CUT_CONTROL = {"fall": 0x0, "valids": 0x1, "starts": 0x7}
+
+
+@dataclass
+class Planned:
+    image: Image
+    groups: int = GROUPS
+    ending: str = "fall"
+    gap: int = 14
+
+
+def send(case, planned):
+    groups = planned.image.groups()
+    for group in range(planned.groups):
+        case.cycle(0xF if group == 0 else 0x5, *groups[group])
+    if planned.groups < GROUPS and planned.ending != "early":
+        # the cycle that ends the line holds the group that never arrives on the pins
+        case.cycle(CUT_CONTROL[planned.ending], *groups[planned.groups])
+    case.idle(planned.gap)
+
+
+def level(image, column):
+    return sum(image.reference[column]) >> 3
+
+
+def far_level(rng, *values):
+    return rng.choice([value for value in EDGE_LEVELS if all(abs(value - other) > FRAMING_FLAT for other in values)])
 
 
 def framing_line(rng, defects):
@@ -701,12 +742,11 @@ def edge_classes(above2, above, row):
     def value(values, column):
         return values[column] if column < EDGE_COLUMNS else FRAMING_LEVEL
 
-    flat = PartitionSettings().flat
     classes = []
     for column in range(EDGE_COLUMNS):
         columns = (max(column - 1, 0), column, column + 1)
         window = [[value(values, x) for x in columns] for values in (above2, above, row)]
-        classes.append(classify(window, flat))
+        classes.append(classify(window, FRAMING_FLAT))
     return classes
 
 
@@ -720,116 +760,310 @@ def check_early_start(count, above2, above, row):
                          % (count, same))
 
 
-def line_starts(case):
-    return sum(1 for control, _, _ in case.stimulus if control == 0xF)
+def holder(plan, index):
+    # the planned line whose pixels the line store holds for line index, column by column
+    def image(column):
+        for earlier in range(index, -1, -2):
+            if 4 * plan[earlier].groups > column:
+                return plan[earlier].image
+        raise SystemExit("framing: column %d of line %d is undefined" % (column, index))
+    return image
 
 
-def collision_row(rng):
-    # word 0 of the line two before a cut after 5 groups, which a first read that meets the cut line's write would
-    # return. it is drawn so that, as row r-1 of the next line, it changes the class of every column
-    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
-    right = edge_classes(plain, plain, plain)
-    while True:
-        older = edge_row(rng, EDGE_FAR_LEVELS)
-        wrong = edge_classes(plain, older, plain)
-        if all(right[column] != wrong[column] for column in range(EDGE_COLUMNS)):
-            return older
+def right_edge(rng, plan, cut):
+    # levels around the last pixel before a cut, so that every wrong right neighbour flips a pattern bit: the
+    # horizontal bit for row r-1, the diagonal bit for row r and the anti-diagonal bit for row r-2
+    planned = plan[cut]
+    image = planned.image
+    column = 4 * planned.groups - 1
+    above = holder(plan, cut - 1)
+    above2 = holder(plan, cut - 2)
+    following = level(plan[cut + 1].image, 0)
+
+    horizontal = far_level(rng, level(image, 0))
+    above(column - 1).set_intensity(column - 1, horizontal)
+    above(column).set_intensity(column, horizontal)
+    above(column + 1).set_intensity(column + 1, far_level(rng, horizontal))
+
+    diagonal = far_level(rng, following)
+    above2(column - 1).set_intensity(column - 1, diagonal)
+    image.set_intensity(column, diagonal)
+    if planned.ending != "early":
+        image.set_intensity(column + 1, far_level(rng, diagonal))
+
+    anti_diagonal = far_level(rng, level(above(0), 0))
+    image.set_intensity(column - 1, anti_diagonal)
+    above2(column).set_intensity(column, anti_diagonal)
+    above2(column + 1).set_intensity(column + 1, far_level(rng, anti_diagonal))
+    image.difference[column] = [5, 5]
 
 
-def check_short_cut(count, older, before, row):
-    # the model takes row r-1 of columns 0 to 15 from the plain cut line. the line store gives word 0 of the line two
-    # before after 4 groups, and its word 1 after 5 groups, which is background in every line here
-    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
-    held = older if count == 4 else plain
-    right = edge_classes(before, plain, row)
-    wrong = edge_classes(before, held, row)
-    changed = [column for column in range(EDGE_COLUMNS) if right[column] != wrong[column]]
-    if changed:
-        raise SystemExit("framing: after the cut at %d groups the line store's older row changes the class of columns %s"
-                         % (count, changed))
+def short_line(rng, defects=()):
+    image = Image()
+    flat_groups(image, 0, GROUPS - 1, FRAMING_LEVEL)
+    for column in range(SHORT_COLUMNS):
+        image.set_intensity(column, rng.choice(EDGE_LEVELS))
+    for column in defects:
+        image.difference[column] = [5, 5]
+    return image
+
+
+def cut_columns(groups):
+    # columns of the cut line that arrived in its partly filled last word, that word's columns that never arrived,
+    # and the columns beyond it
+    word = 16 * (groups // 4)
+    if groups % 4:
+        return range(word, 4 * groups), range(4 * groups, word + 16), range(word + 16, SHORT_COLUMNS)
+    return range(0), range(0), range(4 * groups, SHORT_COLUMNS)
+
+
+def short_defects(groups):
+    # after a cut after 5 groups the pixels of word 1 are spaced three apart behind those of word 0, so that no merger
+    # queue fills up
+    arrived, missing, beyond = cut_columns(groups)
+    columns = set(range(beyond[0] + 1, SHORT_COLUMNS, 5))
+    if groups <= 5:
+        columns.update(range(EDGE_COLUMNS + 1))
+    if groups == 5:
+        columns.update(range(arrived[0] + 2, missing[-1] + 2, 3))
+    elif arrived:
+        columns.update(range(max(arrived[0] - 1, 0), missing[-1] + 2))
+    return sorted(columns)
+
+
+class Reading:
+    # the rows and classes that the model gives every scored pixel, for lines first onward
+    def __init__(self, stimulus, first=0):
+        self.first = first
+        self.stimulus = stimulus
+        self.probe = Detector(UPDATE_INTERVAL)
+        self.probe.write(ADDR_ENABLE, 1)
+        self.probe.frame(stimulus)
+        self.rows = {}
+        for line, rows in self.probe.line_rows():
+            self.rows[line.number + first] = rows
+        self.events = set()
+        for line in self.probe.lines:
+            for group, (_, test, reference) in enumerate(line.groups):
+                for tap in range(TAPS):
+                    if test[tap] != reference[tap]:
+                        self.events.add((line.number + first, 4 * group + tap))
+
+    def line(self, number):
+        return self.probe.lines[number - self.first]
+
+    def held(self, number):
+        return self.probe.held[number - self.first]
+
+    def window(self, number, column, rows=None):
+        return self.probe.window(self.line(number), rows or self.rows[number], column)
+
+
+class RowMisreading:
+    def __init__(self, rule, label, reader, row, columns, source):
+        self.rule = rule
+        self.label = label
+        self.reader = reader
+        self.row = row
+        self.columns = columns
+        self.source = source
+
+    def changed(self, reading):
+        rows = list(reading.rows[self.reader])
+        values = list(rows[self.row])
+        for column in self.columns:
+            values[column] = self.source(reading, column)
+        rows[self.row] = values
+        pixels = sorted({column + offset for column in self.columns for offset in (-1, 0, 1)})
+        return [(self.reader, column) for column in pixels if (self.reader, column) in reading.events
+                and classify(reading.window(self.reader, column, rows), FRAMING_FLAT)
+                != classify(reading.window(self.reader, column), FRAMING_FLAT)]
+
+
+class EdgeMisreading:
+    def __init__(self, rule, label, cut, sources):
+        self.rule = rule
+        self.label = label
+        self.cut = cut
+        self.sources = sources
+
+    def changed(self, reading):
+        column = 4 * len(reading.line(self.cut).groups) - 1
+        window = reading.window(self.cut, column)
+        wrong = [list(row) for row in window]
+        for row, source in enumerate(self.sources):
+            if source is not None:
+                wrong[row][2] = source(reading, self.cut, column)[row]
+        if classify(wrong, FRAMING_FLAT) == classify(window, FRAMING_FLAT):
+            return []
+        return [(self.cut, column)]
+
+
+def store_right(reading, cut, column):
+    rows = reading.rows[cut]
+    return rows[0][column + 1], rows[1][column + 1], None
+
+
+def pins_right(reading, cut, column):
+    _, _, reference = reading.stimulus[reading.line(cut).groups[-1][0] + 1]
+    return None, None, sum(reference[0]) >> 3
+
+
+def next_line_right(reading, cut, column):
+    _, _, reference = reading.line(cut + 1).groups[0]
+    return reading.held(cut - 1)[0], reading.held(cut)[0], sum(reference[0]) >> 3
+
+
+# wrong right neighbours of the last pixel before a cut, as the source of each of rows r-2, r-1 and r
+EDGE_MISREADINGS = (
+    ("row r-2 from column x+1 of the line store", (store_right, None, None)),
+    ("row r-1 from column x+1 of the line store", (None, store_right, None)),
+    ("rows r-2 and r-1 from column x+1 of the line store", (store_right, store_right, None)),
+    ("row r from the pins in the next cycle", (None, None, pins_right)),
+    ("rows r-2 and r-1 from the line store, row r from the pins", (store_right, store_right, pins_right)),
+    ("rows r-2 and r-1 from the next line's column 0", (next_line_right, next_line_right, None)),
+    ("row r from the next line's column 0", (None, None, next_line_right)),
+    ("every row from the next line's column 0", (next_line_right, next_line_right, next_line_right)),
+)
+
+
+def cut_misreadings(cut, groups):
+    # wrong readings of a short cut by the next line (row r-1) and the line after (row r-2)
+    def held(line, shift=0):
+        return lambda reading, column: reading.held(line)[column + shift]
+
+    def edge(reading, column):
+        return reading.held(cut)[4 * groups - 1]
+
+    def zero(reading, column):
+        return 0
+
+    def current(reader):
+        return lambda reading, column: reading.rows[reader][2][column]
+
+    readers = ((cut + 1, 1, "row r-1 of the next line"), (cut + 2, 0, "row r-2 of the line after"))
+    misreadings = []
+    if groups in (4, 5):
+        word = range(EDGE_COLUMNS)
+        sources = [("the line two before", held(cut - 2)), ("the line before", held(cut - 1)),
+                   ("word 1 of the cut line's bank", held(cut, 16))]
+        if groups == 5:
+            sources.append(("word 1 of the line two before", held(cut - 2, 16)))
+        for reader, row, name in readers:
+            for label, source in sources:
+                misreadings.append(RowMisreading(1, "%s, columns 0 to 15 from %s" % (name, label), reader, row, word,
+                                                 source))
+        misreadings.append(RowMisreading(1, "row r-2 of the next line, columns 0 to 15 from the cut line", cut + 1, 0,
+                                         word, held(cut)))
+
+    arrived, missing, beyond = cut_columns(groups)
+    for reader, row, name in readers:
+        others = [("the line before", held(cut - 1)), ("the cut line's last column", edge), ("zero", zero),
+                  ("the reading line", current(reader))]
+        if arrived:
+            misreadings.append(RowMisreading(2, "%s, arrived columns of the last word from the line two before" % name,
+                                             reader, row, arrived, held(cut - 2)))
+            for label, source in others + ([("the word before", held(cut, -16))] if arrived[0] else []):
+                misreadings.append(RowMisreading(2, "%s, missing columns of the last word from %s" % (name, label),
+                                                 reader, row, missing, source))
+        for label, source in others:
+            misreadings.append(RowMisreading(3, "%s, columns beyond the last word from %s" % (name, label), reader,
+                                             row, beyond, source))
+    return misreadings
+
+
+def check_misreadings(reading, misreadings):
+    for misreading in misreadings:
+        if not misreading.changed(reading):
+            raise SystemExit("framing: %s (rule %d) changes no event class" % (misreading.label, misreading.rule))
+
+
+def short_cuts(rng, plan):
+    # each cut is followed by two short lines with events where its columns are read as row r-1 and row r-2. the
+    # levels are drawn again until every wrong reading of the cut changes an event
+    first = len(plan)
+    plan.extend([Planned(short_line(rng), SHORT_GROUPS, "fall", SHORT_GAP) for _ in range(2)])
+    misreadings = []
+    parities = {4: set(), 5: set()}
+    for groups, ending, gap in SHORT_CUTS:
+        cut = len(plan)
+        parities.get(groups, set()).add(cut % 2)
+        defects = short_defects(groups)
+        wrong = cut_misreadings(cut, groups)
+        for _ in range(100):
+            trial = [Planned(short_line(rng, [4 * groups - 1]), groups, ending, gap)]
+            trial.extend(Planned(short_line(rng, defects), SHORT_GROUPS, "fall", SHORT_GAP) for _ in range(2))
+            scratch = Case("scratch", 0, "")
+            for planned in plan[first:] + trial:
+                send(scratch, planned)
+            reading = Reading(scratch.stimulus, first)
+            if all(misreading.changed(reading) for misreading in wrong):
+                break
+        else:
+            raise SystemExit("framing: no levels found that show every wrong reading of the cut after %d groups"
+                             % groups)
+        plan.extend(trial)
+        misreadings.extend(wrong)
+    if any(len(found) < 2 for found in parities.values()):
+        raise SystemExit("framing: the cuts after 4 and 5 groups miss a line parity: %s" % parities)
+    return misreadings
 
 
 def case_framing():
-    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2, early line starts after exactly 4 and 5 groups on both line parities", tap_read=2)
+    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2, cuts after 1 to 7 and 21 groups (exactly 4 and 5 on both line parities) whose arrived and never-reached columns show in the next two lines, the last pixel before each kind of cut as the right edge of its line", tap_read=2)
     rng = case.rng
     thresholds(case, [0x0040] * 16)
     case.setting(ADDR_K, 4)
     case.setting(ADDR_TRAIN, 0)
     case.idle(4)
-    case.line(framing_line(rng, (100, 600)), gap=14)
-    case.line(framing_line(rng, (200,)), gap=14)
 
-    groups = framing_line(rng, (50, 400)).groups()
-    for group in range(300):
-        case.cycle(0xF if group == 0 else 0x5, *groups[group])
-    case.cycle(0x1, *groups[300])
-    case.idle(20)
+    # framing errors of each kind, the first followed by a line start in the next cycle
+    plan = [Planned(framing_line(rng, (100, 600))), Planned(framing_line(rng, (200,))),
+            Planned(framing_line(rng, (50, 400)), 300, "valids", 0),
+            Planned(framing_line(rng, (100, 600)), 500, "starts", 20),
+            Planned(framing_line(rng, (10, 800)), 700, "early", 0), Planned(framing_line(rng, (5, 900))),
+            Planned(framing_line(rng, (700, 900)), 800, "fall", 20),
+            Planned(framing_line(rng, (300,)), gap=0), Planned(framing_line(rng, (20, 1000)))]
+    # the last pixels before these cuts carry events
+    edges = [2, 3, 4, 6]
 
-    groups = framing_line(rng, (100, 600)).groups()
-    for group in range(500):
-        case.cycle(0xF if group == 0 else 0x5, *groups[group])
-    case.cycle(0x7, *groups[500])
-    case.idle(20)
-
-    groups = framing_line(rng, (10, 800)).groups()
-    for group in range(700):
-        case.cycle(0xF if group == 0 else 0x5, *groups[group])
-    case.line(framing_line(rng, (5, 900)), gap=14)
-
-    groups = framing_line(rng, (700, 900)).groups()
-    for group in range(800):
-        case.cycle(0xF if group == 0 else 0x5, *groups[group])
-    case.idle(20)
-
-    quiet = framing_line(rng, ()).groups()
-    case.cycle(0x5, *quiet[0])
-    case.idle(20)
-    case.cycle(0x4, *quiet[0])
-    case.idle(20)
-    case.cycle(0x7, *quiet[0])
-    case.idle(20)
-
-    case.line(framing_line(rng, (300,)), gap=0)
-    case.cycle(0x5, *quiet[0])
-    case.idle(14)
-    case.line(framing_line(rng, (20, 1000)), gap=14)
-
-    # early line starts, each new line with events in columns 0 to 15 whose classes need rows r-1 and r-2.
-    # column 0 of the new line stays at the background level, because it is the right neighbour of the last pixel
-    # before the cut in one reading and not in the other.
+    # early line starts, each new line with events in columns 0 to 15 whose classes need rows r-1 and r-2
     for count in EARLY_CUTS:
         above2 = edge_row(rng, EDGE_FAR_LEVELS)
         above = edge_row(rng, EDGE_LEVELS)
-        row = [FRAMING_LEVEL] + edge_row(rng, EDGE_NEAR_LEVELS)[1:]
+        row = edge_row(rng, EDGE_NEAR_LEVELS)
         check_early_start(count, above2, above, row)
-        case.line(edge_line(above2), gap=14)
-        groups = edge_line(above).groups()
-        for group in range(count):
-            case.cycle(0xF if group == 0 else 0x5, *groups[group])
-        case.line(edge_line(row, defects=True), gap=14)
+        plan.append(Planned(edge_line(above2)))
+        edges.append(len(plan))
+        plan.append(Planned(edge_line(above), count, "early", 0))
+        plan.append(Planned(edge_line(row, defects=True)))
 
-    # cuts after exactly 5 and 4 groups, each followed by a plain line with events in columns 0 to 15. the cut line
-    # and the lines next to it are plain there, so the older row that the next line reads as row r-1 can not show.
-    # only the line two before a cut after 5 groups varies, so that a read of word 0 at the edge of its write changes
-    # every class of the next line.
-    plain = [FRAMING_LEVEL] * EDGE_COLUMNS
-    rows = [row]
-    parities = {count: set() for count in SHORT_CUTS}
-    for count in SHORT_CUTS:
-        if count == 5:
-            rows.append(collision_row(rng))
-            case.line(edge_line(rows[-1]), gap=14)
-        rows.append(plain)
-        case.line(edge_line(plain), gap=14)
-        check_short_cut(count, rows[-2], rows[-1], plain)
-        parities[count].add(line_starts(case) % 2)
-        groups = edge_line(plain).groups()
-        for group in range(count):
-            case.cycle(0xF if group == 0 else 0x5, *groups[group])
-        rows.extend([plain, plain])
-        case.line(edge_line(plain, defects=True), gap=14)
-    if any(len(found) < 2 for found in parities.values()):
-        raise SystemExit("framing: the short cuts miss a line parity: %s" % parities)
+    misreadings = short_cuts(rng, plan)
+    for cut in edges:
+        right_edge(rng, plan, cut)
+        misreadings.extend(EdgeMisreading(4, label, cut, sources) for label, sources in EDGE_MISREADINGS)
+
+    quiet = framing_line(rng, ()).groups()
+    for index, planned in enumerate(plan):
+        send(case, planned)
+        if index == 6:
+            # a group outside a line, the two valids differing and the line starts differing, each alone
+            for control in (0x5, 0x4, 0x7):
+                case.cycle(control, *quiet[0])
+                case.idle(20)
+        if index == 7:
+            case.cycle(0x5, *quiet[0])
+            case.idle(14)
+
+    def verify(model):
+        reading = Reading(case.stimulus)
+        scored = {(event.line, event.column) for event in model.events}
+        if scored != reading.events or model.counters["merge_drops"]:
+            raise SystemExit("framing: %d events where %d pixels carry a difference, %d merger drops"
+                             % (len(scored), len(reading.events), model.counters["merge_drops"]))
+        check_misreadings(reading, misreadings)
+
+    case.verify = verify
 
     # every class is loaded, so that a wrong class still scores, and with its own score
     for cls in range(CLASSES):

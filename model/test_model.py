@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import UPDATE_INTERVAL
-from wdet_model import (ENTRY_MAX, LFSR_SEED, SPEC_RULES, ClassLoop, Detector, Entry, Rules, lfsr_next,
-                        unpack_pixels, update_entry, whiten)
+from wdet_model import (ADDR_ENABLE, ADDR_THRESH, COLUMNS, ENTRY_MAX, GROUPS, LFSR_SEED, SPEC_RULES, TAPS, ClassLoop,
+                        Detector, Entry, ModelError, Rules, classify, lfsr_next, unpack_pixels, update_entry, whiten)
 
 STEP = 4096.0
 BROKEN = {
@@ -215,6 +215,149 @@ def test_blocking():
                "updates at %s" % trained)
 
 
+def framing_stimulus(plan):
+    # plan: (intensities of the columns sent, how the line ends)
+    stimulus = []
+    for levels, ending in plan:
+        for group in range(len(levels) // TAPS):
+            reference = [[4 * levels[4 * group + tap]] * 2 for tap in range(TAPS)]
+            test = [[value + 5 for value in pixel] for pixel in reference]
+            stimulus.append((0xF if group == 0 else 0x5, test, reference))
+        idle = stimulus[-1][1:]
+        if ending == "valids":
+            stimulus.append((0x1,) + idle)
+        elif ending == "starts":
+            stimulus.append((0x7,) + idle)
+        if ending == "one":
+            stimulus.append((0x0,) + idle)
+        elif ending != "early":
+            stimulus.extend([(0x0,) + idle] * 14)
+    return stimulus
+
+
+def framing_model(plan, disabled=()):
+    model = Detector()
+    for cls in range(256):
+        model.write(8 * cls, 1024)
+        model.write(8 * cls + 4, 1024)
+    model.write(ADDR_THRESH, 0)
+    model.write(ADDR_ENABLE, 1)
+    model.frame(framing_stimulus(plan))
+    for number in disabled:
+        model.lines[number].top.enable = 0
+    return model
+
+
+def score_lines(model):
+    for line, rows in model.line_rows():
+        model.score_line(line, rows)
+
+
+def line_levels(rng, groups):
+    return [rng.randrange(256) for _ in range(4 * groups)]
+
+
+def scored_rows(model):
+    return {line.number: rows for line, rows in model.line_rows()}
+
+
+def test_cut_columns():
+    rng = random.Random(3001)
+    first, second, cut, after = (line_levels(rng, GROUPS), line_levels(rng, GROUPS), line_levels(rng, 6),
+                                 line_levels(rng, GROUPS))
+    rows = scored_rows(framing_model([(first, "gap"), (second, "gap"), (cut, "early"), (after, "gap"),
+                                      (line_levels(rng, GROUPS), "gap")]))
+    expected = cut + first[24:]
+    next_line = rows[3][1] == expected
+    line_after = rows[4][0] == expected
+    word = rows[3][1][16:32] == cut[16:24] + first[24:32]
+    report("cut after 6 groups: columns 0 to 23 hold the cut line, 24 to 4,095 the older row of its bank",
+           next_line and line_after and word,
+           "row r-1 of the next line %s, row r-2 of the line after %s, partial word 1 (columns 16 to 31) %s"
+           % ("as specified" if next_line else "wrong", "as specified" if line_after else "wrong",
+              "as specified" if word else "wrong"))
+
+
+def test_latest_line_reached():
+    rng = random.Random(3002)
+    first = line_levels(rng, GROUPS)
+    long_cut = line_levels(rng, 10)
+    short_cut = line_levels(rng, 3)
+    plan = [(first, "gap"), (line_levels(rng, GROUPS), "gap"), (long_cut, "gap"), (line_levels(rng, GROUPS), "gap"),
+            (short_cut, "early"), (line_levels(rng, GROUPS), "gap")]
+    rows = scored_rows(framing_model(plan))
+    expected = short_cut + long_cut[12:] + first[40:]
+    report("never reached columns come from the latest line of the same parity that reached them",
+           rows[5][1] == expected,
+           "cuts after 10 and then 3 groups on one parity: row r-1 of the next line %s"
+           % ("holds columns 0 to 11, 12 to 39 and 40 to 4,095 from the three lines"
+              if rows[5][1] == expected else "differs"))
+
+
+def test_undefined_columns():
+    rng = random.Random(3003)
+    plan = [(line_levels(rng, GROUPS), "gap"), (line_levels(rng, GROUPS), "gap"), (line_levels(rng, 5), "early"),
+            (line_levels(rng, GROUPS), "gap")]
+    try:
+        score_lines(framing_model(plan, disabled=(0, 1)))
+        full_line = "no error"
+    except ModelError as error:
+        full_line = str(error)
+    plan[3] = (line_levels(rng, 5), "gap")
+    try:
+        score_lines(framing_model(plan, disabled=(0, 1)))
+        short_line = "no error"
+    except ModelError as error:
+        short_line = str(error)
+    passed = "line 3 column 19 " in full_line and short_line == "no error"
+    report("columns that no line reached since the enable rose are undefined", passed,
+           "enable off for two full lines, a cut after 5 groups, then a full line: %s; "
+           "then a line of 5 groups instead: %s" % (full_line, short_line))
+
+
+def test_right_edge():
+    rng = random.Random(3004)
+    outcomes = []
+    for ending in ("early", "gap", "one", "valids", "starts"):
+        plan = [(line_levels(rng, GROUPS), "gap"), (line_levels(rng, GROUPS), "gap"), (line_levels(rng, 7), ending),
+                (line_levels(rng, GROUPS), "gap")]
+        model = framing_model(plan)
+        rows = scored_rows(model)
+        line = model.lines[2]
+        edge = model.window(line, rows[2], 27)
+        inside = model.window(line, rows[2], 26)
+        own = all(row[2] == row[1] for row in edge)
+        neighbour = all(inside[row][2] == rows[2][row][27] for row in range(3))
+        outcomes.append(own and neighbour and len(model.lines) == 4)
+    full = framing_model([(line_levels(rng, GROUPS), "gap")] * 3)
+    rows = scored_rows(full)
+    last = full.window(full.lines[2], rows[2], COLUMNS - 1)
+    outcomes.append(all(row[2] == row[1] for row in last))
+    report("the last pixel before a cut is its right edge in rows r-2, r-1 and r", all(outcomes),
+           "cut after 7 groups by an early line start, a falling valid, a valid low for one cycle, valids "
+           "differing and line starts differing, then column 4,095 of a full line: %s"
+           % ", ".join("as specified" if outcome else "wrong" for outcome in outcomes))
+
+
+def test_right_edge_event():
+    # the cut line's last pixel, scored through the class loop, takes the class of its own column
+    first = [100] * COLUMNS
+    second = [100] * COLUMNS
+    cut = [100] * 28
+    first[26:29] = [100, 150, 40]
+    second[26:29] = [100, 100, 40]
+    cut[26:28] = [150, 100]
+    plan = [(first, "gap"), (second, "gap"), (cut, "gap"), ([40] * COLUMNS, "gap")]
+    model = framing_model(plan)
+    score_lines(model)
+    event = [item for item in model.events if item.line == 2 and item.column == 27]
+    expected = classify([[100, 150, 150], [100, 100, 100], [150, 100, 100]], 8)
+    report("the class of the last pixel before a falling valid uses its own column", event and event[0].cls == expected,
+           "class %s, expected 0x%02x (0x%02x if rows r-2 and r-1 took column 28)"
+           % ("0x%02x" % event[0].cls if event else "missing", expected,
+              classify([[100, 150, 40], [100, 100, 40], [150, 100, 100]], 8)))
+
+
 def read_hex(folder, name):
     with open(os.path.join(folder, name)) as handle:
         return [int(line, 16) for line in handle.read().split()]
@@ -268,6 +411,11 @@ def main():
     test_positive_definite(rules)
     if not arguments.broken:
         test_blocking()
+        test_cut_columns()
+        test_latest_line_reached()
+        test_undefined_columns()
+        test_right_edge()
+        test_right_edge_event()
         test_case_files(arguments.cases)
 
     failed = results.count(False)

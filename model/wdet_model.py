@@ -478,47 +478,53 @@ class Detector:
 
     def run(self, stimulus, ready_low=False):
         self.frame(stimulus)
-        older = None
-        newer = None
+        for line, rows in self.line_rows():
+            self.score_line(line, rows)
+        self.merge(ready_low)
+
+    def line_rows(self):
+        # rows r-2, r-1 and r of each scored line, as the two line store banks give them
+        undefined = [None] * COLUMNS
+        older = newer = undefined
         rows_since_enable = 0
         enabled_before = False
+        self.held = []
         for line in self.lines:
             enabled = bool(line.top.enable)
             if enabled and not enabled_before:
+                older = newer = undefined
                 rows_since_enable = 0
             enabled_before = enabled
 
-            received = len(line.groups)
             current = [None] * COLUMNS
             for group, (_, _, reference) in enumerate(line.groups):
                 for tap in range(TAPS):
                     current[4 * group + tap] = (reference[tap][0] + reference[tap][1]) >> 3
             above = newer if rows_since_enable >= 1 else current
             above2 = older if rows_since_enable >= 2 else current
-
             if enabled:
-                self.score_line(line, current, above, above2, received)
+                yield line, (above2, above, current)
 
-            stored = list(current)
-            for column in range(COLUMNS):
-                if stored[column] is None and older is not None:
-                    stored[column] = older[column]
+            # columns that a cut line never reached keep what its bank held
+            stored = [old if value is None else value for value, old in zip(current, older)]
+            self.held.append(stored)
             older, newer = newer, stored
             rows_since_enable += 1
 
-        self.merge(ready_low)
+    def window(self, line, rows, column):
+        # the last pixel of a line is its right edge in all three rows, also where the line ends early
+        last = 4 * len(line.groups) - 1
+        columns = (max(column - 1, 0), column, min(column + 1, last))
+        window = [[row[x] for x in columns] for row in rows]
+        if any(value is None for row in window for value in row):
+            raise ModelError("line %d column %d reads an undefined line store word" % (line.number, column))
+        return window
 
-    def score_line(self, line, current, above, above2, received):
+    def score_line(self, line, rows):
         for group, (cycle, test, reference) in enumerate(line.groups):
             for tap in range(TAPS):
                 column = 4 * group + tap
-                columns = (max(column - 1, 0), column, min(column + 1, COLUMNS - 1))
-                row_now = [current[x] for x in columns]
-                if row_now[2] is None:
-                    row_now[2] = row_now[1]
-                window = [[above2[x] for x in columns], [above[x] for x in columns], row_now]
-                if any(value is None for row in window for value in row):
-                    raise ModelError("line %d column %d reads an undefined line store word" % (line.number, column))
+                window = self.window(line, rows, column)
                 settings = line.partition[tap]
                 cls = classify(window, settings.flat)
                 region = region_of(column, line.top.bounds)

@@ -84,3 +84,79 @@ r-1 of columns 0 to 15 comes from the memory before the cut line's word 0 is
 written, so it holds the older line where the model holds the cut line's
 pixels. Mending that needs a multiplexer on the memory's read data; the
 ``framing`` case does not reach it and it is listed as a known weakness.
+
+Line store and distributor: the lines after a line that ends early
+------------------------------------------------------------------
+
+Reason: the plan now states what the lines after a line that ends early read
+of it (*Kufstein-WDET plan*, section *Reference intensity and the context
+window*), and the ``framing`` case was rebuilt so that each of its rules
+shows in scored events. Cuts after exactly 4 and 5 groups on both line
+parities (lines 26, 29, 32 and 35) and cuts inside line store words 0, 1 and
+5 (after 1, 2, 3, 6, 7 and 21 groups, lines 38 to 53) are each followed by
+two lines of 40 groups with events where those lines read the cut line as
+rows r-1 and r-2. The last pixels before nine cuts (early line starts,
+falling valid, differing valids, differing line starts) carry events too.
+The case generator stops if any wrong reading that it lists leaves every
+event unchanged. On the released RTL (``rtl/`` of commit 7046f90) the run
+fails on 95 of its 873 events::
+
+  event 4: got line 2 column 1199 score 0x02ea class 0xaf region 4 flags 0x00, expected line 2 column 1199 score 0x02c2 class 0xa2 region 4 flags 0x00
+  event 106: got line 27 column 4 score 0x01be class 0x4f region 0 flags 0x01, expected line 27 column 4 score 0x01bb class 0x4e region 0 flags 0x00
+  event 200: got line 30 column 18 score 0x0286 class 0x8f region 0 flags 0x01, expected line 30 column 18 score 0x0283 class 0x8e region 0 flags 0x00
+  event 471: got line 40 column 1 score 0x01a2 class 0x46 region 0 flags 0x00, expected line 40 column 1 score 0x01bb class 0x4e region 0 flags 0x00
+  summary: 95 failures in the bench, 0 on the bus, 0 on the event port
+  BENCH FAIL
+
+The bench prints the first 50 failures. The full list was taken from the
+event port in a second build of the same bench with a monitor bound to
+``evt_data``, and each failing class was compared with the classes that the
+model gives under the generator's wrong readings. Three faults account for
+89 events, and the other 6 differ only in the in-flight flag, which follows
+a changed class a few pixels earlier in the same line. The columns that a
+cut line never reached are read as specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What the failing events show
+     - Released RTL, events in error
+   * - columns 0 to 15 after a cut after 4 or 5 groups
+     - row r-1 of the next line holds the line store's older word 0, the
+       known weakness; row r-2 of the line after is right
+     - 21 (line 27 columns 4 and 9, line 30 columns 1, 3, 5, 9, 12 and 13,
+       line 33 columns 2, 3, 4, 11 and 12, line 36 columns 0, 1, 3, 7, 8,
+       9, 13 and 16)
+   * - partly filled last word
+     - its arrived columns hold the older row in both following lines, so
+       the word is not written at the cut; the columns of that word that
+       never arrived are right
+     - 52, after all eight cuts inside a word (lines 30 and 31, 33 and 34,
+       39 and 40, 42 and 43, 45 and 46, 48 and 49, 51 and 52, columns 0 to
+       28; lines 54 and 55, columns 81 to 84)
+   * - columns never reached
+     - read as specified
+     - 0
+   * - last pixel before a cut
+     - its right column is read as for any other pixel: 14 classes match
+       row r from the pins in the next cycle with rows r-2 and r-1 from
+       column x+1 of the line store, and the two at lines 29 and 35 (early
+       line starts after 5 and 4 groups) match rows r-2 and r-1 from the
+       new line's column 0 as that line reads it
+     - 16 (lines 2, 3, 4, 6, 10, 13, 16, 19 and 22 at columns 1199, 1999,
+       2799, 3199, 23, 1035, 1555, 2415 and 4091, and the last pixels of
+       the short cuts at lines 29, 32, 35, 38, 44, 50 and 53)
+   * - in-flight flag only
+     - follows a changed class earlier in the line
+     - 6 (lines 33, 39, 40, 43, 46 and 49)
+
+The RTL change must write the arrived columns of a partly filled word at the
+cut, give the next line word 0 as the cut line wrote it, and make the last
+pixel before a cut repeat its own column in all three rows, as at column
+4,095. The other bench runs that read case files (``workload``, ``bypass``,
+``stripes``, ``saturate``, ``overflow``, ``fifo_full``, ``queues``,
+``pix_reset``, ``bus_reset`` and ``both_resets`` with seed 3) and
+``config_traffic`` pass on the released RTL with the changed model, whose
+other case files are unchanged, and the model tests pass. The run on the
+changed RTL is still to be made.
