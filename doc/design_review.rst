@@ -276,3 +276,79 @@ figures come from global routes and are estimates.
      - Both documents updated; the event pins' positions are in the plan's
        *Floorplan* section.
      - reading
+
+Lines that end early
+--------------------
+
+Reading the line store and the distributor against the reference model after
+release 1.0 gave four findings on the lines that follow a line that ends
+early. Each is now specified in the plan's *Reference intensity and the
+context window*, shown by the ``framing`` case, and mended in the RTL (run
+record *RTL changes after the freeze*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - After a cut after exactly 4 or 5 groups with the next line at once,
+       the next line's group 0 reads word 0 of the cut line's bank before
+       the cut line writes it (after 4 groups), or on the edge of that
+       write, which the memory forbids (after 5 groups), so row r-1 of
+       columns 0 to 15 held the older line.
+     - medium
+     - A read followed at once by the write of its word takes the written
+       word into the capture register. A first read that meets the write is
+       dropped, and a forwarding register takes the written word on that
+       edge, since the lane registers move on to the next group there.
+     - ``framing``: cuts after 4 groups at lines 26 and 35 and after 5
+       groups at lines 29 and 32, one of each on either line parity, with
+       events in columns 0 to 16 of lines 27, 28, 30, 31, 33, 34, 36 and 37;
+       line store unit bench ``tb_line_store`` (cuts after 1 to 9 groups,
+       next line after 0, 1, 2 and 14 idle cycles)
+   * - L2
+     - A line cut inside a line store word leaves the word unwritten, so
+       its arrived columns held the older row.
+     - medium
+     - The word is written at the cut, its lanes that the line never reached
+       taken from the capture register, which holds the bank's older row of
+       that word.
+     - ``framing``: cuts in word 0 after 1, 2 and 3 groups (lines 38, 41
+       and 44), in word 1 after 5, 6 and 7 groups (lines 29, 32, 47 and 50)
+       and in word 5 after 21 groups (line 53), with events over the word's
+       columns in the two lines after each (lines 30, 31, 33, 34, 39, 40,
+       42, 43, 45, 46, 48, 49, 51, 52, 54 and 55, columns 0 to 32 and 79 to
+       96); ``tb_line_store``
+   * - L3
+     - Columns that a cut line never reached were undefined for the lines
+       after it, so a model and an RTL could differ there without either
+       being wrong.
+     - low
+     - They hold the same column of the latest line of the same line number
+       parity that reached it, and are undefined where no line has since
+       the enable rose. The model stops where a scored pixel reads such a
+       column.
+     - ``framing``: events at every fifth column from the word after the
+       cut to column 127 in the two lines after each short cut (for example
+       lines 27 and 28, columns 17 to 122); model tests (latest line that
+       reached a column, undefined columns after the enable rises)
+   * - L4
+     - The last pixel before a cut took its right neighbour from group
+       ``g``, which never arrives: the pins in the next cycle, column ``4g``
+       of the line store or the new line's column 0.
+     - medium
+     - The last pixel is the right edge of its line in all three rows, as
+       at column 4,095, for every kind of cut. The distributor marks the
+       group before a cut, seen as no valid group or a line start in the
+       next cycle, as the line's last.
+     - ``framing``: line 2 column 1199 (differing valids, next line in the
+       cycle after), line 3 column 1999 (differing line starts), line 4
+       column 2799 (early line start), line 6 column 3199 (falling valid),
+       and the early line starts at lines 10, 13, 16, 19 and 22 (columns
+       23, 1035, 1555, 2415 and 4091); model tests; top unit bench
+       ``tb_pixels``

@@ -572,7 +572,7 @@ RTL freeze
 The RTL is frozen at commit 1613a57, the last commit that changed ``rtl/``.
 The outline above is the one that the frozen RTL's measured areas give. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records. Three such changes have been made.
+test, and is recorded in the run records. Four such changes have been made.
 Two were for a failing gate-level sign-off run and change no logic: an
 assertion moved from the class loop to its unit bench (commit 128e043), and
 the memory wrapper's collision check started at the first idle edge (commit
@@ -580,7 +580,13 @@ e0e5b2b). The third mends the line store after an early line start, which the
 ``framing`` run showed: the new line's group 0 reads word 0 of the line store
 itself, so rows r-1 and r-2 of columns 0 to 15 come from the right word.
 
-One weakness is known. After a line cut after exactly 4 or 5 groups, row r-1
-of columns 0 to 15 of the next line is read before the cut line's word 0 is
-written, so it holds the older line. The ``framing`` run cuts lines there,
-but keeps those columns at one level so that the difference does not show.
+The fourth makes the partition and the distributor treat a line that ends
+early as *Reference intensity and the context window* states, which the
+extended ``framing`` run showed they did not. The line store writes the
+partly filled last word of a cut line, with the lanes that the line never
+reached taken from the capture register, which holds the bank's older row of
+that word. A read that is followed at once by the write of its word takes the
+written word, and a first read of word 0 that meets its write (a cut after 5
+groups with the next line at once) is dropped and served from a forwarding
+register that holds the written word. The distributor makes the last group
+before a cut the right edge of its line.

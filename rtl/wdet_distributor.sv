@@ -45,6 +45,7 @@ module wdet_distributor (
   logic [3:0][7:0]      stage_intensity;
   logic [3:0][3:0]      stage_region;
   logic [7:0]           previous_intensity;
+  logic                 stage_end;
 
   logic                 out_first;
   logic                 out_last;
@@ -113,6 +114,9 @@ module wdet_distributor (
     previous_intensity <= stage_intensity[3];
   end
 
+  // the last group before a cut is the right edge of its line
+  assign stage_end = stage_last || !group_valid || group_first;
+
   // partition inputs, with the edge columns substituted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +128,7 @@ module wdet_distributor (
       in_valid <= stage_valid;
       in_line_start <= stage_valid & stage_first;
       out_first <= stage_first;
-      out_last <= stage_last;
+      out_last <= stage_end;
     end
   end
 
@@ -146,7 +150,7 @@ module wdet_distributor (
     in_cur_right[0] <= stage_intensity[1];
     in_cur_right[1] <= stage_intensity[2];
     in_cur_right[2] <= stage_intensity[3];
-    in_cur_right[3] <= stage_last ? stage_intensity[3] : intensity[0];
+    in_cur_right[3] <= stage_end ? stage_intensity[3] : intensity[0];
   end
 
   // previous rows: two registers within a group, one from tap 0 back to tap 3, three from tap 3 on to tap 0

@@ -158,5 +158,45 @@ pixel before a cut repeat its own column in all three rows, as at column
 ``stripes``, ``saturate``, ``overflow``, ``fifo_full``, ``queues``,
 ``pix_reset``, ``bus_reset`` and ``both_resets`` with seed 3) and
 ``config_traffic`` pass on the released RTL with the changed model, whose
-other case files are unchanged, and the model tests pass. The run on the
-changed RTL is still to be made.
+other case files are unchanged, and the model tests pass.
+
+In ``wdet_line_store`` a line that ends inside a word now writes that word,
+with the lanes that it never reached taken from the capture register, which
+holds the bank's older row of the same word, since the line read it as row
+r-2. A read whose word is written on the next edge takes the written word
+into the capture register. A first read of word 0 that meets its write,
+after a cut after 5 groups with the next line at once or after 1 to 4 groups
+with one idle cycle, is dropped as before, and a 32-bit forwarding register
+takes the written word on that edge for the capture register, because the
+lane registers take the next group on the same edge. In ``wdet_distributor``
+a group followed by no valid group or by a line start is the last of its
+line, so tap 3 takes itself as its right neighbour in all three rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Released RTL
+     - Changed RTL
+   * - ``framing``, events in error
+     - 95 of 873
+     - 0
+   * - ``framing`` with one part of the change taken out: forwarding
+       register, written word after a read, lane merge, distributor
+     - (not run)
+     - 15, 11, 58 and 16 events in error
+   * - line store unit bench ``tb_line_store`` (32 lines, cuts after 1 to 9
+       groups, next line after 0, 1, 2 or 14 idle cycles)
+     - 57 of 17,990 checks wrong
+     - 0
+   * - top unit bench ``tb_pixels``, right neighbours of the last pixel
+       before a cut
+     - 6 errors
+     - 0
+   * - partition flow, worst setup slack at the slow corner after routing
+     - +0.503 ns (sign-off, s8)
+     - +0.403 ns (flow's own figure)
+
+The other bench runs pass on the changed RTL, and the unit benches were
+changed to expect what the plan now states (``tb_line_store`` expected the
+older row in a partly filled word before).

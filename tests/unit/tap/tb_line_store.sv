@@ -3,7 +3,7 @@
 module tb_line_store;
 
   localparam int GROUPS = 1024;
-  localparam int LINES = 16;
+  localparam int LINES = 32;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -31,13 +31,19 @@ module tb_line_store;
   logic [7:0]  stage3_intensity;
   logic [15:0] out_prev;
 
-  // line plan: gap before the line, groups sent, whether the rows count restarts
-  int          gap [LINES] = '{20, 14, 15, 14, 14, 14, 15, 100, 14, 14, 15, 30, 14, 15, 14, 14};
-  int          length [LINES] = '{1024, 1024, 1024, 1024, 517, 1024, 1024, 1024, 4, 1024, 1024, 1024, 1024, 1024, 0, 1024};
-  logic        restart [LINES] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0};
+  // line plan: gap before the line, groups sent, whether the rows count restarts.
+  // lines that end early are followed at once, after one or two idle cycles, or after a long gap
+  int          gap [LINES] = '{20, 14, 15, 14, 14, 0, 14, 0, 1, 14, 0, 2, 0, 1, 0, 15,
+                               14, 0, 1, 0, 2, 0, 0, 1, 0, 14, 100, 14, 0, 14, 30, 14};
+  int          length [LINES] = '{1024, 1024, 1024, 1024, 5, 1024, 4, 3, 1024, 5, 2, 1024, 1, 6, 7, 1024,
+                                  517, 1024, 8, 9, 4, 5, 1024, 2, 1024, 1024, 1024, 4, 1024, 1024, 1024, 1024};
+  logic        restart [LINES] = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+                                   0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0};
 
+  // what each bank holds for every column, and whether it was written
+  logic [7:0]  bank_value [2][GROUPS];
+  logic        bank_known [2][GROUPS];
   logic [7:0]  image [LINES][GROUPS];
-  logic        stored [LINES][GROUPS];
   logic [15:0] expected [$];
   logic [15:0] known [$];
   logic        checking [$];
@@ -141,19 +147,18 @@ module tb_line_store;
       ref0 = 10'($urandom);
       ref1 = 10'($urandom);
       image[line][group] = 8'((11'(ref0) + 11'(ref1)) >> 3);
-      stored[line][group] = group < length[line] / 4 * 4;
       mask = 16'hFFFF;
       above = image[line][group];
       second = image[line][group];
       if (rows[0]) begin
-        above = image[line - 1][group];
-        if (!stored[line - 1][group]) begin
+        above = bank_value[(line - 1) % 2][group];
+        if (!bank_known[(line - 1) % 2][group]) begin
           mask[7:0] = 8'h00;
         end
       end
       if (rows[1]) begin
-        second = image[line - 2][group];
-        if (!stored[line - 2][group]) begin
+        second = bank_value[line % 2][group];
+        if (!bank_known[line % 2][group]) begin
           mask[15:8] = 8'h00;
         end
       end
@@ -172,9 +177,9 @@ module tb_line_store;
   initial begin
     int lines_since_restart;
     logic [1:0] rows;
-    for (int line = 0; line < LINES; line++) begin
+    for (int bank = 0; bank < 2; bank++) begin
       for (int group = 0; group < GROUPS; group++) begin
-        stored[line][group] = 1'b0;
+        bank_known[bank][group] = 1'b0;
       end
     end
     repeat (4) @(posedge clk);
@@ -189,12 +194,16 @@ module tb_line_store;
       rows = (lines_since_restart == 0) ? 2'b00 : (lines_since_restart == 1) ? 2'b01 : 2'b11;
       idle(gap[line]);
       send_line(line, rows);
+      for (int group = 0; group < length[line]; group++) begin
+        bank_value[line % 2][group] = image[line][group];
+        bank_known[line % 2][group] = 1'b1;
+      end
       lines_since_restart++;
     end
     idle(10);
-    $display("line_store: %0d checks left out bytes of a cut line", skipped);
+    $display("line_store: %0d checks left out bytes never written", skipped);
     $display("line_store: %0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed < 12000) begin
+    if (failed != 0 || passed < 17000) begin
       $fatal(1, "line store check failed");
     end
     $finish;

@@ -206,7 +206,8 @@ module tb_pixels;
     lines_counted++;
   endtask
 
-  // a line from first to last group; the groups up to scored_last are expected at the partitions
+  // a line from first to last group; the groups up to scored_last are expected at the partitions,
+  // and the last of them before a cut is the line's right edge
   task automatic send_line(input int slot, input int first, input int last, input logic start, input int scored_last);
     if (start) begin
       fill(slot);
@@ -285,7 +286,7 @@ module tb_pixels;
         for (int t = 0; t < 4; t++) begin
           column = 4 * int'(e.group) + t;
           left = column == 0 ? 0 : column - 1;
-          right = column == 4095 ? 4095 : column + 1;
+          right = (column == 4095 || (t == 3 && !e.next_sent)) ? column : column + 1;
           history_column[0][t] = 12'(column);
           if (in_test0[t] != test_value[e.slot][column][0] || in_test1[t] != test_value[e.slot][column][1]
               || in_ref0[t] != ref_value[e.slot][column][0] || in_ref1[t] != ref_value[e.slot][column][1]) begin
@@ -300,7 +301,7 @@ module tb_pixels;
             $error("column %0d: left intensity %0d, expected %0d", column, in_cur_left[t], intensity(e.slot, left));
             errors++;
           end
-          if ((t < 3 || e.next_sent) && in_cur_right[t] != intensity(e.slot, right)) begin
+          if (in_cur_right[t] != intensity(e.slot, right)) begin
             $error("column %0d: right intensity %0d, expected %0d", column, in_cur_right[t], intensity(e.slot, right));
             errors++;
           end
@@ -314,12 +315,12 @@ module tb_pixels;
       for (int t = 0; t < 4; t++) begin
         column = history_column[6][t];
         left = column == 0 ? 0 : column - 1;
-        right = column == 4095 ? 4095 : column + 1;
+        right = (column == 4095 || (t == 3 && !history_next_sent[6])) ? column : column + 1;
         if (in_prev_left[t] != prev_code(history_slot[6], left)) begin
           $error("column %0d: left rows 0x%04h, expected 0x%04h", column, in_prev_left[t], prev_code(history_slot[6], left));
           errors++;
         end
-        if ((t < 3 || history_next_sent[6]) && in_prev_right[t] != prev_code(history_slot[6], right)) begin
+        if (in_prev_right[t] != prev_code(history_slot[6], right)) begin
           $error("column %0d: right rows 0x%04h, expected 0x%04h", column, in_prev_right[t], prev_code(history_slot[6], right));
           errors++;
         end
