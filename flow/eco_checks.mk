@@ -123,8 +123,23 @@ flat-timing-eco: $(FLAT_ECO_INPUTS)
 	$(call check_session,$(call flat_eco_environment,$(corner),$(mode)),scripts/flat_timing.tcl,$(FLAT_ECO)/$(corner)_$(mode).log,flat timing))) \
 	exit $$status
 
-eco-checks: check-banned-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco
+# the same paths through the ECO'd partition's views, as the top's ECO
+# sign-off times them, to compare with the flat run
+VIEW_TIMING_ECO := $(CHECKS)/view_timing_eco
+view_eco_environment = $(call flat_eco_environment,$(1),$(2)) FLAT_PARTITION_SPEF= FLAT_REPORT=$(VIEW_TIMING_ECO)/$(1)_$(2)_slack.rpt \
+	FLAT_NETLISTS=$(KIT_TOP)/final/wdet_top.v FLAT_LIBERTY='$(call kit_top_libraries,$(1))' FLAT_LEF='$(KIT_TECH_LEF) $(KIT_TOP_LEF)'
+
+view-timing-eco: $(FLAT_ECO_INPUTS) $(KIT_TAP_VIEWS)/wdet_tap.lef
+	@echo "timing through the partition's ECO views: wdet_top after the kit-update ECO, both modes at every corner, derived kit"
+	@rm -rf $(VIEW_TIMING_ECO) && mkdir -p $(VIEW_TIMING_ECO)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TIMING_MODES),\
+	$(call check_session,$(call view_eco_environment,$(corner),$(mode)),scripts/flat_timing.tcl,$(VIEW_TIMING_ECO)/$(corner)_$(mode).log,flat timing)\
+	grep -q 'paths across partition pins' $(VIEW_TIMING_ECO)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
+	exit $$status
+
+eco-checks: check-banned-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco view-timing-eco
 test-eco-checks: test-banned-check test-eco-changes-check test-equiv-eco-fault
 
 .PHONY: check-banned-frozen check-banned-eco test-banned-check check-eco-changes test-eco-changes-check
-.PHONY: flat-timing-eco eco-checks test-eco-checks
+.PHONY: flat-timing-eco view-timing-eco eco-checks test-eco-checks

@@ -34,6 +34,43 @@ proc read_parasitics {} {
   }
 }
 
+proc in_partition {pin partitions} {
+  foreach partition $partitions {
+    if {[string match $partition/* $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The top's sign-off times each partition as a macro, and the mean clock
+# arrival that its port budgets count from leaves macros out. The flat run
+# leaves the partitions' registers out of that mean too, so that a port path
+# has the same budget in both timings; where the partitions' registers lie
+# against the top's own is the flat clock check's figure.
+proc count_top_registers_only {command code result operation} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl"} {
+    return
+  }
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "[lindex $command end]: no register list to count the mean clock arrival from"
+  }
+  if {[info commands ::clock_arrival::all_sinks] ne ""} {
+    rename ::clock_arrival::all_sinks {}
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set found {}
+    dict for {corner pins} [all_sinks $clock] {
+      dict set found $corner [dict filter $pins script {pin time} {
+        expr {![in_partition [get_full_name $pin] $::env(FLAT_PARTITIONS)]}
+      }]
+    }
+    return $found
+  }
+}
+trace add execution source leave count_top_registers_only
+
 # port budgets count from the registers' mean clock arrival, so the parasitics are read before the constraints,
 # and again after them, since a load that the constraints set is timed wrongly until then
 read_parasitics
@@ -70,15 +107,6 @@ if {[llength $loaded] || $partial} {
   say "$name: parasitics missing"
   close $out
   exit 1
-}
-
-proc in_partition {pin partitions} {
-  foreach partition $partitions {
-    if {[string match $partition/* $pin]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # the partitions' registers against the top's own
@@ -119,22 +147,21 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 say [format "%s: setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.3f ns" $name $setup_wns $setup_tns $hold_wns $hold_tns]
-# ports' budgets count from the mean arrival of all registers, which the partitions move in a flat run
-proc worst_slack_from {objects side} {
-  set slacks [lmap path [find_timing_paths -from $objects -path_delay $side -group_path_count 1] {get_property $path slack}]
+# worst paths by origin
+proc worst_slack_or_none {side args} {
+  set slacks [lmap path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {get_property $path slack}]
   if {![llength $slacks]} {
     return none
   }
   format %.3f [tcl::mathfunc::min {*}$slacks]
 }
 foreach {origin objects} [list ports [all_inputs -no_clocks] registers [all_registers -clock_pins]] {
-  say "$name: from $origin: setup wns [worst_slack_from $objects max] ns, hold wns [worst_slack_from $objects min] ns"
+  say "$name: from $origin: setup wns [worst_slack_or_none max -from $objects] ns, hold wns [worst_slack_or_none min -from $objects] ns"
 }
 
 # the paths that the top's sign-off times through the partitions' views, in
-# two groups: those across a partition's pins, and those between the top's own
-# registers. Only paths between registers are compared, since a port's budget
-# counts from the mean arrival of all registers, which differs between the two.
+# three groups: those between registers across a partition's pins, those
+# between a port and a partition's pins, and those between the top's own registers
 proc worst_slack_of {side args} {
   set slacks [lmap path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {get_property $path slack}]
   if {![llength $slacks]} {
@@ -158,6 +185,9 @@ foreach pin [all_registers -data_pins] {
 set across [list -from [all_registers -clock_pins] -through $boundary -to [all_registers -data_pins]]
 set own [list -from $top_registers -to $top_data_pins]
 say "$name: paths across partition pins: setup wns [worst_slack_of max {*}$across] ns, hold wns [worst_slack_of min {*}$across] ns"
+foreach {direction through} [list to [list -through $boundary -to [all_outputs]] from [list -from [all_inputs -no_clocks] -through $boundary]] {
+  say "$name: paths $direction ports across partition pins: setup wns [worst_slack_or_none max {*}$through] ns, hold wns [worst_slack_or_none min {*}$through] ns"
+}
 say "$name: paths between the top's registers: setup wns [worst_slack_of max {*}$own] ns, hold wns [worst_slack_of min {*}$own] ns"
 
 if {$setup_wns >= 0 && $hold_wns >= 0} {
