@@ -3,7 +3,8 @@ The partition on the sign-off's extraction, and its timing views
 
 Runs r11 (partition on commit 5eea5b1 with the line-store change), r15 (top
 on commit 4b39226 with the hold-buffer removal of the routed repair), v1 and
-v2 (timing through the partition's views against flat timing).
+v2 (timing through the partition's views against flat timing), and v3 (the
+same after the kit-update ECO).
 
 What was wrong
 --------------
@@ -148,12 +149,88 @@ paths that touch no partition (the worst one is the port path from
 ``evt_ready``), so the difference lies in the top's own extraction or port
 budgets, not in the views; it was not traced further.
 
+Port budgets in flat timing (run v3)
+------------------------------------
+
+Flat timing of the ECO'd chip on the derived kit (run f14, layouts k22 and
+k23 of commit 7046f90) missed setup by 0.255 ns at the slow corner on the
+func-mode paths from the partitions' last scan flip-flops to ``scan_out[12]``,
+``[8]`` and ``[13]``, and hold by 0.012 ns at the fast corner from
+``test_pix[0]``, while the top's sign-off through the ECO views passed them.
+Run v3 timed the same layouts both ways at every corner and mode. The data
+arrivals and capture clocks agree within 1 ps on every path: ``scan_out[12]``
+arrives at 8.835 ns through the views and 8.834 ns flat, and the view's arc
+from ``pix_clk`` to ``u_tap3/scan_out[0]`` is 3.882 ns either way. What
+differs is the point that the port budgets count from. The constraints'
+mean clock arrival leaves macros out, so through the views it is the mean of
+the top's 3,375 ``pix_clk`` registers, while flat it also took the
+partitions' 20,492, which the top's tree reaches earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean ``pix_clk`` arrival
+     - Top's registers
+     - Whole chip
+   * - ECO, slow
+     - 2.858 ns
+     - 2.448 ns
+   * - ECO, fast
+     - 1.189 ns
+     - 1.053 ns
+   * - frozen, slow
+     - 2.697 ns
+     - 2.333 ns
+   * - frozen, fast
+     - 1.119 ns
+     - 1.005 ns
+
+That shift is the whole of f14's miss. The budgets are the top's, defined by
+its sign-off over the top's registers, so flat timing now counts them from
+the same registers: when the constraints load the mean-arrival helper, the
+flat run leaves the partitions' registers out of its list, and stops with an
+error where the list is missing. Where the partitions' registers lie against
+the top's own stays the flat clock check's figure. ``make view-timing-eco``
+times the ECO'd top through the ECO views beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO'd chip (k23), worst slack, views / flat
+     - Before
+     - After
+   * - slow, func: setup, hold
+     - +0.054 / -0.255, +0.312 / +0.306
+     - +0.054 / +0.053, +0.312 / +0.306
+   * - typical, func: setup, hold
+     - +1.631 / +1.882, +0.193 / +0.183
+     - +1.631 / +1.631, +0.193 / +0.193
+   * - fast, func and shift: hold
+     - +0.098 / -0.012
+     - +0.098 / +0.098
+   * - frozen chip (r11, r15), slow func setup; fast hold
+     - +0.091 / +0.123; +0.092 / +0.018
+     - +0.091 / +0.091; +0.092 / +0.092
+
+After the change, paths across partition pins, to ports and from ports agree
+within 1 ps at every corner and mode. Hold on paths to ports through a
+partition reads 10 to 19 ps lower through the views at the slow and typical
+corners, with more than 1.1 ns of slack: the view's output arc drives a long
+top net (``u_tap1/scan_out[3]``, 0.56 pF) and the views are the pessimistic
+side. The 6 ps of hold that flat timing alone shows at the slow corner lies
+on a path inside a partition. With the top's mean, ``scan_out[12]``, ``[8]``
+and ``[13]`` meet at +0.134, +0.170 and +0.363 ns and ``test_pix[0]`` hold at
++0.117 ns, which the ECO's repair and the top's flow see, so no layout change
+follows from f14. The flat check still fails on partition parasitics scaled
+ten times (setup -28.064 ns).
+
 Not covered
 -----------
 
-Port paths differ between the two timings by the shift of the mean clock
-arrival (about 0.24 ns at the slow corner in r13's flat run, where the path from
-a scan chain's last flip-flop to its output port read -0.086 ns flat, while
-the worst path through the views read +0.153 ns); the
-flat check judges them with the chip's mean, and r15 meets it (+0.123 ns
-overall at the slow corner, hold +0.018 ns at the fast one).
+Against the whole chip's mean arrival, which no budget names, the ECO'd
+chip's three scan-output paths would miss by up to 0.255 ns: the
+partitions' scan-output registers are clocked 0.42 to 0.54 ns before the
+top's mean at the slow corner, which for ``scan_out[0]`` and ``[4]`` is up to
+38 ps beyond the sign-off's 500 ps tolerance for registers on port paths
+beside macros. Neither level's sign-off can see this, and no own check
+measures it.
