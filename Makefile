@@ -9,6 +9,7 @@ include flow/kit.mk
 include flow/pins.mk
 include flow/eco_checks.mk
 include flow/handoff.mk
+include flow/records.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
