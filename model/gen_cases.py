@@ -139,12 +139,17 @@ files wherever possible.
   events where those lines read the cut line as row r-1 and row r-2. The
   levels vary in columns 0 to 127 of every line around these cuts, so that
   the arrived columns, the rest of a partly filled last word and the columns
-  never reached all change classes. The last pixel before an early line
-  start, a falling valid, differing valids and differing line starts carries
-  an event whose class changes if any of its rows takes the right neighbour
-  from column x+1 of the line store, from the pins in the next cycle or from
-  the next line's column 0. The generator works out every event under each
-  of these wrong readings and stops if one of them changes no class.
+  never reached all change classes. Where the next line's first read of
+  word 0 falls on the edge that writes the cut line's word 0 (after 5 groups
+  with the next line at once, and after 2 to 4 groups with one cycle before
+  it, each on both line parities), row r-1 of that word taken from the word
+  that the bank read last changes a class in every tap on its own. The last
+  pixel before an early line start, a falling valid, differing valids and
+  differing line starts carries an event whose class changes if any of its
+  rows takes the right neighbour from column x+1 of the line store, from the
+  pins in the next cycle or from the next line's column 0. The generator
+  works out every event under each of these wrong readings and stops if one
+  of them changes no class.
 * The line number and ``LINES`` count every line start, scored or not.
   ``ENABLE`` restarts the missing-row rule at the line where it takes effect.
 * The region is the highest ``n`` with ``BOUND[n]`` at or below the column
@@ -678,9 +683,12 @@ SHORT_GAP = 14
 
 # groups received, how the line ends and the idle cycles after the cycle that ends it. the cuts after exactly 4 and
 # 5 groups come three lines apart, so that each length falls on both line parities, and the others end inside
-# words 0, 1 and 5
+# words 0, 1 and 5. the cuts after 2, 4 and 3 groups with one cycle before the next line start put that line's
+# first read of word 0 on the edge of the cut line's write of it on both parities, as the cuts after 5 groups with
+# the next line at once do
 SHORT_CUTS = ((4, "early", 0), (5, "early", 0), (5, "early", 0), (4, "early", 0), (1, "early", 0), (2, "fall", 0),
-              (3, "valids", 14), (6, "early", 0), (7, "fall", 14), (21, "starts", 0))
+              (3, "valids", 14), (6, "early", 0), (7, "fall", 14), (21, "starts", 0), (4, "early", 1),
+              (3, "starts", 0))
 CUT_CONTROL = {"fall": 0x0, "valids": 0x1, "starts": 0x7}
 
 
@@ -927,7 +935,19 @@ EDGE_MISREADINGS = (
 )
 
 
-def cut_misreadings(cut, groups):
+def colliding_word(groups, ending, gap):
+    # the word that the line store read last from the cut line's bank where the next line's first read of word 0
+    # falls on the edge that writes the cut line's word 0: word 1 after 5 groups with the next line at once, word 0
+    # after 1 to 4 groups with one cycle between
+    cycles = gap + (ending != "early")
+    if groups == 5 and cycles == 0:
+        return 1
+    if groups <= 4 and cycles == 1:
+        return 0
+    return None
+
+
+def cut_misreadings(cut, groups, ending, gap):
     # wrong readings of a short cut by the next line (row r-1) and the line after (row r-2)
     def held(line, shift=0):
         return lambda reading, column: reading.held(line)[column + shift]
@@ -955,6 +975,14 @@ def cut_misreadings(cut, groups):
                                                  source))
         misreadings.append(RowMisreading(1, "row r-2 of the next line, columns 0 to 15 from the cut line", cut + 1, 0,
                                          word, held(cut)))
+
+    # a colliding first read served from the bank's capture register, in one tap at a time
+    older = colliding_word(groups, ending, gap)
+    if older is not None:
+        for tap in range(TAPS):
+            misreadings.append(RowMisreading(1, "row r-1 of the next line, tap %d's columns 0 to 15 from word %d of the "
+                                             "line two before" % (tap, older), cut + 1, 1,
+                                             range(tap, EDGE_COLUMNS, TAPS), held(cut - 2, 16 * older)))
 
     arrived, missing, beyond = cut_columns(groups)
     for reader, row, name in readers:
@@ -985,11 +1013,15 @@ def short_cuts(rng, plan):
     plan.extend([Planned(short_line(rng), SHORT_GROUPS, "fall", SHORT_GAP) for _ in range(2)])
     misreadings = []
     parities = {4: set(), 5: set()}
+    collisions = {0: set(), 1: set()}
     for groups, ending, gap in SHORT_CUTS:
         cut = len(plan)
         parities.get(groups, set()).add(cut % 2)
+        older = colliding_word(groups, ending, gap)
+        if older is not None:
+            collisions[older].add(cut % 2)
         defects = short_defects(groups)
-        wrong = cut_misreadings(cut, groups)
+        wrong = cut_misreadings(cut, groups, ending, gap)
         for _ in range(100):
             trial = [Planned(short_line(rng, [4 * groups - 1]), groups, ending, gap)]
             trial.extend(Planned(short_line(rng, defects), SHORT_GROUPS, "fall", SHORT_GAP) for _ in range(2))
@@ -1006,11 +1038,13 @@ def short_cuts(rng, plan):
         misreadings.extend(wrong)
     if any(len(found) < 2 for found in parities.values()):
         raise SystemExit("framing: the cuts after 4 and 5 groups miss a line parity: %s" % parities)
+    if any(len(found) < 2 for found in collisions.values()):
+        raise SystemExit("framing: the colliding first reads of word 0 miss a line parity: %s" % collisions)
     return misreadings
 
 
 def case_framing():
-    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2, cuts after 1 to 7 and 21 groups (exactly 4 and 5 on both line parities) whose arrived and never-reached columns show in the next two lines, the last pixel before each kind of cut as the right edge of its line", tap_read=2)
+    case = Case("framing", 707, "valids differing, line starts differing, valid falling, groups outside a line, early line starts after 6 to 1,023 groups followed by events in columns 0 to 15 whose classes need rows r-1 and r-2, cuts after 1 to 7 and 21 groups (exactly 4 and 5 on both line parities) whose arrived and never-reached columns show in the next two lines, a first read of word 0 on the edge of the cut line's write of it (after 5 groups with the next line at once, after 2 to 4 groups one cycle later) on both line parities and in every tap, the last pixel before each kind of cut as the right edge of its line", tap_read=2)
     rng = case.rng
     thresholds(case, [0x0040] * 16)
     case.setting(ADDR_K, 4)
