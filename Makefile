@@ -66,15 +66,20 @@ signoff: layout kit-eco
 	  scan-sim-eco-tap scan-sim-eco-top eco-checks handoff || status=1; \
 	exit $$status
 
-# the release bars on each configuration, one after another
+# the release bars on each configuration, the four side by side, since each
+# level's run reads its partition's sign-off report, not its release run
+release_run = signoff run signoff/$(1).toml --release $(2) --out $(SIGNOFF_OUT)/release_$(1) > $(SIGNOFF_OUT)/release_$(1).log 2>&1
+
 release:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for configuration in wdet_tap wdet_top; do \
-	  signoff run signoff/$$configuration.toml --release --out $(SIGNOFF_OUT)/release_$$configuration || status=1; \
-	done; \
-	for configuration in wdet_tap_eco wdet_top_eco; do \
-	  signoff run signoff/$$configuration.toml --release $(SIGNOFF_KIT) --out $(SIGNOFF_OUT)/release_$$configuration || status=1; \
+	$(call release_run,wdet_tap) & tap=$$!; \
+	$(call release_run,wdet_top) & top=$$!; \
+	$(call release_run,wdet_tap_eco,$(SIGNOFF_KIT)) & tap_eco=$$!; \
+	$(call release_run,wdet_top_eco,$(SIGNOFF_KIT)) & top_eco=$$!; \
+	for job in $$tap $$top $$tap_eco $$top_eco; do wait $$job || status=1; done; \
+	for configuration in wdet_tap wdet_top wdet_tap_eco wdet_top_eco; do \
+	  grep -h '^SIGNOFF' $(SIGNOFF_OUT)/release_$$configuration.log || { echo "$$configuration: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
