@@ -18,7 +18,7 @@ set memory_height [expr {double([$memory getHeight]) / $units}]
 
 lassign [cell_area_with_scan $memory_master] cell_area macro_area
 set core_width [expr {ceil(($logic_column_width + $memory_width) / $site_width) * $site_width}]
-set core_height [expr {ceil(($cell_area + $macro_area) / $core_utilization / $core_width / $row_height) * $row_height}]
+set core_height [expr {round($frozen_core_height / $row_height) * $row_height}]
 set margin_x [expr {ceil($core_space / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_space / $row_height) * $row_height}]
 set core_x0 $margin_x

@@ -3,6 +3,9 @@ set memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
 set core_utilization 0.52
+# the frozen RTL's area gave this core height at that utilization, and later
+# RTL changes keep the outline, since the die area's goal was set from it
+set frozen_core_height 1583.82
 set core_space 4.8
 # 460 um rather than the plan's 270 brings the die to about 2.5:1 at the
 # measured cell area, which is about 1.6 times the first estimate
