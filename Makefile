@@ -49,18 +49,20 @@ early-top: $(TOP)/synth/wdet_top.v
 
 # every level from its sources to GDS, the kit-update ECO of each level, the
 # sign-off command on the frozen and the ECO configurations, then the
-# project's own checks and the hand-off views; the frozen and the ECO sign-off
-# runs go side by side, each part runs whatever an earlier one gave, and the
-# target fails if any part failed
+# project's own checks and the hand-off views. The frozen sign-off runs while
+# the ECO is built, and the ECO's sign-off follows it; each part runs whatever
+# an earlier one gave, and the target fails if any part failed
 SIGNOFF_KIT := -D kit=$(KIT_UPDATE)
 signoff_chain = ( status=0; $(foreach configuration,$(1),signoff run signoff/$(configuration).toml $(2) || status=1;) exit $$status )
 
-signoff: layout kit-eco
+signoff: layout
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(call signoff_chain,wdet_tap wdet_top) > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
-	$(call signoff_chain,wdet_tap_eco wdet_top_eco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; wait $$eco || status=1; \
+	$(MAKE) kit-eco > $(SIGNOFF_OUT)/kit_eco.log 2>&1 || status=1; \
+	grep -h '^kit_eco:\|^kit-update\|^GDS' $(SIGNOFF_OUT)/kit_eco.log; \
+	$(call signoff_chain,wdet_tap_eco wdet_top_eco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/eco.log 2>&1 || status=1; \
+	wait $$frozen || status=1; \
 	cat $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log; \
 	$(MAKE) -k scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial \
 	  scan-sim-eco-tap scan-sim-eco-top eco-checks handoff || status=1; \
