@@ -440,6 +440,399 @@ while {$left > 0 && $sizing_rounds < $kit_sizing_rounds} {
   if {$resized == 0} break
 }
 
+# Sign-off judges clock pin slew at the typical corner alone, at most 150 ps,
+# while the libraries allow 2.5 ns at every corner. The ECO keeps the tree as
+# built, and in run k23 flip-flops that legalization carried 165 to 708 um
+# from their leaf drivers took six leaf nets to 190 ps at sign-off. On that
+# layout the flow read the clock pins from 5 ps under to 10 ps over the
+# sign-off's figures, so the leaves are held 10 ps under the limit.
+set clock_sink_slew_limit 0.150
+set clock_sink_slew_margin 0.010
+
+# A library needs a scene to be read into, and the session's corners are fixed
+# before the first library, so the typical libraries go into a scene of a mode
+# without constraints, from which the typical scenes of both modes take them.
+proc define_typical_scenes {} {
+  set libraries $::env(FLOW_LIBERTY_TYP)
+  set_mode typical_libraries
+  define_scene typical_libraries -liberty $::env(FLOW_LIBERTY_SLOW)
+  foreach library $libraries {
+    read_liberty -scene typical_libraries $library
+  }
+  define_scene typ -mode func -liberty $libraries
+  define_scene shift_typ -mode shift -liberty $libraries
+  set_mode func
+}
+
+# the nominal extraction that annotate_scenes writes beside the corners' files
+proc annotate_typical {folder} {
+  foreach scene {typ shift_typ} {
+    read_spef -corner $scene $folder/nominal.spef
+  }
+}
+
+proc worst_slew {pin scenes} {
+  with_output_to_variable text {report_slews -scenes $scenes -digits 6 $pin}
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+    return ""
+  }
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    return ""
+  }
+  expr {max($rise, $fall)}
+}
+
+# worst rising or falling slew at each register clock pin over the scenes
+proc clock_sink_slews {scenes} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [worst_slew $pin $scenes]
+    if {$slew ne ""} {
+      dict set slews [get_full_name $pin] $slew
+    }
+  }
+  return $slews
+}
+
+proc worst_load_slew {net scenes} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [worst_slew $pin $scenes]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# the weakest stronger master that takes the net's loads under the aim on the
+# parasitics as read, or none; the driver keeps its master
+proc clock_driver_size {name aim} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+  set original [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  set master $original
+  set found ""
+  while {$found eq "" && [set master [stronger_master $master]] ne ""} {
+    replace_cell $name $master
+    if {[worst_load_slew $net {typ shift_typ}] <= $aim} {
+      set found $master
+    }
+  }
+  replace_cell $name $original
+  return $found
+}
+
+# The strip's rows are full at its ends, where a wider cell that finds no gap
+# within the move limit frees its neighbours, and in a first trial three
+# flip-flops of the loader went 174 to 232 um. A changed clock cell therefore
+# takes a free gap within the limit, and the nearest one is searched here:
+# the lower left corner and orientation of the place, in database units, or
+# nothing. The cell named by ignore does not count as an obstacle.
+proc nearest_gap {x y width reach {ignore ""}} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $reach} continue
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
+  }
+  set low [expr {$x - $reach - $width}]
+  set high [expr {$x + $reach + $width}]
+  set obstacles {}
+  foreach instance [$block getInsts] {
+    if {[$instance getName] eq $ignore || [[$instance getMaster] isFiller]} continue
+    set box [$instance getBBox]
+    set margin 0
+    set halo [$instance getHalo]
+    if {$halo ne "NULL"} {
+      set margin [tcl::mathfunc::max [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    }
+    lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x1 <= $low || $x0 >= $high} continue
+    foreach row_y [dict keys $rows] {
+      if {$row_y < $y0 || $row_y >= $y1} continue
+      set entry [dict get $rows $row_y]
+      lset entry 4 end+1 [list $x0 $x1]
+      dict set rows $row_y $entry
+    }
+  }
+  set best {}
+  dict for {row_y entry} $rows {
+    lassign $entry start end site orient taken
+    set cursor [expr {max($start, $low)}]
+    lappend taken [list [expr {min($end, $high)}] $end]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span x0 x1
+      if {$x0 - $cursor >= $width} {
+        set place [expr {min(max($x, $cursor), $x0 - $width)}]
+        set place [expr {$start + int(ceil(double($place - $start) / $site)) * $site}]
+        if {$place + $width > $x0} {
+          set place [expr {$place - $site}]
+        }
+        set cost [expr {abs($place - $x) + abs($row_y - $y)}]
+        if {$place >= $cursor && $cost <= $reach && (![llength $best] || $cost < [lindex $best 0])} {
+          set best [list $cost $place $row_y $orient]
+        }
+      }
+      set cursor [expr {max($cursor, $x1)}]
+    }
+  }
+  lrange $best 1 end
+}
+
+# The loads beyond the widest gap in their distance from the driver go to a
+# copy of it, on a net of their own. The copy takes the free gap nearest to
+# the driver, no farther than its loads, since each micron that it stands
+# away lengthens the parent net and delays the parent's other leaves (a copy
+# beside its far loads in a first trial made the loader's leaves 94 ps
+# later). Far loads of leaves that share a parent net and a master, and lie
+# within the move limit of each other, share a copy up to the fanout limit.
+proc split_clock_net {name suffix reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set instance [$block findInst $name]
+  set master [$instance getMaster]
+  set output ""
+  set inputs {}
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  if {$output eq ""} {
+    return 0
+  }
+  set net [$output getNet]
+  set box [$output getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [$iterm getBBox]
+    set load_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set load_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm $load_x $load_y]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set moved [lrange $loads $cut end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set far_x [expr {$sum_x / [llength $moved]}]
+  set far_y [expr {$sum_y / [llength $moved]}]
+  set key [list [$master getName] $inputs]
+
+  # a copy made earlier in the round for the same parent and master
+  set copy ""
+  if {[dict exists $::clock_copies $key]} {
+    foreach entry [dict get $::clock_copies $key] {
+      lassign $entry shared shared_x shared_y
+      set shared_net [[$shared findITerm [[$output getMTerm] getName]] getNet]
+      if {abs($shared_x - $far_x) + abs($shared_y - $far_y) > $reach * $units} continue
+      if {[llength [$shared_net getITerms]] - 1 + [llength $moved] > $::max_fanout} continue
+      set copy $shared
+      set copy_net $shared_net
+      break
+    }
+  }
+  if {$copy eq ""} {
+    set place [nearest_gap $x $y [$master getWidth] [expr {abs($far_x - $x) + abs($far_y - $y)}]]
+    if {![llength $place]} {
+      puts "kit eco: $name not split: no free place between it and its far loads"
+      return 0
+    }
+    set copy [odb::dbInst_create $block $master ${name}_$suffix]
+    foreach {pin input} $inputs {
+      [$copy findITerm $pin] connect [$block findNet $input]
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_$suffix]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    lassign $place copy_x copy_y orient
+    $copy setOrient $orient
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    dict lappend ::clock_copies $key [list $copy $far_x $far_y]
+  }
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [$copy getLocation] copy_x copy_y
+  puts [format "kit eco: %s split, %d of %d loads to %s at (%.2f, %.2f), the nearest load %.1f um from the driver" \
+    $name [llength $moved] [llength $loads] [$copy getName] [expr {double($copy_x) / $units}] \
+    [expr {double($copy_y) / $units}] [expr {double([lindex $loads $cut 0]) / $units}]]
+  llength $moved
+}
+
+# mean clock arrival at the leaves' loads, by scene
+proc leaf_arrivals {drivers scenes} {
+  set arrivals {}
+  foreach name $drivers {
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      foreach clock [get_property $pin clocks] {
+        foreach scene $scenes {
+          set arrival [clock_arrival $pin [get_name $clock] $scene]
+          if {$arrival ne ""} {
+            dict set arrivals [get_full_name $pin] $scene $arrival
+          }
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Each round takes every leaf driver with a load over the aim at the typical
+# corner in either mode. The weakest stronger master that reaches the aim is
+# taken where a gap for it lies within the move limit; otherwise the net is
+# split. Changed cells are legalized, the changed nets routed and extracted,
+# and the tree is timed again.
+proc kit_clock_round {round aim} {
+  global corners
+  set reports $::env(FLOW_RESULTS)/reports
+  set block [ord::get_db_block]
+  set reach [expr {round($::local_move_limit * [$block getDbUnitsPerMicron])}]
+  set scenes [list [lindex $corners 0] [lindex $corners end] typ]
+  set slews [clock_sink_slews {typ shift_typ}]
+  set drivers {}
+  set over 0
+  dict for {pin slew} $slews {
+    if {$slew <= $aim} continue
+    incr over
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver eq ""} {
+      puts "kit eco: $pin is driven by a port"
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  puts [format "kit eco: %d clock pins over %.3f ns, worst %.4f ns, behind %d drivers" $over $aim \
+    [tcl::mathfunc::max 0 {*}[dict values $slews]] [dict size $drivers]]
+  if {![dict size $drivers]} {
+    return [list 0 0]
+  }
+
+  set arrivals_before [leaf_arrivals [dict keys $drivers] $scenes]
+  set before [standard_cells]
+  set pins_before [net_pin_shapes]
+  set sized {}
+  set split {}
+  set ::clock_copies {}
+  global_route -start_incremental
+  foreach name [dict keys $drivers] {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL" || [$instance isDoNotTouch]} {
+      puts "kit eco: clock driver $name left as it is"
+      continue
+    }
+    set from [[$instance getMaster] getName]
+    set master [clock_driver_size $name $aim]
+    if {$master ne ""} {
+      lassign [$instance getLocation] x y
+      set width [[[ord::get_db] findMaster $master] getWidth]
+      if {[llength [nearest_gap $x $y $width $reach $name]]} {
+        replace_cell $name $master
+        lappend sized "$name $from $master"
+        continue
+      }
+      puts "kit eco: no gap for $master within [format %.1f $::local_move_limit] um of $name"
+    }
+    if {[split_clock_net $name split$round $::local_move_limit]} {
+      lappend split $name
+    }
+  }
+  if {![llength $sized] && ![llength $split]} {
+    global_route -end_incremental
+    return [list 0 0]
+  }
+  lassign [legalize_locally $before $::local_move_limit] evicted far
+  set released [release_changed_nets $pins_before]
+  global_route -end_incremental
+  route_changed_nets $reports/kit_clock$round.drc.rpt
+  global_connect
+  annotate_scenes $corners $reports/kit_clock_parasitics$round
+  annotate_typical $reports/kit_clock_parasitics$round
+
+  # skew and hold of the tree as it now stands
+  set shift 0.0
+  dict for {pin entry} [leaf_arrivals [dict keys $drivers] $scenes] {
+    dict for {scene arrival} $entry {
+      if {[dict exists $arrivals_before $pin $scene]} {
+        set shift [expr {max($shift, abs($arrival - [dict get $arrivals_before $pin $scene]))}]
+      }
+    }
+  }
+  set out [open $reports/kit_clock$round.skew.rpt w]
+  foreach scene $scenes {
+    foreach check {setup hold} {
+      with_output_to_variable text {report_clock_skew -$check -scenes $scene -digits 3}
+      puts $out "$scene $check\n$text"
+    }
+  }
+  close $out
+  report_stage_figures kit_clock$round
+  append_figure kit_clock$round clock_pins_over_aim_before $over
+  append_figure kit_clock$round clock_drivers_sized_up [llength $sized]
+  append_figure kit_clock$round clock_nets_split [llength $split]
+  append_figure kit_clock$round cells_freed $evicted
+  append_figure kit_clock$round leaf_arrival_shift_ns [format %.3f $shift]
+  append_figure kit_clock$round clock_pin_slew_typical_ns [format %.4f [tcl::mathfunc::max 0 {*}[dict values [clock_sink_slews {typ shift_typ}]]]]
+  append_figure kit_clock$round nets_routed_again $released
+  append_figure kit_clock$round router_violations [count_violations $reports/kit_clock$round.drc.rpt]
+  foreach entry $sized {
+    puts "kit eco: clock driver sized up $entry"
+  }
+  list [expr {[llength $sized] + [llength $split]}] [report_electrical kit_clock$round]
+}
+
+# at most three rounds on the clock leaves, each followed by a repair round
+# where the leaves' new delays break setup or hold
+set kit_clock_rounds 3
+define_typical_scenes
+annotate_typical [expr {$rounds ? "$reports/kit_parasitics_round$rounds" : "$reports/kit_swap_parasitics"}]
+set clock_sink_slew_aim [expr {$clock_sink_slew_limit - $clock_sink_slew_margin}]
+set clock_rounds 0
+while {$clock_rounds < $kit_clock_rounds} {
+  incr clock_rounds
+  lassign [kit_clock_round $clock_rounds $clock_sink_slew_aim] changed electrical
+  if {$changed == 0} break
+  set left $electrical
+  if {![met $left]} {
+    incr rounds
+    set left [kit_repair_round $rounds]
+    annotate_typical $reports/kit_parasitics_round$rounds
+  }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -474,11 +867,16 @@ dict for {name cell} $frozen {
 set changed [expr {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] + [dict get $counts moved]}]
 
 annotate_scenes $corners $reports/kit_eco_parasitics
+annotate_typical $reports/kit_eco_parasitics
 read_constraints_after_tree
 report_stage_timing kit_eco
 report_stage_figures kit_eco
 append_figure kit_eco rounds $rounds
+append_figure kit_eco clock_rounds $clock_rounds
 append_figure kit_eco electrical_violations $left
+set slews [clock_sink_slews {typ shift_typ}]
+append_figure kit_eco clock_pin_slew_typical_ns [format %.4f [tcl::mathfunc::max 0 {*}[dict values $slews]]]
+append_figure kit_eco clock_pins_over_limit [llength [lmap slew [dict values $slews] {if {$slew <= $clock_sink_slew_limit} continue; set slew}]]
 append_figure kit_eco banned_cells_swapped [dict size $swapped]
 append_figure kit_eco instances_frozen [dict size $frozen]
 dict for {kind count} $counts {
