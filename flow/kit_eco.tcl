@@ -588,6 +588,57 @@ proc nearest_gap {x y width reach {ignore ""}} {
   lrange $best 1 end
 }
 
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+}
+
+# the output net of another buffer or inverter of the same kind on the same
+# grandparent net, with room for one more load, nearest to the place given
+proc spare_sibling_net {net_name x y} {
+  set block [ord::get_db_block]
+  set parent ""
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} {
+    return ""
+  }
+  set grandparent ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set grandparent [$iterm getNet]
+    }
+  }
+  if {$grandparent eq ""} {
+    return ""
+  }
+  set kind [regsub {_[0-9]+$} [[$parent getMaster] getName] {}]
+  set best ""
+  foreach iterm [$grandparent getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sibling [$iterm getInst]
+    if {[$sibling getName] eq [$parent getName]} continue
+    if {[regsub {_[0-9]+$} [[$sibling getMaster] getName] {}] ne $kind} continue
+    foreach output [$sibling getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[input_loads $net] >= $::max_fanout} continue
+      lassign [$sibling getLocation] sibling_x sibling_y
+      set cost [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [$net getName]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
 # The loads beyond the widest gap in their distance from the driver go to a
 # copy of it, on a net of their own. The copy takes the free gap nearest to
 # the driver, no farther than its loads, since each micron that it stands
@@ -661,14 +712,32 @@ proc split_clock_net {name suffix reach} {
       break
     }
   }
+  # a new copy is one more load on the parent net, which the fanout limit binds
+  # too; a full parent passes the copy to a sibling of the same kind
   if {$copy eq ""} {
+    set copy_inputs {}
+    foreach {pin input} $inputs {
+      if {[input_loads [$block findNet $input]] >= $::max_fanout} {
+        set sibling ""
+        if {[llength $inputs] == 2} {
+          set sibling [spare_sibling_net $input $x $y]
+        }
+        if {$sibling eq ""} {
+          puts "kit eco: $name not split: $input is full and has no sibling with room"
+          return 0
+        }
+        puts "kit eco: $name: $input is full, the copy hangs on $sibling"
+        set input $sibling
+      }
+      lappend copy_inputs $pin $input
+    }
     set place [nearest_gap $x $y [$master getWidth] [expr {abs($far_x - $x) + abs($far_y - $y)}]]
     if {![llength $place]} {
       puts "kit eco: $name not split: no free place between it and its far loads"
       return 0
     }
     set copy [odb::dbInst_create $block $master ${name}_$suffix]
-    foreach {pin input} $inputs {
+    foreach {pin input} $copy_inputs {
       [$copy findITerm $pin] connect [$block findNet $input]
     }
     set copy_net [odb::dbNet_create $block [$net getName]_$suffix]
