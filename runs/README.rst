@@ -691,3 +691,113 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - r16
+     - af07979
+     - both
+     - layout from the changed RTL (3.2 min)
+     - +0.403 partition, +0.008 top (flow)
+     - 0
+     - +0.108 fast (flow)
+     - none
+     - 0
+     - partition die 1.897 mm2 at 52%, over the goal of 1.88 mm2, so the outline was fixed (next row)
+     - rtl_after_freeze
+   * - r17
+     - d526399
+     - both
+     - layout on the partition's frozen outline (3.1 min)
+     - +0.402 partition, +0.008 top (flow)
+     - 0
+     - +0.108 fast (flow)
+     - none
+     - 0
+     - partition 1,172.64 x 1,598.94 um at 52.5%; top 4,771.20 x 1,810.62 um at 48.6% (floorplan)
+     - -
+   * - s9
+     - d526399, layout r17
+     - partition
+     - sign-off with --record, drc, lvs, mutants and gatesim left out
+     - +0.501
+     - 0
+     - +0.115 fast
+     - none
+     - not run
+     - SIGNOFF PARTIAL, 24 passed; 16 figures recorded
+     - -
+   * - t5
+     - d526399, layout r17
+     - top
+     - sign-off with --record, drc, lvs, mutants and gatesim left out
+     - +0.109
+     - 0
+     - +0.081 fast
+     - none
+     - not run
+     - SIGNOFF PARTIAL, 24 passed, goal die_area_um2 open (listed); figures recorded
+     - -
+   * - k24
+     - d526399
+     - partition
+     - make kit-eco: the partition's ECO
+     - +0.252 (flow)
+     - 0
+     - +0.140 fast (flow)
+     - none
+     - 0
+     - 5,005 swaps; 645 of 38,116 changed beyond them (1.69%); no clock pin over
+     - kit_eco
+   * - e7
+     - d526399, layout k24
+     - partition
+     - ECO sign-off with --record, drc, lvs, mutants and gatesim left out
+     - +0.343
+     - 0
+     - +0.139 fast
+     - none
+     - not run
+     - SIGNOFF PARTIAL, 25 passed; 636 cells added or removed (goal 1,860)
+     - -
+   * - k25
+     - b8d3013
+     - top
+     - make kit-eco: the top's ECO with the clock leaf step (17 min)
+     - +0.137 (flow)
+     - 0
+     - +0.083 fast (flow)
+     - none
+     - 0
+     - 3,330 swaps; 1,114 of 18,946 changed (5.88%, listed); clock slew 129 ps at sign-off; a split made one parent drive 9 clock buffers against the fanout limit of 8
+     - kit_eco
+   * - f15
+     - b8d3013, layouts k24 and k25
+     - both
+     - flat timing and timing through the ECO views on the derived kit
+     - +0.145 flat, +0.146 views
+     - 0
+     - +0.080 fast, both
+     - -
+     - -
+     - views and flat agree within 1 ps at every corner and mode
+     - partition_views
+   * - k26
+     - a2f878c
+     - top
+     - make kit-eco: the top's ECO, clock step with sibling nets for full parents (17 min)
+     - +0.140 (flow)
+     - 0
+     - +0.083 fast (flow)
+     - none
+     - 0
+     - 3,330 swaps; 1,139 of 18,946 changed (6.01%, listed); clock slew 129.9 ps and fanout within 8 at sign-off (clocks, electrical, slack passed)
+     - kit_eco
+   * - e8
+     - a2f878c, layouts k24 and k26
+     - top
+     - ECO sign-off with --record, drc, lvs, mutants and gatesim left out
+     - +0.161
+     - 0
+     - +0.081 fast
+     - none
+     - not run
+     - SIGNOFF PARTIAL, 25 passed, goal die_area_um2 open (listed); 345 cells added or removed (goal 876); figures recorded
+     - -

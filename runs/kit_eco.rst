@@ -163,3 +163,51 @@ where 21 of 3,550 clock pins reach up to 189.6 ps against 150 ps, worst at
 ``u_loader_pix.data[31]``. The ECO keeps the clock tree as built, while twins
 moved to other sites and the derived capacitance loads its leaf nets more.
 No sizing step on those leaf drivers was made, and both items are listed.
+
+Clock leaves (runs k24 and k25, release 1.1)
+--------------------------------------------
+
+The sign-off judges clock-pin slew only at the typical corner, at most
+150 ps on register clock pins; at the slow and fast corners the libraries'
+2.5 ns is the only limit. The cause of e6's miss was not the derived
+capacitance: legalization had carried clock sinks far from their leaf
+drivers (``u_fifo.evt_data[55]`` 708 um, five loader flip-flops 244 to
+355 um), which stretched six leaf nets to 190 ps against 69 ps in the frozen
+top.
+
+A clock step after the repair rounds now adds typical scenes on the flow's
+nominal extraction, takes every leaf driver with a clock pin over 140 ps
+(the limit less 10 ps, since on k23 the flow read clock pins from 5 ps under
+to 10 ps over the sign-off), and gives it the weakest stronger master that
+reaches 140 ps where a free gap for it lies within the 50 um move limit.
+Otherwise the loads beyond the widest gap in their distance from the driver
+go to a copy of it in the free gap nearest to the driver. Sizing through
+the local legalization instead freed neighbours at the strip's full west
+end, which carried three loader flip-flops 174 to 232 um and broke setup,
+and a copy placed beside its far loads delayed the loader's other leaves by
+94 ps. The changed nets are routed and extracted, skew and leaf-arrival
+shift are reported, and a repair round follows where setup or hold breaks,
+at most three rounds. Each changed cell counts in the census.
+
+On release 1.0's layout the step (one round: two leaf drivers from buf_4
+to buf_8, one shared copy for four far loads) took clock slew at the
+typical corner from 189.6 ps with 21 pins over to 128.4 ps at sign-off, with
+setup (+0.054 ns) and hold (+0.097 ns) unchanged.
+
+Release 1.1 rebuilds both levels from the changed RTL. The partition's ECO
+(k24) swapped 5,005 cells and changed 645 of 38,116 beyond the swaps
+(1.69%); no clock pin was over. In the top's ECO legalization carried sinks
+up to 856 um from their leaf drivers. The first run with the clock step
+(k25) took sign-off's clock slew to 129 ps, but one split copy made its
+parent buffer drive nine clock buffers against the fanout limit of 8
+(sign-off's ``electrical``). With that limit kept (k26 first try) the split
+was refused and five pins stayed at up to 240 ps. A copy whose parent net
+is full now hangs on the nearest sibling net of the same kind, one level up
+the tree, with room for it: in k26 the clock step took three rounds (five
+leaf drivers sized up to buf_8 or buf_16, four nets split, one copy moved to
+a sibling net), and sign-off reads 129.9 ps at the typical corner with no
+pin over and no fanout miss, with setup and hold met. The top changed 1,139
+of 18,946 standard cells beyond the swaps (6.01%: 286 added, 82 removed,
+259 resized, 512 moved), which misses the 5% limit and stays listed: the
+freed neighbours of twins in the full strip rows travel without a limit,
+and the repair of the nets that they lengthened follows.
