@@ -94,6 +94,12 @@ records-pictures:
 	@convert $(RECORDS)/wdet_tap_layout.png -colors 16 PNG8:$(RECORD_IMAGES)/wdet_tap_layout.png
 	@convert $(RECORDS)/wdet_top_strip.png -colors 16 PNG8:$(RECORD_IMAGES)/wdet_top_strip.png
 
+# the tables go to runs/ beside the other records
+RECORD_DOCS ?= runs/layouts
+
 records: records-census records-power records-timing records-pictures
+	@mkdir -p $(RECORD_DOCS)
+	@cp $(RECORDS)/placed_instances.rst $(RECORDS)/power_and_drop.rst $(RECORDS)/memory_clocks.rst \
+	  $(RECORDS)/worst_paths_*.rst $(RECORD_DOCS)/
 
 .PHONY: records records-census records-power records-timing records-pictures
