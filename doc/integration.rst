@@ -384,43 +384,36 @@ The cell libraries are the derived kit's. The abstract allows mirroring
 (``SYMMETRY X Y``), since the top places ``u_tap0`` mirrored. On the frozen
 layouts the top timed through models written this way agreed with flat
 timing within 1 ps on paths across the partition pins, at all three
-corners in both modes (run v2).
+corners in both modes (run v2), and on the release 1.1 ECO layouts within
+1 ps on every path, port paths included, once flat timing counts the port
+budgets from the top's own registers as the top's sign-off does (run f17).
+The partitions' registers are clocked 0.4 to 0.5 ns before the top's at the
+slow corner, so against the whole chip's mean clock arrival a port path
+through a partition has that much less setup margin (see *Open items*).
 
 Open items
 ----------
 
-- The top is not signed off after the kit-update ECO. Its ECO layout (k23)
-  routes clean and meets setup (+0.053 ns) and hold (+0.097 ns) on the
-  derived kit, and every check passes but the die-area goal of the frozen
-  outline, which the ECO keeps, and clock slew at the typical corner: 21 of
-  3,550 clock pins reach up to 189.6 ps against 150 ps, worst at the
-  loader's registers (release run e6).
-- The top's ECO changed 983 of its 17,530 standard cells beyond the
-  one-for-one swaps (5.61%, own census) against the 5% limit. The partition's
-  changed 269 of 37,204 (0.72%).
-- Flat timing of the ECO'd chip on the derived kit misses setup by 0.255 ns
-  at the slow corner on the func-mode paths from the partitions' last scan
-  flip-flops to ``scan_out[12]``, ``[8]`` and ``[13]``, and hold by 0.012 ns
-  at the fast corner from ``test_pix[0]`` to its capture register (run f14).
-  The chip's own timing must budget these two pins.
-- The top is not signed off on the frozen design: its die is 8.639 mm2
-  against the goal of at most 8.56 mm2 (run t4, 0.9% over), because the
-  south strip needs 189 um for the nets routed across its middle.
-- The top's utilization is 48.7% at the floorplan against the
-  specification's 55%, with the partitions left out (run r15).
+- The top is not signed off, frozen or after the kit-update ECO: its die is
+  8.639 mm2 against the goal of at most 8.56 mm2 (0.9% over), because the
+  south strip needs 189 um for the nets routed across its middle, and its
+  utilization is 48.6% at the floorplan against the specification's 55%,
+  with the partitions left out. Every other check of both configurations
+  passes (release 1.1).
+- The top's ECO changed 1,139 of its 18,946 standard cells beyond the
+  one-for-one swaps (6.01%, own census) against the 5% limit. The
+  partition's changed 645 of 38,116 (1.69%).
 - ``evt_ready`` reaches the enables of both FIFO memories and the FIFO's
-  output registers combinationally across the strip. It is the top's worst
-  setup path (+0.144 ns, run t4), and the chip must drive it with the
-  specified 3.0 ns budget.
-- The memory clocks lead their registers by less than the plan's 0.8 ns at
-  the slow corner: 0.56 to 0.68 ns in the partition, 0.40 ns at the east
-  and 1.02 ns at the west FIFO memory (own clock-skew check, layouts r11
-  and r15). Hold is met.
-- In flat timing of the whole chip the worst hold is +0.018 ns on a port
-  path at the fast corner (run f13), because port budgets count from the
-  mean clock arrival of all registers, which the partitions' registers move.
-- After a line that is cut after exactly 4 or 5 groups, row ``r-1`` of
-  columns 0 to 15 of the next line holds the older line
-  (*Kufstein-WDET plan*, section *RTL freeze*).
+  output registers combinationally across the strip, and the chip must
+  drive it within the specified 3.0 ns budget.
+- Port budgets count from the mean clock arrival of the top's own
+  registers, as the sign-off defines it. The partitions' registers arrive
+  0.4 to 0.5 ns earlier at the slow corner, so a chip that counts its
+  budgets from the mean of all registers has that much less setup margin on
+  ``scan_out[0]`` to ``[15]`` and the partitions' other port paths.
 - The testbench cannot reach bit 18 of ``FIFO_DROPS``, which leaves one
   mutant alive.
+- Release 1.1 moves 102 of the west-edge pins (AHB-Lite, ``hclk``,
+  ``hresetn`` and scan) to other positions within the same span of that edge
+  (96.6 to 183.1 um) against release 1.0, since the pin placer orders them
+  by the placement of the changed netlist; the south pins are unchanged.
