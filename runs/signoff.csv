@@ -44,7 +44,7 @@ wdet_top,exceptions,18
 wdet_top,hold_slack_ns,0.080956
 wdet_top,max_delays_ns,20.74
 wdet_top,period_ns,7.407
-wdet_top,power_mw,17.6075
+wdet_top,power_mw,132.351
 wdet_top,setup_slack_ns,0.108962
 wdet_top,synth_cells,10926
 wdet_top,timed_endpoints,16714
