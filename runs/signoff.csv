@@ -62,7 +62,7 @@ wdet_top_eco,exceptions,18
 wdet_top_eco,hold_slack_ns,0.081181
 wdet_top_eco,max_delays_ns,20.74
 wdet_top_eco,period_ns,7.407
-wdet_top_eco,power_mw,18.6808
+wdet_top_eco,power_mw,135.798
 wdet_top_eco,setup_slack_ns,0.160937
 wdet_top_eco,synth_cells,18102
 wdet_top_eco,timed_endpoints,16714
