@@ -801,3 +801,69 @@ says otherwise. Runs that decided something have a record beside this file.
      - not run
      - SIGNOFF PARTIAL, 25 passed, goal die_area_um2 open (listed); 345 cells added or removed (goal 876); figures recorded
      - -
+   * - ci9
+     - e34c9de
+     - both
+     - CI from a clean clone, empty HOME (13.0 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - c5
+     - e34c9de
+     - both
+     - make signoff from a clean clone, empty HOME (135 min): both levels to GDS, the ECOs, sign-off of the four configurations and the own checks
+     - +0.501 / +0.109 frozen, +0.343 / +0.161 ECO (partition / top)
+     - 0
+     - +0.115 / +0.081 frozen, +0.139 / +0.081 ECO, fast
+     - none
+     - 0
+     - DEF, GDS and views byte-identical to r17, k24 and k26; wdet_tap and wdet_tap_eco SIGNOFF PASS; wdet_top and wdet_top_eco SIGNOFF FAIL on record (the tops' power rows from a partial record run) with the die-area goal open; own checks passed but the top's utilization and ECO change count (listed) and the frozen banned count against release 1.0's numbers (expectation updated, passed on the same build)
+     - -
+   * - rel11-tap
+     - e34c9de, build of c5
+     - partition
+     - make release, frozen configuration
+     - +0.501
+     - 0
+     - +0.115 fast
+     - none
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - -
+   * - rel11-tap-eco
+     - e34c9de, build of c5
+     - partition
+     - make release, ECO configuration
+     - +0.343
+     - 0
+     - +0.139 fast
+     - none
+     - 0
+     - SIGNOFF PASS, 30 checks
+     - -
+   * - rel11-top
+     - b5ae984 (record rows), build of c5
+     - top
+     - release run of the frozen configuration, with make release's command
+     - +0.109
+     - 0
+     - +0.081 fast
+     - none
+     - 0
+     - SIGNOFF FAIL: 29 checks passed, goal die_area_um2 8.6388e6 against at most 8.56e6 (listed)
+     - -
+   * - rel11-top-eco
+     - b5ae984 (record rows), build of c5
+     - top
+     - release run of the ECO configuration, with make release's command
+     - +0.161
+     - 0
+     - +0.081 fast
+     - none
+     - 0
+     - SIGNOFF FAIL: 30 checks passed, goal die_area_um2 (listed); clock slew 129.9 ps; 345 cells added or removed
+     - -

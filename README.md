@@ -11,68 +11,83 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 
 ![Routed top level: four partitions in a row over the south strip](doc/images/wdet_top.png)
 
+![Routed partition: memories on the east side, Metal4 and Metal5 routing](doc/images/wdet_tap_layout.png)
+
+![A column of the top's south strip beside the west FIFO memory: rows, the memory and the west-edge pins](doc/images/wdet_top_strip.png)
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
 the review findings with their covers in `doc/design_review.rst`. The RTL is
-frozen at commit 1613a57; three later changes are recorded in
-`runs/rtl_after_freeze.rst`, two of them assertions only and one the line
-store's read of word 0 after an early line start (commit 3e028a2).
+frozen at commit 1613a57; four later changes are recorded in
+`runs/rtl_after_freeze.rst`: two assertions only, the line store's read of
+word 0 after an early line start (commit 3e028a2), and the lines after a
+line that ends early in the line store and the distributor (commit 9013ba3).
 
 ## Status
 
-Release 1.0 is marked at the commit that the figures below come from (see
-*Release 1.0*). The partition is signed off on the frozen kit (SIGNOFF PASS,
-run s8) and after the kit-update ECO on the derived kit (SIGNOFF PASS,
-release run e5). The top is not signed off. Its frozen run ends SIGNOFF OPEN
-(t4) on the die-area goal alone (8.639 mm2 against at most 8.56 mm2), listed
-in `signoff/pending` with the top's utilization (48.7% against 55%). After
-the kit-update ECO the top (layout k23) routes clean and meets setup and hold
-on the derived kit, but its release run (e6) fails on that goal, whose
-outline the ECO keeps, and on clock slew at the typical corner (21 of 3,550
-clock pins at up to 189.6 ps against 150 ps); both are listed. The top's ECO
-also changed 5.61% of its standard cells beyond the swaps against the 5%
-limit, and flat timing of the ECO'd chip misses on three scan-output paths
-and one pixel input (listed).
+Release 1.1 is marked at commit e34c9de, from which the figures below come
+(see *Releases*). The partition is signed off on the frozen kit and after
+the kit-update ECO on the derived kit (SIGNOFF PASS in both in run c5 and
+with the release bars). The top is not signed off: its frozen and ECO
+release runs fail only on the die-area goal (8.639 mm2 against at most
+8.56 mm2), listed in `signoff/pending` with the top's utilization (48.6%
+against 55%). The top's ECO changed 6.0% of its standard cells beyond the
+swaps against the 5% limit (listed).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, s8, e5 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks | s8 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars included | e5 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF OPEN: 30 checks passed, the die-area goal missed (listed) | t4 | **missed** |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF FAIL in the release run: 30 checks passed; the die-area goal and clock slew at the typical corner (189.6 ps against 150 ps on 21 pins) failed, both listed | e6 | **missed** |
-| partition setup / hold, frozen | no negative slack | +0.503 / +0.127 ns | s8 | met |
-| partition setup / hold, ECO on the derived kit | no negative slack | +0.246 / +0.144 ns | e5 | met |
-| top setup / hold, frozen | no negative slack | +0.144 / +0.093 ns | t4 | met |
-| top setup / hold, ECO on the derived kit | no negative slack | +0.053 / +0.097 ns | e6 | met |
-| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 4,974 a partition, 3,328 in the top, 23,224 in the chip) | own census, k23 | met |
-| ECO netlists equivalent to the frozen ones | proved | partition proved by the sign-off's `equiv` (e5) and the equivalence checker; top proved by both (e6 and own check, f14) | e5, own check | met |
-| instances changed beyond the one-for-one swaps | at most 5% a level | partition 269 of 37,204 (0.72%); top 983 of 17,530 (5.61%); the sign-off counts 382 added or removed against the goal of 876 | own census, k22 and k23 | partition met; top **missed**, listed |
-| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.123, hold +0.018 ns | own check, f13 | met |
-| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup -0.255 ns (func-mode scan outputs), hold -0.012 ns (`test_pix[0]`); other paths positive | own check, f14 | **missed**, listed |
-| partition's views against flat timing, paths across partition pins | within about 10 ps | within 1 ps at every corner and mode | v2 | met |
-| partition cells (plan) | about 19,000 | 30,831 (`UPDATE_INTERVAL` = 2) | s8 synthesis | over the plan, within the locked 38,000 |
-| top cells (plan) | about 14,000 | 11,120 | t4 synthesis | under the plan |
-| partition utilization | 52% | 51.9% at the floorplan, 55.0% final | own check, r11 | met |
-| partition die area | at most 1.88 mm2 | 1.875 mm2 | s8, e5 | met |
-| top utilization (partitions left out) | 55% | 48.7% at the floorplan, 54.6% final | own check, r15 | **missed**, listed in `signoff/pending` |
-| top die area | at most 8.56 mm2 | 8.639 mm2 (4,771.20 x 1,810.62 um) | t4 | **missed** by 0.9%, listed in `signoff/pending` |
-| channels between partitions | at most 40 um | 20.16 um | r15 | met |
-| outline | about 2.5:1 | 2.64:1 | r15 | near; the partition row sets the width |
-| static IR drop | 1.0% a level | partition 0.041% on VDD (s8) and 0.042% on VSS after the ECO (e5); top 0.054% on VDD (t4); ECO top 0.067% on VSS (e6) | s8, e5, t4 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, r15 | met |
-| scan shift through every chain | every chain shifts | frozen: 4 partition chains, 20 top chains, 0 wrong; ECO partition: 4 chains, 0 wrong, ECO top with the ECO partitions: 20 chains, 0 wrong (k23) | own check, r15, k22, k23 | met |
-| no unknown control output after reset | none | 0 in 1,775 cycles | own four-state run, r15 | met |
-| mutants caught | 85% all, 70% control | top 26/30 and 17/20, partition 27/30 and 19/20; survivors and why each is invisible at the pins in `tb/README.rst` | sign-off `mutants`, s8 and t4 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c5 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c5 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c5 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | c5: SIGNOFF FAIL, 28 checks passed, the die-area goal open (listed) and `record` failed on a power row that a partial run had written; release run: 29 checks passed, the goal failed | c5 | **missed** |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | c5: SIGNOFF FAIL, 29 checks passed, the die-area goal open (listed) and `record` as for the frozen top; release run: 30 checks passed, the goal failed | c5 | **missed** |
+| partition setup / hold, frozen | no negative slack | +0.501 / +0.115 ns | c5 | met |
+| partition setup / hold, ECO on the derived kit | no negative slack | +0.343 / +0.139 ns | c5 | met |
+| top setup / hold, frozen | no negative slack | +0.109 / +0.081 ns | c5 | met |
+| top setup / hold, ECO on the derived kit | no negative slack | +0.161 / +0.081 ns | c5 | met |
+| clock slew after the ECO, typical corner | at most 150 ps | 129.9 ps (top), every corner and mode within its limit | c5 | met |
+| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,005 a partition, 3,330 in the top, 23,350 in the chip) | own check, c5 | met |
+| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c5 | met |
+| instances changed beyond the one-for-one swaps | at most 5% a level | partition 645 of 38,116 (1.69%); top 1,139 of 18,946 (6.01%); the sign-off counts 636 and 345 added or removed against goals of 1,860 and 876 | own census, k24 and k26; c5 | partition met; top **missed**, listed |
+| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.008, hold +0.081 ns | own check, c5 | met |
+| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.142, hold +0.080 ns | own check, c5 | met |
+| partition's views against flat timing after the ECO | within about 10 ps | within 1 ps at every corner and mode, port paths included | own check, c5 | met |
+| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 38,116 placed logic cells | c5 synthesis, `runs/layouts` | over the plan; the sign-off counts 32,133 cells in the ECO netlist, buffers and ties aside, against 38,000 planned and at most 57,000 |
+| top cells (plan) | about 14,000 | 10,926 synthesized, 18,102 placed logic cells | c5 | under the plan |
+| placed instances of the chip | about 90,000 | 170,566 logic cells (four partitions and the top), 455,398 with fill cells, memories and antenna diodes; 131,839 of them from synthesis | `make records`, c5 | over the plan, see below |
+| partition utilization | 52% | 52.5% at the floorplan | own check, c5 | met |
+| partition die area | at most 1.88 mm2 | 1.875 mm2, the frozen RTL's outline | c5 | met |
+| top utilization (partitions left out) | 55% | 48.6% at the floorplan, 51.2% placed, 56.6% final | own check, c5 | **missed**, listed in `signoff/pending` |
+| top die area | at most 8.56 mm2 | 8.639 mm2 (4,771.20 x 1,810.62 um) | c5 | **missed** by 0.9%, listed in `signoff/pending` |
+| channels between partitions | at most 40 um | 20.16 um | r17 | met |
+| outline | about 2.5:1 | 2.64:1 | r17 | near; the partition row sets the width |
+| static IR drop, each rail | 1.0% a level | frozen: partition VDD 0.032%, VSS 0.033%; top VDD 0.041%, VSS 0.041%. ECO: partition VDD 0.032%, VSS 0.032%; top VDD 0.076%, VSS 0.045% | c5 | met |
+| power (typical corner, workload) | none given | partition 28.69 mW; top's own cells 17.61 mW, 132.35 mW with its four partitions; after the ECO 29.28, 18.68 and 135.80 mW | c5 | - |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c5 | met |
+| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong | own check, c5 | met |
+| no unknown control output after reset | none | 0 in 1,775 pixel and 985 bus cycles | own four-state run, c5 | met |
+| mutants caught | 85% all, 70% control | top 27 of 30 and 17 of 20, partition 27 of 30 and 18 of 20; survivors and why each is invisible at the pins in `tb/README.rst` | sign-off `mutants`, c5 | met |
 
-Frozen figures come from the layouts of run r11 (partition) and r15 (top),
-whose DEF files have been rebuilt byte-identically since (the GDS files now
-carry no time stamps); ECO figures from the ECO layouts k22
-(partition, the same DEF as k16) and k23 (top), built by commit
-7046f90. Runs and their records are in `runs/` (the ECO in
-`runs/kit_eco.rst`), short excerpts of the sign-off reports in
-`runs/excerpts/`, and the rows that sign-off's `record` check compares in
-`runs/signoff.csv`.
+Figures come from the frozen layouts of run r17 (commit d526399) and the ECO
+layouts k24 (partition) and k26 (top), which the clean-clone run c5 of
+e34c9de rebuilt byte-identically (DEF and GDS of every level, frozen and after the ECO, and the partition's views). The sign-off's figures are those of
+c5, and the own checks' those of c5 unless a row names another run. Runs
+and their records are in `runs/` (the ECO in `runs/kit_eco.rst`), short
+excerpts of the sign-off reports in `runs/excerpts/`, the placed instances,
+power, drop, worst paths and memory clocks of each layout in `runs/layouts/`, and the
+rows that the sign-off's `record` check compares in `runs/signoff.csv`.
+
+The specification's about 90,000 placed instances is its estimate of logic
+cells: about 19,000 a partition and 14,000 in the top. The chip places
+170,566 logic cells (38,116 in each partition and 18,102 in the top, release
+1.1 frozen), 131,839 of them from synthesis. The partition's synthesized
+logic is 60% over its estimate, since the class loop alone takes about
+27,500 cells (`runs/sizing.rst`), and the layout flow adds about 7,700 cells a partition
+and 8,100 in the top: clock tree buffers, hold buffers, timing and
+electrical repair, port buffers and ties. With the fill cells, the 18
+memories and the antenna diodes the chip holds 455,398 instances. The
+counts by kind, frozen and after the ECO, are in
+`runs/layouts/placed_instances.rst`.
 
 ## Kit update and ECO
 
@@ -89,68 +104,84 @@ left in, another cell lost or a layer above Metal5 changed.
 input pins in place, unchanged cells are locked while the changed ones are
 legalized, only the nets whose pin shapes changed are routed again, and
 repair rounds on the derived parasitics at the slow and fast corners in both
-modes follow, with no cell moved and the clock tree left as it is. Fill, GDS
-and the partition's views come after. The outline, pins, macros, power grid
-and the single partition master are kept. No RTL or test change was needed,
-so `eco/` holds no patch. The ECO's sign-off configurations are
-`signoff/wdet_tap_eco.toml` and `signoff/wdet_top_eco.toml`.
+modes follow, with no cell moved. A clock step then sizes up, or splits,
+the leaf drivers whose clock pins are over 140 ps at the typical corner.
+Fill, GDS and the partition's views come after. The outline, pins, macros,
+power grid and the single partition master are kept. No RTL or test change
+was needed, so `eco/` holds no patch. The ECO's sign-off configurations are
+`signoff/wdet_tap_eco.toml` and `signoff/wdet_top_eco.toml`
+(`runs/kit_eco.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is this design at commit 7046f90, from which every layout and
-ECO figure above comes; the commits after it add records and documents only.
-It is not signed off at the top (see *Status*).
+### Release 1.1
+
+Release 1.1 is this design at commit e34c9de, from which every figure in
+*Status* comes. It rebuilds both levels from the changed RTL (lines that end
+early), adds the clock step to the kit-update ECO, and judges flat timing's
+port paths from the same registers as the top's sign-off.
 
 | Configuration | Release run | Verdict | What failed |
 |---|---|---|---|
-| `wdet_tap` | rel-tap | SIGNOFF PASS, 30 checks | nothing |
-| `wdet_top` | rel-top | SIGNOFF FAIL, 30 checks passed | goal `die_area_um2` (listed; a release accepts no listed item) |
-| `wdet_tap_eco` | e5 | SIGNOFF PASS, 31 checks | nothing |
-| `wdet_top_eco` | e6 | SIGNOFF FAIL, 30 checks passed | goal `die_area_um2` and clock slew at the typical corner (both listed) |
+| `wdet_tap` | rel11-tap | SIGNOFF PASS, 29 checks | nothing |
+| `wdet_top` | rel11-top | SIGNOFF FAIL, 29 checks passed | goal `die_area_um2` (listed; a release accepts no listed item) |
+| `wdet_tap_eco` | rel11-tap-eco | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_top_eco` | rel11-top-eco | SIGNOFF FAIL, 30 checks passed | goal `die_area_um2` (listed) |
 
-`make release` runs these four. The ECO's own checks (run f14) found no
-banned instance at either level, proved both ECO netlists equivalent to the
-frozen ones with the equivalence checker, shifted all 24 chains, and missed
-the 5% limit at the top and flat timing as listed. `make handoff` built the
-20 hand-off files with their sums, and each stand-alone SDC timed within 1 ps
-of the project's constraints (`doc/integration.rst`).
+`make release` runs the four side by side. `make signoff` from a clean clone
+of e34c9de with an empty HOME (run c5, 135 minutes) gave
+SIGNOFF PASS for both partitions, SIGNOFF FAIL for both tops (the
+listed die-area goal open, and `record` on the top's power row, which a
+partial `--record` run without the `levels` check had written as the top's
+own cells; the row now holds the sign-off's figure with the partitions, and
+the release runs passed `record`). Of the own checks, scan shift, the
+four-state run, flat timing frozen and after the ECO, views against flat
+timing, clock skew, TopMetal2 spacing, the kit trial, the ECO's equivalence
+and banned instances, and the hand-off passed; the top's utilization and
+the ECO's change count failed as listed; and the frozen layouts' banned-cell
+count failed against the release 1.0 expectation, which was then updated
+and passed on the same build. `make release` started the four runs; the two
+tops were stopped to relieve the machine's memory while c5 ran and were run
+again with the same command from a clone of b5ae984 (record rows corrected)
+on the same build. CI passed from a clean clone of e34c9de (ci9,
+13.0 minutes).
 
-`make signoff` with the ECOs has not yet run to its end from a clean clone
-(run c4, stopped in the top's ECO, rebuilt the frozen layouts and the
-partition's ECO byte-identically). The last complete run is c3 at commit
-6ce66bb, before the ECO, in 81.4 minutes. `make ci` passed from a clean
-clone of commit 90aa206 with an empty HOME (run ci8, 9.7 minutes).
+### Release 1.0
 
-Open work, beyond the misses above:
+Release 1.0 is commit 7046f90 (layouts r11 and r15, ECO layouts k22 and
+k23). Its partition was signed off frozen (s8) and after the ECO (e5); its
+top was not (t4, e6). It is rebuilt with `git checkout 7046f90` followed by
+`make signoff`, which gives the same DEF files (the GDS files of that commit
+carry time stamps), and its records are kept in `runs/`.
 
-- The top's die area and utilization (above), which the ECO keeps with the
-  frozen outline. What limits the strip is the roughly 600 nets routed across
-  its middle on Metal3 and Metal5 (`runs/strip_census.rst`).
-- The top's ECO changed 983 of 17,530 standard cells beyond the one-for-one
-  swaps (5.61% against 5%, listed as `eco_changes`): the strip's rows were
-  full where 3,328 twins each needed one more site, and the long nets that
-  the reroute lengthened took repair (`runs/kit_eco.rst`).
-- Flat timing of the ECO'd chip on the derived kit (run f14, listed as
-  `flat_timing_eco`) misses setup by 0.255 ns on the func-mode paths from
-  the partitions' last scan flip-flops to three `scan_out` pins, and hold by
-  0.012 ns from `test_pix[0]` to its capture register. The top's sign-off
-  times the partitions by their models and does not see either.
-- `make signoff` with the ECOs has not run to its end from a clean clone:
-  run c4 rebuilt both frozen layouts and the partition's ECO byte-identically
-  and was stopped in the top's ECO to leave the machine to the runs above.
-  The sign-off runs that stand for it were made in the working build (e5,
-  e6, rel-tap, rel-top, rec-top).
+### Open items
+
+- The top's die area (8.639 mm2 against at most 8.56 mm2) and utilization
+  (48.6% at the floorplan against 55%), both listed, which the ECO keeps with
+  the frozen outline. What limits the strip is the roughly 600 nets routed
+  across its middle on Metal3 and Metal5 (`runs/strip_census.rst`).
+- The top's ECO changed 1,139 of 18,946 standard cells beyond the swaps
+  (6.01% against 5%, listed as `eco_changes`): the strip's rows are full
+  where 3,330 twins each need one more site, the freed neighbours travel
+  without a limit, and the repair of the nets they lengthened follows.
 - `evt_ready` reaches both FIFO memories' enables and the FIFO's output
-  registers combinationally across the strip; it is the frozen top's worst
-  setup path (+0.144 ns in t4).
-- The memories' clocks lead their registers by less than the plan's 0.8 ns
-  in the partition (0.56 to 0.68 ns at the slow corner) and by 0.40 ns (east)
-  and 1.02 ns (west) at the top; hold is met.
-- After a line cut after exactly 4 or 5 groups, row r-1 of columns 0 to 15
-  of the next line holds the older line (`doc/plan.rst`, *RTL freeze*).
-- The bench cannot reach bit 18 of `FIFO_DROPS` (a surviving mutant).
-- In frozen flat timing the worst hold is +0.018 ns on a port path at the
-  fast corner, since ports count from the chip's mean clock arrival.
+  registers combinationally across the strip.
+- Port budgets count from the mean clock arrival of the top's own registers,
+  as the top's sign-off defines it. The partitions' registers arrive 0.4 to
+  0.5 ns earlier at the slow corner, so against the whole chip's mean the
+  port paths through a partition have that much less setup margin; no check
+  judges the chip's mean (`runs/partition_views.rst`, *Not covered*).
+- The bench cannot reach bit 18 of `FIFO_DROPS`, and the partition's
+  `first_read[0]` stuck at 1 shows at no pin (both surviving mutants,
+  `tb/README.rst`).
+- The sign-off's `lock` check has no lock folder beside a clean clone and is
+  not applicable there; it passes in the working checkout (`make
+  function-tap function-top`).
+- `flow/kit_eco.tcl` repeats the tail of its repair, sizing and clock rounds
+  (legalize, route, extract) three times.
+- `with_output_to_variable` with variables in its script captures nothing in
+  OpenROAD itself, which `flow/lib/design.tcl` and `scripts/clock_arrivals.tcl`
+  use; they run under the router, where it works.
 
 ## Running it
 
@@ -168,8 +199,8 @@ checks at both levels.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the sign-off command on the frozen and the ECO configurations, then the project's own checks and the hand-off views |
-| `make release` | the sign-off command's release bars on each of the four configurations |
+| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the sign-off command on the frozen configurations (while the ECO runs) and on the ECO configurations, then the project's own checks and the hand-off views |
+| `make release` | the sign-off command's release bars on the four configurations, side by side |
 | `make layout` | both levels to GDS and the partition's hand-off views |
 | `make flow` | both levels through detailed placement, with the floorplan checks |
 | `make signoff-checks` | flat timing, utilization, clock skew and insertion delay, TopMetal2 spacing |
@@ -178,12 +209,13 @@ checks at both levels.
 | `make strip-census` | the nets across the top's south strip, by class, on a global route that keeps its overflow |
 | `make kit-update kit-trial` | derive the updated kit and time the routed partition on it |
 | `make kit-eco` (`kit-eco-tap`, `kit-eco-top`) | the kit-update ECO of each routed level on the derived kit, to GDS and the partition's views |
-| `make eco-checks` | banned instances (frozen and ECO), instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit |
+| `make eco-checks` | banned instances (frozen and ECO), instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit and the same through the partition's ECO views |
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make records` | placed instances, power and drop, the five worst paths at each corner and mode, and the memories' clocks of each layout from its sign-off run, into `runs/layouts/`, and the detail pictures |
 
 Build outputs go to `build/`, which may be a link to a folder outside the
 checkout.
@@ -195,7 +227,8 @@ level; only its verdict SIGNOFF PASS counts as signed off. Synthesis, the
 router, the simulator and the equivalence checker are described in
 `tools/README.rst`, with their versions and the step each one runs. The layout
 scripts use OpenROAD's commands and variables. KLayout merges the GDS and
-checks TopMetal2 spacing. The reference model and its case generator need
+checks TopMetal2 spacing. OpenROAD and ImageMagick make the layout pictures
+and records. The reference model and its case generator need
 Python 3 with NumPy, and `make model` needs Debian's `rumur`.
 
 ## Layout of the repository
@@ -208,7 +241,7 @@ Python 3 with NumPy, and `make model` needs Debian's `rumur`.
 | `tests/` | generated test cases, unit benches and checks of the project's scripts |
 | `constraints/` | SDC files per level and mode, and the top's pin file |
 | `flow/` | the layout flow's Tcl and make rules, per level |
-| `scripts/` | the project's own checks, the layout picture, the GDS merge, the pin file's generator, the hand-off constraints and the kit-update derivation |
+| `scripts/` | the project's own checks, the layout pictures and records, the GDS merge, the pin file's generator, the hand-off constraints and the kit-update derivation |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `runs/` | the table of runs, their records and sign-off excerpts |
+| `runs/` | the table of runs, their records, sign-off excerpts and the layouts' records (`runs/layouts/`) |
 | `tools/` | everything that names the team's tools |
