@@ -151,8 +151,8 @@ on the same build. CI passed from a clean clone of e34c9de (ci9,
 Release 1.0 is commit 7046f90 (layouts r11 and r15, ECO layouts k22 and
 k23). Its partition was signed off frozen (s8) and after the ECO (e5); its
 top was not (t4, e6). It is rebuilt with `git checkout 7046f90` followed by
-`make signoff`, which gives the same DEF files (the GDS files of that commit
-carry time stamps), and its records are kept in `runs/`.
+`make signoff`, which gave the same frozen DEF and GDS files and the same
+partition ECO in run c4, and its records are kept in `runs/`.
 
 ### Open items
 
