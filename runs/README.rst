@@ -867,3 +867,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - SIGNOFF FAIL: 30 checks passed, goal die_area_um2 (listed); clock slew 129.9 ps; 345 cells added or removed
      - -
+   * - ci10
+     - 60f6fdf
+     - both
+     - CI from a clean clone, empty HOME (11.6 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

@@ -143,8 +143,8 @@ count failed against the release 1.0 expectation, which was then updated
 and passed on the same build. `make release` started the four runs; the two
 tops were stopped to relieve the machine's memory while c5 ran and were run
 again with the same command from a clone of b5ae984 (record rows corrected)
-on the same build. CI passed from a clean clone of e34c9de (ci9,
-13.0 minutes).
+on the same build. CI passed from clean clones of e34c9de (ci9,
+13.0 minutes) and 60f6fdf (ci10, 11.6 minutes).
 
 ### Release 1.0
 
