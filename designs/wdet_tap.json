@@ -39,8 +39,10 @@
       "rtl/wdet_distributor.sv",
       "rtl/wdet_merger.sv",
       "rtl/wdet_event_fifo.sv",
+      "rtl/wdet_event_output.sv",
       "rtl/wdet_loader_bus.sv",
       "rtl/wdet_loader_pix.sv",
+      "rtl/wdet_cfg_station.sv",
       "rtl/wdet_ahb_regs.sv",
       "rtl/wdet_top_settings.sv",
       "rtl/wdet_top.sv",

@@ -240,9 +240,14 @@ figures come from global routes and are estimates.
      - ``evt_ready`` reaches both FIFO memories' read enables and the 64
        output-register enables across 1.7 mm each way, combinationally.
      - medium
-     - Open: a registered ready needs an interface change; the path is
-       timed at sign-off.
-     - sign-off ``slack`` (port budget on ``evt_ready``); ``fifo_full``
+     - Corrected in release 1.2: a registered ready needs no interface
+       change. An output stage of two entries a half, each half beside its
+       own ``evt_data`` pins, shows the entry that a registered select
+       names. ``evt_ready`` reaches the select and valid registers of both
+       halves, the stage's entry count and a registered take, and nothing
+       else. The stage's entries count in the FIFO's level (row S4).
+     - sign-off ``slack`` (port budget on ``evt_ready``); ``fifo_full``;
+       top unit bench ``tb_events``
    * - F6
      - The bus and scan pins on Metal5 beside the west memory are placed
        before the power grid, and some lie within spacing of Metal5 straps.
@@ -352,3 +357,79 @@ record *RTL changes after the freeze*).
        and the early line starts at lines 10, 13, 16, 19 and 22 (columns
        23, 1035, 1555, 2415 and 4091); model tests; top unit bench
        ``tb_pixels``
+
+Traffic across the south strip
+------------------------------
+
+The strip census (run record *Nets across the south strip*) counted about
+600 nets across the middle of the strip against about 390 that the pins
+force, and named the avoidable classes. Reading the top's RTL against those
+classes gave four findings, each mended in release 1.2 (run record *RTL
+changes after the freeze*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - Each tap returned its own 64-bit ``cfg_rdata`` to the loader, and the
+       64-bit write data ran to all four taps: 140 to 230 configuration
+       nets crossed the strip's cuts against a least of 86.
+     - medium
+     - The strip's configuration bus is 32 bits each way. The loader sends
+       the low half of a write while the command is issued and the high
+       half with the request in the next cycle. A station beside each
+       partition's configuration pins assembles the 64 bits and holds them,
+       with the address, until the next access. The answer returns on two
+       chains (from tap 0 through tap 1 and from tap 3 through tap 2) that
+       meet at the loader: the low half with the acknowledge, the high half
+       in the next cycle from a holding register. The partition's ports are
+       unchanged. The census median of the configuration class fell from
+       140 to 108 nets.
+     - ``config_traffic`` (class writes, reads and settings in full
+       traffic, broadcast writes); strip census; top unit bench
+       ``tb_loader``
+   * - S2
+     - A single acknowledge pulse chained through the stations merges when
+       two taps acknowledge a broadcast write one stage apart, and the
+       loader then waits for ever.
+     - high
+     - The chain carries one acknowledge bit for each tap, and the loader
+       clears each tap's pending bit on its own. The chain passes the
+       answers on within the cycle, so a broadcast write completes as soon
+       as its last tap has acknowledged.
+     - ``config_traffic``; top unit bench ``tb_loader`` (every pair of taps
+       acknowledging one cycle apart and in the same cycle); a station with
+       one merged acknowledge fails that bench
+   * - S3
+     - A single merged event bus along the strip would gain only about 13
+       nets where the FIFO halves stand at the strip's ends, since every
+       stored bit still crosses to its own end; a chain of merge stages
+       would also reorder events of one group from neighbouring taps and
+       miscount drops.
+     - low
+     - Not built. The census median of the event class (46 nets against a
+       least of 45) leaves nothing for a merged bus to gain, so the merger
+       keeps its single scheduler and the raster order of the
+       specification.
+     - strip census; ``queues``, ``overflow``
+   * - S4
+     - ``evt_ready`` reached both memories' read enables and the 64 output
+       registers across 1.7 mm each way (F5), and a plain skid buffer
+       would still load its registers on ``evt_ready``.
+     - medium
+     - The output stage of F5. The memory reads and the entries load on
+       the stage's registered state only. The level counts the memory's
+       words, the word at the memory output and the stage's entries, so the
+       port holds exactly 256 events; the level counts a take one cycle
+       late, and the full flag allows for the take not yet counted. The
+       stage drains one event a cycle while ``evt_ready`` stays high.
+     - ``fifo_full`` (256 kept of 500); ``overflow``; top unit bench
+       ``tb_events`` (256 held, take and write in one cycle at a full
+       FIFO, one event a cycle); a level that leaves out the stage fails
+       it
+

@@ -364,6 +364,9 @@ Outcomes where requests meet
        partition. Pixels that read the class before the commit are scored
        with the old entry and their updates are cancelled. Pixels that read
        it at or after the commit are scored with the new entry.
+   * - event taken from a full event FIFO while the merger sends one
+     - The arriving event is dropped and counted. The place that the take
+       frees takes an event from the next cycle on.
    * - class entry read while pixels of that class are in the loop
      - The read captures both words in one cycle with no write-back. It
        returns the entry as it stands in the memory at that edge: updates

@@ -18,22 +18,29 @@ module wdet_event_fifo (
   logic        unread;
   logic        read_waiting;
   logic        take;
+  logic        taken;
+  logic [1:0]  stage_count;
   logic        load_output;
   logic        read;
   logic        write;
   logic [63:0] read_data;
+  logic        valid_low;
 
-  // the count takes in the word waiting at the memory output and the one on evt_data
-  assign full = held[8];
+  // The level counts the memory's words, the word waiting at the memory
+  // output and the output stage's entries. evt_ready reaches only the output
+  // stage's select and valid registers, its entry count and the registered
+  // take: the level counts a take one cycle late, and full allows for the
+  // take that it has not counted yet.
+  assign full = held[8] & !taken;
   assign unread = write_pointer != read_pointer;
   assign take = evt_valid & evt_ready;
-  assign load_output = read_waiting & (!evt_valid | evt_ready);
+  assign load_output = read_waiting & stage_count != 2'd2;
   assign write = memory_enable & in_valid & !full;
   assign read = memory_enable & unread & (!read_waiting | load_output);
   assign written = write;
   assign dropped = in_valid & full;
 
-  // memory output holds its word until the next read, so it serves as the second output stage
+  // the memory output holds its word until the next read
   wdet_sram_2p low_memory (
     .clk(clk),
     .a_en(read),
@@ -64,20 +71,44 @@ module wdet_event_fifo (
       read_pointer <= '0;
       held <= '0;
       read_waiting <= 1'b0;
-      evt_valid <= 1'b0;
+      taken <= 1'b0;
+      stage_count <= '0;
     end else begin
       write_pointer <= write_pointer + 9'(write);
       read_pointer <= read_pointer + 9'(read);
-      held <= held + 9'(write) - 9'(take);
+      held <= held + 9'(write) - 9'(taken);
       read_waiting <= read | (read_waiting & !load_output);
-      evt_valid <= load_output | (evt_valid & !evt_ready);
+      taken <= take;
+      stage_count <= stage_count + 2'(load_output) - 2'(take);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      evt_data <= read_data;
-    end
-  end
+  // output stage: each half beside its own event data pins, with its own
+  // copy of the select and valid registers
+  wdet_event_output #(
+    .WIDTH(32)
+  ) u_output_low (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(load_output),
+    .load_data(read_data[31:0]),
+    .ready(evt_ready),
+    .valid(valid_low),
+    .data(evt_data[31:0])
+  );
+
+  wdet_event_output #(
+    .WIDTH(32)
+  ) u_output_high (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load(load_output),
+    .load_data(read_data[63:32]),
+    .ready(evt_ready),
+    .valid(),
+    .data(evt_data[63:32])
+  );
+
+  assign evt_valid = valid_low;
 
 endmodule

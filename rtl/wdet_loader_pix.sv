@@ -11,21 +11,24 @@ module wdet_loader_pix (
   input  logic [31:0]      command_staging,
   output logic             acknowledge,
   output logic [63:0]      response,
-  output logic [3:0]       cfg_req,
-  output logic             cfg_write,
-  output logic [8:0]       cfg_addr,
-  output logic [63:0]      cfg_wdata,
-  input  logic [3:0]       cfg_ack,
-  input  logic [3:0][63:0] cfg_rdata,
+  output logic             bus_beat,
+  output logic             bus_high,
+  output logic [3:0]       bus_taps,
+  output logic             bus_write,
+  output logic [8:0]       bus_addr,
+  output logic [31:0]      bus_data,
+  input  logic [3:0]       ack_in,
+  input  logic [31:0]      read_in,
   output logic             settings_write,
   output logic [5:0]       settings_index,
   output logic [11:0]      settings_data,
   input  logic [31:0]      settings_read_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ISSUE,
+    SEND_HIGH,
     WAIT,
     ANSWER
   } state_t;
@@ -44,9 +47,12 @@ module wdet_loader_pix (
   logic [1:0]  read_tap;
   logic [3:0]  pending;
   logic [3:0]  pending_next;
-  logic        load_response;
-  logic        response_clk;
-  logic [63:0] response_next;
+  logic        read_low;
+  logic        read_high;
+  logic        load_low;
+  logic        load_high;
+  logic        low_clk;
+  logic        high_clk;
 
   wdet_sync request_synchronizer (
     .clk(clk),
@@ -84,17 +90,19 @@ module wdet_loader_pix (
   end
 
   assign read_tap = {taps[2] | taps[3], taps[1] | taps[3]};
-  assign pending_next = pending & ~cfg_ack;
+  assign pending_next = pending & ~ack_in;
+  // the read tap's answer arrives on the chain as its low half, with its acknowledge, then its high half
+  assign read_low = state == WAIT && !write && pending[read_tap] && ack_in[read_tap];
 
   // handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      cfg_req <= '0;
       pending <= '0;
+      read_high <= 1'b0;
     end else begin
-      cfg_req <= '0;
+      read_high <= read_low;
       case (state)
         IDLE: begin
           if (capture) begin
@@ -106,14 +114,16 @@ module wdet_loader_pix (
             state <= ANSWER;
             acknowledge <= 1'b1;
           end else begin
-            state <= WAIT;
-            cfg_req <= taps;
-            pending <= taps;
+            state <= SEND_HIGH;
           end
+        end
+        SEND_HIGH: begin
+          state <= WAIT;
+          pending <= taps;
         end
         WAIT: begin
           pending <= pending_next;
-          if (pending_next == '0) begin
+          if (pending_next == '0 && !read_low) begin
             state <= ANSWER;
             acknowledge <= 1'b1;
           end
@@ -124,29 +134,49 @@ module wdet_loader_pix (
             acknowledge <= 1'b0;
           end
         end
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end
 
-  // answer, held until the next access
-  assign load_response = !write && ((state == ISSUE && top) || (state == WAIT && cfg_ack[read_tap]));
-  assign response_next = top ? {32'd0, settings_read_data} : cfg_rdata[read_tap];
+  // beats, decoded from the state and the command registers: the low half
+  // while the command is issued, the high half with the request after it
+  assign bus_beat = (state == ISSUE && !top) || state == SEND_HIGH;
+  assign bus_high = state == SEND_HIGH;
+  assign bus_data = (bus_high || address[8]) ? data : staging;
 
-  wdet_clock_gate response_gate (
+  // answer, held until the next access
+  assign load_low = !write && ((state == ISSUE && top) || read_low);
+  assign load_high = !write && ((state == ISSUE && top) || read_high);
+
+  wdet_clock_gate response_low_gate (
     .clk(clk),
-    .enable(load_response),
+    .enable(load_low),
     .test_enable(test_enable),
-    .gated_clk(response_clk)
+    .gated_clk(low_clk)
   );
 
-  always_ff @(posedge response_clk) begin
-    response <= response_next;
+  wdet_clock_gate response_high_gate (
+    .clk(clk),
+    .enable(load_high),
+    .test_enable(test_enable),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    response[31:0] <= top ? settings_read_data : read_in;
+  end
+
+  always_ff @(posedge high_clk) begin
+    response[63:32] <= top ? 32'd0 : read_in;
   end
 
   // partition and top settings ports
-  assign cfg_write = write;
-  assign cfg_addr = address;
-  assign cfg_wdata = {data, address[8] ? data : staging};
+  assign bus_taps = taps;
+  assign bus_write = write;
+  assign bus_addr = address;
   assign settings_write = state == ISSUE && top && write;
   assign settings_index = address[5:0];
   assign settings_data = data[11:0];

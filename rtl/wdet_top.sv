@@ -84,11 +84,21 @@ module wdet_top (
   logic                 fifo_drop;
 
   logic [3:0]           cfg_req;
-  logic                 cfg_write;
-  logic [8:0]           cfg_addr;
-  logic [63:0]          cfg_wdata;
+  logic [3:0]           cfg_write;
+  logic [3:0][8:0]      cfg_addr;
+  logic [3:0][63:0]     cfg_wdata;
   logic [3:0]           cfg_ack;
   logic [3:0][63:0]     cfg_rdata;
+  logic                 bus_beat;
+  logic                 bus_high;
+  logic [3:0]           bus_taps;
+  logic                 bus_write;
+  logic [8:0]           bus_addr;
+  logic [31:0]          bus_data;
+  logic [3:0][3:0]      ack_chain;
+  logic [3:0][31:0]     read_chain;
+  logic [3:0]           ack_answer;
+  logic [31:0]          read_answer;
 
   logic                 stage_write;
   logic                 access;
@@ -207,9 +217,9 @@ module wdet_top (
     .event_group(event_group[0]),
     .event_line_tag(event_line_tag[0]),
     .cfg_req(cfg_req[0]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[0]),
+    .cfg_addr(cfg_addr[0]),
+    .cfg_wdata(cfg_wdata[0]),
     .cfg_ack(cfg_ack[0]),
     .cfg_rdata(cfg_rdata[0]),
     .scan_en(scan_en),
@@ -244,9 +254,9 @@ module wdet_top (
     .event_group(event_group[1]),
     .event_line_tag(event_line_tag[1]),
     .cfg_req(cfg_req[1]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[1]),
+    .cfg_addr(cfg_addr[1]),
+    .cfg_wdata(cfg_wdata[1]),
     .cfg_ack(cfg_ack[1]),
     .cfg_rdata(cfg_rdata[1]),
     .scan_en(scan_en),
@@ -281,9 +291,9 @@ module wdet_top (
     .event_group(event_group[2]),
     .event_line_tag(event_line_tag[2]),
     .cfg_req(cfg_req[2]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[2]),
+    .cfg_addr(cfg_addr[2]),
+    .cfg_wdata(cfg_wdata[2]),
     .cfg_ack(cfg_ack[2]),
     .cfg_rdata(cfg_rdata[2]),
     .scan_en(scan_en),
@@ -318,9 +328,9 @@ module wdet_top (
     .event_group(event_group[3]),
     .event_line_tag(event_line_tag[3]),
     .cfg_req(cfg_req[3]),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(cfg_write[3]),
+    .cfg_addr(cfg_addr[3]),
+    .cfg_wdata(cfg_wdata[3]),
     .cfg_ack(cfg_ack[3]),
     .cfg_rdata(cfg_rdata[3]),
     .scan_en(scan_en),
@@ -450,16 +460,51 @@ module wdet_top (
     .command_staging(command_staging),
     .acknowledge(acknowledge),
     .response(response),
-    .cfg_req(cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_ack(cfg_ack),
-    .cfg_rdata(cfg_rdata),
+    .bus_beat(bus_beat),
+    .bus_high(bus_high),
+    .bus_taps(bus_taps),
+    .bus_write(bus_write),
+    .bus_addr(bus_addr),
+    .bus_data(bus_data),
+    .ack_in(ack_answer),
+    .read_in(read_answer),
     .settings_write(settings_write),
     .settings_index(settings_index),
     .settings_data(settings_data),
     .settings_read_data(settings_read_data)
   );
+
+  // configuration: one station beside each partition's configuration pins,
+  // on a 32-bit shared bus from the loader. The answers come back on two
+  // chains, from tap 0 through tap 1 and from tap 3 through tap 2, which meet
+  // at the loader between them.
+  assign ack_answer = ack_chain[1] | ack_chain[2];
+  assign read_answer = read_chain[1] | read_chain[2];
+
+  for (genvar tap = 0; tap < 4; tap++) begin : cfg_station_gen
+    wdet_cfg_station #(
+      .TAP(tap)
+    ) u_station (
+      .clk(pix_clk),
+      .rst_n(pix_rst_logic_n),
+      .test_enable(scan_en),
+      .bus_beat(bus_beat),
+      .bus_high(bus_high),
+      .bus_taps(bus_taps),
+      .bus_write(bus_write),
+      .bus_addr(bus_addr),
+      .bus_data(bus_data),
+      .cfg_req(cfg_req[tap]),
+      .cfg_write(cfg_write[tap]),
+      .cfg_addr(cfg_addr[tap]),
+      .cfg_wdata(cfg_wdata[tap]),
+      .cfg_ack(cfg_ack[tap]),
+      .cfg_rdata(cfg_rdata[tap]),
+      .ack_in(tap == 1 ? ack_chain[0] : tap == 2 ? ack_chain[3] : 4'd0),
+      .read_in(tap == 1 ? read_chain[0] : tap == 2 ? read_chain[3] : 32'd0),
+      .ack_out(ack_chain[tap]),
+      .read_out(read_chain[tap])
+    );
+  end
 
 endmodule

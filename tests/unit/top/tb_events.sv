@@ -23,6 +23,11 @@ module tb_events;
   logic             evt_valid;
   logic [63:0]      evt_data;
   logic             evt_ready = 1'b1;
+  logic             direct = 1'b0;
+  logic             direct_valid = 1'b0;
+  logic [63:0]      direct_event = '0;
+  logic             fifo_valid;
+  logic [63:0]      fifo_event;
 
   int errors = 0;
   int seed = 1;
@@ -55,14 +60,18 @@ module tb_events;
     .clk(clk),
     .rst_n(rst_n),
     .memory_enable(rst_n),
-    .in_valid(merged_valid),
-    .in_event(merged_event),
+    .in_valid(fifo_valid),
+    .in_event(fifo_event),
     .written(written),
     .dropped(dropped),
     .evt_valid(evt_valid),
     .evt_data(evt_data),
     .evt_ready(evt_ready)
   );
+
+  // the FIFO's own tests feed it straight from the bench
+  assign fifo_valid = direct ? direct_valid : merged_valid;
+  assign fifo_event = direct ? direct_event : merged_event;
 
   // merger rules, one step a cycle: the best head leaves, then arrivals join queues that held fewer than 8
   logic [63:0] queue [4][$];
@@ -123,6 +132,48 @@ module tb_events;
       dut_drops += int'(drops);
       fifo_writes += int'(written);
       fifo_drops += int'(dropped);
+    end
+  end
+
+  // level model: an event that finds 256 events accepted and not yet taken is dropped
+  int          level = 0;
+  int          level_errors = 0;
+  logic        direct_outcome [$];
+  longint      cycle_number = 0;
+  int          take_count = 0;
+  longint      first_take = 0;
+  longint      last_take = 0;
+
+  always @(posedge clk) begin
+    logic accept;
+    logic take;
+    cycle_number++;
+    take = evt_valid && evt_ready;
+    if (!rst_n) begin
+      level = 0;
+    end else begin
+      accept = fifo_valid && level < 256;
+      if (written != accept || dropped != (fifo_valid && !accept)) begin
+        level_errors++;
+        if (level_errors <= 10) begin
+          $error("level %0d: written %b dropped %b, expected written %b", level, written, dropped, accept);
+        end
+        errors++;
+      end
+      if (direct && fifo_valid) begin
+        direct_outcome.push_back(written);
+        if (written) begin
+          expected.push_back(fifo_event);
+        end
+      end
+      level = level + int'(accept) - int'(take);
+    end
+    if (take) begin
+      if (take_count == 0) begin
+        first_take = cycle_number;
+      end
+      take_count++;
+      last_take = cycle_number;
     end
   end
 
@@ -194,6 +245,18 @@ module tb_events;
       cycle(defects, 10'(i));
     end
     repeat (gap - 1) cycle(4'b0000, '0);
+  endtask
+
+  // one cycle of the FIFO's own tests
+  int direct_number = 0;
+
+  task automatic direct_cycle(input logic valid, input logic ready);
+    @(posedge clk);
+    #1;
+    direct_valid <= valid;
+    direct_event <= {32'(random_number(32'hFFFFFFFF)), 32'(direct_number)};
+    evt_ready <= ready;
+    direct_number += int'(valid);
   endtask
 
   task automatic drain();
@@ -290,6 +353,119 @@ module tb_events;
       errors++;
     end
     $display("fifo: %0d taken when full, %0d dropped", fifo_writes, fifo_drops);
+
+    // the FIFO's own tests, fed straight from the bench
+    @(posedge clk);
+    #1;
+    direct <= 1'b1;
+
+    // exactly 256 events with evt_ready low, counting the one on evt_data, and the 257th dropped
+    direct_outcome.delete();
+    fifo_drops = 0;
+    for (int i = 0; i < 300; i++) begin
+      direct_cycle(1'b1, 1'b0);
+    end
+    repeat (10) direct_cycle(1'b0, 1'b0);
+    begin
+      int first_dropped;
+      int accepted;
+      first_dropped = -1;
+      accepted = 0;
+      foreach (direct_outcome[i]) begin
+        accepted += int'(direct_outcome[i]);
+        if (!direct_outcome[i] && first_dropped < 0) begin
+          first_dropped = i;
+        end
+      end
+      if (accepted != 256 || first_dropped != 256 || fifo_drops != 44) begin
+        $error("full FIFO: %0d accepted, first drop at event %0d, %0d counted by dropped", accepted, first_dropped, fifo_drops);
+        errors++;
+      end
+      if (!evt_valid || evt_data != expected[0] || expected.size() != 256) begin
+        $error("full FIFO: evt_valid %b with 0x%016h, %0d events held", evt_valid, evt_data, expected.size());
+        errors++;
+      end
+      $display("capacity: %0d events held with evt_ready low, first drop at event %0d, %0d drops counted", accepted, first_dropped,
+               fifo_drops);
+    end
+
+    // a take and a write in one cycle at a full FIFO: the write finds it full, one cycle later it fits
+    direct_outcome.delete();
+    direct_cycle(1'b1, 1'b1);
+    direct_cycle(1'b1, 1'b0);
+    direct_cycle(1'b1, 1'b0);
+    direct_cycle(1'b0, 1'b0);
+    if (direct_outcome.size() != 3 || direct_outcome[0] || !direct_outcome[1] || direct_outcome[2]) begin
+      $error("take and write at a full FIFO: outcomes %p, expected dropped, written, dropped", direct_outcome);
+      errors++;
+    end
+
+    // takes and writes in runs of cycles at a full FIFO
+    for (int n = 0; n < 64; n++) begin
+      direct_cycle(1'b1, random_number(4) != 0);
+    end
+    for (int n = 0; n < 300; n++) begin
+      direct_cycle(1'b1, 1'b0);
+    end
+    direct_cycle(1'b0, 1'b0);
+    if (expected.size() != 256 || level != 256) begin
+      $error("after takes at a full FIFO: %0d events held, expected 256", expected.size());
+      errors++;
+    end
+
+    // one event a cycle with evt_ready held high after filling
+    take_count = 0;
+    direct_cycle(1'b0, 1'b1);
+    while (expected.size() != 0) begin
+      direct_cycle(1'b0, 1'b1);
+    end
+    repeat (10) direct_cycle(1'b0, 1'b1);
+    $display("drain after filling: %0d events in %0d cycles", take_count, last_take - first_take + 1);
+    if (take_count != 256 || last_take - first_take + 1 != 256) begin
+      $error("drain after filling: %0d events in %0d cycles, expected one a cycle", take_count, last_take - first_take + 1);
+      errors++;
+    end
+
+    // fill again, then write and take every cycle
+    for (int i = 0; i < 256; i++) begin
+      direct_cycle(1'b1, 1'b0);
+    end
+    take_count = 0;
+    fifo_drops = 0;
+    for (int i = 0; i < 2000; i++) begin
+      direct_cycle(1'b1, 1'b1);
+    end
+    direct_cycle(1'b0, 1'b1);
+    $display("stream at a full FIFO: %0d events in %0d cycles, %0d dropped", take_count, last_take - first_take + 1, fifo_drops);
+    if (take_count != last_take - first_take + 1 || take_count < 2000 || fifo_drops != 1) begin
+      $error("stream at a full FIFO: %0d events in %0d cycles, %0d dropped", take_count, last_take - first_take + 1, fifo_drops);
+      errors++;
+    end
+    while (expected.size() != 0) begin
+      direct_cycle(1'b0, 1'b1);
+    end
+
+    // order under a receiver that stalls at random, at every write rate
+    fifo_drops = 0;
+    fifo_writes = 0;
+    for (int part = 0; part < 12; part++) begin
+      int write_percent;
+      int ready_percent;
+      write_percent = 30 + 10 * (part % 8);
+      ready_percent = part < 4 ? 5 + 20 * part : 10 + random_number(90);
+      for (int n = 0; n < 800; n++) begin
+        direct_cycle(random_number(100) < write_percent, random_number(100) < ready_percent);
+      end
+    end
+    while (expected.size() != 0) begin
+      direct_cycle(1'b0, random_number(2) == 0);
+    end
+    repeat (10) direct_cycle(1'b0, 1'b1);
+    $display("random receiver: %0d events written, %0d dropped", fifo_writes, fifo_drops);
+    if (level != 0 || evt_valid) begin
+      $error("random receiver: FIFO not empty at the end, level %0d", level);
+      errors++;
+    end
 
     $display("%0d events received, %0d errors", received, errors);
     if (errors == 0) begin

@@ -46,10 +46,18 @@ module tb_loader;
   logic        acknowledge;
   logic [63:0] response;
 
+  logic             bus_beat;
+  logic             bus_high;
+  logic [3:0]       bus_taps;
+  logic             bus_write;
+  logic [8:0]       bus_addr;
+  logic [31:0]      bus_data;
+  logic [3:0][3:0]  ack_chain;
+  logic [3:0][31:0] read_chain;
   logic [3:0]       cfg_req;
-  logic             cfg_write;
-  logic [8:0]       cfg_addr;
-  logic [63:0]      cfg_wdata;
+  logic [3:0]       cfg_write;
+  logic [3:0][8:0]  cfg_addr;
+  logic [3:0][63:0] cfg_wdata;
   logic [3:0]       cfg_ack = '0;
   logic [3:0][63:0] cfg_rdata = '0;
   logic             settings_write;
@@ -168,17 +176,47 @@ module tb_loader;
     .command_staging(command_staging),
     .acknowledge(acknowledge),
     .response(response),
-    .cfg_req(cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_ack(cfg_ack),
-    .cfg_rdata(cfg_rdata),
+    .bus_beat(bus_beat),
+    .bus_high(bus_high),
+    .bus_taps(bus_taps),
+    .bus_write(bus_write),
+    .bus_addr(bus_addr),
+    .bus_data(bus_data),
+    .ack_in(ack_chain[1] | ack_chain[2]),
+    .read_in(read_chain[1] | read_chain[2]),
     .settings_write(settings_write),
     .settings_index(settings_index),
     .settings_data(settings_data),
     .settings_read_data(settings_read_data)
   );
+
+  // stations wired as in the top, two chains meeting at the loader
+
+  for (genvar t = 0; t < 4; t++) begin : g_station
+    wdet_cfg_station #(
+      .TAP(t)
+    ) u_station (
+      .clk(pix_clk),
+      .rst_n(pix_logic_rst_n),
+      .test_enable(1'b0),
+      .bus_beat(bus_beat),
+      .bus_high(bus_high),
+      .bus_taps(bus_taps),
+      .bus_write(bus_write),
+      .bus_addr(bus_addr),
+      .bus_data(bus_data),
+      .cfg_req(cfg_req[t]),
+      .cfg_write(cfg_write[t]),
+      .cfg_addr(cfg_addr[t]),
+      .cfg_wdata(cfg_wdata[t]),
+      .cfg_ack(cfg_ack[t]),
+      .cfg_rdata(cfg_rdata[t]),
+      .ack_in(t == 1 ? ack_chain[0] : t == 2 ? ack_chain[3] : 4'd0),
+      .read_in(t == 1 ? read_chain[0] : t == 2 ? read_chain[3] : 32'd0),
+      .ack_out(ack_chain[t]),
+      .read_out(read_chain[t])
+    );
+  end
 
   wdet_top_settings u_settings (
     .clk(pix_clk),
@@ -202,7 +240,7 @@ module tb_loader;
   logic [63:0] class_table [4][256];
   logic [15:0] setting [4][19];
   int          served [4][256];
-  logic [3:0]  busy = '0;
+  logic        busy [4] = '{0, 0, 0, 0};
   int          countdown [4];
   logic        held_write [4];
   logic [8:0]  held_addr [4];
@@ -233,48 +271,131 @@ module tb_loader;
     end
   end
 
+  // a forced delay (1 to 24) applies to the next request of its tap, and 0 draws one
+  int          next_delay [4] = '{0, 0, 0, 0};
+  int          last_delay [4];
+  longint      ack_cycle [4];
+  logic [63:0] last_wdata [4];
+  int          requests [4] = '{0, 0, 0, 0};
+  longint      cycle_count = 0;
+
+  always @(posedge pix_clk) begin
+    cycle_count++;
+  end
+
   for (genvar t = 0; t < 4; t++) begin : g_tap
+    logic check_ack_cycle = 1'b0;
+
     always @(posedge pix_clk) begin
       cfg_ack[t] <= 1'b0;
+
+      // read data is valid only with the acknowledge
+      cfg_rdata[t] <= {random_number(32'hFFFFFFFF), random_number(32'hFFFFFFFF)};
+
+      if (check_ack_cycle && (cfg_write[t] != held_write[t] || cfg_addr[t] != held_addr[t] || cfg_wdata[t] != held_wdata[t])) begin
+        $error("tap %0d: command changed in the acknowledge's cycle", t);
+        errors++;
+      end
+      check_ack_cycle = 1'b0;
+
       if (!pix_sync_rst_n) begin
-        busy[t] <= 1'b0;
+        busy[t] = 1'b0;
         for (int s = 0; s < 19; s++) begin
           setting[t][s] = setting_reset(s);
         end
-      end else if (cfg_req[t]) begin
+      end else begin
+        if (cfg_req[t]) begin
+          if (busy[t]) begin
+            $error("tap %0d: request while busy", t);
+            errors++;
+          end
+          busy[t] = 1'b1;
+          requests[t]++;
+          countdown[t] = next_delay[t] != 0 ? next_delay[t] : 1 + random_number(24);
+          last_delay[t] = countdown[t];
+          next_delay[t] = 0;
+          held_write[t] = cfg_write[t];
+          held_addr[t] = cfg_addr[t];
+          held_wdata[t] = cfg_wdata[t];
+          last_wdata[t] = cfg_wdata[t];
+        end else if (busy[t]) begin
+          if (cfg_write[t] != held_write[t] || cfg_addr[t] != held_addr[t] || cfg_wdata[t] != held_wdata[t]) begin
+            $error("tap %0d: command changed before the answer", t);
+            errors++;
+          end
+        end
+
         if (busy[t]) begin
-          $error("tap %0d: request while busy", t);
-          errors++;
-        end
-        busy[t] <= 1'b1;
-        countdown[t] = 2 + random_number(20);
-        held_write[t] = cfg_write;
-        held_addr[t] = cfg_addr;
-        held_wdata[t] = cfg_wdata;
-      end else if (busy[t]) begin
-        if (cfg_write != held_write[t] || cfg_addr != held_addr[t] || cfg_wdata != held_wdata[t]) begin
-          $error("tap %0d: command changed before the answer", t);
-          errors++;
-        end
-        countdown[t]--;
-        if (countdown[t] == 0) begin
-          busy[t] <= 1'b0;
-          cfg_ack[t] <= 1'b1;
-          if (held_addr[t][8]) begin
-            if (held_write[t]) begin
-              setting[t][held_addr[t][4:0]] = held_wdata[t][15:0] & setting_mask(held_addr[t][4:0]);
+          countdown[t]--;
+          if (countdown[t] == 0) begin
+            busy[t] = 1'b0;
+            check_ack_cycle = 1'b1;
+            ack_cycle[t] = cycle_count;
+            cfg_ack[t] <= 1'b1;
+            if (held_addr[t][8]) begin
+              if (held_write[t]) begin
+                setting[t][held_addr[t][4:0]] = held_wdata[t][15:0] & setting_mask(held_addr[t][4:0]);
+              end
+              cfg_rdata[t] <= {48'd0, setting[t][held_addr[t][4:0]]};
+            end else begin
+              if (held_write[t]) begin
+                class_table[t][held_addr[t][7:0]] = held_wdata[t];
+                served[t][held_addr[t][7:0]]++;
+              end
+              cfg_rdata[t] <= class_table[t][held_addr[t][7:0]];
             end
-            cfg_rdata[t] <= {48'd0, setting[t][held_addr[t][4:0]]};
-          end else begin
-            if (held_write[t]) begin
-              class_table[t][held_addr[t][7:0]] = held_wdata[t];
-              served[t][held_addr[t][7:0]]++;
-            end
-            cfg_rdata[t] <= class_table[t][held_addr[t][7:0]];
           end
         end
       end
     end
+  end
+
+  // a tap's port changes only with its own request, the low half one cycle ahead of it
+  logic [3:0]       previous_write;
+  logic [3:0][8:0]  previous_addr;
+  logic [3:0][63:0] previous_wdata;
+  logic [3:0]       low_changed = '0;
+  int               cycles_out_of_reset = 0;
+
+  always @(posedge pix_clk) begin
+    cycles_out_of_reset = pix_logic_rst_n ? cycles_out_of_reset + 1 : 0;
+    for (int t = 0; t < 4; t++) begin
+      if (cycles_out_of_reset > 2 && !cfg_req[t]) begin
+        if (low_changed[t]) begin
+          $error("tap %0d: low half of cfg_wdata changed with no request after it", t);
+          errors++;
+        end
+        if (cfg_write[t] != previous_write[t] || cfg_addr[t] != previous_addr[t]
+            || cfg_wdata[t][63:32] != previous_wdata[t][63:32]) begin
+          $error("tap %0d: command changed without a request", t);
+          errors++;
+        end
+      end
+      low_changed[t] = !cfg_req[t] && cfg_wdata[t][31:0] != previous_wdata[t][31:0];
+    end
+    previous_write = cfg_write;
+    previous_addr = cfg_addr;
+    previous_wdata = cfg_wdata;
+  end
+
+  // the loader answers only after every tap that it asked has answered
+  logic [3:0] outstanding = '0;
+  logic       acknowledge_previous = 1'b0;
+
+  always @(posedge pix_clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!pix_sync_rst_n || cfg_ack[t]) begin
+        outstanding[t] = 1'b0;
+      end
+      if (pix_sync_rst_n && cfg_req[t]) begin
+        outstanding[t] = 1'b1;
+      end
+    end
+    if (acknowledge && !acknowledge_previous && outstanding != '0) begin
+      $error("loader answered with taps %b still outstanding", outstanding);
+      errors++;
+    end
+    acknowledge_previous = acknowledge;
   end
 
   // bus manager, which gives up a transfer when the bus reset is applied
@@ -368,6 +489,95 @@ module tb_loader;
     do begin
       ahb(1'b0, 12'hC08, 3'd2, '0, read_data, error, waits);
     end while (read_data[0]);
+  endtask
+
+  // broadcast write with every tap's acknowledge delay forced
+  int broadcast_count = 0;
+
+  task automatic broadcast_write(input logic setting_write, input logic [7:0] entry, input int delays [4]);
+    logic [63:0] value;
+    logic [11:0] address;
+    int          requests_before [4];
+    value = {random_number(32'hFFFFFFFF), random_number(32'hFFFFFFFF)};
+    if (setting_write) begin
+      address = 12'h800 + 12'(4 * (int'(entry) % 16));
+      value = {value[31:0], value[31:0]};
+    end else begin
+      expect_okay(1'b1, {1'b0, entry, 3'b000}, value[31:0], '0);
+      address = {1'b0, entry, 3'b100};
+    end
+    for (int t = 0; t < 4; t++) begin
+      requests_before[t] = requests[t];
+      next_delay[t] = delays[t];
+    end
+    expect_okay(1'b1, address, value[63:32], '0);
+    broadcast_count++;
+    for (int t = 0; t < 4; t++) begin
+      checks++;
+      if (requests[t] != requests_before[t] + 1 || last_delay[t] != delays[t]) begin
+        $error("broadcast: tap %0d asked %0d times, delay %0d, expected once with %0d", t, requests[t] - requests_before[t], last_delay[t], delays[t]);
+        errors++;
+      end else if (ack_cycle[t] - ack_cycle[0] != longint'(delays[t]) - longint'(delays[0])) begin
+        $error("broadcast: tap %0d answered %0d cycles after tap 0, expected %0d", t, ack_cycle[t] - ack_cycle[0], delays[t] - delays[0]);
+        errors++;
+      end else if (last_wdata[t] != value) begin
+        $error("broadcast: tap %0d received 0x%016h, expected 0x%016h", t, last_wdata[t], value);
+        errors++;
+      end else if (setting_write ? setting[t][entry % 16] != value[15:0] : class_table[t][entry] != value) begin
+        $error("broadcast: tap %0d did not store 0x%016h", t, value);
+        errors++;
+      end
+    end
+  endtask
+
+  // one tap's entry written and read back whole, the other taps untouched
+  logic [63:0] tap_value [4][8];
+
+  task automatic tap_write(input int tap, input int index, input logic [63:0] value);
+    int               requests_before [4];
+    logic [3:0]       write_before;
+    logic [3:0][8:0]  addr_before;
+    logic [3:0][63:0] wdata_before;
+    for (int t = 0; t < 4; t++) begin
+      requests_before[t] = requests[t];
+    end
+    write_before = cfg_write;
+    addr_before = cfg_addr;
+    wdata_before = cfg_wdata;
+    expect_okay(1'b1, {1'b0, 8'(128 + index), 3'b000}, value[31:0], '0);
+    expect_okay(1'b1, {1'b0, 8'(128 + index), 3'b100}, value[63:32], '0);
+    tap_value[tap][index] = value;
+    for (int t = 0; t < 4; t++) begin
+      checks++;
+      if (t == tap) begin
+        if (requests[t] != requests_before[t] + 1 || class_table[t][128 + index] != value) begin
+          $error("tap %0d: entry %0d holds 0x%016h after %0d requests, expected 0x%016h", t, 128 + index, class_table[t][128 + index],
+                 requests[t] - requests_before[t], value);
+          errors++;
+        end
+      end else if (requests[t] != requests_before[t] || cfg_write[t] != write_before[t] || cfg_addr[t] != addr_before[t]
+                   || cfg_wdata[t] !== wdata_before[t]) begin
+        $error("tap %0d: a write to tap %0d reached it", t, tap);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic tap_read(input int tap, input int index, input int delay);
+    int requests_before [4];
+    for (int t = 0; t < 4; t++) begin
+      requests_before[t] = requests[t];
+    end
+    next_delay[tap] = delay;
+    expect_okay(1'b0, {1'b0, 8'(128 + index), 3'b000}, '0, tap_value[tap][index][31:0]);
+    expect_okay(1'b0, {1'b0, 8'(128 + index), 3'b100}, '0, tap_value[tap][index][63:32]);
+    for (int t = 0; t < 4; t++) begin
+      checks++;
+      if (requests[t] != requests_before[t] + int'(t == tap) || (t == tap && last_delay[t] != delay)) begin
+        $error("read of tap %0d: tap %0d asked %0d times", tap, t, requests[t] - requests_before[t]);
+        errors++;
+      end
+    end
   endtask
 
   // a class-entry write with a reset in mid-flight; the entry is written at most once in each tap
@@ -594,6 +804,88 @@ module tb_loader;
     expect_okay(1'b1, 12'hC04, 32'h00000002, '0);
     expect_okay(1'b0, 12'h030, '0, 32'h00000000);
     expect_okay(1'b0, 12'h034, '0, 32'h00000000);
+
+    // broadcast writes, two taps answering one cycle apart or in the same cycle, in every pair and order
+    expect_okay(1'b1, 12'hC04, 32'h00000010, '0);
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        for (int gap = 0; gap < 2; gap++) begin
+          if (first == second || (gap == 0 && second < first)) begin
+            continue;
+          end
+          for (int base_choice = 0; base_choice < 3; base_choice++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+              int delays [4];
+              int base;
+              base = base_choice == 0 ? 1 : base_choice == 1 ? 24 - gap : 1 + random_number(24 - gap);
+              for (int t = 0; t < 4; t++) begin
+                delays[t] = 1 + random_number(24);
+              end
+              delays[first] = base;
+              delays[second] = base + gap;
+              broadcast_write(kind == 1, 8'(64 + random_number(64)), delays);
+            end
+          end
+        end
+      end
+    end
+
+    // all four taps together, and one after another in a random order
+    for (int n = 0; n < 8; n++) begin
+      int delays [4];
+      int order [4];
+      order = '{0, 1, 2, 3};
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_number(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int t = 0; t < 4; t++) begin
+        delays[order[t]] = n < 4 ? 1 + 7 * n : 1 + (n - 4) * 6 + t;
+      end
+      broadcast_write(n % 2 == 1, 8'(64 + random_number(64)), delays);
+    end
+    $display("broadcast writes: %0d", broadcast_count);
+
+    // each tap's own entries, read back whole from the tap selected
+    for (int t = 0; t < 4; t++) begin
+      expect_okay(1'b1, 12'hC04, 32'(t), '0);
+      for (int index = 0; index < 8; index++) begin
+        tap_write(t, index, {random_number(32'hFFFFFFFF), random_number(32'hFFFFFFFF)});
+      end
+    end
+    for (int n = 0; n < 64; n++) begin
+      int tap;
+      int delay;
+      tap = n < 8 ? n % 4 : random_number(4);
+      delay = n < 4 ? 1 : n < 8 ? 24 : 1 + random_number(24);
+      expect_okay(1'b1, 12'hC04, 32'(tap), '0);
+      tap_read(tap, random_number(8), delay);
+    end
+
+    // the holding register keeps the tap read last while TAP_SEL moves on
+    expect_okay(1'b1, 12'hC04, 32'h00000001, '0);
+    tap_read(1, 3, 5);
+    expect_okay(1'b1, 12'hC04, 32'h00000002, '0);
+    expect_okay(1'b0, {1'b0, 8'(128 + 3), 3'b100}, '0, tap_value[1][3][63:32]);
+
+    // one setting per tap, read back from each
+    for (int t = 0; t < 4; t++) begin
+      expect_okay(1'b1, 12'hC04, 32'(t), '0);
+      expect_okay(1'b1, 12'h824, 32'h00005A00 + 32'(t), '0);
+    end
+    for (int t = 0; t < 4; t++) begin
+      expect_okay(1'b1, 12'hC04, 32'(t), '0);
+      next_delay[t] = 1 + random_number(24);
+      expect_okay(1'b0, 12'h824, '0, 32'h00005A00 + 32'(t));
+    end
+
+    // staging and tap selection as the checks below expect them
+    expect_okay(1'b1, 12'h028, 32'h11112222, '0);
+    expect_okay(1'b1, 12'hC04, 32'h00000002, '0);
 
     // top settings and counters
     expect_okay(1'b0, 12'h914, '0, 32'd1280);
