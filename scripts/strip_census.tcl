@@ -91,6 +91,10 @@ proc cell_label {instance} {
   if {[string match sg13g2_tie* [$master getName]]} {
     return tie
   }
+  # the configuration stations stand beside each partition's configuration pins
+  if {[regexp {^\\?cfg_station_gen\\?\[[0-9]\\?\]\.u_station\.} [$instance getName]]} {
+    return cfg
+  }
   if {![regexp {^\\?u_([a-z_]+)\.\\?([A-Za-z_0-9]+)} [$instance getName] -> module register]} {
     return ""
   }
