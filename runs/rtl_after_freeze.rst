@@ -200,3 +200,69 @@ line, so tap 3 takes itself as its right neighbour in all three rows.
 The other bench runs pass on the changed RTL, and the unit benches were
 changed to expect what the plan now states (``tb_line_store`` expected the
 older row in a partly filled word before).
+
+Commit 499d3ba: the strip's configuration bus and the event output stage
+-----------------------------------------------------------------------
+
+Reason: the strip census (run record *Nets across the south strip*) counted
+140 to 230 configuration nets across the strip's cuts against a least of 86,
+because each tap returned its own 64-bit ``cfg_rdata`` to the loader and the
+64-bit write data ran to all four taps, and it left the top's utilization at
+48.6% and its die 0.9% over the goal. Design review F5 left ``evt_ready``
+reaching both FIFO memories' read enables and the 64 output registers across
+1.7 mm each way, the frozen top's worst setup path.
+
+The configuration bus along the strip is 32 bits each way. The loader sends
+the low half of a write while the command is issued and the high half with
+the request one cycle later, and ``wdet_cfg_station`` beside each partition's
+configuration pins assembles and holds the 64 bits, the address and the
+write flag until the next access. The answer comes back on two chains, from
+tap 0 through tap 1 and from tap 3 through tap 2, which meet at the loader:
+one acknowledge bit for each tap, the read tap's low half with its
+acknowledge and its high half in the next cycle from a holding register.
+The chains pass the answer on within the cycle. A first version registered
+every station's answer, which added up to four cycles to a broadcast write;
+``config_traffic`` then saw events scored with a new class entry before the
+bus write that wrote it had completed (seed 1, line 0 column 12, and 4 of 12
+other seeds), and the unregistered chains end that (24 seeds pass). The
+partition's ports are unchanged.
+
+The event FIFO ends in ``wdet_event_output``, two entries a half with a
+registered select, each half beside its own ``evt_data`` pins. ``evt_ready``
+reaches only the select and valid registers, the entry count and a
+registered take. Memory reads and entry loads follow the registered state,
+and the level counts the stage's entries and a take one cycle late, with
+the full flag allowing for the take not yet counted, so the port holds
+exactly 256 events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 RTL
+     - Changed RTL
+   * - strip census, configuration class, median (floorplan C)
+     - 140 nets
+     - 108 nets
+   * - strip census, all classes, median and worst cut
+     - 557 and 653
+     - 500 and 621
+   * - top synthesis, cell area
+     - 290,651 um2
+     - 326,467 um2
+   * - bench runs at the top (16), ``mutants``, ``coverage``
+     - pass
+     - pass (run dev_func4)
+   * - ``config_traffic`` seeds 2 to 25
+     - (not run)
+     - pass
+   * - top unit bench ``tb_loader``
+     - (not comparable: new interface)
+     - 7,854 checks, 0 errors; a merged acknowledge gives 1,232 errors
+   * - top unit bench ``tb_events``
+     - (not comparable)
+     - 9,613 events, 0 errors; one event a cycle while ``evt_ready`` is
+       high; a level without the stage gives 11 errors
+
+The surviving mutant at the top is bit 18 of ``FIFO_DROPS``, as before.
+

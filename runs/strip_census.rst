@@ -604,3 +604,147 @@ goal of 8.56 mm2 by 0.9%, and its utilization at the floorplan is 48.7%
 against 55%. What limits it is the nets across the middle of the strip:
 about 390 forced by the pins and about 600 routed, against 3.4 horizontal
 tracks per um of strip on Metal3 and Metal5.
+
+Release 1.2: the configuration bus and the event output stage
+-------------------------------------------------------------
+
+The top's RTL changed in release 1.2 (run record *RTL changes after the
+freeze*): a 32-bit configuration bus along the strip with a station beside
+each partition's configuration pins and two answer chains that meet at the
+loader, and an event output stage of two entries a half. The census was run
+again on the new netlist in floorplan C (``make strip-census``, the
+committed layout's partition views), and set beside the same census of
+release 1.1 (commit e34c9de, run c5's build). The station registers count as
+configuration ends. The merged event bus was not built: the event class
+stands at 46 nets against a least of 45.
+
+.. list-table:: Median over the 47 cuts (nets crossing, in the strip and spilled), floorplan C (189.00 um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - Release 1.1
+     - Release 1.2 RTL
+     - Least
+   * - a
+     - 26
+     - 23
+     -
+   * - b
+     - 18
+     - 14
+     -
+   * - c
+     - 45
+     - 43
+     -
+   * - d
+     - 68
+     - 67
+     -
+   * - e
+     - 53
+     - 46
+     - 45
+   * - f
+     - 59
+     - 62
+     - 0
+   * - g
+     - 140
+     - 108
+     - 86
+   * - h
+     - 25
+     - 26
+     - 14
+   * - i
+     - 21
+     - 22
+     - 4
+   * - j
+     - 21
+     - 18
+     - 0
+   * - all classes
+     - 557
+     - 500
+     - 311
+   * - worst cut
+     - 653
+     - 621
+     -
+
+The configuration class fell by 32 nets at the median and by up to 60
+between the partitions' pins. It stays above its least of 86 because the
+loader and the bus registers stand near x = 1,000 to 2,000 um, so the
+stations' chains and the bus both cross the cuts between tap 0's pins and
+the loader, and because the placer put some station registers (tap 0's
+holding register, tap 3's) up to 600 um from their partition's pins, toward
+the loader that their answer paths end in. Clock and reset nets and the
+settings class changed little, as expected: most class i nets belong to the
+clock trees.
+
+The worst cuts now lie between x = 1,100 and 1,900 um (580 to 621 nets),
+where the overlap exchange, the events, the bus registers and the loader's
+own nets meet. East of x = 2,000 um no cut carries more than 578.
+
+Floorplans of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the stations' registers the top's cell area grew from 290,651 to
+326,467 um2, so the 55% target alone would ask a strip of 47 rows (177.66 um)
+and a die of 8.59 mm2, over the goal. The strip is therefore the tallest
+that the die-area goal allows, 45 rows (170.10 um), for a die of 4,771.20 x
+1,791.72 um (8.549 mm2) at 57.4% utilization at the floorplan, within the
+check's three points of 55%. Six rows remain above the FIFO memories. Each
+attempt was built in the flow to its global route and judged there
+(overflow, and setup at the slow corner in the functional mode, the flow's
+own figures); the census columns are medians and worst cuts of the census
+on that attempt's clock-tree database.
+
+.. list-table:: Attempts at a strip of 170.10 um
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Global route
+     - Setup after placement, at global route, after its repair
+     - Census median and worst cut
+     - Outcome
+   * - 1
+     - 45 rows, six above the memories, bus and scan pins on the west edge
+     - 8,549 gcell edges over the adjusted capacity by 13,140 tracks, 70
+       with more wires than free tracks, the tightest near (331, 130) um
+       over the west memory
+     - +0.957, +0.300, +0.286 ns
+     - 500 and 657 nets
+     - routed: 0 router violations after 647 s of detailed routing, setup
+       +0.137 ns
+   * - 1, with the padding and the clock margin of the kit update
+     - one free site right of each cell that the kit update bans, clock
+       tree built on 12% more wire capacitance
+     - stopped (GRT-0116): 278 nets must leave the west end (x = 0 to 295
+       um, y = 137 to 187 um) against 201 tracks
+     - +0.947 ns, not reached
+     -
+     - the bus and scan pins' nets all leave the west edge over the west
+       memory, where only Metal5 runs
+   * - 2
+     - as the row above, with the 88 bus pins on the south edge at x =
+       1,000 to 1,252 um, beside the bus logic, and only the 42 scan pins
+       on the west edge
+     - 8,332 gcell edges over the adjusted capacity by 15,673 tracks, all
+       with free tracks
+     - +0.911, +0.715, -0.444 ns (one path, mended by the routed repair)
+     - 500 and 677 nets; 78 to 163 over the west memory, against 156 to
+       244 in attempt 1
+     - routed: 0 router violations after 64 s of detailed routing, setup
+       +0.093 ns; after the routed repair +0.173 ns and hold +0.107 ns at
+       the fast corner (the flow's figures)
+
+Attempt 2 is kept. The middle of the strip is still its fullest part (cuts
+at x = 1,500 to 1,900 um carry 619 to 677 nets against about 531 to 578
+adjusted tracks), and the detailed router closes it within the routing
+adjustments' reserve.
+

@@ -203,3 +203,17 @@ proc report_memory_clocks {master pins clock corners file} {
   }
   close $out
 }
+
+# the platform's wire and layer capacitances, those of the named layers scaled
+proc scale_wire_capacitance {factor layers} {
+  set in [open $::env(FLOW_PLATFORM)/setRC.tcl]
+  set text [read $in]
+  close $in
+  foreach {-> layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    set scale [expr {$layer in $layers ? $factor : 1.0}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach {-> kind resistance capacitance} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+  }
+}

@@ -21,6 +21,14 @@ proc load_netlist {netlist top} {
 proc load_stage {stage} {
   read_db $::env(FLOW_RESULTS)/$stage.odb
   read_libraries slow
+  pad_cells
+}
+
+# cells that a later kit keeps out get room beside them for their twins
+proc pad_cells {} {
+  if {[info exists ::padded_masters]} {
+    set_placement_padding -masters $::padded_masters -right $::padding_sites
+  }
 }
 
 # warnings of unmatched objects become errors, since a constraint that matches nothing is a silent gap

@@ -7,6 +7,7 @@ proc load_stage_corners {stage corners} {
       read_liberty -corner $corner $library
     }
   }
+  pad_cells
 }
 
 proc set_timing_modes {corners} {

@@ -22,7 +22,9 @@ detailed_placement
 # memories leave the tree while it is built, and join it early afterwards
 set detached [detach_clock_pins $memory_master $memory_clock_pins]
 set_placement_status $clock_gate_master LOCKED
+scale_wire_capacitance $clock_capacitance_margin $clock_margin_layers
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+source $::env(FLOW_PLATFORM)/setRC.tcl
 set_placement_status $clock_gate_master PLACED
 file mkdir $::env(FLOW_RESULTS)/reports
 report_cts -out_file $::env(FLOW_RESULTS)/reports/cts.rpt

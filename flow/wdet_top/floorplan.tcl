@@ -26,10 +26,16 @@ set core_width [expr {ceil((4 * $partition_width + 3 * $channel_width) / $site_w
 set channel_area [expr {3 * $channel_width * $partition_height}]
 set strip_height [expr {(($cell_area + $macro_area) / $core_utilization - $channel_area) / $core_width}]
 set strip_least [expr {$memory_height + $fifo_halo + $strip_rows_above_memories * $row_height}]
-set strip_height [expr {max(round($strip_height / $row_height), ceil($strip_least / $row_height)) * $row_height}]
-set core_height [expr {$strip_height + $partition_height}]
 set margin_x [expr {ceil($core_space / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_space / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set strip_most [expr {$die_area_goal / $die_width - 2 * $margin_y - $partition_height}]
+set strip_rows [expr {min(round($strip_height / $row_height), int(floor($strip_most / $row_height)))}]
+if {$strip_rows * $row_height < $strip_least} {
+  error "floorplan: a strip of $strip_rows rows within the die-area goal leaves no room for the fifo memories"
+}
+set strip_height [expr {$strip_rows * $row_height}]
+set core_height [expr {$strip_height + $partition_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -12,8 +12,10 @@ set partition_halo {20.16 2 20.16 2}
 # u_tap0 is mirrored so that its pins face u_tap1's across their channel, which
 # frees the west end of the strip for a fifo memory (runs/strip_census.rst)
 set partition_orientations {u_tap0 MY u_tap1 R0 u_tap2 R0 u_tap3 R0}
+# the die-area goal caps the strip: with the stations' registers the 55% target alone asks 47 rows
+set die_area_goal 8.56e6
 # rows above the fifo memories, whose strip carries every crossing there on metal5 and these rows' metal3
-set strip_rows_above_memories 11
+set strip_rows_above_memories 6
 
 # event fifo memories at the strip's south side, pins facing north, at the two
 # ends of the strip, where the fewest nets must cross (runs/strip_census.rst)
@@ -34,7 +36,11 @@ set event_pin_bits {low {0 31} high {32 63}}
 set middle_pins {test_valid test_line_start ref_valid ref_line_start evt_ready evt_valid pix_clk pix_rst_n}
 # metal3 is closed over the west fifo memory, which the west pins lie beside
 set west_pin_layers {Metal5}
-set west_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp scan_en scan_mode scan_in* scan_out*}
+set west_pins {scan_en scan_mode scan_in* scan_out*}
+# the bus pins stand on the south edge beside the bus logic: on the west edge their nets and the scan
+# pins' had to leave over the west memory, 278 nets against 201 tracks at a strip of 170 um
+set bus_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
+set bus_pin_x 1000
 
 # power grid
 set grid_pin_layer TopMetal2
@@ -66,12 +72,18 @@ set scan_chains {
 
 # placement
 set placement_density 0.60
+# the kit update bans these cells, and each twin is one site wider
+set padded_masters {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set padding_sites 1
 
 # clock tree and repair
 set corners {slow fast}
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set clock_gate_master sg13g2_slgcp_1
+# the tree is built for the kit update's wires, whose capacitance on metal1 to metal5 is 12% higher
+set clock_capacitance_margin 1.12
+set clock_margin_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set max_fanout 8
 set memory_clock_name pix_clk
 set memory_clock_pins {A_CLK B_CLK}
