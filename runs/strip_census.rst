@@ -693,58 +693,97 @@ Floorplans of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the stations' registers the top's cell area grew from 290,651 to
-326,467 um2, so the 55% target alone would ask a strip of 47 rows (177.66 um)
-and a die of 8.59 mm2, over the goal. The strip is therefore the tallest
-that the die-area goal allows, 45 rows (170.10 um), for a die of 4,771.20 x
-1,791.72 um (8.549 mm2) at 57.4% utilization at the floorplan, within the
-check's three points of 55%. Six rows remain above the FIFO memories. Each
-attempt was built in the flow to its global route and judged there
-(overflow, and setup at the slow corner in the functional mode, the flow's
-own figures); the census columns are medians and worst cuts of the census
-on that attempt's clock-tree database.
+326,467 um2, so the 55% target alone would ask a strip of 47 rows or more,
+over the die-area goal. Each outline is therefore capped at the tallest
+strip that the goal allows, which puts the utilization at the floorplan
+above 55% but within the check's three points. The kit update's padding (a
+free site right of each cell that it bans) and the clock tree's margin for
+its wires were part of every trial from the second row on. Three outlines
+were tried, and within them the pin and placement variants below, each
+built in the flow to its global route and judged there (overflow, and setup
+at the slow corner in the functional mode, the flow's own figures). The
+variants ran in builds of their own with the committed partition.
 
-.. list-table:: Attempts at a strip of 170.10 um
+.. list-table:: Trials of the release 1.2 outline
    :header-rows: 1
 
-   * - Attempt
-     - Change
+   * - Outline
+     - Variant
      - Global route
-     - Setup after placement, at global route, after its repair
-     - Census median and worst cut
+     - Setup after placement, after global-route repair
      - Outcome
-   * - 1
-     - 45 rows, six above the memories, bus and scan pins on the west edge
+   * - A: channels 20.16 um, 45 rows (170.10 um), die 4,771.20 x 1,791.72
+       um (8.549 mm2), 57.4%
+     - bus and scan pins on the west edge, no padding
      - 8,549 gcell edges over the adjusted capacity by 13,140 tracks, 70
-       with more wires than free tracks, the tightest near (331, 130) um
-       over the west memory
-     - +0.957, +0.300, +0.286 ns
-     - 500 and 657 nets
-     - routed: 0 router violations after 647 s of detailed routing, setup
-       +0.137 ns
-   * - 1, with the padding and the clock margin of the kit update
-     - one free site right of each cell that the kit update bans, clock
-       tree built on 12% more wire capacitance
+       with more wires than free tracks, tightest near (331, 130) um
+     - +0.957, +0.286 ns
+     - routed in 647 s with 0 router violations, setup +0.137 ns; the
+       padding is missing
+   * - A
+     - with the padding and the clock margin
      - stopped (GRT-0116): 278 nets must leave the west end (x = 0 to 295
        um, y = 137 to 187 um) against 201 tracks
-     - +0.947 ns, not reached
+     - +0.947 ns
      -
-     - the bus and scan pins' nets all leave the west edge over the west
-       memory, where only Metal5 runs
-   * - 2
-     - as the row above, with the 88 bus pins on the south edge at x =
-       1,000 to 1,252 um, beside the bus logic, and only the 42 scan pins
-       on the west edge
-     - 8,332 gcell edges over the adjusted capacity by 15,673 tracks, all
-       with free tracks
-     - +0.911, +0.715, -0.444 ns (one path, mended by the routed repair)
-     - 500 and 677 nets; 78 to 163 over the west memory, against 156 to
-       244 in attempt 1
-     - routed: 0 router violations after 64 s of detailed routing, setup
-       +0.093 ns; after the routed repair +0.173 ns and hold +0.107 ns at
-       the fast corner (the flow's figures)
+   * - A
+     - the 88 bus pins on the south edge at x = 1,000 to 1,252 um
+     - 8,332 gcell edges over by 15,673 tracks, all with free tracks
+     - +0.911, -0.444 ns
+     - routed in 64 s, setup +0.093 ns; rejected, since the
+       specification puts AHB-Lite on the west edge (floorplan review)
+   * - A
+     - west pins beside the memory only, rows above the memory's west 300
+       um kept free of cells
+     - stopped: 396 nets against 290 tracks over the memory's east part
+     - +0.702 ns
+     - the bus logic moved to the rows above the memory's east part
+   * - A
+     - as above, rows above the whole memory kept free
+     - stopped: 976 nets against 881 tracks between x = 540 and 1,490 um
+     - +0.602 ns
+     - the displaced cells crowded the strip east of the memory
+   * - B: channels 10.08 um, 48 rows (181.44 um), die 4,740.96 x 1,803.06
+       um (8.548 mm2), 57.4%
+     - padding and clock margin
+     - stopped: 336 nets against 265 tracks at the west end
+     - +0.905 ns
+     - the three rows that the narrower channels buy do not carry the west
+       end
+   * - B
+     - the memory's Metal5 straps at twice the pitch; the west pins beside
+       the memory only; both
+     - stopped: 347 against 275, 369 against 269, 380 against 275
+     - +0.954, +0.943, +0.950 ns
+     -
+   * - B
+     - without the padding; without the clock margin
+     - passes (5,578 edges over by 8,107 tracks, 20 with more wires than
+       free tracks); stopped (341 against 269)
+     - +0.864, +0.342 ns; +0.905 ns
+     - the padding is what tips the west end
+   * - B
+     - padding left off the cells in the rows above the memories (319
+       cells)
+     - stopped: 338 against 265
+     - (not kept)
+     -
+   * - C: B with the west memory set 17.76 um in from the core's west edge
+       and the column beside it free of cells, the partitions 6.24 um in;
+       die 4,747.20 x 1,803.06 um (8.559 mm2), 56.7%
+     - padding and clock margin
+     - 7,507 gcell edges over by 10,395 tracks, all with free tracks
+     - +0.908, +0.795 ns
+     - routed in 38 s with 0 router and 0 antenna violations, setup +0.743
+       ns; after the routed repair +0.473 ns and hold +0.139 ns
 
-Attempt 2 is kept. The middle of the strip is still its fullest part (cuts
-at x = 1,500 to 1,900 um carry 619 to 677 nets against about 531 to 578
-adjusted tracks), and the detailed router closes it within the routing
-adjustments' reserve.
-
+Outline C is kept. The west pins' nets enter the strip in a column that no
+cell occupies, and from there reach every Metal5 track over the west memory
+and every track of the rows above it, where before they met packed rows at
+the die's edge. A column of 20.16 um with the partitions where they were
+also routed (global route with free tracks everywhere, setup +0.688 ns after
+routing), but it left the memory under ``u_tap0``'s first pins. The
+partitions' shift uses the width that the die-area goal leaves (the die is
+600 um2 under it). With the channels at 10.08 um the TopMetal1 straps are
+spaced so that each channel holds one of them, which joins the strip's grid
+to the TopMetal2 straps over the partitions.

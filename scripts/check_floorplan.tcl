@@ -31,6 +31,7 @@ set targets {
     chains {pix_clk {16 17 18} hclk {19}}
     partition_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
     channel 40
+    west_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp scan_en scan_mode scan_in* scan_out*}
   }
 }
 set target [dict get $targets $level]
@@ -429,7 +430,7 @@ if {$level eq "wdet_top"} {
         miss "pin $name lies above a fifo memory on $layer, plan $crossing_pin_layer"
       }
     }
-    set west [expr {[lsearch -glob [lmap pattern $west_pins {string match $pattern $name}] 1] >= 0}]
+    set west [expr {[lsearch -glob [lmap pattern [dict get $target west_pins] {string match $pattern $name}] 1] >= 0}]
     if {$west && $edge ne "left"} {
       miss "pin $name is on the $edge edge, plan west"
     }

@@ -59,7 +59,7 @@ proc event_pins {range} {
 # valids, line starts, the event handshake, clock and reset at the middle
 proc place_south_groups {} {
   global core_x0 core_x1 die_y0 fifo_spans pixel_x fifo_halo event_pin_bits middle_pins
-  global south_group_pitch south_group_pin_layer bus_pins bus_pin_x
+  global south_group_pitch south_group_pin_layer
 
   set event_low [event_pins [dict get $event_pin_bits low]]
   set event_high [event_pins [dict get $event_pin_bits high]]
@@ -69,11 +69,9 @@ proc place_south_groups {} {
   place_pin_group $event_high $high_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
   set middle_x [expr {($core_x0 + $core_x1) / 2 - ([llength $middle_pins] + 4) * $south_group_pitch / 2}]
   place_pin_group $middle_pins $middle_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
-  set bus_names [lsort -dictionary -unique [lmap port [get_ports $bus_pins] {get_name $port}]]
-  place_pin_group $bus_names $bus_pin_x $south_group_pitch $south_group_pin_layer $die_y0 $pixel_x
 }
 
-# scan on the west edge beside the strip
+# bus and scan on the west edge beside the strip
 proc place_west_pins {} {
   global west_pins west_pin_layers pixel_pin_layer core_y0 strip_height
 

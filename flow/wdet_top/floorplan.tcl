@@ -22,7 +22,7 @@ set partition_height [expr {double([$partition getHeight]) / $units}]
 # partitions in a row across the north, the strip below them sized from the measured area
 lassign [cell_area_with_scan $memory_master] cell_area macro_area
 set pitch [expr {$partition_width + $channel_width}]
-set core_width [expr {ceil((4 * $partition_width + 3 * $channel_width) / $site_width) * $site_width}]
+set core_width [expr {ceil(($partition_inset + 4 * $partition_width + 3 * $channel_width) / $site_width) * $site_width}]
 set channel_area [expr {3 * $channel_width * $partition_height}]
 set strip_height [expr {(($cell_area + $macro_area) / $core_utilization - $channel_area) / $core_width}]
 set strip_least [expr {$memory_height + $fifo_halo + $strip_rows_above_memories * $row_height}]
@@ -50,7 +50,7 @@ set block [ord::get_db_block]
 set partition_x {}
 set index 0
 foreach name $partitions {
-  set x [expr {$core_x0 + $index * $pitch}]
+  set x [expr {$core_x0 + $partition_inset + $index * $pitch}]
   place_fixed_macro $name $x [expr {$core_y1 - $partition_height}] [dict get $partition_orientations $name] $partition_halo
   dict set partition_x $name $x
   incr index
@@ -59,7 +59,7 @@ foreach name $partitions {
 dict for {role plan} $fifo_memories {
   set name [instance_matching $memory_master [dict get $plan pattern]]
   if {[dict get $plan side] eq "west"} {
-    set x $core_x0
+    set x [expr {$core_x0 + $west_memory_inset}]
     set halo [list 0 0 $fifo_halo $fifo_halo]
   } else {
     set x [expr {$core_x1 - $memory_width}]
@@ -75,6 +75,11 @@ dict for {role plan} $fifo_memories {
 }
 cut_rows
 fail_on_faults "macro placement" [macro_placement_faults]
+
+# the column west of the west memory stays free of cells
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + round($west_memory_inset * $units)}] \
+  [expr {round(($core_y0 + $strip_height) * $units)}]
 
 set swapped [swap_scan_flops $scan_enable]
 puts "scan: $swapped flops swapped to their scan twins"

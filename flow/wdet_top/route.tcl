@@ -4,12 +4,41 @@ foreach library [glob $here/../lib/*.tcl] {
 }
 source $here/setup.tcl
 
+# a diode beside each load of the input ports whose pins lie on a layer that
+# crosses a memory: the wire over the memory is too long for a gate alone, and
+# the rows beside the load are too full for the router's repair to find room
+proc protect_port_inputs {layer diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[[$box getTechLayer] getName] ne $layer} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set name [string map {[ _ ] _ \\ {}} [$bterm getName]]_[string map {. _ [ _ ] _ \\ {}} [$load getName]]_diode
+      set cell [odb::dbInst_create $block $diode_master $name]
+      [$cell findITerm A] connect [$bterm getNet]
+      set load_box [$load getBBox]
+      $cell setLocation [$load_box xMax] [$load_box yMin]
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+  detailed_placement
+  global_connect
+  return $count
+}
+
 load_stage_corners cts $corners
 set ::clock_tree_built 1
 set_timing_modes $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_routing_adjustments $routing_adjustments
 puts "partition input diodes: [protect_block_inputs $partition_master $antenna_diode]"
+puts "crossing pin diodes: [protect_port_inputs $crossing_pin_layer $antenna_diode]"
 check_placement
 
 set reports $::env(FLOW_RESULTS)/reports

@@ -6,16 +6,23 @@ set partitions {u_tap0 u_tap1 u_tap2 u_tap3}
 # floorplan
 set core_utilization 0.55
 set core_space 10
-set channel_width 20.16
+# the partitions' contents stand 4.8 um inside their outlines, so a channel of 10.08 um keeps them
+# apart; the width that narrower channels save gives the strip three rows within the die-area goal
+set channel_width 10.08
 # the side halos fill the channels, which stay free of cells
-set partition_halo {20.16 2 20.16 2}
+set partition_halo {10.08 2 10.08 2}
+# the west memory stands off the core's west edge, and the column between them, kept free of cells,
+# lets the west pins' nets reach every track over and above the memory; the partitions stand off by
+# less, since the memory must end west of u_tap0's pins
+set west_memory_inset 17.76
+set partition_inset 6.24
 # u_tap0 is mirrored so that its pins face u_tap1's across their channel, which
 # frees the west end of the strip for a fifo memory (runs/strip_census.rst)
 set partition_orientations {u_tap0 MY u_tap1 R0 u_tap2 R0 u_tap3 R0}
-# the die-area goal caps the strip: with the stations' registers the 55% target alone asks 47 rows
+# the die-area goal caps the strip, which the 55% target alone would make taller
 set die_area_goal 8.56e6
 # rows above the fifo memories, whose strip carries every crossing there on metal5 and these rows' metal3
-set strip_rows_above_memories 6
+set strip_rows_above_memories 9
 
 # event fifo memories at the strip's south side, pins facing north, at the two
 # ends of the strip, where the fewest nets must cross (runs/strip_census.rst)
@@ -36,11 +43,7 @@ set event_pin_bits {low {0 31} high {32 63}}
 set middle_pins {test_valid test_line_start ref_valid ref_line_start evt_ready evt_valid pix_clk pix_rst_n}
 # metal3 is closed over the west fifo memory, which the west pins lie beside
 set west_pin_layers {Metal5}
-set west_pins {scan_en scan_mode scan_in* scan_out*}
-# the bus pins stand on the south edge beside the bus logic: on the west edge their nets and the scan
-# pins' had to leave over the west memory, 278 nets against 201 tracks at a strip of 170 um
-set bus_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
-set bus_pin_x 1000
+set west_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp scan_en scan_mode scan_in* scan_out*}
 
 # power grid
 set grid_pin_layer TopMetal2
@@ -48,7 +51,9 @@ set rail_width 0.44
 # metal5 straps stay under 1.4 um, from where the kit asks two cuts a via: wider ones left rails unjoined (PDN-0179)
 set metal5_strap {width 1.2 pitch 30.24 offset 1.2}
 set memory_metal5_strap {width 2.2 pitch 15.12 offset 5.0}
-set topmetal1_strap {width 3.28 pitch 49.2 offset 24.6}
+# topmetal1 joins the strip's grid to the topmetal2 straps over the partitions through the channels:
+# 47 half pitches make one partition pitch, so each channel holds one strap, of VDD and VSS in turn
+set topmetal1_strap {width 3.28 pitch 50.33 offset 26.33}
 # no wider than 5 um and 30 um apart, clear of the kit's wide-metal spacing rule (TM2.bR)
 set topmetal2_strap {width 5.0 pitch 60.0 offset 20.0}
 
