@@ -30,6 +30,7 @@ module wdet_loader_pix (
     ISSUE,
     SEND_HIGH,
     WAIT,
+    TOP_READ,
     ANSWER
   } state_t;
 
@@ -53,6 +54,10 @@ module wdet_loader_pix (
   logic        load_high;
   logic        low_clk;
   logic        high_clk;
+  logic [3:0]  answer_ack;
+  logic [31:0] answer_data;
+  logic        settings_clk;
+  logic [31:0] settings_answer;
 
   wdet_sync request_synchronizer (
     .clk(clk),
@@ -90,9 +95,34 @@ module wdet_loader_pix (
   end
 
   assign read_tap = {taps[2] | taps[3], taps[1] | taps[3]};
-  assign pending_next = pending & ~ack_in;
+  assign pending_next = pending & ~answer_ack;
   // the read tap's answer arrives on the chain as its low half, with its acknowledge, then its high half
-  assign read_low = state == WAIT && !write && pending[read_tap] && ack_in[read_tap];
+  assign read_low = state == WAIT && !write && pending[read_tap] && answer_ack[read_tap];
+
+  // the chains end in registers here, and a top read takes the settings' answer into one, since
+  // each crosses much of the strip within its cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_ack <= '0;
+    end else begin
+      answer_ack <= ack_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_data <= read_in;
+  end
+
+  wdet_clock_gate settings_gate (
+    .clk(clk),
+    .enable(state == ISSUE && top && !write),
+    .test_enable(test_enable),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    settings_answer <= settings_read_data;
+  end
 
   // handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,12 +140,18 @@ module wdet_loader_pix (
           end
         end
         ISSUE: begin
-          if (top) begin
+          if (top && write) begin
             state <= ANSWER;
             acknowledge <= 1'b1;
+          end else if (top) begin
+            state <= TOP_READ;
           end else begin
             state <= SEND_HIGH;
           end
+        end
+        TOP_READ: begin
+          state <= ANSWER;
+          acknowledge <= 1'b1;
         end
         SEND_HIGH: begin
           state <= WAIT;
@@ -148,8 +184,8 @@ module wdet_loader_pix (
   assign bus_data = (bus_high || address[8]) ? data : staging;
 
   // answer, held until the next access
-  assign load_low = !write && ((state == ISSUE && top) || read_low);
-  assign load_high = !write && ((state == ISSUE && top) || read_high);
+  assign load_low = !write && (state == TOP_READ || read_low);
+  assign load_high = !write && (state == TOP_READ || read_high);
 
   wdet_clock_gate response_low_gate (
     .clk(clk),
@@ -166,11 +202,11 @@ module wdet_loader_pix (
   );
 
   always_ff @(posedge low_clk) begin
-    response[31:0] <= top ? settings_read_data : read_in;
+    response[31:0] <= top ? settings_answer : answer_data;
   end
 
   always_ff @(posedge high_clk) begin
-    response[63:32] <= top ? 32'd0 : read_in;
+    response[63:32] <= top ? 32'd0 : answer_data;
   end
 
   // partition and top settings ports

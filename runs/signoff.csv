@@ -34,36 +34,36 @@ wdet_tap_eco,timed_endpoints,23004
 wdet_tap_eco,wire_length_um,1.95378e+06
 wdet_top,bench_cycles,6299
 wdet_top,bench_mpixels_per_s,532.54
-wdet_top,bench_workload_end_ns,100765
-wdet_top,bench_workload_start_ns,54137.8
-wdet_top,cell_area_um2,370745
-wdet_top,core_area_um2,879988
-wdet_top,die_area_um2,8.63883e+06
-wdet_top,excepted_endpoints,598
+wdet_top,bench_workload_end_ns,101135
+wdet_top,bench_workload_start_ns,54508.1
+wdet_top,cell_area_um2,403160
+wdet_top,core_area_um2,839806
+wdet_top,die_area_um2,8.55949e+06
+wdet_top,excepted_endpoints,596
 wdet_top,exceptions,18
-wdet_top,hold_slack_ns,0.080956
+wdet_top,hold_slack_ns,0.138011
 wdet_top,max_delays_ns,20.74
 wdet_top,period_ns,7.407
-wdet_top,power_mw,132.351
-wdet_top,setup_slack_ns,0.108962
-wdet_top,synth_cells,10926
-wdet_top,timed_endpoints,16714
-wdet_top,wire_length_um,2.93424e+06
+wdet_top,power_mw,133.086
+wdet_top,setup_slack_ns,0.418985
+wdet_top,synth_cells,12058
+wdet_top,timed_endpoints,19069
+wdet_top,wire_length_um,2.63909e+06
 wdet_top_eco,bench_cycles,6299
 wdet_top_eco,bench_mpixels_per_s,532.54
-wdet_top_eco,bench_workload_end_ns,100765
-wdet_top_eco,bench_workload_start_ns,54137.8
-wdet_top_eco,cell_area_um2,378917
-wdet_top_eco,core_area_um2,879988
-wdet_top_eco,die_area_um2,8.63883e+06
-wdet_top_eco,eco_cells_added_removed,345
-wdet_top_eco,excepted_endpoints,598
+wdet_top_eco,bench_workload_end_ns,101135
+wdet_top_eco,bench_workload_start_ns,54508.1
+wdet_top_eco,cell_area_um2,410806
+wdet_top_eco,core_area_um2,839806
+wdet_top_eco,die_area_um2,8.55949e+06
+wdet_top_eco,eco_cells_added_removed,73
+wdet_top_eco,excepted_endpoints,596
 wdet_top_eco,exceptions,18
-wdet_top_eco,hold_slack_ns,0.081181
+wdet_top_eco,hold_slack_ns,0.142554
 wdet_top_eco,max_delays_ns,20.74
 wdet_top_eco,period_ns,7.407
 wdet_top_eco,power_mw,135.798
-wdet_top_eco,setup_slack_ns,0.160937
-wdet_top_eco,synth_cells,18102
-wdet_top_eco,timed_endpoints,16714
-wdet_top_eco,wire_length_um,3.03631e+06
+wdet_top_eco,setup_slack_ns,0.052748
+wdet_top_eco,synth_cells,18717
+wdet_top_eco,timed_endpoints,19069
+wdet_top_eco,wire_length_um,2.64606e+06

@@ -11,13 +11,13 @@
     "sg13g2_dlygate4sd2_1": 0,
     "sg13g2_sdfbbp_1": 0,
     "sg13g2_sdfrbp_1": 0,
-    "sg13g2_sdfrbpq_1": 3833
+    "sg13g2_sdfrbpq_1": 3920
   },
   "chip": {
     "sg13g2_dlygate4sd1_1": 0,
     "sg13g2_dlygate4sd2_1": 0,
     "sg13g2_sdfbbp_1": 0,
     "sg13g2_sdfrbp_1": 0,
-    "sg13g2_sdfrbpq_1": 23853
+    "sg13g2_sdfrbpq_1": 23940
   }
 }
