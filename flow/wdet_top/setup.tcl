@@ -14,7 +14,7 @@ set partition_halo {10.08 2 10.08 2}
 # the west memory stands off the core's west edge, and the column between them, kept free of cells,
 # lets the west pins' nets reach every track over and above the memory; the partitions stand off by
 # less, since the memory must end west of u_tap0's pins
-set west_memory_inset 17.76
+set west_memory_inset 17.28
 set partition_inset 6.24
 # u_tap0 is mirrored so that its pins face u_tap1's across their channel, which
 # frees the west end of the strip for a fifo memory (runs/strip_census.rst)
