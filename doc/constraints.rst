@@ -119,13 +119,13 @@ Every partition input and output is registered next to its pin, so the
 paths inside the partition are short and nearly the whole of each
 pin-to-pin path lies at the top. The longest top-level paths come from the
 floorplan. The four partitions stand in a row, 1,172.64 um wide with
-channels of 20.16 um, and each has its pins on a third of its south edge
+channels of 10.08 um, and each has its pins on a third of its south edge
 (the west third, and the east third for the mirrored ``u_tap0``). The
-distributor, merger and loader registers lie in the 189 um strip below
+distributor, merger and loader registers lie in the 181.44 um strip below
 them. The overlap path from tap 0 to tap 3 (tap 3's right neighbour column,
 one register shorter than the other overlap paths) crosses about 2.9 mm of
-that strip in one cycle. The loader's configuration requests to tap 3 and the
-read data back cross about 3.6 mm, and the FIFO's read address and enables
+that strip in one cycle. The loader's configuration bus to tap 3's station and the
+answer chains back cross up to about 2.5 mm, and end in registers, and the FIFO's read address and enables
 run from its control to both memories at the strip's ends, about 2.4 mm
 each way.
 

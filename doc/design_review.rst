@@ -433,3 +433,259 @@ changes after the freeze*).
        FIFO, one event a cycle); a level that leaves out the stage fails
        it
 
+Review of the release 1.2 floorplan
+-----------------------------------
+
+The final release 1.2 floorplan narrows the channels between the partitions
+to 10.08 um and spends the width saved on a strip of 48 rows (181.44 um), the
+tallest that the die-area goal allows. The die is 4,747.20 x 1,803.06 um
+(8,559,486 um2, 514 um2 under the goal of 8.56 mm2) and the core 4,727.04 x
+1,780.38 um. The partitions stand 6.24 um in from the core's west edge and
+the west FIFO memory 17.76 um in, with a column west of the memory that a
+placement blockage keeps free of cells, so that the west pins' nets can reach
+every track over and above the memory. The AHB-Lite and scan pins are back on
+the west edge. The TopMetal1 straps (pitch 50.33 um, offset 26.33 um) put one
+strap into each channel. Every stage keeps a free site right of each cell
+that the kit update bans, the clock tree is built on 12% more wire
+capacitance, and the load of each TopMetal1 pixel pin above a memory has a
+diode beside it.
+
+The floorplan was reviewed against the requirements and the plan by reading
+the top's floorplan, pin, power-grid and routing settings, the pin file, the
+trials of the release 1.2 outline in the run record *Nets across the south
+strip*, and the flow's layout of this floorplan (its DEF files, logs and
+reports from the floorplan to the final layout). The floorplan check was run
+on the placed layout, the utilization script at the floorplan, after
+placement and on the final layout, and the strip census on the flow's global
+route. Short scripts read the final DEF for cells in keep-outs, pin sides and
+layers, the free sites beside banned cells, the straps and wires along the
+die edge. No layout, routing, extraction, IR-drop, DRC or sign-off step was
+run, and the timing figures are the flow's own at the slow corner.
+
+The channels are 10.08 um wide and hold no cell. No cell or fill cell stands
+inside the memories' 10 um keep-outs, the partitions' 2 um keep-out or the
+west column. Both memories are MX, with their pins facing the strip's rows.
+The 88 AHB-Lite and 42 scan pins lie on the west edge on Metal5, between y =
+11.66 and 192.46 um. The 160 pixel pins, the 66 event pins and the valids,
+line starts, pixel clock and reset lie on the south edge, and the 48 pixel
+pins above a memory are on TopMetal1. Each channel holds one TopMetal1 strap,
+3.33 to 3.47 um from the outlines of both partitions (VSS, VDD and VSS from
+west to east), which reaches the first TopMetal2 strap of its net over the
+partitions (y = 211.34 or 241.34 um). The strip's other TopMetal1 straps meet
+the six TopMetal2 straps that cross the strip, and both supplies are reported
+connected at the floorplan and in the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - G1
+     - Two pins of the mirrored ``u_tap0`` lie above the west memory. Its
+       westmost pins (``cfg_rdata[39]`` on Metal2 and ``cfg_rdata[53]`` on
+       Metal4) span x = 730.46 to 730.66 um, and the memory ends at
+       730.67 um. The floorplan check of the placed layout reports both and
+       fails with 2 misses, so ``make check-floorplan-top`` and ``make flow``
+       fail. The settings' own comment asks for the memory to end west of
+       these pins. Their wires are not hindered, since the memory's top lies
+       44 um below them, but the plan's rule and its check are broken.
+     - high
+     - Take the west memory's inset from the westmost pin of ``u_tap0`` by
+       query, rounded down to a site (17.28 um today, so that the memory
+       ends at 730.19 um), and build the layout again. Moving the partitions
+       one site east instead would cost the strip a row, because the die is
+       only 514 um2 under the goal.
+     - ``make check-floorplan-top``; global and detailed route of the
+       rebuilt layout
+   * - G2
+     - The worst setup path after the routed repair (+0.473 ns) is tap 3's
+       answer on the configuration chain, from ``u_tap3/cfg_rdata[11]``
+       (x = 3,761 um) to ``u_loader_pix.response[11]`` (x = 1,229 um), about
+       2.5 mm in one cycle. On the way a ``sg13g2_buf_1`` drives 0.243 pF
+       (1.26 ns slew) and a ``sg13g2_buf_2`` 0.205 pF. Tap 0's ``cfg_ack``
+       paths follow at +0.742 ns. F4 estimated 0.45 to 0.73 ns lost on
+       strip-crossing paths to the kit update's 12% rise of wire
+       capacitance, which is about the whole margin, so the ECO must repair
+       these paths and count the changes against its 5%. Setup was
+       +0.908 ns after placement, +0.795 ns after the global-route repair
+       and +0.743 ns after detailed routing.
+     - medium
+     - Time the routed layout with the Metal1 to Metal5 capacitance raised
+       by 12%, as the clock step does for the tree, and repair in the frozen
+       layout what fails there, or place the loader where the two answer
+       chains meet.
+     - timing of the top's routed layout on the derived kit's wire values,
+       as the partition's kit trial does; sign-off ``slack`` of the
+       kit-update ECO; ``make check-eco-changes``
+   * - G3
+     - The final layout holds 3,833 banned cells, all ``sg13g2_sdfrbpq_1``,
+       and no cell stands on the site right of any of them. The earlier
+       trial layout whose route stage placed cells without the padding, and
+       so took that site beside 2,168 of its 3,874, is answered, since every
+       stage that loads a database now pads. 11 of the 3,833, in a column
+       from x = 4,007.04 to 4,023.84 um beside the east memory, have that
+       site cut by the memory's keep-out, which begins off the site grid at
+       4,024.29 um, so their twins would reach 0.03 um into it. No check
+       counts the free sites yet.
+     - low
+     - Round the keep-out blockages outward to whole sites, so that the
+       placer sees a cut site as taken, and let the floorplan check count
+       banned cells without a whole free site on their right, on the routed
+       layout and after the routed repair.
+     - floorplan check on the routed layout; ``make check-eco-changes`` on
+       the kit-update ECO
+   * - G4
+     - ``strip_rows_above_memories`` is 9 and counts the strip's top row,
+       which the partitions' 2 um keep-out closes (the layout has no row at
+       y = 189.00 um), so each memory has eight rows of cells above it
+       (five in the 45-row trial layouts). After placement these rows are
+       69% (west) and 79% (east) full, and 84% and 88% in the final layout,
+       against a placement density of 0.60. About 255 tie cells stand over
+       each memory for its constant pins, with 21 and 16 antenna diodes. The
+       route ends with no antenna violation.
+     - low
+     - Share one tie cell among neighbouring constant pins of a memory, hold
+       the fill of the rows above each memory to the placement density in
+       the floorplan check, and count only the rows that take cells (eight).
+     - floorplan check (fill above the memories); ``make
+       check-eco-changes``
+   * - G5
+     - The census of the final global route finds 4 of the 47 cuts, between
+       x = 1,612.8 and 1,908.0 um, carrying more nets than the adjusted
+       Metal3 and Metal5 tracks (8 in the committed 45-row layout). The
+       worst carries 661 nets at x = 1,713.6 um against 616 adjusted tracks
+       (107%, and 82% of all 802), where the committed 45-row layout carried
+       677 against 578 (117%, and 90%). The excess lies mostly in the
+       configuration class (131 to 144 nets against a least of 86) and the
+       class of settings and bus registers (73 to 119 against none). The
+       global route leaves 7,507 gcell edges over their adjusted capacity by
+       10,395 tracks, all with free tracks, and the detailed route finished
+       in 38 s with no violation.
+     - low
+     - None needed for the outline. The kit-update ECO's reroute will show
+       whether the margin holds. Fewer configuration and settings nets
+       across the loader's cuts would widen it.
+     - ``make strip-census`` on the layout; global route; the kit-update
+       ECO's route
+   * - G6
+     - Utilization is 56.7% at the floorplan, within the check's 52% to 58%,
+       59.4% after placement and 64.8% in the final layout. The measure
+       counts the channels, the strip's closed top row, the west column and
+       the memories' keep-outs as free core, and in the final layout the
+       rows themselves are 64.0% full (cells over cells and fill). The 55%
+       target alone asks a strip of 50 rows (189.00 um) and a die of
+       8.595 mm2, over the goal.
+     - low
+     - Report the rows' fill beside the measure in the plan, which already
+       states that the goal sets the strip and the utilization follows.
+     - ``make utilization``; ``make check-floorplan-top``
+   * - G7
+     - The outline is 2.63:1 against about 2.5:1 (2.66:1 in the 45-row
+       outline). The four partitions in a row set the width, and 2.5:1 would
+       need a die 1,898.88 um tall (9.01 mm2), over the goal.
+     - low
+     - Give the reason in the plan's *Floorplan* section, and hold the ratio
+       to the plan's figure in the floorplan check.
+     - ``make check-floorplan-top``; reading
+   * - G8
+     - The clock step misses the west FIFO memory's target by 0.32 ns, so
+       that memory leads its registers by 0.48 ns at the slow corner
+       (0.18 ns at the fast corner), against the plan's 0.5 to 0.8 ns. The
+       east memory leads by 0.87 ns. Hold is met after the routed repair
+       (+0.139 ns at the fast corner).
+     - low
+     - Let the clock step take each memory's clock from a level of the tree
+       that reaches the strip's ends early enough, or state the lead in the
+       plan with the hold and read slacks that it leaves.
+     - the clock stage's memory clock report; sign-off ``slack`` at both
+       corners
+   * - G9
+     - The column west of the west memory (17.76 x 181.44 um, 3,222 um2 of
+       core) holds no cell or fill cell. It breaks no rule of the
+       requirements or the plan, since it is no channel and the memory keeps
+       its 10 um keep-out on its inner sides. The power-grid step removes 37
+       row slivers there, warns of five Metal1 areas in the column without a
+       strap, and of one rail along each memory's keep-out (y = 151.2 um)
+       with no via up over two strap pitches. These lie where no cell
+       stands, and the cells on that rail stand within 35 um of a via.
+       Metal density over the empty column was not checked.
+     - low
+     - None needed for placement. Read the density rules of the sign-off
+       DRC over the column.
+     - sign-off ``drc``
+   * - G10
+     - Only the plan's *Floorplan* section describes the final outline, and
+       it places the west memory below the pin-free part of ``u_tap0``,
+       which G1 contradicts, and counts nine rows above the memories (G4).
+       The integration notes and the README's targets give release 1.1's
+       4,771.20 x 1,810.62 um die with 20.16 um channels, the constraints
+       manual's *Partition budgets* the 20.16 um channels and the 189 um
+       strip, and ``signoff/pending`` lists the die area and utilization of
+       floorplan C. The floorplan settings still say that the memories stand
+       flush with the core's ends.
+     - low
+     - Bring the integration notes, the constraints manual, the README and
+       the settings' comment up to the final floorplan, and take the
+       die-area rows out of ``signoff/pending`` once sign-off measures the
+       new die.
+     - reading; sign-off ``goals``
+   * - G11
+     - The committed 45-row floorplan placed the 88 AHB-Lite pins on the
+       south edge at x = 1,000 to 1,252 um, against the specification, and
+       the floorplan check read its west pins from the settings that it
+       checks. All 88 now lie on the west edge with the 42 scan pins, and
+       the check holds the specification's west pins among its own targets.
+     - closed
+     - None needed.
+     - ``make check-floorplan-top``; the pin file
+   * - G12
+     - In the 45-row layouts the west pins' nets met packed rows at the die
+       edge and crossed the west memory on its Metal5 tracks and the Metal3
+       tracks above it, the router listed rows there up to 29% over capacity
+       with wires on gcell edges that had none, and signal metal ran along
+       the die edge. With the padding and the west pins on the west edge,
+       every trial without a free column stopped in global routing at the
+       west end (run record *Nets across
+       the south strip*, *Floorplans of release 1.2*). In the final layout
+       the nets turn in the column before they meet the memory. At
+       x = 712.8 um 269 nets cross over the memory against 400 tracks (105
+       on Metal3 above it and 295 on Metal5), 323 after the adjustments. 223
+       gcell edges over the memory and 43 in the column exceed their
+       adjusted capacity, by at most 11 wires, all with free tracks. No
+       signal wire runs along a die edge within half a spacing of it (the
+       nearest, two TopMetal1 jogs of pixel nets 3.3 and 3.9 um long, lie
+       0.86 and 1.28 um from the south edge).
+     - closed
+     - None needed. The memories' Metal5 straps keep their pitch.
+     - ``make strip-census`` over the west memory; global route; sign-off
+       ``drc``
+   * - G13
+     - Pins were placed without regard to the straps, one pixel pin's wire
+       was walled in by supply wires, and 8 and 6 antenna violations
+       remained after routing on the TopMetal1 pixel pins above the east
+       memory. In the final layout 21 of the 130 west pins lie in line with
+       a memory Metal5 strap, but these straps begin 6.1 um inside the
+       memory, so the pins' nets turn in the column. 8 of the 48 TopMetal1
+       pixel pins lie in line with a TopMetal1 strap, which ends 15.24 or
+       22.80 um from the south edge. A diode stands beside the load of each
+       of the 48, and the route ends with no router and no antenna
+       violation.
+     - closed
+     - None needed.
+     - the route's antenna count; sign-off ``antenna`` and ``drc``
+
+After the review the west memory was set 17.28 um in (G1), so that it ends
+at 730.19 um, west of ``u_tap0``'s first pins, and the floorplan check
+passes on the rebuilt layout. The answer chains and the settings read now
+end in registers at the loader (run record *RTL changes after the freeze*),
+which took the paths of G2 off the worst list: the kit-update ECO's worst
+setup path is then ``evt_ready`` to the output stage's select register
+(+0.053 ns at sign-off on the derived kit, run rec12_top_eco). The integration
+notes, the constraints manual and the README were brought up to the final
+floorplan, and the die-area and utilization rows left ``signoff/pending``
+(G10). G3 to G9 stand as recorded.
+

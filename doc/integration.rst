@@ -2,20 +2,19 @@ Kufstein-WDET integration
 =========================
 
 ``wdet_top`` is the pattern-context whitening defect detector, a hard block
-of 4,771.20 x 1,810.62 um (layout r15) in IHP SG13G2. It holds four copies of
-one hardened partition ``wdet_tap`` (1,172.64 x 1,598.94 um, layout r11) in a
-row across its north side, ``u_tap0`` at the west and mirrored, and a strip
+of 4,747.20 x 1,803.06 um (release 1.2) in IHP SG13G2. It holds four copies
+of one hardened partition ``wdet_tap`` (1,172.64 x 1,598.94 um) in a row
+across its north side, ``u_tap0`` at the west and mirrored, and a strip
 along its south edge with the pixel capture, the tap distributor, the event
-merger, the event FIFO and the AHB-Lite loader. Pixels and events enter and
-leave on the south edge, and AHB-Lite and scan on the west edge.
+merger, the event FIFO, the configuration stations and the AHB-Lite loader.
+Pixels and events enter and leave on the south edge, and AHB-Lite and scan
+on the west edge.
 
 The block is handed over from the kit-update ECO of each level, on the
 derived kit that bans the drive-1 scan flip-flops and the two shortest delay
-cells and raises Metal1 to Metal5 wire capacitance by 12%. The partition is
-signed off on the derived kit (release run e5, SIGNOFF PASS). The top is not
-signed off: on the derived kit it misses the die-area goal of its frozen
-outline, which the ECO keeps, and clock slew at the typical corner on 21
-pins (section *Open items*).
+cells and raises Metal1 to Metal5 wire capacitance by 12%. Both levels are
+signed off on the frozen kit and on the derived kit (section *Open items*
+for what remains).
 
 Hand-off views
 --------------
@@ -97,7 +96,7 @@ Pins and the pin file
 
 Every port of ``wdet_top`` lies on the south or the west edge. The south
 pins are fixed by the floorplan, and the west pins are placed by the pin
-placer within the height of the south strip.
+placer within the height of the south strip (y = 11.66 to 192.46 um).
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +393,18 @@ through a partition has that much less setup margin (see *Open items*).
 Open items
 ----------
 
-- The top is not signed off, frozen or after the kit-update ECO: its die is
-  8.639 mm2 against the goal of at most 8.56 mm2 (0.9% over), because the
-  south strip needs 189 um for the nets routed across its middle, and its
-  utilization is 48.6% at the floorplan against the specification's 55%,
-  with the partitions left out. Every other check of both configurations
-  passes (release 1.1).
-- The top's ECO changed 1,139 of its 18,946 standard cells beyond the
-  one-for-one swaps (6.01%, own census) against the 5% limit. The
-  partition's changed 645 of 38,116 (1.69%).
-- ``evt_ready`` reaches the enables of both FIFO memories and the FIFO's
-  output registers combinationally across the strip, and the chip must
-  drive it within the specified 3.0 ns budget.
+- Release 1.2 moves every pin against release 1.1: the die is 24.00 um
+  narrower and 12.44 um taller, the pixel pins spread over the new width,
+  and the west pins are ordered by the placement of the changed netlist.
+  The pin file holds the positions.
 - Port budgets count from the mean clock arrival of the top's own
   registers, as the sign-off defines it. The partitions' registers arrive
-  0.4 to 0.5 ns earlier at the slow corner, so a chip that counts its
-  budgets from the mean of all registers has that much less setup margin on
-  ``scan_out[0]`` to ``[15]`` and the partitions' other port paths.
-- The testbench cannot reach bit 18 of ``FIFO_DROPS``, which leaves one
-  mutant alive.
-- Release 1.1 moves 102 of the west-edge pins (AHB-Lite, ``hclk``,
-  ``hresetn`` and scan) to other positions within the same span of that edge
-  (96.6 to 183.1 um) against release 1.0, since the pin placer orders them
-  by the placement of the changed netlist; the south pins are unchanged.
+  earlier at the slow corner, so a chip that counts its budgets from the
+  mean of all registers has less setup margin on ``scan_out[0]`` to
+  ``[15]`` and the partitions' other port paths.
+- The testbench cannot reach bit 18 of ``FIFO_DROPS``, which leaves a
+  mutant alive when the draw picks it.
+- Each configuration access takes two cycles more than with 64-bit
+  partition ports at the loader (the second write beat and the answer
+  register), and a read of a class entry one more for its high half. A
+  read of the top's settings takes one cycle more.

@@ -436,6 +436,34 @@ A line gap of 14 cycles is shorter than the class loop, so pixels of one line
 are still in the loop when the next line starts. This is why ``k`` travels
 with each pixel and why settings change at a line start stage by stage.
 
+Configuration bus and event output
+----------------------------------
+
+The loader reaches the partitions over a 32-bit bus along the strip. It
+sends the low half of a 64-bit write while the command is issued and the
+high half with the request in the next cycle, both decoded from its state
+and command registers. A station beside each partition's configuration pins
+(``wdet_cfg_station``) assembles the 64 bits and holds them, with the address
+and write flag, on the partition's ports until the next access, as the
+partition's port table asks. The answers return on two chains, from tap 0
+through tap 1 and from tap 3 through tap 2, which meet at the loader. Each
+chain carries one acknowledge bit for each tap and a 32-bit read bus: the
+read tap's low half in the cycle of its acknowledge, its high half in the
+next from the station's holding register. The chains pass the answers on
+within the cycle, so an access takes one cycle more than with 64-bit ports
+at the loader, and a read one more again.
+
+The event FIFO ends in an output stage of two entries a half
+(``wdet_event_output``), each half beside its own ``evt_data`` pins, with a
+registered select that names the entry on the port. ``evt_ready`` reaches
+only the select and valid registers, the stage's entry count and a
+registered take. Memory reads and entry loads follow the registered state,
+and the stage drains one event a cycle while ``evt_ready`` stays high. The
+FIFO's level counts the memory's words, the word at the memory output and
+the stage's entries, so the port holds at most 256 events. The level counts
+a take one cycle late, and the full flag allows for the take not yet
+counted.
+
 Clocking
 --------
 
@@ -510,38 +538,53 @@ height on the west; with the plan's 270 um the die would be about 1.8:1 at
 the measured cell area. The partition's pins lie on the west third of its
 south edge, and its signals use Metal1 to Metal5.
 
-The die is 4,771.20 x 1,810.62 um (2.64:1) and the top's core 4,751.04 x
-1,787.94 um. The four partitions stand in a row across the north with
-channels of 20.16 um, ``u_tap0`` at the west. ``u_tap0`` is mirrored about
-its vertical axis, so that its pins lie on the east third of its south edge,
-facing those of ``u_tap1`` across their channel. A strip of 189.00 um along
-the south holds the input capture, distributor, merger, event FIFO, loaders,
-settings and AHB-Lite registers. The two FIFO memories lie at the strip's
-south side with their pins facing north, at its two ends, below the pin-free
-parts of ``u_tap0`` (west) and ``u_tap3`` (east), with a keep-out of 10 um on
-their inner sides. The pixel pins run along the south edge in bus-bit order,
-test and reference alternating; those above a FIFO memory are on TopMetal1.
-Each half of the event data has its pins beside the FIFO memory that holds
-it (bits 0 to 31 at the west, 32 to 63 at the east), and the valids, line
-starts, event handshake, pixel clock and reset are at the middle of the south
-edge. The AHB-Lite and scan pins are on the west edge beside the strip, on
-Metal5, which alone runs over the west memory there.
+The die is 4,747.20 x 1,803.06 um (8.559 mm2, 2.63:1) and the top's core
+4,727.04 x 1,780.38 um. The four partitions stand in a row across the north
+with channels of 10.08 um, 6.24 um in from the core's west edge, ``u_tap0``
+at the west. The partitions' contents stand 4.8 um inside their outlines, so
+the channels keep them apart, and each channel holds one TopMetal1 strap
+(VDD and VSS in turn), which joins the strip's grid to the TopMetal2 straps
+over the partitions. ``u_tap0`` is mirrored about its vertical axis, so that
+its pins lie on the east third of its south edge, facing those of ``u_tap1``
+across their channel. A strip of 181.44 um (48 rows) along the south holds
+the input capture, distributor, merger, event FIFO, loaders, configuration
+stations, settings and AHB-Lite registers. The two FIFO memories lie at the
+strip's south side with their pins facing north, at its two ends, below the
+pin-free parts of ``u_tap0`` (west) and ``u_tap3`` (east), with a keep-out
+of 10 um on their inner sides and eight rows of cells above them (the
+strip's top row is closed by the partitions' keep-out). The west memory
+stands 17.28 um in from the core's west edge, so that it ends west of
+``u_tap0``'s first pins, and the column beside it holds no cells. The pixel pins run along the south edge in bus-bit order, test and
+reference alternating; those above a FIFO memory are on TopMetal1, and a
+diode stands beside the load of each of them. Each half of the event data
+has its pins beside the FIFO memory that holds it (bits 0 to 31 at the west,
+32 to 63 at the east), and the valids, line starts, event handshake, pixel
+clock and reset are at the middle of the south edge. The AHB-Lite and scan
+pins are on the west edge beside the strip, on Metal5, which alone runs
+over the west memory there.
 
-The strip's height is set by routing, not by its cells. Only Metal3 and
-Metal5 run horizontally in it, and over a FIFO memory only Metal5. A count of
-the nets that cross the strip (run record *Nets across the south strip*) showed that with the
-memories under ``u_tap1`` and ``u_tap2`` the nets that the pins alone force
-across the memories outnumber the tracks there at any strip near the area
-goal, so the memories moved to the ends, where the fewest nets cross. With
-tie cells beside their loads, the event data pins split by memory and
-Metal3's global-routing adjustment at 0.3, the middle of the strip still
-needed about 660 tracks against the 578 that 170 um gives, and the strip was
-set to 189 um, where the router leaves 3,909 gcell edges over their adjusted
-capacity (7,392 tracks, against 23,145 for the earlier 272 um strip) and
-the detailed route has no violation. The
-top's utilization at the floorplan is then 48.7% (partitions left out of
-cells and core alike) against the 55% target, and the die is 8.64 mm2
-against the goal of 8.56 mm2.
+The strip's height is set by routing and the die-area goal, not by its
+cells. Only Metal3 and Metal5 run horizontally in it, and over a FIFO memory
+only Metal5. A count of the nets that cross the strip (run record *Nets
+across the south strip*) moved the memories to the ends, where the fewest
+nets cross, and led to the 32-bit configuration bus of release 1.2, which
+took the census median from 557 to 500 nets. The strip is the tallest that
+the die-area goal allows; the top's utilization at the floorplan is then
+56.7% (partitions left out of cells and core alike), within three points of
+the 55% target, which alone would ask 50 rows. The west end carries the 130
+west pins' nets, the west memory's own and the rows above it. Where the pins
+met packed rows at the die's edge, the global route stopped there in every
+trial that held the kit update's padding; the cell-free column lets them
+reach every track over and above the memory, and the global route then
+keeps free tracks at every gcell edge.
+
+The kit update bans five cells, and each one's twin is a site wider. The
+top's placement keeps one free site on the right of every instance of
+those cells, so that the update's ECO swaps them in place. The top's clock
+tree is built on wires with 12% more capacitance on Metal1 to Metal5, the
+update's figure, and the platform's values are restored for the rest of
+the flow. The partition keeps the layout of release 1.1 (its ECO changed
+1.69% of its cells).
 
 Power grid
 ----------

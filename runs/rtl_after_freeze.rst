@@ -266,3 +266,41 @@ exactly 256 events.
 
 The surviving mutant at the top is bit 18 of ``FIFO_DROPS``, as before.
 
+Commit 9d2a37f: the loader's answer registers
+---------------------------------------------
+
+Reason: in the kit-update ECO of the top's outline C the loader's settings
+read, from its address register through the settings' read multiplexer to
+the response register, fell to +0.025 ns at the slow corner (flow's figure),
+0.46 ns below its frozen slack, and the answer chains' paths from taps 3 and 1
+to the response followed. Both cross much of the strip in one
+cycle.
+
+The answer chains now end in registers at the loader (the acknowledge bits
+and the 32-bit read bus), and a top read takes the settings' answer into a
+register in the cycle after it is issued, so that the response loads from
+registers. Each partition access takes one cycle more, and a read of the
+top's settings one cycle more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ECO'd top, worst setup at the slow corner (flow's figure)
+     - +0.025 ns (settings read)
+     - +0.073 ns (``evt_ready`` to the output stage's select)
+   * - ECO'd top, sign-off's worst setup on the derived kit
+     - (not run)
+     - +0.053 ns (run rec12_top_eco)
+   * - bench runs at the top (16), ``mutants``, ``coverage``
+     - pass (dev_func4)
+     - pass (dev_func6)
+   * - ``config_traffic`` seeds 2 to 25
+     - pass
+     - pass
+   * - top unit bench ``tb_loader``, seeds 1 to 3
+     - pass
+     - pass (7,864 to 7,881 checks)
+

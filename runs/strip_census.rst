@@ -776,6 +776,13 @@ variants ran in builds of their own with the committed partition.
      - +0.908, +0.795 ns
      - routed in 38 s with 0 router and 0 antenna violations, setup +0.743
        ns; after the routed repair +0.473 ns and hold +0.139 ns
+   * - C, as built: the west memory 17.28 um in, so that it ends west of
+       ``u_tap0``'s first pins, and the loader's answer registers
+     - padding and clock margin
+     - 7,903 gcell edges over by 10,739 tracks, all with free tracks
+     - +0.983, +0.703 ns
+     - routed with 0 router and 0 antenna violations; after the routed
+       repair +0.317 ns and hold +0.141 ns
 
 Outline C is kept. The west pins' nets enter the strip in a column that no
 cell occupies, and from there reach every Metal5 track over the west memory

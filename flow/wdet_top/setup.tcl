@@ -30,7 +30,7 @@ set fifo_memories {
   fifo_low  {pattern {*u_fifo*low_memory*}  under u_tap0 side west}
   fifo_high {pattern {*u_fifo*high_memory*} under u_tap3 side east}
 }
-# the ends stand flush with the core, and the strip above them is kept to the memory pins' access
+# the strip above the memories is kept to the memory pins' access
 set fifo_halo 10
 
 # pins
