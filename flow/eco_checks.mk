@@ -18,6 +18,22 @@ check-banned-eco: $(ECO_LAYOUTS) $(KIT_UPDATE_MANIFEST) scripts/eco_census.py
 	@mkdir -p $(ECO_CHECKS)
 	@$(call eco_census,banned) --none --report $(ECO_CHECKS)/banned_eco.rpt $(ECO_LAYOUTS)
 
+# the frozen top leaves a free site where each twin grows; the partition keeps release 1.1's layout without it
+check-room-frozen: $(TOP)/final/wdet_top.def $(KIT_UPDATE_MANIFEST) scripts/eco_census.py
+	@echo "room for the twins: frozen wdet_top"
+	@mkdir -p $(ECO_CHECKS)
+	@$(call eco_census,room) --cell-lef $(CELL_LEF) --report $(ECO_CHECKS)/room_frozen.rpt $(TOP)/final/wdet_top.def
+
+# one cell in fifty moved a site east must crowd some twin
+test-room-check: $(TOP)/final/wdet_top.def $(KIT_UPDATE_MANIFEST) scripts/eco_census.py tests/eco/plant_def.py
+	@echo "room for the twins on a frozen top with cells moved"
+	@rm -rf $(ECO_CHECKS_FAULT)/room && mkdir -p $(ECO_CHECKS_FAULT)/room
+	@python3 tests/eco/plant_def.py $(TOP)/final/wdet_top.def $(ECO_CHECKS_FAULT)/room/frozen.def --move-share 0.02
+	@if $(call eco_census,room) --cell-lef $(CELL_LEF) $(ECO_CHECKS_FAULT)/room/frozen.def > $(ECO_CHECKS_FAULT)/room/check.log; then \
+	  echo "room: a crowded layout passed"; exit 1; fi
+	@head -n 1 $(ECO_CHECKS_FAULT)/room/check.log
+	@echo "room check failed on the crowded layout, as it must"
+
 # the fault is a single instance, so the check must name exactly it
 test-banned-check: $(TAP)/final/wdet_tap.def $(TOP)/final/wdet_top.def $(KIT_TAP)/final/wdet_tap.def $(KIT_TAP)/final/wdet_tap.v \
   $(KIT_UPDATE_MANIFEST) $(BANNED_FROZEN) scripts/eco_census.py tests/eco/plant_def.py
@@ -138,8 +154,8 @@ view-timing-eco: $(FLAT_ECO_INPUTS) $(KIT_TAP_VIEWS)/wdet_tap.lef
 	grep -q 'paths across partition pins' $(VIEW_TIMING_ECO)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
 	exit $$status
 
-eco-checks: check-banned-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco view-timing-eco
-test-eco-checks: test-banned-check test-eco-changes-check test-equiv-eco-fault
+eco-checks: check-banned-frozen check-room-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco view-timing-eco
+test-eco-checks: test-banned-check test-room-check test-eco-changes-check test-equiv-eco-fault
 
-.PHONY: check-banned-frozen check-banned-eco test-banned-check check-eco-changes test-eco-changes-check
+.PHONY: check-banned-frozen check-room-frozen test-room-check check-banned-eco test-banned-check check-eco-changes test-eco-changes-check
 .PHONY: flat-timing-eco view-timing-eco eco-checks test-eco-checks

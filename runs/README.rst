@@ -878,3 +878,135 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - dev_func4
+     - 499d3ba
+     - top
+     - sign-off lock, design, bench, mutants, coverage on the configuration stations and the event output stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all passed; the top's surviving mutant is bit 18 of FIFO_DROPS
+     - rtl_after_freeze
+   * - n1 census
+     - 499d3ba
+     - top
+     - strip census of the new netlist in floorplan C (189.00 um), against the same census of release 1.1 (c5's build)
+     - -
+     - -
+     - -
+     - global route with overflow allowed
+     - -
+     - median 557 to 500 nets, configuration class 140 to 108
+     - strip_census
+   * - n3
+     - 499d3ba
+     - top
+     - outline A (45 rows, 170.10 um), no padding: flow to detailed routing
+     - +0.957 placed, +0.286 global route, +0.137 routed
+     - 0
+     - -0.008 fast (routed, before the routed repair)
+     - 8,549 gcell edges over by 13,140 tracks, 70 with more wires than free tracks
+     - 0 router violations (647 s)
+     - die 8.549 mm2, 57.4%
+     - strip_census
+   * - n4
+     - 2d4b69b
+     - top
+     - outline A with the padding and the clock margin
+     - +0.947 placed
+     - -
+     - -
+     - global route stopped: 278 nets against 201 tracks at the west end
+     - -
+     - -
+     - strip_census
+   * - n5
+     - 2d4b69b
+     - top
+     - outline A, bus pins on the south edge: flow to GDS
+     - +0.911 placed, +0.173 routed repair
+     - 0
+     - +0.107 fast
+     - 8,332 gcell edges over by 15,673 tracks, all with free tracks
+     - 0 (64 s)
+     - rejected: AHB-Lite belongs on the west edge (review)
+     - strip_census
+   * - n7, n8
+     - 2d4b69b and after
+     - top
+     - outline A, west pins beside the memory, rows above the memory's west 300 um, then all of it, free of cells
+     - +0.702, +0.602 placed
+     - -
+     - -
+     - global route stopped: 396 against 290, 976 against 881
+     - -
+     - -
+     - strip_census
+   * - n9, variants a to e
+     - 833f46b before its commit
+     - top
+     - outline B (channels 10.08 um, 48 rows): padding; memory straps halved; pins beside the memory; both; no padding; no clock margin
+     - +0.86 to +0.95 placed
+     - -
+     - -
+     - stopped at the west end (336 to 380 nets against 265 to 275 tracks) but without the padding (5,578 edges over by 8,107 tracks)
+     - -
+     - the padding tips the west end
+     - strip_census
+   * - variants h, j
+     - 833f46b before its commit
+     - top
+     - outline C: the west memory set 20.16, then 17.76 um in beside a cell-free column
+     - +0.857, +0.908 placed; +0.688, +0.743 routed
+     - 0
+     - -
+     - all gcell edges with free tracks (9,144 and 10,395 tracks over)
+     - 1 and 0 router violations
+     - j: die 8.559 mm2, 56.7%
+     - strip_census
+   * - n13
+     - 9d2a37f, 03a2f37
+     - top
+     - outline C as built (inset 17.28 um, loader's answer registers): flow to GDS and the floorplan check
+     - +0.983 placed, +0.703 global route, +0.317 routed repair (flow)
+     - 0
+     - +0.141 fast (flow)
+     - 7,903 gcell edges over by 10,739 tracks, all with free tracks
+     - 0 router, 0 antenna
+     - 3,920 banned cells; a short reading of the final DEF finds no cell on the site right of any of them (keep-out edges not read); floorplan check passed
+     - strip_census
+   * - a5
+     - 03a2f37
+     - top
+     - make kit-eco: the top's ECO on outline C
+     - +0.073 (flow)
+     - 0
+     - +0.145 fast (flow)
+     - none
+     - 0
+     - 3,920 swaps; 104 of 19,605 changed (0.53%); clock pins at most 74.5 ps at the typical corner, no clock step needed
+     - kit_eco
+   * - rec12-top
+     - 9d2a37f
+     - top
+     - sign-off without drc, lvs, rtl, gatesim, mutants, with --record
+     - +0.419
+     - 0
+     - +0.138
+     - none
+     - not run
+     - levels failed (the partition's run predates the loader change), goals on the pending die-area row (removed); record rows written
+     - -
+   * - rec12-top-eco
+     - 9d2a37f
+     - top ECO
+     - as rec12-top, on the derived kit
+     - +0.053
+     - 0
+     - +0.143
+     - none
+     - not run
+     - power, ir and levels without the partition's ECO run; record rows written but power (release 1.1's row kept)
+     - -

@@ -211,3 +211,18 @@ of 18,946 standard cells beyond the swaps (6.01%: 286 added, 82 removed,
 259 resized, 512 moved), which misses the 5% limit and stays listed: the
 freed neighbours of twins in the full strip rows travel without a limit,
 and the repair of the nets that they lengthened follows.
+
+Release 1.2 keeps the partition's layout and ECO (the same DEF and GDS as
+k24). The top's frozen layout leaves a free site right of every cell that
+the update bans and builds its clock tree on 12% more wire capacitance
+(plan, *Floorplan*). On outline C the top's ECO (run a5) swapped 3,920
+cells in place, each into the room left beside it, and changed 104 of
+19,605 standard cells beyond the swaps (0.53%: 73 added, 4 removed, 27
+resized, none moved); 195 twins were shifted by legalization within their
+rows. No clock pin was over 140 ps at the typical corner (worst 74.5 ps),
+so the clock step changed nothing, and one repair round met setup and hold
+(+0.073 and +0.145 ns, the flow's figures). On the first build of outline C,
+before the loader's answer registers, the same ECO changed 215 of 18,922
+(1.14%) and left the settings read at +0.025 ns (run record *RTL changes
+after the freeze*).
+

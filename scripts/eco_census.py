@@ -335,6 +335,57 @@ def changes(arguments):
     return [summary, verdict], within
 
 
+# Room for each twin in a frozen layout: the sites that the twin gains, on the
+# side where it grows, hold no other standard cell. Fill counts as free, and
+# macros and their keep-outs are not read.
+def room(arguments):
+    manifest = read_manifest(arguments.manifest)
+    design = read_design(arguments.def_file)
+    if design.kind != "def":
+        raise CensusError(f"{arguments.def_file}: room needs a DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_file).read_text(), re.M)
+    if not units:
+        raise CensusError(f"{arguments.def_file}: no distance units")
+    units = int(units.group(1))
+    widths = cell_widths(arguments.cell_lef)
+    twin_masters = twins(manifest)
+
+    rows = collections.defaultdict(list)
+    for name, component in design.components.items():
+        if component.x is None or FILL_MASTERS.match(component.master) or component.master not in widths:
+            continue
+        rows[component.y].append((component.x, component.x + round(widths[component.master] * units), name))
+    for cells in rows.values():
+        cells.sort()
+
+    banned_names = [name for name, component in design.components.items() if component.master in twin_masters]
+    crowded = []
+    for name in sorted(banned_names):
+        component = design.components[name]
+        if component.x is None:
+            raise CensusError(f"{arguments.def_file}: {name} is not placed")
+        missing = [master for master in twin_masters[component.master] | {component.master} if master not in widths]
+        if missing:
+            raise CensusError(f"{arguments.cell_lef}: no size for {', '.join(sorted(missing))}")
+        width = round(widths[component.master] * units)
+        gain = max(round(widths[twin] * units) - width for twin in twin_masters[component.master])
+        if gain <= 0:
+            continue
+        if component.orient in ("S", "FN"):
+            span = (component.x - gain, component.x)
+        else:
+            span = (component.x + width, component.x + width + gain)
+        for x0, x1, other in rows[component.y]:
+            if other != name and x0 < span[1] and x1 > span[0]:
+                crowded.append((name, other))
+                break
+    lines = [f"room: {design.name} {len(banned_names)} banned cells, {len(crowded)} without room for their twins"]
+    lines += [f"room: {name} is crowded by {other}" for name, other in crowded[:20]]
+    if len(crowded) > 20:
+        lines.append(f"room: and {len(crowded) - 20} more")
+    return lines, not crowded
+
+
 def main():
     parser = argparse.ArgumentParser(description="Banned cells and changed instances of the kit-update ECO.")
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -352,11 +403,21 @@ def main():
     compare.add_argument("--limit", type=float, default=0.05)
     compare.add_argument("--report", required=True)
     compare.add_argument("--cell-lef", required=True, help="cell LEF with the sizes of the banned cells and their twins")
+    spare = modes.add_parser("room", help="check that a frozen layout leaves room beside each banned cell for its twin")
+    spare.add_argument("--manifest", required=True)
+    spare.add_argument("--cell-lef", required=True, help="cell LEF with the sizes of every standard cell")
+    spare.add_argument("--report")
+    spare.add_argument("def_file")
     arguments = parser.parse_args()
 
     try:
         if arguments.mode == "banned":
             lines, passed = banned(arguments)
+            if arguments.report:
+                Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
+                Path(arguments.report).write_text("\n".join(lines) + "\n")
+        elif arguments.mode == "room":
+            lines, passed = room(arguments)
             if arguments.report:
                 Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
                 Path(arguments.report).write_text("\n".join(lines) + "\n")
