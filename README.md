@@ -18,75 +18,75 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
 the review findings with their covers in `doc/design_review.rst`. The RTL is
-frozen at commit 1613a57; four later changes are recorded in
+frozen at commit 1613a57; the later changes are recorded in
 `runs/rtl_after_freeze.rst`: two assertions only, the line store's read of
-word 0 after an early line start (commit 3e028a2), and the lines after a
-line that ends early in the line store and the distributor (commit 9013ba3).
+word 0 after an early line start (commit 3e028a2), the lines after a line
+that ends early (commit 9013ba3), and in release 1.2 the top's 32-bit
+configuration bus with a station beside each partition, the event output
+stage (commit 499d3ba) and the loader's answer registers (commit 9d2a37f).
 
 ## Status
 
-Release 1.1 is marked at commit e34c9de, from which the figures below come
-(see *Releases*). The partition is signed off on the frozen kit and after
-the kit-update ECO on the derived kit (SIGNOFF PASS in both in run c5 and
-with the release bars). The top is not signed off: its frozen and ECO
-release runs fail only on the die-area goal (8.639 mm2 against at most
-8.56 mm2), listed in `signoff/pending` with the top's utilization (48.6%
-against 55%). The top's ECO changed 6.0% of its standard cells beyond the
-swaps against the 5% limit (listed).
+Release 1.2 is marked at commit 03a2f37, from which every figure below
+comes (run c6, a clean clone, and the release run rel12 on its build); the
+commits after it add documents, records and one own check (see
+*Releases*). Both levels are signed off on the frozen kit and after the
+kit-update ECO on the derived kit: SIGNOFF PASS for all four configurations
+in c6 and with the release bars in rel12. `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c5 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c5 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c5 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | c5: SIGNOFF FAIL, 28 checks passed, the die-area goal open (listed) and `record` failed on a power row that a partial run had written; release run: 29 checks passed, the goal failed | c5 | **missed** |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | c5: SIGNOFF FAIL, 29 checks passed, the die-area goal open (listed) and `record` as for the frozen top; release run: 30 checks passed, the goal failed | c5 | **missed** |
-| partition setup / hold, frozen | no negative slack | +0.501 / +0.115 ns | c5 | met |
-| partition setup / hold, ECO on the derived kit | no negative slack | +0.343 / +0.139 ns | c5 | met |
-| top setup / hold, frozen | no negative slack | +0.109 / +0.081 ns | c5 | met |
-| top setup / hold, ECO on the derived kit | no negative slack | +0.161 / +0.081 ns | c5 | met |
-| clock slew after the ECO, typical corner | at most 150 ps | 129.9 ps (top), every corner and mode within its limit | c5 | met |
-| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,005 a partition, 3,330 in the top, 23,350 in the chip) | own check, c5 | met |
-| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c5 | met |
-| instances changed beyond the one-for-one swaps | at most 5% a level | partition 645 of 38,116 (1.69%); top 1,139 of 18,946 (6.01%); the sign-off counts 636 and 345 added or removed against goals of 1,860 and 876 | own census, k24 and k26; c5 | partition met; top **missed**, listed |
-| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.008, hold +0.081 ns | own check, c5 | met |
-| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.142, hold +0.080 ns | own check, c5 | met |
-| partition's views against flat timing after the ECO | within about 10 ps | within 1 ps at every corner and mode, port paths included | own check, c5 | met |
-| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 38,116 placed logic cells | c5 synthesis, `runs/layouts` | over the plan; the sign-off counts 32,133 cells in the ECO netlist, buffers and ties aside, against 38,000 planned and at most 57,000 |
-| top cells (plan) | about 14,000 | 10,926 synthesized, 18,102 placed logic cells | c5 | under the plan |
-| placed instances of the chip | about 90,000 | 170,566 logic cells (four partitions and the top), 455,398 with fill cells, memories and antenna diodes; 131,839 of them from synthesis | `make records`, c5 | over the plan, see below |
-| partition utilization | 52% | 52.5% at the floorplan | own check, c5 | met |
-| partition die area | at most 1.88 mm2 | 1.875 mm2, the frozen RTL's outline | c5 | met |
-| top utilization (partitions left out) | 55% | 48.6% at the floorplan, 51.2% placed, 56.6% final | own check, c5 | **missed**, listed in `signoff/pending` |
-| top die area | at most 8.56 mm2 | 8.639 mm2 (4,771.20 x 1,810.62 um) | c5 | **missed** by 0.9%, listed in `signoff/pending` |
-| channels between partitions | at most 40 um | 20.16 um | r17 | met |
-| outline | about 2.5:1 | 2.64:1 | r17 | near; the partition row sets the width |
-| static IR drop, each rail | 1.0% a level | frozen: partition VDD 0.032%, VSS 0.033%; top VDD 0.041%, VSS 0.041%. ECO: partition VDD 0.032%, VSS 0.032%; top VDD 0.076%, VSS 0.045% | c5 | met |
-| power (typical corner, workload) | none given | partition 28.69 mW; top's own cells 17.61 mW, 132.35 mW with its four partitions; after the ECO 29.28, 18.68 and 135.80 mW | c5 | - |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c5 | met |
-| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong | own check, c5 | met |
-| no unknown control output after reset | none | 0 in 1,775 pixel and 985 bus cycles | own four-state run, c5 | met |
-| mutants caught | 85% all, 70% control | top 27 of 30 and 17 of 20, partition 27 of 30 and 18 of 20; survivors and why each is invisible at the pins in `tb/README.rst` | sign-off `mutants`, c5 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c6 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c6, rel12 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c6, rel12 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c6, rel12 | met |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c6, rel12 | met |
+| partition setup / hold, frozen | no negative slack | +0.501 / +0.115 ns | c6 | met |
+| partition setup / hold, ECO on the derived kit | no negative slack | +0.343 / +0.139 ns | c6 | met |
+| top setup / hold, frozen | no negative slack | +0.419 / +0.138 ns | c6 | met |
+| top setup / hold, ECO on the derived kit | no negative slack | +0.053 / +0.143 ns | c6 | met |
+| clock slew, typical corner | at most 150 ps | top 66.8 ps frozen, 70.0 ps after the ECO; every corner and mode within its limit | c6 | met |
+| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,005 a partition, 3,920 in the top, 23,940 in the chip) | own check, c6 | met |
+| room for the twins in the frozen top | a free site beside each banned cell | 3,920 banned cells, none crowded | own check `check-room-frozen` on the c6 layout (same DEF as the main build's) | met |
+| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c6 | met |
+| instances changed beyond the one-for-one swaps | at most 5% a level | partition 645 of 38,116 (1.69%); top 104 of 19,605 (0.53%) | own census, c6 | met |
+| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.347, hold +0.119 ns (worst over corners) | own check, c6 | met |
+| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.071, hold +0.140 ns | own check, c6 | met |
+| partition's views against flat timing after the ECO | within about 10 ps | within 3 ps in every path class at every corner and mode | own check, c6 | met |
+| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 38,116 placed logic cells | c6 | over the plan; the sign-off counts 32,133 cells in the ECO netlist, buffers and ties aside, against 38,000 planned and at most 57,000 |
+| top cells (plan) | about 14,000 | 12,058 synthesized, 18,717 placed logic cells | c6 | under the plan |
+| placed instances of the chip | about 90,000 | 171,181 logic cells (four partitions and the top), 133,082 of them from synthesis | `make records`, c6 | over the plan, see below |
+| partition utilization | 52% | 52.5% at the floorplan | own check, c6 | met |
+| partition die area | at most 1.88 mm2 | 1.875 mm2 | c6 | met |
+| top utilization (partitions left out) | 55% | 57.3% at the floorplan (the check allows 52% to 58%), 60.3% placed, 65.0% final | own check, c6 | met |
+| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c6 | met |
+| channels between partitions | at most 40 um | 10.08 um | c6 | met |
+| outline | about 2.5:1 | 2.63:1 | c6 | near; the partition row sets the width |
+| static IR drop, each rail | 1.0% a level | frozen: partition VDD 0.032%, VSS 0.033%; top VDD 0.043%, VSS 0.050%. ECO: partition VDD 0.032%, VSS 0.032%; top VDD 0.042%, VSS 0.051% | c6 | met |
+| power (typical corner, workload) | none given | partition 28.55 mW; top's own cells 18.52 mW, 132.72 mW with its four partitions; after the ECO 29.14, 19.01 and 135.56 mW | c6 | - |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c6 | met |
+| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong | own check, c6 | met |
+| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c6 | met |
+| mutants caught | 85% all, 70% control | top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c6 | met |
 
-Figures come from the frozen layouts of run r17 (commit d526399) and the ECO
-layouts k24 (partition) and k26 (top), which the clean-clone run c5 of
-e34c9de rebuilt byte-identically (DEF and GDS of every level, frozen and after the ECO, and the partition's views). The sign-off's figures are those of
-c5, and the own checks' those of c5 unless a row names another run. Runs
-and their records are in `runs/` (the ECO in `runs/kit_eco.rst`), short
-excerpts of the sign-off reports in `runs/excerpts/`, the placed instances,
-power, drop, worst paths and memory clocks of each layout in `runs/layouts/`, and the
-rows that the sign-off's `record` check compares in `runs/signoff.csv`.
+The figures come from the layouts that c6 built from 03a2f37; the main
+build of the same commit gave the same top DEF. The own checks' figures are
+those of c6 unless a row names another run. Runs and their records are in
+`runs/` (the outline trials in `runs/strip_census.rst`, the RTL changes in
+`runs/rtl_after_freeze.rst`, the ECO in `runs/kit_eco.rst`), short excerpts
+of the sign-off reports in `runs/excerpts/`, the placed instances, power,
+drop, worst paths and memory clocks of each layout in `runs/layouts/`, and
+the rows that the sign-off's `record` check compares in `runs/signoff.csv`.
 
 The specification's about 90,000 placed instances is its estimate of logic
 cells: about 19,000 a partition and 14,000 in the top. The chip places
-170,566 logic cells (38,116 in each partition and 18,102 in the top, release
-1.1 frozen), 131,839 of them from synthesis. The partition's synthesized
-logic is 60% over its estimate, since the class loop alone takes about
-27,500 cells (`runs/sizing.rst`), and the layout flow adds about 7,700 cells a partition
-and 8,100 in the top: clock tree buffers, hold buffers, timing and
-electrical repair, port buffers and ties. With the fill cells, the 18
-memories and the antenna diodes the chip holds 455,398 instances. The
-counts by kind, frozen and after the ECO, are in
+171,181 logic cells (38,116 in each partition and 18,717 in the top,
+release 1.2 frozen), 133,082 of them from synthesis. The partition's
+synthesized logic is 60% over its estimate, since the class loop alone
+takes about 27,500 cells (`runs/sizing.rst`), and the layout flow adds
+clock tree buffers, hold buffers, timing and electrical repair, port
+buffers and ties. The counts by kind, frozen and after the ECO, with the
+fill cells, memories and antenna diodes, are in
 `runs/layouts/placed_instances.rst`.
 
 ## Kit update and ECO
@@ -114,12 +114,46 @@ was needed, so `eco/` holds no patch. The ECO's sign-off configurations are
 
 ## Releases
 
+### Release 1.2
+
+Release 1.2 is this design at commit 03a2f37, from which every figure in
+*Status* comes. It changes the top alone: a 32-bit configuration bus along
+the strip with a station beside each partition's configuration pins and
+two answer chains, an event output stage that only `evt_ready`'s few
+registers see, and the loader's answer registers (RTL); outline C, with
+10.08 um channels, a strip of 48 rows within the die-area goal and the west
+memory set in beside a cell-free column for the west pins' nets; a free site
+beside every cell that the kit update bans; and a clock tree built on the
+update's wire capacitance. The partition keeps release 1.1's layout (the
+same DEF and GDS).
+
+| Configuration | Release run | Verdict | What failed |
+|---|---|---|---|
+| `wdet_tap` | rel12 | SIGNOFF PASS, 29 checks | nothing |
+| `wdet_top` | rel12 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_tap_eco` | rel12 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_top_eco` | rel12 | SIGNOFF PASS, 31 checks | nothing |
+
+`make signoff` from a clean clone of 03a2f37 with an empty HOME (run c6,
+114 minutes) ended with exit status 0: SIGNOFF PASS for the four
+configurations, and every own check passed (scan shift frozen and after the
+ECO, the four-state run, flat timing frozen and after the ECO, views against
+flat timing, clock skew, utilization, TopMetal2 spacing, the kit trial, the
+ECO's equivalence, banned instances and change count, and the hand-off).
+`make release` on c6's build (rel12, 27 minutes) passed the release bars on
+all four. The room check for the twins came after 03a2f37 and was run on
+the same layout. CI passed from a clean clone of b1f4e44 (ci11, 20.0
+minutes, while c6 ran beside it).
+
 ### Release 1.1
 
-Release 1.1 is this design at commit e34c9de, from which every figure in
-*Status* comes. It rebuilds both levels from the changed RTL (lines that end
-early), adds the clock step to the kit-update ECO, and judges flat timing's
-port paths from the same registers as the top's sign-off.
+Release 1.1 is commit e34c9de, rebuilt with `git checkout e34c9de`
+followed by `make signoff`; its figures are those of run c5 in the records
+of that commit. It rebuilt both levels from the changed RTL (lines that end
+early), added the clock step to the kit-update ECO, and judged flat timing's
+port paths from the same registers as the top's sign-off. Its top missed
+the die-area goal (8.639 mm2) and the ECO change limit (6.01%), which
+release 1.2 meets.
 
 | Configuration | Release run | Verdict | What failed |
 |---|---|---|---|
@@ -156,24 +190,22 @@ partition ECO in run c4, and its records are kept in `runs/`.
 
 ### Open items
 
-- The top's die area (8.639 mm2 against at most 8.56 mm2) and utilization
-  (48.6% at the floorplan against 55%), both listed, which the ECO keeps with
-  the frozen outline. What limits the strip is the roughly 600 nets routed
-  across its middle on Metal3 and Metal5 (`runs/strip_census.rst`).
-- The top's ECO changed 1,139 of 18,946 standard cells beyond the swaps
-  (6.01% against 5%, listed as `eco_changes`): the strip's rows are full
-  where 3,330 twins each need one more site, the freed neighbours travel
-  without a limit, and the repair of the nets they lengthened follows.
-- `evt_ready` reaches both FIFO memories' enables and the FIFO's output
-  registers combinationally across the strip.
+- The partition's layout is release 1.1's and leaves no room beside its
+  5,005 banned cells (1,810 of them are crowded by the room check's
+  reading); its ECO changes 1.69% of its cells, within the limit.
+- The strip's middle (x = 1,600 to 1,900 um) carries more nets than the
+  adjusted tracks at 4 of the 47 cuts; the detailed route closes it within
+  the adjustments' reserve (`doc/design_review.rst`, G5).
+- Each configuration access takes two cycles more than in release 1.1 and a
+  read of a class entry one more; a read of the top's settings one more.
 - Port budgets count from the mean clock arrival of the top's own registers,
-  as the top's sign-off defines it. The partitions' registers arrive 0.4 to
-  0.5 ns earlier at the slow corner, so against the whole chip's mean the
-  port paths through a partition have that much less setup margin; no check
-  judges the chip's mean (`runs/partition_views.rst`, *Not covered*).
-- The bench cannot reach bit 18 of `FIFO_DROPS`, and the partition's
-  `first_read[0]` stuck at 1 shows at no pin (both surviving mutants,
-  `tb/README.rst`).
+  as the top's sign-off defines it. Against the whole chip's mean the port
+  paths through a partition have less setup margin; no check judges the
+  chip's mean (`runs/partition_views.rst`, *Not covered*).
+- The bench misses some mutants that change what the pins show (the
+  update-cancelling compare of the class loop in the release 1.2 draw, bit
+  18 of `FIFO_DROPS` in earlier draws); the bench is locked for this
+  release, so they are listed in `tb/README.rst`.
 - The sign-off's `lock` check has no lock folder beside a clean clone and is
   not applicable there; it passes in the working checkout (`make
   function-tap function-top`).
@@ -209,7 +241,7 @@ checks at both levels.
 | `make strip-census` | the nets across the top's south strip, by class, on a global route that keeps its overflow |
 | `make kit-update kit-trial` | derive the updated kit and time the routed partition on it |
 | `make kit-eco` (`kit-eco-tap`, `kit-eco-top`) | the kit-update ECO of each routed level on the derived kit, to GDS and the partition's views |
-| `make eco-checks` | banned instances (frozen and ECO), instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit and the same through the partition's ECO views |
+| `make eco-checks` | banned instances (frozen and ECO), room for the twins in the frozen top, instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit and the same through the partition's ECO views |
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
