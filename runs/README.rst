@@ -1010,3 +1010,36 @@ says otherwise. Runs that decided something have a record beside this file.
      - not run
      - power, ir and levels without the partition's ECO run; record rows written but power (release 1.1's row kept)
      - -
+   * - c6
+     - 03a2f37
+     - both
+     - make signoff from a clean clone, empty HOME (114 min): both levels to GDS, the ECOs, sign-off of the four configurations and the own checks
+     - +0.501 / +0.419 frozen, +0.343 / +0.053 ECO (partition / top)
+     - 0
+     - +0.115 / +0.138 frozen, +0.139 / +0.143 ECO, fast
+     - none
+     - 0
+     - wdet_tap, wdet_top, wdet_tap_eco and wdet_top_eco SIGNOFF PASS (29, 30, 30 and 31 checks); every own check passed; top die 8.5595 mm2, 57.3% at the floorplan; top ECO 104 of 19,605 changed (0.53%)
+     - -
+   * - rel12
+     - 03a2f37, build of c6
+     - all four
+     - make release (27 min)
+     - as c6
+     - 0
+     - as c6
+     - none
+     - 0
+     - four SIGNOFF PASS with the release bars
+     - -
+   * - ci11
+     - b1f4e44
+     - both
+     - CI from a clean clone, empty HOME (20.0 min, beside c6)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
