@@ -1043,3 +1043,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - ci12
+     - c3a8c51
+     - both
+     - CI from a clean clone, empty HOME (10.9 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

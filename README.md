@@ -142,8 +142,8 @@ flat timing, clock skew, utilization, TopMetal2 spacing, the kit trial, the
 ECO's equivalence, banned instances and change count, and the hand-off).
 `make release` on c6's build (rel12, 27 minutes) passed the release bars on
 all four. The room check for the twins came after 03a2f37 and was run on
-the same layout. CI passed from a clean clone of b1f4e44 (ci11, 20.0
-minutes, while c6 ran beside it).
+the same layout. CI passed from clean clones of b1f4e44 (ci11, 20.0
+minutes, while c6 ran beside it) and c3a8c51 (ci12, 10.9 minutes).
 
 ### Release 1.1
 
