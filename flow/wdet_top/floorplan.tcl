@@ -56,22 +56,29 @@ foreach name $partitions {
   incr index
 }
 
+# The keep-out beside and above each memory ends on a whole site and row, so
+# that no site next to it is cut: a cut site beside the east memory left 11
+# banned cells without a whole free site for their twins.
 dict for {role plan} $fifo_memories {
   set name [instance_matching $memory_master [dict get $plan pattern]]
+  set top [expr {$core_y0 + ceil(($memory_height + $fifo_halo) / $row_height) * $row_height}]
+  set halo_top [expr {$top - $core_y0 - $memory_height}]
   if {[dict get $plan side] eq "west"} {
     set x [expr {$core_x0 + $west_memory_inset}]
-    set halo [list 0 0 $fifo_halo $fifo_halo]
+    set right [expr {$core_x0 + ceil(($x + $memory_width + $fifo_halo - $core_x0) / $site_width) * $site_width}]
+    set halo [list 0 0 [expr {$right - $x - $memory_width}] $halo_top]
   } else {
     set x [expr {$core_x1 - $memory_width}]
-    set halo [list $fifo_halo 0 0 $fifo_halo]
+    set left [expr {$core_x0 + floor(($x - $fifo_halo - $core_x0) / $site_width) * $site_width}]
+    set halo [list [expr {$x - $left}] 0 0 $halo_top]
   }
   place_fixed_macro $name $x $core_y0 MX $halo
 
   # cut_rows keeps rows that only the keep-out above the memory reaches, so a blockage closes them
   set box [[$block findInst $name] getBBox]
-  set reach [expr {round($fifo_halo * $units)}]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $reach, [[$block getCoreArea] xMin])}] [$box yMin] \
-    [expr {min([$box xMax] + $reach, [[$block getCoreArea] xMax])}] [expr {[$box yMax] + $reach}]
+  lassign [lmap side $halo {expr {round($side * $units)}}] left_reach - right_reach top_reach
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $left_reach, [[$block getCoreArea] xMin])}] [$box yMin] \
+    [expr {min([$box xMax] + $right_reach, [[$block getCoreArea] xMax])}] [expr {[$box yMax] + $top_reach}]
 }
 cut_rows
 fail_on_faults "macro placement" [macro_placement_faults]
