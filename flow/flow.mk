@@ -72,7 +72,14 @@ $(TAP)/floorplan.odb: $(TAP)/floorplan.stamp
 	@echo "floorplan: wdet_tap"
 	@$(TAP_ENV) $(call layout,flow/wdet_tap/floorplan.tcl,$(TAP)/floorplan.log,$(LAYOUT_THREADS))
 
-$(TAP)/place.stamp: $(TAP)/floorplan.odb FORCE
+$(TAP)/spares.stamp: $(TAP)/floorplan.odb FORCE
+	$(call write_stamp,$< $(TAP_SCRIPTS) flow/wdet_tap/spares.tcl)
+
+$(TAP)/spares.odb: $(TAP)/spares.stamp
+	@echo "spare cells: wdet_tap"
+	@$(TAP_ENV) $(call layout,flow/wdet_tap/spares.tcl,$(TAP)/spares.log,$(LAYOUT_THREADS))
+
+$(TAP)/place.stamp: $(TAP)/spares.odb FORCE
 	$(call write_stamp,$< $(TAP_SDC_FUNC) $(TAP_SDC_SHIFT) $(TAP_LIBERTY_slow) $(TAP_SCRIPTS) flow/wdet_tap/place.tcl)
 
 $(TAP)/place.odb $(TAP)/place.v &: $(TAP)/place.stamp
@@ -146,14 +153,23 @@ test-floorplan-check: $(TAP)/place.odb
 	@while read -r line; do grep -qF "$$line" $(TAP)/check_bad_floorplan.log || { echo "not reported: $$line"; exit 1; }; done < tests/flow/bad_tap_floorplan.expected
 	@echo "floorplan check failed on the broken placement, as it must"
 
+# the scan stitching and the constraint coverage pass spare cells alone: each must fail on a logic cell
+# that is tied or left open as a spare is
+test-spare-rules: $(TAP)/spares.odb $(TAP)/place.odb
+	@echo "scan stitching and constraint coverage on a logic cell like a spare: wdet_tap"
+	@$(foreach rule,stitching coverage,SPARE_RULE=$(rule) $(TAP_ENV) \
+	$(call layout,tests/flow/spare_rules.tcl,$(TAP)/spare_rule_$(rule).log,$(LAYOUT_THREADS)) && \
+	grep -h 'as it must' $(TAP)/spare_rule_$(rule).log &&) true
+
 # equivalence with the RTL
 equiv-tap test-equiv-fault: $(TAP)/place.v
 equiv-top: $(TOP)/synth/wdet_top.v
 
-ci-flow: check-floorplan-tap test-floorplan-check equiv-tap test-equiv-fault equiv-top
+ci-flow: check-floorplan-tap test-floorplan-check test-spare-rules equiv-tap test-equiv-fault equiv-top
 
 synth-tap: $(TAP)/synth/wdet_tap.v
 floorplan-tap: $(TAP)/floorplan.odb
+spares-tap: $(TAP)/spares.odb
 place-tap: $(TAP)/place.odb
 abstract-tap: $(TAP)/abstract/wdet_tap.lef
 cts-tap: $(TAP)/cts.odb
@@ -195,7 +211,14 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | check-pin-file
 	@echo "floorplan: wdet_top"
 	@$(TOP_ENV) FLOW_PIN_FILE=$(TOP_PIN_FILE) $(call layout,flow/wdet_top/floorplan.tcl,$(TOP)/floorplan.log,$(LAYOUT_THREADS))
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+$(TOP)/spares.stamp: $(TOP)/floorplan.odb FORCE
+	$(call write_stamp,$< $(TOP_SCRIPTS) flow/wdet_top/spares.tcl)
+
+$(TOP)/spares.odb: $(TOP)/spares.stamp
+	@echo "spare cells: wdet_top"
+	@$(TOP_ENV) $(call layout,flow/wdet_top/spares.tcl,$(TOP)/spares.log,$(LAYOUT_THREADS))
+
+$(TOP)/place.stamp: $(TOP)/spares.odb FORCE
 	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) flow/wdet_top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
@@ -244,6 +267,7 @@ $(TOP)/final.odb $(TOP)/final/wdet_top.def $(TOP)/final/wdet_top.v $(TOP)/final/
 
 synth-top: $(TOP)/synth/wdet_top.v
 floorplan-top: $(TOP)/floorplan.odb
+spares-top: $(TOP)/spares.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
@@ -273,8 +297,8 @@ pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
 
 FORCE:
 
-.PHONY: synth-tap floorplan-tap place-tap abstract-tap cts-tap route-tap eco-tap final-tap views-tap check-floorplan-tap test-floorplan-check ci-flow
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top layout check-floorplan-top flow pictures FORCE
+.PHONY: synth-tap floorplan-tap spares-tap place-tap abstract-tap cts-tap route-tap eco-tap final-tap views-tap check-floorplan-tap test-floorplan-check test-spare-rules ci-flow
+.PHONY: synth-top floorplan-top spares-top place-top cts-top route-top eco-top final-top layout check-floorplan-top flow pictures FORCE
 
 # what crosses the top's south strip: a global route that keeps its overflow, and a count of the
 # nets across vertical cuts of the strip by class

@@ -81,20 +81,20 @@ test-flat-timing: $(FLAT_INPUTS)
 UTILIZATION := $(CHECKS)/utilization
 UTILIZATION_FAULT := $(CHECKS)/utilization_fault
 UTILIZATION_TOLERANCE := 0.03
-UTILIZATION_STAGES := floorplan place final
+UTILIZATION_STAGES := floorplan spares place final
 UTILIZATION_wdet_tap := 0.52
 UTILIZATION_wdet_top := 0.55
 PARTITION_MASTERS_wdet_tap :=
 PARTITION_MASTERS_wdet_top := wdet_tap
 
-# the target sizes the core at the floorplan, so only that figure is held to it, within 3 points; clock trees,
-# repair and antenna cells add to the later figures, which are reported
+# the target sizes the core at the floorplan, and the spare cells count in it, so only the floorplan with its
+# spares is held to it, within 3 points; clock trees, repair and antenna cells add to the later figures, which are reported
 utilization_environment = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_DB=$(3) CHECK_MEMORY=$(MEMORY) \
 	CHECK_PARTITION_MASTERS='$(PARTITION_MASTERS_$(1))' UTILIZATION_TARGET=$(UTILIZATION_$(1)) \
-	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) UTILIZATION_JUDGED=$(if $(filter floorplan,$(2)),1,0)
+	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) UTILIZATION_JUDGED=$(if $(filter spares,$(2)),1,0)
 
 utilization: $(foreach stage,$(UTILIZATION_STAGES),$(TAP)/$(stage).odb $(TOP)/$(stage).odb) scripts/utilization.tcl
-	@echo "utilization: wdet_tap and wdet_top at the floorplan, placement and final layout"
+	@echo "utilization: wdet_tap and wdet_top at the floorplan, with the spare cells, placement and final layout"
 	@rm -rf $(UTILIZATION) && mkdir -p $(UTILIZATION)
 	@status=0; \
 	$(foreach level,wdet_tap wdet_top,$(foreach stage,$(UTILIZATION_STAGES),\
@@ -102,12 +102,12 @@ utilization: $(foreach stage,$(UTILIZATION_STAGES),$(TAP)/$(stage).odb $(TOP)/$(
 	exit $$status
 
 # the check must fail on a floorplan with half its standard cells taken out
-test-utilization: $(TAP)/floorplan.odb scripts/utilization.tcl
+test-utilization: $(TAP)/spares.odb scripts/utilization.tcl
 	@echo "utilization on a floorplan with half its standard cells removed: wdet_tap"
 	@rm -rf $(UTILIZATION_FAULT) && mkdir -p $(UTILIZATION_FAULT)
-	@CHECK_DB=$(TAP)/floorplan.odb CHECK_FAULT_DB=$(UTILIZATION_FAULT)/floorplan.odb \
+	@CHECK_DB=$(TAP)/spares.odb CHECK_FAULT_DB=$(UTILIZATION_FAULT)/spares.odb \
 	$(call layout,tests/signoff_checks/remove_cells.tcl,$(UTILIZATION_FAULT)/remove_cells.log,$(CHECK_THREADS))
-	@$(call utilization_environment,wdet_tap,floorplan,$(UTILIZATION_FAULT)/floorplan.odb) \
+	@$(call utilization_environment,wdet_tap,spares,$(UTILIZATION_FAULT)/spares.odb) \
 	$(call layout_to_fail,scripts/utilization.tcl,$(UTILIZATION_FAULT)/check.log,$(CHECK_THREADS))
 	@grep -h '^utilization' $(UTILIZATION_FAULT)/check.log
 	@grep -q '^utilization: .*, outside ' $(UTILIZATION_FAULT)/check.log || { echo "utilization: no miss reported"; exit 1; }

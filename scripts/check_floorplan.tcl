@@ -311,6 +311,26 @@ dict for {name count} $chained {
   }
 }
 
+# spare cells are fixed and dont_touch, and no other standard cell is either
+set spare_count 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} continue
+  set status [$instance getPlacementStatus]
+  set fixed [expr {$status in {FIRM LOCKED COVER}}]
+  if {[is_spare $instance]} {
+    incr spare_count
+    if {!$fixed} {
+      miss "spares: [$instance getName] is $status, not fixed"
+    }
+    if {![$instance isDoNotTouch]} {
+      miss "spares: [$instance getName] is not dont_touch"
+    }
+  } elseif {$fixed || [$instance isDoNotTouch]} {
+    miss "spares: [$instance getName] is fixed or dont_touch and is no spare"
+  }
+}
+puts "spares: $spare_count cells"
+
 # level plans
 if {$level eq "wdet_tap"} {
   set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]

@@ -76,11 +76,38 @@ proc check_supplies {floorplanning} {
   }
 }
 
+# cells whose outputs all stay open end paths that no check times; only spare gates may
+proc open_cells {} {
+  set open {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] isBlock]} continue
+    set outputs [lmap iterm [$instance getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {![llength $outputs]} continue
+    if {[llength [lmap iterm $outputs {if {[$iterm getNet] eq "NULL"} continue; set iterm}]] == 0} {
+      lappend open $instance
+    }
+  }
+  return $open
+}
+
 proc check_constraint_coverage {} {
   with_output_to_variable messages {check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose}
   puts -nonewline $messages
   if {[string trim $messages] ne ""} {
     error "constraint coverage: check_setup reports gaps"
   }
-  puts "constraint coverage: clean"
+  set spares 0
+  set faults {}
+  foreach instance [open_cells] {
+    if {[is_spare $instance]} {
+      incr spares
+    } else {
+      lappend faults "[$instance getName] drives nothing and is no spare"
+    }
+  }
+  fail_on_faults "constraint coverage" $faults
+  puts "constraint coverage: $spares spare gates with open outputs"
 }

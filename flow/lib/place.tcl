@@ -10,9 +10,11 @@ proc place_level {density chains band_height scan_buffer {chain_shape serpentine
   estimate_parasitics -placement
   report_stage_timing global_place
 
+  set released [release_spare_flops]
   foreach chain [stitch_scan_chains $chains $band_height $scan_buffer $chain_shape] {
     puts "scan chain: [join $chain { }]"
   }
+  hold_spare_flops $released
   global_connect
   check_constraint_coverage
   save_stage scan_stitch

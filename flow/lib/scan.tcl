@@ -138,14 +138,38 @@ proc connect_scan_output {block port driver_net location buffer_master} {
   $buffer setPlacementStatus PLACED
 }
 
+proc is_tie_cell {instance} {
+  string match sg13g2_tie* [[$instance getMaster] getName]
+}
+
+# a flop whose data is tied holds a constant, which only a spare may do
+proc tied_data {instance} {
+  set net [[$instance findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_tie_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc stitch_scan_chains {chains band_height buffer_master {shape serpentine}} {
   set block [ord::get_db_block]
   set flops {}
+  set spares 0
   foreach instance [$block getInsts] {
-    if {[is_scan_flop $instance]} {
-      dict lappend flops [flop_clock $instance] $instance
+    if {![is_scan_flop $instance]} continue
+    if {[is_spare $instance]} {
+      incr spares
+    } elseif {[tied_data $instance]} {
+      error "scan: [$instance getName] has its data tied and is no spare"
     }
+    dict lappend flops [flop_clock $instance] $instance
   }
+  puts "scan: $spares spare flops among the registers"
   if {[lsort [dict keys $flops]] ne [lsort [dict keys $chains]]} {
     error "scan flops are clocked by {[dict keys $flops]}, chains are planned for {[dict keys $chains]}"
   }

@@ -15,7 +15,10 @@ detailed_placement
 # memories leave the tree while it is built, and join it early afterwards
 set detached [detach_clock_pins $memory_master $memory_clock_pins]
 set_placement_status $clock_gate_master LOCKED
+# the tree builder connects the spare flops to their leaves, which it cannot do while they are dont_touch
+set released [release_spare_flops]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+hold_spare_flops $released
 set_placement_status $clock_gate_master PLACED
 file mkdir $::env(FLOW_RESULTS)/reports
 report_cts -out_file $::env(FLOW_RESULTS)/reports/cts.rpt

@@ -4,7 +4,7 @@ foreach library [glob $here/../lib/*.tcl] {
 }
 source $here/setup.tcl
 
-load_stage floorplan
+load_stage spares
 set_timing_context $::env(FLOW_SDC_FUNC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -24,6 +24,11 @@ set memory_stack {
 }
 set back_to_back_gap 3.78
 
+# spare groups on a regular grid of about this pitch, each at the nearest legal place within the reach
+set spare_pitch 200
+set spare_reach 100
+set spare_clock pix_clk
+
 # pins
 set pin_edge bottom
 set pin_margin 6

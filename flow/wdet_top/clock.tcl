@@ -23,7 +23,10 @@ detailed_placement
 set detached [detach_clock_pins $memory_master $memory_clock_pins]
 set_placement_status $clock_gate_master LOCKED
 scale_wire_capacitance $clock_capacitance_margin $clock_margin_layers
+# the tree builder connects the spare flops to their leaves, which it cannot do while they are dont_touch
+set released [release_spare_flops]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+hold_spare_flops $released
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set_placement_status $clock_gate_master PLACED
 file mkdir $::env(FLOW_RESULTS)/reports

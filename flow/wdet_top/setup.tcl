@@ -17,7 +17,7 @@ set partition_halo {10.08 2 10.08 2}
 set west_memory_inset 17.28
 set partition_inset 6.24
 # u_tap0 is mirrored so that its pins face u_tap1's across their channel, which
-# frees the west end of the strip for a fifo memory (runs/strip_census.rst)
+# frees the west end of the strip for a fifo memory (run record, Nets across the south strip)
 set partition_orientations {u_tap0 MY u_tap1 R0 u_tap2 R0 u_tap3 R0}
 # the die-area goal caps the strip, which the 55% target alone would make taller
 set die_area_goal 8.56e6
@@ -25,13 +25,22 @@ set die_area_goal 8.56e6
 set strip_rows_above_memories 9
 
 # event fifo memories at the strip's south side, pins facing north, at the two
-# ends of the strip, where the fewest nets must cross (runs/strip_census.rst)
+# ends of the strip, where the fewest nets must cross (run record, Nets across the south strip)
 set fifo_memories {
   fifo_low  {pattern {*u_fifo*low_memory*}  under u_tap0 side west}
   fifo_high {pattern {*u_fifo*high_memory*} under u_tap3 side east}
 }
 # the strip above the memories is kept to the memory pins' access
 set fifo_halo 10
+
+# Spare groups stand in a row along the strip at about this pitch, in its
+# middle, or in the rows above a fifo memory where one stands. One more faces
+# each fifo memory's pins, and one stands among the bus logic, whose registers
+# lay about this place in release 1.2's placement (run record, Spare cells).
+set spare_pitch 275
+set spare_reach 100
+set spare_clock pix_clk
+set spare_bus_group {clock hclk x 656 y 150}
 
 # pins
 set pixel_pin_layer Metal4

@@ -17,7 +17,7 @@ place_pin -pin_name cfg_ack -layer Metal2 -location [list 100 [expr {[$die yMax]
 
 # a cell inside the halo of a memory
 foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] eq "sg13g2_inv_1"} {
+  if {[[$instance getMaster] getName] eq "sg13g2_inv_1" && ![is_spare $instance]} {
     set memory [lindex [lmap macro [$block getInsts] {if {![[$macro getMaster] isBlock]} continue; set macro}] 0]
     $instance setLocation [expr {[[$memory getBBox] xMin] + 10000}] [expr {[[$memory getBBox] yMin] - 7560}]
     break
@@ -30,5 +30,15 @@ set next_net [[$first findITerm Q] getNet]
 foreach iterm [$next_net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SCD"} {
     $iterm disconnect
+  }
+}
+
+# a spare left movable, and a logic cell fixed as if it were one
+[$block findInst spare_0_inv_0] setPlacementStatus PLACED
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq "sg13g2_nand2_1" && ![is_spare $instance]} {
+    $instance setPlacementStatus FIRM
+    puts "fixed logic cell: [$instance getName]"
+    break
   }
 }
