@@ -242,6 +242,22 @@ proc release_changed_nets {pins_before} {
   return $touched
 }
 
+# legalization, routing and, given a folder, extraction after an edit; returns the cells
+# freed, the cells beyond the limit, the nets routed again and the router's violations
+proc finish_edit {stage before pins_before limit {parasitics ""}} {
+  global corners
+  set reports $::env(FLOW_RESULTS)/reports
+  lassign [legalize_locally $before $limit] evicted far
+  set released [release_changed_nets $pins_before]
+  global_route -end_incremental
+  route_changed_nets $reports/$stage.drc.rpt
+  global_connect
+  if {$parasitics ne ""} {
+    annotate_scenes $corners $reports/$parasitics
+  }
+  list $evicted $far $released [count_violations $reports/$stage.drc.rpt]
+}
+
 # legalization around changed cells, in um
 set local_move_limit 50.0
 set swap_move_limit [expr {[info exists ::env(KIT_SWAP_MOVE_LIMIT)] ? $::env(KIT_SWAP_MOVE_LIMIT) : $local_move_limit}]
@@ -285,11 +301,7 @@ foreach instance [$block getInsts] {
   }
 }
 remove_fillers
-lassign [legalize_locally $frozen $swap_move_limit] evicted far
-set released [release_changed_nets $pins_before]
-global_route -end_incremental
-route_changed_nets $reports/kit_swap.drc.rpt
-global_connect
+lassign [finish_edit kit_swap $frozen $pins_before $swap_move_limit] evicted far released violations
 save_stage kit_swap
 puts "kit eco: [dict size $swapped] banned cells swapped, $released nets routed again"
 
@@ -314,13 +326,12 @@ append_figure kit_swap banned_cells_swapped [dict size $swapped]
 append_figure kit_swap cells_freed_for_twins $evicted
 append_figure kit_swap cells_beyond_move_limit $far
 append_figure kit_swap nets_routed_again $released
-append_figure kit_swap router_violations [count_violations $reports/kit_swap.drc.rpt]
+append_figure kit_swap router_violations $violations
 report_electrical kit_swap
 
 # repair on the derived parasitics, with the cells it leaves unchanged locked
 proc kit_repair_round {round} {
-  global corners setup_margin hold_margin electrical_margin
-  set reports $::env(FLOW_RESULTS)/reports
+  global setup_margin hold_margin electrical_margin
   set before [standard_cells]
   set pins_before [net_pin_shapes]
   global_route -start_incremental
@@ -330,16 +341,12 @@ proc kit_repair_round {round} {
   set removed [remove_excess_hold_buffers $hold_margin $::hold_buffer_delay]
   repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves -skip_placing_again
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
-  lassign [legalize_locally $before $::local_move_limit] evicted far
-  set released [release_changed_nets $pins_before]
-  global_route -end_incremental
-  route_changed_nets $reports/kit_round$round.drc.rpt
-  global_connect
-  annotate_scenes $corners $reports/kit_parasitics_round$round
+  lassign [finish_edit kit_round$round $before $pins_before $::local_move_limit kit_parasitics_round$round] \
+    evicted far released violations
   report_stage_figures kit_round$round
   append_figure kit_round$round hold_buffers_removed [llength $removed]
   append_figure kit_round$round nets_routed_again $released
-  append_figure kit_round$round router_violations [count_violations $reports/kit_round$round.drc.rpt]
+  append_figure kit_round$round router_violations $violations
   report_electrical kit_round$round
 }
 
@@ -381,8 +388,6 @@ proc electrical_drivers {} {
 }
 
 proc kit_sizing_round {round} {
-  global corners
-  set reports $::env(FLOW_RESULTS)/reports
   set before [standard_cells]
   set pins_before [net_pin_shapes]
   set resized {}
@@ -398,16 +403,12 @@ proc kit_sizing_round {round} {
     }
     lappend resized "$name $master"
   }
-  lassign [legalize_locally $before $::local_move_limit] evicted far
-  set released [release_changed_nets $pins_before]
-  global_route -end_incremental
-  route_changed_nets $reports/kit_round$round.drc.rpt
-  global_connect
-  annotate_scenes $corners $reports/kit_parasitics_round$round
+  lassign [finish_edit kit_round$round $before $pins_before $::local_move_limit kit_parasitics_round$round] \
+    evicted far released violations
   report_stage_figures kit_round$round
   append_figure kit_round$round drivers_sized_up [llength $resized]
   append_figure kit_round$round nets_routed_again $released
-  append_figure kit_round$round router_violations [count_violations $reports/kit_round$round.drc.rpt]
+  append_figure kit_round$round router_violations $violations
   foreach entry $resized {
     puts "kit eco: sized up $entry"
   }
@@ -843,12 +844,8 @@ proc kit_clock_round {round aim} {
     global_route -end_incremental
     return [list 0 0]
   }
-  lassign [legalize_locally $before $::local_move_limit] evicted far
-  set released [release_changed_nets $pins_before]
-  global_route -end_incremental
-  route_changed_nets $reports/kit_clock$round.drc.rpt
-  global_connect
-  annotate_scenes $corners $reports/kit_clock_parasitics$round
+  lassign [finish_edit kit_clock$round $before $pins_before $::local_move_limit kit_clock_parasitics$round] \
+    evicted far released violations
   annotate_typical $reports/kit_clock_parasitics$round
 
   # skew and hold of the tree as it now stands
@@ -876,7 +873,7 @@ proc kit_clock_round {round aim} {
   append_figure kit_clock$round leaf_arrival_shift_ns [format %.3f $shift]
   append_figure kit_clock$round clock_pin_slew_typical_ns [format %.4f [tcl::mathfunc::max 0 {*}[dict values [clock_sink_slews {typ shift_typ}]]]]
   append_figure kit_clock$round nets_routed_again $released
-  append_figure kit_clock$round router_violations [count_violations $reports/kit_clock$round.drc.rpt]
+  append_figure kit_clock$round router_violations $violations
   foreach entry $sized {
     puts "kit eco: clock driver sized up $entry"
   }
