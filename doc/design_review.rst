@@ -572,8 +572,8 @@ connected at the floorplan and in the final layout.
      - ``make strip-census`` on the layout; global route; the kit-update
        ECO's route
    * - G6
-     - Utilization is 56.7% at the floorplan, within the check's 52% to 58%,
-       59.4% after placement and 64.8% in the final layout. The measure
+     - Utilization is 56.7% at the floorplan against the 55% target, 59.4%
+       after placement and 64.8% in the final layout. The measure
        counts the channels, the strip's closed top row, the west column and
        the memories' keep-outs as free core, and in the final layout the
        rows themselves are 64.0% full (cells over cells and fill). The 55%

@@ -570,14 +570,14 @@ only Metal5. A count of the nets that cross the strip (run record *Nets
 across the south strip*) moved the memories to the ends, where the fewest
 nets cross, and led to the 32-bit configuration bus of release 1.2, which
 took the census median from 557 to 500 nets. The strip is the tallest that
-the die-area goal allows; the top's utilization at the floorplan is then
-56.7% (partitions left out of cells and core alike), within three points of
-the 55% target, which alone would ask 50 rows. The west end carries the 130
-west pins' nets, the west memory's own and the rows above it. Where the pins
-met packed rows at the die's edge, the global route stopped there in every
-trial that held the kit update's padding; the cell-free column lets them
-reach every track over and above the memory, and the global route then
-keeps free tracks at every gcell edge.
+the die-area goal allows. The top's utilization at the floorplan is then
+57.3% (partitions left out of cells and core alike), above the 55% target,
+which alone would ask a strip of 50 rows and a die of about 8.595 mm2. The
+west end carries the 130 west pins' nets, the west memory's own and the rows
+above it. Where the pins met packed rows at the die's edge, the global route
+stopped there in every trial that held the kit update's padding; the
+cell-free column lets them reach every track over and above the memory, and
+the global route then keeps free tracks at every gcell edge.
 
 The kit update bans five cells, and each one's twin is a site wider. The
 top's placement keeps one free site on the right of every instance of

@@ -696,13 +696,13 @@ With the stations' registers the top's cell area grew from 290,651 to
 326,467 um2, so the 55% target alone would ask a strip of 47 rows or more,
 over the die-area goal. Each outline is therefore capped at the tallest
 strip that the goal allows, which puts the utilization at the floorplan
-above 55% but within the check's three points. The kit update's padding (a
-free site right of each cell that it bans) and the clock tree's margin for
-its wires were part of every trial from the second row on. Three outlines
-were tried, and within them the pin and placement variants below, each
-built in the flow to its global route and judged there (overflow, and setup
-at the slow corner in the functional mode, the flow's own figures). The
-variants ran in builds of their own with the committed partition.
+above the 55% target (56.7% to 57.4% in the trials below). The kit update's
+padding (a free site right of each cell that it bans) and the clock tree's
+margin for its wires were part of every trial from the second row on. Three
+outlines were tried, and within them the pin and placement variants below,
+each built in the flow to its global route and judged there (overflow, and
+setup at the slow corner in the functional mode, the flow's own figures).
+The variants ran in builds of their own with the committed partition.
 
 .. list-table:: Trials of the release 1.2 outline
    :header-rows: 1

@@ -56,9 +56,9 @@ in c6 and with the release bars in rel12. `signoff/pending` is empty.
 | partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 38,116 placed logic cells | c6 | over the plan; the sign-off counts 32,133 cells in the ECO netlist, buffers and ties aside, against 38,000 planned and at most 57,000 |
 | top cells (plan) | about 14,000 | 12,058 synthesized, 18,717 placed logic cells | c6 | under the plan |
 | placed instances of the chip | about 90,000 | 171,181 logic cells (four partitions and the top), 133,082 of them from synthesis | `make records`, c6 | over the plan, see below |
-| partition utilization | 52% | 52.5% at the floorplan | own check, c6 | met |
+| partition utilization | 52% | 52.5% at the floorplan | own check, c6 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
 | partition die area | at most 1.88 mm2 | 1.875 mm2 | c6 | met |
-| top utilization (partitions left out) | 55% | 57.3% at the floorplan (the check allows 52% to 58%), 60.3% placed, 65.0% final | own check, c6 | met |
+| top utilization (partitions left out) | 55% | 57.3% at the floorplan, 60.3% placed, 65.0% final | own check, c6 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
 | top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c6 | met |
 | channels between partitions | at most 40 um | 10.08 um | c6 | met |
 | outline | about 2.5:1 | 2.63:1 | c6 | near; the partition row sets the width |
@@ -241,7 +241,8 @@ checks at both levels.
 | `make strip-census` | the nets across the top's south strip, by class, on a global route that keeps its overflow |
 | `make kit-update kit-trial` | derive the updated kit and time the routed partition on it |
 | `make kit-eco` (`kit-eco-tap`, `kit-eco-top`) | the kit-update ECO of each routed level on the derived kit, to GDS and the partition's views |
-| `make eco-checks` | banned instances (frozen and ECO), room for the twins in the frozen top, instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit and the same through the partition's ECO views |
+| `make eco-checks` | banned instances (frozen and ECO), room for the twins in the frozen top, instances changed by the ECO, equivalence of the ECO netlists with the frozen ones, flat timing of the ECO'd chip on the derived kit and the same through the partition's ECO views, and the spare census |
+| `make spare-census` | the spare cells of both levels, frozen and after the ECO, against the spare stage's plan: every group whole, fixed in place and connected as planned, with their share of the cell area, the farthest cell from a spare of each kind and each spare flip-flop's distance to its clock leaf (`make test-spare-census` removes one group and must fail) |
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
