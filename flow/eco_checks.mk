@@ -154,8 +154,47 @@ view-timing-eco: $(FLAT_ECO_INPUTS) $(KIT_TAP_VIEWS)/wdet_tap.lef
 	grep -q 'paths across partition pins' $(VIEW_TIMING_ECO)/$(corner)_$(mode).log || { echo "$(corner) $(mode): no figure"; exit 1; };)) \
 	exit $$status
 
-eco-checks: check-banned-frozen check-room-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco view-timing-eco
-test-eco-checks: test-banned-check test-room-check test-eco-changes-check test-equiv-eco-fault
+# spare cells of each level, frozen and after the ECO, against the plan of the frozen level's spare stage
+SPARE_CENSUS := $(CHECKS)/spare_census
+SPARE_CENSUS_FAULT := $(CHECKS)/spare_census_fault
+SPARE_CENSUS_SCRIPTS := scripts/spare_census.tcl scripts/spare_census.py
+SPARE_TIE_FANOUT := 8
+SPARE_FAULT_GROUP := 1
+
+# $(call spare_environment,LEVEL,LAYOUT,DATABASE,REPORT)
+spare_environment = CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_DB=$(3) CHECK_PLAN=$(BUILD)/$(1)/reports/spares.plan.tsv \
+	CHECK_REPORT=$(4) CHECK_ENABLE=scan_en CHECK_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+
+spare-census: $(TAP)/final.odb $(TOP)/final.odb $(KIT_TAP)/final.odb $(KIT_TOP)/final.odb $(SPARE_CENSUS_SCRIPTS)
+	@echo "spare census: wdet_tap and wdet_top, frozen and after the kit-update ECO"
+	@rm -rf $(SPARE_CENSUS) && mkdir -p $(SPARE_CENSUS)
+	@status=0; \
+	$(foreach level,wdet_tap wdet_top,\
+	$(call check_session,$(call spare_environment,$(level),frozen,$(BUILD)/$(level)/final.odb,$(SPARE_CENSUS)/$(level)_frozen.rpt),scripts/spare_census.tcl,$(SPARE_CENSUS)/$(level)_frozen.log,spares) \
+	$(call check_session,$(call spare_environment,$(level),eco,$(KIT_ECO)/$(level)/final.odb,$(SPARE_CENSUS)/$(level)_eco.rpt),scripts/spare_census.tcl,$(SPARE_CENSUS)/$(level)_eco.log,spares)) \
+	exit $$status
+
+# one whole group taken out of the partition must be named, cell by cell
+test-spare-census: $(TAP)/final.odb $(SPARE_CENSUS_SCRIPTS) tests/signoff_checks/remove_spare_group.tcl
+	@echo "spare census on a partition with spare group $(SPARE_FAULT_GROUP) removed: wdet_tap"
+	@rm -rf $(SPARE_CENSUS_FAULT) && mkdir -p $(SPARE_CENSUS_FAULT)
+	@CHECK_DB=$(TAP)/final.odb CHECK_FAULT_DB=$(SPARE_CENSUS_FAULT)/final.odb CHECK_GROUP=$(SPARE_FAULT_GROUP) \
+	$(call layout,tests/signoff_checks/remove_spare_group.tcl,$(SPARE_CENSUS_FAULT)/remove_spare_group.log,$(CHECK_THREADS))
+	@grep -h '^removed [0-9]' $(SPARE_CENSUS_FAULT)/remove_spare_group.log
+	@$(call spare_environment,wdet_tap,fault,$(SPARE_CENSUS_FAULT)/final.odb,$(SPARE_CENSUS_FAULT)/wdet_tap.rpt) \
+	$(call layout_to_fail,scripts/spare_census.tcl,$(SPARE_CENSUS_FAULT)/check.log,$(CHECK_THREADS))
+	@grep -h '^spares: wdet_tap fault: FAIL' $(SPARE_CENSUS_FAULT)/check.log || { echo "spare census: no failure reported"; exit 1; }
+	@cells=$$(awk -F'\t' '$$1 == "$(SPARE_FAULT_GROUP)" {print $$3}' $(TAP)/reports/spares.plan.tsv); \
+	test -n "$$cells" || { echo "spare census: no group $(SPARE_FAULT_GROUP) in the plan"; exit 1; }; \
+	for cell in $$cells; do \
+	  grep -q "^spares: $$cell: missing$$" $(SPARE_CENSUS_FAULT)/check.log || { echo "spare census: $$cell not reported missing"; exit 1; }; \
+	done; \
+	echo "spare census: all $$(echo $$cells | wc -w) cells of group $(SPARE_FAULT_GROUP) reported missing"
+	@echo "spare census failed on the missing group, as it must"
+
+eco-checks: check-banned-frozen check-room-frozen check-banned-eco check-eco-changes equiv-eco-tap equiv-eco-top flat-timing-eco view-timing-eco \
+  spare-census test-spare-census
+test-eco-checks: test-banned-check test-room-check test-eco-changes-check test-equiv-eco-fault test-spare-census
 
 .PHONY: check-banned-frozen check-room-frozen test-room-check check-banned-eco test-banned-check check-eco-changes test-eco-changes-check
-.PHONY: flat-timing-eco view-timing-eco eco-checks test-eco-checks
+.PHONY: flat-timing-eco view-timing-eco spare-census test-spare-census eco-checks test-eco-checks
