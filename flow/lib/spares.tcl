@@ -179,7 +179,7 @@ proc spare_group_place {spans x y width row_height site_width reach} {
 # A group is placed, fixed and dont_touch with its tie nets, before the logic is
 # placed. Its flops take the domain's clock, the scan enable and their ties here,
 # and the scan stitching and the clock tree connect the rest.
-proc build_spare_group {index x y clock enable max_fanout} {
+proc build_spare_group {index x y clock enable max_fanout {required 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set units [$block getDbUnitsPerMicron]
@@ -195,6 +195,9 @@ proc build_spare_group {index x y clock enable max_fanout} {
   set place [spare_group_place [free_row_spans] [expr {round($x * $units)}] [expr {round($y * $units)}] \
     $width $row_height [$site getWidth] [expr {$::spare_reach * $units}]]
   if {$place eq ""} {
+    if {!$required} {
+      return {}
+    }
     error "spares: no room for group $index near ($x, $y)"
   }
   lassign $place left bottom lower upper

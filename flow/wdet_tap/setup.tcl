@@ -26,7 +26,7 @@ set back_to_back_gap 3.78
 
 # spare groups on a regular grid of about this pitch, each at the nearest legal place within the reach
 set spare_pitch 200
-set spare_reach 100
+set spare_reach 60
 set spare_clock pix_clk
 
 # pins

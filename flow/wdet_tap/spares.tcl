@@ -6,7 +6,7 @@ source $here/setup.tcl
 
 load_stage floorplan
 
-# a regular grid over the core, less the points that fall on a memory or its halo
+# a regular grid over the core; a point on a memory takes the nearest free place within the reach, or no group
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -16,21 +16,16 @@ set core_width [expr {double([$core dx]) / $units}]
 set core_height [expr {double([$core dy]) / $units}]
 set columns [expr {max(1, round($core_width / $spare_pitch))}]
 set rows [expr {max(1, round($core_height / $spare_pitch))}]
-set memories [lmap instance [$block getInsts] {
-  if {![[$instance getMaster] isBlock]} continue
-  lassign [box_of $instance] x0 y0 x1 y1
-  set reach [expr {round($macro_halo * $units)}]
-  list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
-}]
 
 set groups {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$core_x0 + ($column + 0.5) * $core_width / $columns}]
     set y [expr {$core_y0 + ($row + 0.5) * $core_height / $rows}]
-    set point [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
-    if {[lsearch -exact [lmap box $memories {boxes_overlap $box [list {*}$point {*}$point]}] 1] >= 0} continue
-    lappend groups [build_spare_group [llength $groups] $x $y $spare_clock $scan_enable $max_fanout]
+    set group [build_spare_group [llength $groups] $x $y $spare_clock $scan_enable $max_fanout 0]
+    if {$group ne ""} {
+      lappend groups $group
+    }
   }
 }
 global_connect
