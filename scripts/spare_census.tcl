@@ -179,27 +179,33 @@ proc drivers {net} {
 # Back from a net through single-input cells whose masters match, to the
 # first driver that is a port or another cell, as {kind object}: kind is
 # port, pin, open, several or long.
+# the driver at the head of a chain of the given cells, as {kind object inverters passed}
 proc chain_head {net patterns} {
+  set inverted 0
   for {set depth 0} {$depth < 100} {incr depth} {
     if {$net eq "NULL"} {
-      return {open ""}
+      return [list open "" $inverted]
     }
     set found [drivers $net]
     if {[llength $found] != 1} {
-      return [list [expr {[llength $found] ? "several" : "open"}] $net]
+      return [list [expr {[llength $found] ? "several" : "open"}] $net $inverted]
     }
     lassign [lindex $found 0] kind object
     if {$kind eq "port"} {
-      return [list port $object]
+      return [list port $object $inverted]
     }
     set instance [$object getInst]
     set inputs [signal_pins $instance INPUT]
-    if {![matches [[$instance getMaster] getName] $patterns] || [llength $inputs] != 1} {
-      return [list pin $object]
+    set master [[$instance getMaster] getName]
+    if {![matches $master $patterns] || [llength $inputs] != 1} {
+      return [list pin $object $inverted]
+    }
+    if {[matches $master $::inverters]} {
+      incr inverted
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return {long ""}
+  return [list long "" $inverted]
 }
 
 proc describe_head {head} {
@@ -341,9 +347,10 @@ dict for {cell entry} $planned {
     fault $cell "Q_N on [[pin_net $instance Q_N] getName], planned open"
   }
 
-  set head [chain_head [pin_net $instance SCE] $scan_path_cells]
-  if {[lindex $head 0] ne "port" || [[lindex $head 1] getName] ne $enable_port} {
-    fault $cell "SCE reaches [describe_head $head], not port $enable_port through buffers"
+  # repair may buffer the enable with inverter pairs
+  set head [chain_head [pin_net $instance SCE] [concat $scan_path_cells $inverters]]
+  if {[lindex $head 0] ne "port" || [[lindex $head 1] getName] ne $enable_port || [lindex $head 2] % 2} {
+    fault $cell "SCE reaches [describe_head $head] through [lindex $head 2] inverters, not port $enable_port through buffers or inverter pairs"
   }
 
   set net [pin_net $instance CLK]
