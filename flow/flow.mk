@@ -180,6 +180,8 @@ views-tap: $(TAP)/views/wdet_tap.lef
 
 # top
 TOP_SDC_FUNC := constraints/wdet_top.func.sdc
+# the layout steps read the functional constraints with margins of their own
+TOP_SDC_LAYOUT := constraints/wdet_top.layout.sdc
 TOP_SDC_SHIFT := constraints/wdet_top.shift.sdc
 # the top stands on the partition's hand-off views; TAP_ABSTRACT=$(TAP)/abstract gives an early top on the placed partition
 TAP_ABSTRACT := $(TAP)/views
@@ -189,7 +191,7 @@ TOP_LIBERTY_typ := $(CELL_LIBERTY_typ) $(TAP_ABSTRACT)/wdet_tap_typ.lib $(MEMORY
 TOP_LIBERTY_fast := $(CELL_LIBERTY_fast) $(TAP_ABSTRACT)/wdet_tap_fast.lib $(MEMORY_LIBERTY_fast)
 TOP_ENV = $(FLOW_KIT_ENV) FLOW_RESULTS=$(TOP) FLOW_LEF='$(TOP_LEF)' \
 	FLOW_LIBERTY_SLOW='$(TOP_LIBERTY_slow)' FLOW_LIBERTY_TYP='$(TOP_LIBERTY_typ)' FLOW_LIBERTY_FAST='$(TOP_LIBERTY_fast)' \
-	FLOW_NETLIST=$(TOP)/synth/wdet_top.v FLOW_SDC_FUNC=$(TOP_SDC_FUNC) FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT)
+	FLOW_NETLIST=$(TOP)/synth/wdet_top.v FLOW_SDC_FUNC=$(TOP_SDC_LAYOUT) FLOW_SDC_SHIFT=$(TOP_SDC_SHIFT)
 TOP_SCRIPTS := flow/wdet_top/setup.tcl $(FLOW_LIBRARY)
 
 $(TOP)/synth.stamp: $(TAP_ABSTRACT)/wdet_tap.lef FORCE
@@ -204,7 +206,7 @@ $(TOP)/synth/wdet_top.v: $(TOP)/synth.stamp
 	$(call synthesize,$(TOP)/synth/synth.log)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/wdet_top.v FORCE
-	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl flow/wdet_top/pins.tcl $(TOP_PIN_FILE) flow/wdet_top/pdn.tcl)
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_LAYOUT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl flow/wdet_top/pins.tcl $(TOP_PIN_FILE) flow/wdet_top/pdn.tcl)
 
 # the pins come from the committed pin file, whose check runs first and alone never makes the floorplan stale
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp | check-pin-file
@@ -219,7 +221,7 @@ $(TOP)/spares.odb: $(TOP)/spares.stamp
 	@$(TOP_ENV) $(call layout,flow/wdet_top/spares.tcl,$(TOP)/spares.log,$(LAYOUT_THREADS))
 
 $(TOP)/place.stamp: $(TOP)/spares.odb FORCE
-	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) flow/wdet_top/place.tcl)
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) flow/wdet_top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	@echo "placement: wdet_top"
@@ -233,7 +235,7 @@ check-floorplan-top: $(TOP)/place.odb
 
 # clock tree, routing and final layout on the partition's views
 TOP_GDS := $(TAP_GDS) $(TAP)/final/wdet_tap.gds
-TOP_TIMING := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_LIBERTY_fast) $(TOP_SCRIPTS)
+TOP_TIMING := $(TOP_SDC_FUNC) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHIFT) $(TOP_LIBERTY_slow) $(TOP_LIBERTY_fast) $(TOP_SCRIPTS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call write_stamp,$< $(TOP_TIMING) flow/wdet_top/clock.tcl)

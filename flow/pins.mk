@@ -4,7 +4,7 @@ PIN_FILE_DIR := $(BUILD)/pin_file
 GENERATED_PIN_FILE := $(PIN_FILE_DIR)/wdet_top.pins.csv
 
 $(PIN_FILE_DIR)/pin_file.stamp: $(TOP)/synth/wdet_top.v FORCE
-	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl scripts/pin_file.tcl)
+	$(call write_stamp,$< $(TOP_SDC_FUNC) $(TOP_SDC_LAYOUT) $(TOP_LIBERTY_slow) $(TOP_SCRIPTS) $(TAP_ABSTRACT)/wdet_tap.lef flow/wdet_top/floorplan.tcl scripts/pin_file.tcl)
 
 # the generator runs the floorplan script up to its pins, so its session writes into its own folder
 $(GENERATED_PIN_FILE): $(PIN_FILE_DIR)/pin_file.stamp
