@@ -31,6 +31,28 @@ proc pad_cells {} {
   }
 }
 
+# Repair mirrors cells in place to shorten their nets, which puts a padded
+# cell's free site on the wrong side: the kit update's ECO grows a mirrored
+# twin west, and the padding lies east. Padded cells take their row's
+# orientation back before each legalization.
+proc restore_padded_orientation {} {
+  if {![info exists ::padded_masters]} {
+    return
+  }
+  set restored 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] ni $::padded_masters} continue
+    set orientation [dict get {R0 R0 MX MX MY R0 R180 MX} [$instance getOrient]]
+    if {$orientation eq [$instance getOrient]} continue
+    set box [$instance getBBox]
+    set corner [list [$box xMin] [$box yMin]]
+    $instance setOrient $orientation
+    $instance setLocation {*}$corner
+    incr restored
+  }
+  puts "padded cells turned back to their rows' orientation: $restored"
+}
+
 # warnings of unmatched objects become errors, since a constraint that matches nothing is a silent gap
 proc read_constraints {sdc} {
   with_output_to_variable messages {read_sdc $sdc}

@@ -117,6 +117,7 @@ proc repair_round {round electrical_margin} {
   set removed [remove_excess_hold_buffers $hold_margin $::hold_buffer_delay]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  restore_padded_orientation
   detailed_placement
   set touched 0
   dict for {name pins} [net_pins] {

@@ -38,6 +38,7 @@ proc repair_on_global_routes {electrical_margin hold_margin} {
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  restore_padded_orientation
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

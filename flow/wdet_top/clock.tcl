@@ -46,12 +46,14 @@ save_stage clock_tree
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+restore_padded_orientation
 detailed_placement
 
 # legalizing moves cells off the places that repair chose, so repair once more on the legal placement
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+restore_padded_orientation
 detailed_placement
 check_placement
 global_connect
