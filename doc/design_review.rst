@@ -689,3 +689,87 @@ notes, the constraints manual and the README were brought up to the final
 floorplan, and the die-area and utilization rows left ``signoff/pending``
 (G10). G3 to G9 stand as recorded.
 
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+The plan's spare cells and the metal-only ECO that is to use them were
+reviewed against the requirements by working cases through the flow of both
+levels. Five findings are recorded here with what covers each. M3 and M4
+concern the metal-only ECO itself, which is built after release 1.3, so part
+of their cover is still to come and is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - M1
+     - Spare flip-flops with a tied clock stop the flow at the scan
+       stitching, which refuses a flop without exactly one clock. The
+       constraint coverage fails on a register clock pin without a clock,
+       and the floorplan check counts every flop on no chain.
+     - high
+     - The spare flip-flops take their domain's clock (``pix_clk``, or
+       ``hclk`` for the group among the AHB-Lite logic) and the scan enable
+       in the spare stage, and the tree builder puts them on its leaves.
+       They are stitched like any flop. The stitching refuses a flop with
+       tied data, the constraint coverage a cell whose outputs are all open,
+       and the floorplan check a fixed or dont_touch cell, each unless it is
+       a spare.
+     - ``make flow`` on both levels (80 and 40 spare flops stitched); each
+       check seen to fail on a logic cell (``make test-spare-rules``, ``make
+       test-floorplan-check``); scan shift through every chain
+       (``make scan-sim-tap``, ``scan-sim-top`` and the ECO's)
+   * - M2
+     - The flow's tie repair replaces each tie cell that is not dont_touch
+       with one beside each load, so a group's two tie cells would become
+       about 32 that take the free sites beside banned cells and are missing
+       from the utilization at the floorplan.
+     - high
+     - The spare cells and their tie nets are dont_touch from the spare
+       stage on, and the utilization check judges the floorplan with its
+       spare cells (53.1% and 58.0%).
+     - the spare census on the final layouts and after the kit-update ECO
+       (``make spare-census``, every tie net whole); the room check
+       (``make check-room-frozen``); ``make utilization``
+   * - M3
+     - Synthesis and the equivalence reference read ``rtl/*.sv``, and every
+       design description takes its expected events from ``tests/cases``, so
+       a change made in place rebuilds the base with the fix and fails the
+       base configurations' ``bench``.
+     - high
+     - The metal-only change is a patch applied to a copy in the build
+       folder, with its own design description and sign-off configuration;
+       ``rtl/``, the model and the cases stay as release 1.3 leaves them.
+     - release 1.3: ``rtl/``, the model and the cases unchanged since
+       release 1.2. The ECO's own ``equiv`` and ``bench`` come with the
+       metal-only ECO (not yet built).
+   * - M4
+     - The low FIFO memory's clock leads its registers by about 0.33 ns at
+       the fast corner and its inputs need about 0.45 ns of hold, so a spare
+       flop's path to a data pin is left with about zero margin. The base
+       reaches such pins through three hold buffers, and the group had no
+       delay cell.
+     - medium
+     - Two ``sg13g2_dlygate4sd3_1``, the delay cell that the update keeps,
+       in every group. Hold is to be timed at the fast corner with OCV
+       before the change list is fixed.
+     - the spare census (two delay cells in each of the 60 groups); sign-off
+       ``slack`` of the metal-only ECO at the fast corner (not yet built)
+   * - M5
+     - The strip's middle lies inside a FIFO memory over 1,406 um of its
+       length, and a net from the FIFO's control to the west memory's data
+       pins would cross cuts that are already over their adjusted tracks.
+     - medium
+     - The top's row of groups runs in the rows above a FIFO memory where
+       one stands, one group faces each FIFO memory's pins, and one stands
+       among the AHB-Lite registers. The long nets of a change are to be
+       routed in a trial, on TopMetal1 if needed, before its list is fixed.
+     - the spare census's distances at the top (no cell farther than 265 um
+       from a spare of any kind); the metal-only ECO's trial route (not yet
+       built)

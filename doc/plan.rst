@@ -584,8 +584,55 @@ top's placement keeps one free site on the right of every instance of
 those cells, so that the update's ECO swaps them in place. The top's clock
 tree is built on wires with 12% more capacitance on Metal1 to Metal5, the
 update's figure, and the platform's values are restored for the rest of
-the flow. The partition keeps the layout of release 1.1 (its ECO changed
-1.69% of its cells).
+the flow.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that
+a fault found after tape-out can be fixed with metal and via masks alone. A
+group holds two scan flip-flops with reset (``sg13g2_sdfrbp_2``), two delay
+cells (``sg13g2_dlygate4sd3_1``), two inverters, a buffer of drive 4, two
+NAND2, two NOR2, an AOI21, an OAI21, a MUX2 and an XOR2, none of them a cell
+that the kit update bans, and its own tie cells: one high and three low, so
+that none drives more than the fanout limit of 8. The cells stand in two
+abutting rows of about 42 um, the flip-flops in the lower one, and are named
+``spare_<group>_<kind>_<number>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - flip-flop ``CLK``
+     - a leaf of the domain's ungated tree (``pix_clk``, or ``hclk`` for the
+       group among the AHB-Lite logic), chosen by the tree builder
+   * - flip-flop ``RESET_B``, ``D``
+     - the group's high tie
+   * - flip-flop ``SCE``, ``SCD``, ``Q``
+     - scan enable, and the domain's scan chain like any other flip-flop
+   * - gate inputs
+     - the group's tie cells
+   * - gate outputs, ``Q_N``
+     - open
+
+The groups are placed by their own flow stage between the floorplan and
+placement, fixed, and marked dont_touch with their tie nets, so that tie
+repair, placement, repair and the kit-update ECO leave them as they are. The
+flip-flops are released only while the scan stitching and the clock tree
+builder connect them.
+
+In the partition the groups lie on a grid of 200 um over the core. A grid
+point over a memory takes the nearest free place within 60 um, or no group,
+which puts groups into the bands between the memories as well: 40 groups,
+1.9% of the partition's cell area. At the top a row of groups runs along
+the strip at 278 um, in the middle of the strip, or in the rows above a FIFO
+memory where one stands; one more group faces each FIFO memory's pins, and
+one stands among the AHB-Lite registers (at x = 656 um, y = 150 um, where
+release 1.2 placed them): 20 groups, 1.5% of the top's cell area. The spare
+cells count in utilization, and the top's outline and die-area goal do not
+change. The spare census (run record *Spare cells*) checks every group on
+the final layouts and after the kit-update ECO.
 
 Power grid
 ----------

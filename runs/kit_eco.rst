@@ -226,3 +226,26 @@ before the loader's answer registers, the same ECO changed 215 of 18,922
 (1.14%) and left the settings read at +0.025 ns (run record *RTL changes
 after the freeze*).
 
+
+One tail for every round (release 1.3)
+--------------------------------------
+
+The swap and each repair, sizing and clock round ended with the same steps:
+local legalization, release of the changed nets' wires, the end of the
+incremental global route, the route of the changed nets, the supply
+connection and, in the rounds, extraction at the sign-off's corners. They
+are now one procedure, with the stage's name, the frozen cells, the move
+limit and the extraction folder as arguments (955 lines to 952).
+
+The ECO of both levels was run on release 1.2's frozen layouts (the build of
+c6), once with the old script and once with the new, at eight threads. The
+final DEF, netlist, database and GDS of each level, the DEFs after the swap
+and after the ECO, the whole reports folder and every ``kit_eco:`` figure
+were byte-identical, and the logs differed only in run times. The normal
+ECO runs only the swap and one repair round a level, so a second pair of
+runs forced the other rounds on copies of both scripts (no repair round,
+the clock aim lowered to 70 ps): the partition took a sizing round and a
+clock round that sized three leaf drivers, the top a sizing round, a clock
+round that sized two drivers and split one net, and a repair round. Those
+outputs were identical as well. A clock net split on the partition was not
+exercised.
