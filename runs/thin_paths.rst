@@ -123,3 +123,32 @@ cells of the first top built so stood mirrored after the tree stage, and
 317 had a neighbour on the side where the ECO grows a mirrored twin (room
 check). Padded cells now take their row's orientation back before each
 legalization after repair.
+
+On the release 1.3 base
+-----------------------
+
+With the spare cells the same constraints gave the top +0.315 ns frozen and
++0.066 ns after the ECO at sign-off (runs rec13b_top and rec13b_top_eco).
+``evt_ready`` to the select registers and the answer chains were no longer
+near the worst; the worst paths were others of the same kind, long strip
+nets with small drivers: the distributor's previous-line data to
+``u_tap3`` (+0.339 ns frozen, +0.066 ns after the ECO), the settings read
+into the loader (+0.315, +0.209) and the configuration write data to the
+stations (+0.415, +0.129). The settings read and station registers joined
+the far ends, and the partitions' clock pins take 0.4 ns more setup
+uncertainty, since the partitions' inputs from the strip are many. Run t9
+then gave +0.215 ns frozen and +0.109 ns after the ECO (sign-off
+``parasitics`` and ``slack``), with other paths of the strip worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst path
+     - Setup (ns)
+   * - t9 frozen
+     - ``u_capture.group_index[3]`` to ``u_distributor.stage_region[9]``
+     - +0.215
+   * - t9 after the ECO
+     - ``u_tap0`` to ``u_merger`` queue word 40
+     - +0.109
