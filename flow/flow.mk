@@ -295,7 +295,21 @@ doc/images/wdet_top.png: $(TOP)/final/wdet_top.def scripts/layout_picture.tcl
 	@$(TOP_ENV) $(call picture,$(TOP)/final/wdet_top.def,$(TOP)/wdet_top.png,1400)
 	@convert $(TOP)/wdet_top.png -colors 16 PNG8:$@
 
-pictures: doc/images/wdet_tap.png doc/images/wdet_top.png
+# where the spare groups stand, with the macros
+spare_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) \
+	openroad -no_init -no_splash -exit scripts/spare_picture.tcl > $(2:.png=.log) 2>&1
+
+doc/images/wdet_tap_spares.png: $(TAP)/final/wdet_tap.def scripts/spare_picture.tcl
+	@mkdir -p $(@D)
+	@$(TAP_ENV) $(call spare_picture,$(TAP)/final/wdet_tap.def,$(TAP)/wdet_tap_spares.png,480)
+	@convert $(TAP)/wdet_tap_spares.png -colors 16 PNG8:$@
+
+doc/images/wdet_top_spares.png: $(TOP)/final/wdet_top.def scripts/spare_picture.tcl
+	@mkdir -p $(@D)
+	@$(TOP_ENV) $(call spare_picture,$(TOP)/final/wdet_top.def,$(TOP)/wdet_top_spares.png,1400)
+	@convert $(TOP)/wdet_top_spares.png -colors 16 PNG8:$@
+
+pictures: doc/images/wdet_tap.png doc/images/wdet_top.png doc/images/wdet_tap_spares.png doc/images/wdet_top_spares.png
 
 FORCE:
 
