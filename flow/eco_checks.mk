@@ -95,11 +95,15 @@ test-eco-changes-check: $(TAP)/final/wdet_tap.def $(KIT_UPDATE_MANIFEST) scripts
 	grep -q "^changes: wdet_tap: $$moved of .* moved $$moved; " $(ECO_CHECKS_FAULT)/changes/moved.log \
 	  && grep -q "^changes: wdet_tap: FAIL, $$moved instances changed beyond the swaps, above the limit" $(ECO_CHECKS_FAULT)/changes/moved.log \
 	  || { echo "changes: not exactly the $$moved moved cells reported above the limit"; exit 1; }
+	@python3 tests/eco/plant_def.py $(TAP)/final/wdet_tap.def $(ECO_CHECKS_FAULT)/changes/spare.def --move-spare
+	@if $(call eco_changes,$(TAP)/final/wdet_tap.def,$(ECO_CHECKS_FAULT)/changes/spare.def,$(ECO_CHECKS_FAULT)/changes/spare.tsv) \
+	  > $(ECO_CHECKS_FAULT)/changes/spare.log; then echo "changes: a moved spare cell passed"; exit 1; fi
+	@grep -h '^changes: wdet_tap: FAIL, 1 spare cells' $(ECO_CHECKS_FAULT)/changes/spare.log || { echo "changes: the moved spare cell was not reported"; exit 1; }
 	@python3 tests/eco/plant_def.py $(TAP)/final/wdet_tap.def $(ECO_CHECKS_FAULT)/changes/cut.def --cut
 	@if $(call eco_changes,$(TAP)/final/wdet_tap.def,$(ECO_CHECKS_FAULT)/changes/cut.def,$(ECO_CHECKS_FAULT)/changes/cut.tsv) \
 	  > $(ECO_CHECKS_FAULT)/changes/cut.log; then echo "changes: a DEF cut short passed"; exit 1; fi
 	@grep -h '^changes: cannot read' $(ECO_CHECKS_FAULT)/changes/cut.log || { echo "changes: the DEF cut short was not refused"; exit 1; }
-	@echo "change count failed on the moved cells and the DEF cut short, as it must"
+	@echo "change count failed on the moved cells, the moved spare cell and the DEF cut short, as it must"
 
 # the ECO's netlists against the frozen ones
 equiv-eco-tap: $(TAP)/final/wdet_tap.v $(KIT_TAP)/final/wdet_tap.v

@@ -15,6 +15,8 @@ Component = collections.namedtuple("Component", "master x y orient")
 Design = collections.namedtuple("Design", "path kind name masters components")
 
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
+# spare cells stay as the spare stage left them
+SPARE_PREFIX = "spare_"
 CELL_PREFIX = "sg13g2_"
 
 
@@ -312,14 +314,19 @@ def changes(arguments):
 
     limit = arguments.limit * standard
     share = total / standard
-    within = total <= limit and counts["macros_changed"] == 0
+    spares = sum(1 for name in frozen.components if name.startswith(SPARE_PREFIX))
+    spares_changed = sum(1 for row in rows if row[0].startswith(SPARE_PREFIX))
+    within = total <= limit and counts["macros_changed"] == 0 and spares_changed == 0
     summary = (f"changes: {frozen.name}: {total} of {standard} standard-cell instances changed beyond the swaps "
                f"({100 * share:.2f}%), limit {100 * arguments.limit:g}% ({limit:.0f}): added {counts['added']}, "
                f"removed {counts['removed']}, resized {counts['resized']}, moved {counts['moved']}; "
                f"swapped and legalized to another site {counts['swapped_and_moved']}, part of their swaps; "
-               f"{counts['swapped']} swapped in place; macros changed {counts['macros_changed']}")
+               f"{counts['swapped']} swapped in place; macros changed {counts['macros_changed']}; "
+               f"spare cells changed {spares_changed} of {spares}")
     if counts["macros_changed"]:
         verdict = f"changes: {frozen.name}: FAIL, {counts['macros_changed']} macros added, removed or moved"
+    elif spares_changed:
+        verdict = f"changes: {frozen.name}: FAIL, {spares_changed} spare cells added, removed, resized or moved"
     elif total > limit:
         verdict = f"changes: {frozen.name}: FAIL, {total} instances changed beyond the swaps, above the limit of {limit:.0f}"
     else:

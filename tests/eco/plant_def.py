@@ -9,6 +9,7 @@ fault = parser.add_mutually_exclusive_group(required=True)
 fault.add_argument("--swap", nargs=2, metavar=("MASTER", "REPLACEMENT"), help="give the first instance of MASTER another master")
 fault.add_argument("--move-share", type=float, metavar="SHARE", help="move this share of the standard cells one site to the right")
 fault.add_argument("--cut", action="store_true", help="stop the copy in the middle of its components")
+fault.add_argument("--move-spare", action="store_true", help="move the first spare cell one site to the right")
 parser.add_argument("--site", type=int, default=480, help="site width in database units")
 arguments = parser.parse_args()
 
@@ -50,6 +51,17 @@ if arguments.move_share is not None:
     for index in moved:
         lines[index] = placed.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + arguments.site}{match.group(3)}", lines[index], count=1)
     print(f"{len(moved)} of {len(cells)} standard cells moved by {arguments.site}")
+
+if arguments.move_spare:
+    fixed = re.compile(r"(\+ FIXED \( )(\d+)( \d+ \))")
+    for index in range(start + 1, end):
+        match = component.match(lines[index])
+        if match and match.group(2).startswith("spare_") and fixed.search(lines[index]):
+            lines[index] = fixed.sub(lambda found: f"{found.group(1)}{int(found.group(2)) + arguments.site}{found.group(3)}", lines[index], count=1)
+            print(f"{match.group(2)} moved by {arguments.site}")
+            break
+    else:
+        sys.exit(f"{arguments.def_file}: no fixed spare cell")
 
 with open(arguments.faulty_def, "w") as target:
     target.writelines(lines)
