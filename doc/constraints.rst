@@ -270,3 +270,29 @@ The constraints hold no multicycle path and no false path inside one clock.
 In ``shift`` the crossing bounds stay, since the data inputs are still
 timed while the scan inputs are selected, and hold between the two clocks is
 cut because their trees are not balanced against each other.
+
+Layout margins
+--------------
+
+The top's layout steps and its kit-update ECO read
+``constraints/wdet_top.layout.sdc``, which sources the functional
+constraints and raises the setup uncertainty at two groups of clock pins.
+Sign-off, the hand-off views and the partitions read the functional
+constraints alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Setup uncertainty (ns)
+   * - the output stages' select and valid registers, the loader's answer
+       and settings read registers, the stations' configuration registers
+     - 1.022
+   * - the partitions' ``pix_clk`` pins
+     - 0.622
+
+These registers lie at the far ends of the strip's long nets. Repair leaves
+such nets to small cells while they have slack, and the kit update's wire
+capacitance then takes the most from them (run record *Thin paths of the
+kit-updated top*). The flow's own reports therefore show these endpoints
+0.8 or 0.4 ns thinner than sign-off does.

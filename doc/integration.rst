@@ -390,6 +390,18 @@ The partitions' registers are clocked 0.4 to 0.5 ns before the top's at the
 slow corner, so against the whole chip's mean clock arrival a port path
 through a partition has that much less setup margin (see *Open items*).
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for a fix by metal and via
+masks alone (plan, *Spare cells*): 40 groups in the partition and 20 at the
+top, named ``spare_<group>_<kind>_<number>``, fixed and dont_touch. Their
+flip-flops are on the clock trees and the scan chains, so a chip-level scan
+pattern set must count them (80 in each partition, 40 in the top). The
+spare stage's plan of each level (``reports/spares.plan.tsv`` in the build
+folder) lists every cell with its place, and ``make spare-census`` checks a
+layout against it.
+
 Open items
 ----------
 

@@ -152,3 +152,30 @@ then gave +0.215 ns frozen and +0.109 ns after the ECO (sign-off
    * - t9 after the ECO
      - ``u_tap0`` to ``u_merger`` queue word 40
      - +0.109
+
+The two paths of this record on the layouts of run t9 (the same layouts as
+the clean-clone build c7), timed in an OpenSTA session of our own on the
+sign-off's slow-corner parasitics with 5% OCV and the functional
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.2 frozen / ECO (sign-off)
+     - Release 1.3 frozen / ECO
+   * - ``evt_ready`` to ``u_fifo.u_output_low.head``
+     - +0.419 / +0.053
+     - +1.749 / +1.569
+   * - ``evt_ready`` to ``u_fifo.u_output_high.head``
+     - +1.451 / +1.282
+     - +1.711 / +1.601
+   * - ``u_tap3/cfg_rdata`` to ``u_loader_pix.answer_data``, worst bit
+     - +0.487 / +0.166
+     - +1.178 / +1.057
+
+The select path now runs from the pin through a buf_4 that drives the long
+net (0.30 pF), a nand2_2, an inv_1 and the a22oi_1 beside the register, with
+1.62 ns of cells against 2.93 ns in release 1.2, and the ECO takes 0.18 ns
+from it. The answer chain still passes buf_1 repeaters at slews up to 1.3 ns
+and loses 0.12 ns in the ECO; its margin holds at about 1 ns.
