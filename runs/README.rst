@@ -1054,3 +1054,91 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - sp1
+     - 6a44fc0
+     - partition
+     - spare stage, 32 groups, to final
+     - +0.441 (flow)
+     - 0
+     - +0.128 (flow)
+     - none
+     - not run
+     - 32 groups, 608 cells; spare census: classifier band 597 um from a spare flop
+     - spare_cells
+   * - sp2
+     - 5e6c422
+     - partition
+     - spare stage, 40 groups, to the kit-update ECO
+     - +0.438 (flow), ECO +0.266
+     - 0
+     - +0.308 slow (flow)
+     - none
+     - not run
+     - 40 groups, 760 cells, 1.91% of the cell area; ECO 868 of 39,112 (2.22%)
+     - spare_cells
+   * - s3-tap
+     - 5e6c422
+     - partition
+     - whole sign-off, frozen and ECO configurations (own --out)
+     - +0.531 frozen, +0.370 ECO
+     - 0
+     - +0.115, +0.141
+     - none
+     - 0
+     - every check passed but record (power 29.79 against 28.69 mW of release 1.2, 3.9%); record rows then written (rec13_tap, rec13_tap_eco)
+     - spare_cells
+   * - logic-top
+     - 6a44fc0
+     - top
+     - sign-off structure with an allow entry for the spares
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the entry matches no finding and fails; no entry kept
+     - spare_cells
+   * - t6
+     - 5e6c422
+     - top
+     - spares on the 40-group partition, to the kit-update ECO
+     - +0.389 frozen, +0.163 ECO (sign-off, rec13_top and rec13_top_eco)
+     - 0
+     - +0.128, +0.129
+     - none
+     - not run
+     - the worst paths long strip nets (settings read, answer chain, distributor to u_tap3)
+     - thin_paths
+   * - t7
+     - c35c482
+     - top
+     - the first layout constraints (output stages and answer registers)
+     - +0.073 frozen (flow)
+     - 0
+     - +0.135 fast (flow)
+     - none
+     - not run
+     - room check: 342 of 3,913 banned cells crowded, after repair mirrored 1,277 of them
+     - thin_paths
+   * - t8
+     - 7bc3f89
+     - top
+     - padded cells turned back before legalization
+     - +0.315 frozen, +0.066 ECO (sign-off, rec13b)
+     - 0
+     - +0.102, +0.117
+     - none
+     - not run
+     - room check: 3,963 banned cells, none crowded; worst the distributor's previous-line data to u_tap3
+     - thin_paths
+   * - t9
+     - 421abea
+     - top
+     - settings read, stations and partition pins in the layout constraints
+     - +0.215 frozen, +0.109 ECO (sign-off)
+     - 0
+     - +0.135, +0.136
+     - none
+     - not run
+     - room check: 3,915, none crowded; ECO 391 of 20,285 (1.93%); the same layouts as c7
+     - thin_paths

@@ -15,6 +15,10 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 
 ![A column of the top's south strip beside the west FIFO memory: rows, the memory and the west-edge pins](doc/images/wdet_top_strip.png)
 
+![The partition's 40 spare groups, with its memories](doc/images/wdet_tap_spares.png)
+
+![The top's 20 spare groups along the strip, with the partitions and the FIFO memories](doc/images/wdet_top_spares.png)
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
 the review findings with their covers in `doc/design_review.rst`. The RTL is
