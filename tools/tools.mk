@@ -129,3 +129,7 @@ SIMULATION_THREADS ?= 4
 # four-state run of a netlist bench, timing off: $(call simulate_netlist,TOP,FILES,INCLUDE_DIRS,DEFINES,LOG)
 simulate_netlist = poppy sim -nospecify --threads $(SIMULATION_THREADS) --top $(1) \
 	$(addprefix +incdir+,$(3)) $(addprefix +define+,$(4)) $(2) > $(5) 2>&1
+
+# four-state run of an RTL bench, the build kept in FOLDER for the next run: $(call simulate_bench,TOP,FILES,DEFINES,PLUSARGS,FOLDER,LOG)
+simulate_bench = poppy sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --error-exit 1 \
+	--timescale 1ns/1ps --cache $(5) --top $(1) $(addprefix +define+,$(3)) $(2) $(4) > $(6) 2>&1
