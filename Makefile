@@ -10,6 +10,7 @@ include flow/pins.mk
 include flow/eco_checks.mk
 include flow/handoff.mk
 include flow/records.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 

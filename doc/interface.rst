@@ -203,7 +203,9 @@ Event record
        with a forwarded one), bit 1 trained (an update of the class started
        with this pixel), bit 2 raw score was negative, bit 3 score saturated
        at 0xFFFF, bit 4 an event of this tap was dropped in the merger after the
-       previous event of this tap was queued, bits 7:5 zero
+       previous event of this tap was queued, bit 5 an event was dropped at
+       the full event FIFO after the FIFO stored its previous event (from
+       release 1.4, zero in earlier releases), bits 7:6 zero
 
 An event is raised for a scored pixel whose score is above its region's
 threshold (strictly greater). Events leave in raster order: by line, then
@@ -223,6 +225,13 @@ queues absorb (about 42 pixels in one line) drops events: the merger counts
 each drop and flags the next event of that tap. The event FIFO holds at
 most 256 events, counting the one on ``evt_data``, and an event that finds it
 full is dropped and counted.
+
+From release 1.4, the metal-only ECO, a drop at the full event FIFO sets a
+drop mark, and the next event that the FIFO stores carries the mark as flag
+bit 5, which clears it. Several drops in a row mark one event. In releases
+before 1.4 bit 5 is always zero. A drop and a store never fall in the same
+cycle, because the FIFO stores an event only in a cycle in which it is not
+full and drops one only in a cycle in which it is full.
 
 AHB-Lite register map
 ---------------------
@@ -366,7 +375,8 @@ Outcomes where requests meet
        it at or after the commit are scored with the new entry.
    * - event taken from a full event FIFO while the merger sends one
      - The arriving event is dropped and counted. The place that the take
-       frees takes an event from the next cycle on.
+       frees takes an event from the next cycle on, and from release 1.4
+       the first event stored there carries flag bit 5.
    * - class entry read while pixels of that class are in the loop
      - The read captures both words in one cycle with no write-back. It
        returns the entry as it stands in the memory at that edge: updates
@@ -385,7 +395,16 @@ Outcomes where requests meet
      - the new event of that tap is dropped, ``MERGE_DROPS`` counts it and
        the next event of that tap that is queued carries flag bit 4
    * - full event FIFO
-     - the event from the merger is dropped and ``FIFO_DROPS`` counts it
+     - the event from the merger is dropped and ``FIFO_DROPS`` counts it.
+       From release 1.4 the next event that the FIFO stores carries flag
+       bit 5.
+   * - pixel reset while a FIFO drop mark is pending (release 1.4)
+     - the reset clears the mark with the FIFO and ``FIFO_DROPS``, so no
+       event after the reset carries flag bit 5 for drops before it
+   * - ``CLEAR`` written while a FIFO drop mark is pending (release 1.4)
+     - the counters are cleared and the mark is kept, so the next event
+       that the FIFO stores carries flag bit 5 although ``FIFO_DROPS`` may
+       read 0 by then
 
 Partition ports
 ---------------

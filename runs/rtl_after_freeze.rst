@@ -304,3 +304,68 @@ top's settings one cycle more.
      - pass
      - pass (7,864 to 7,881 checks)
 
+Release 1.4: drop mark of the event FIFO, as a patch in eco/
+-------------------------------------------------------------
+
+Reason: the specification now gives flag bit 5 of the event record to the
+event FIFO (*Kufstein-WDET interface*, section *Event record*). From release
+1.4, which changes the chip with metal masks only, the bit marks the first
+event that the FIFO stores after one or more drops at the full FIFO. A pixel
+reset clears a pending mark, and a ``CLEAR`` write keeps it.
+
+The base must stay rebuildable as released, so ``rtl/``, ``model/``,
+``tests/cases/`` and ``tb/`` are unchanged. The change is the patch in
+``eco/``, which ``make meco-sources`` applies to copies in ``build/meco``,
+where the changed generator writes the cases again. In ``wdet_event_fifo``
+one flip-flop is set by a drop, cleared by a store and reset with the FIFO,
+and bit 5 of the low memory's write data takes it in place of the merger's
+bit 5, which is always zero. A drop and a store never fall in one cycle,
+because the FIFO stores only while ``full`` is low and drops only while it
+is high. The flip-flop and two NOR2 gates are what the ECO takes from the
+spare cells (``NOR2(write, NOR2(dropped, mark))``).
+
+The generator gives the nine earlier cases byte for byte, because no case
+stores an event after a drop at the FIFO. The top-level testbench holds
+``evt_ready`` low until ``fifo_full`` has been streamed and high in every
+other run, so ``fifo_full`` (244 drops) ends with the mark pending, and
+``overflow`` and ``workload`` drop nothing at the FIFO. The new case
+``fifo_mark`` raises ``evt_ready`` in a gap between its two lines, and a
+drop-mark bench in ``eco/`` runs it. On the base RTL it fails where the mark
+should be::
+
+  ERROR: eco/wdet_mark_tb.sv:174: event 256: got line 1 column 0 score 0x1934 class 0x40 region 0 flags 0x00,
+  expected line 1 column 0 score 0x1934 class 0x40 region 0 flags 0x20
+  ERROR: eco/wdet_mark_tb.sv:174: 0 events carry the drop mark, expected 1
+  BENCH FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base RTL, changed cases
+     - Changed RTL, changed cases
+   * - top-level testbench, twelve runs (sign-off bench group)
+     - 16 of 16 items pass
+     - 16 of 16 items pass (``wdet_top_meco``), 532.54 Mpixel/s
+   * - drop-mark bench ``mark`` (``fifo_mark``: 2,830 cycles, 296 events,
+       44 FIFO drops)
+     - fails at event 256, flags 0x00 for 0x20
+     - passes, the mark on event 256 alone
+   * - drop-mark bench ``mark_clear``
+     - fails at event 256, as ``mark``
+     - passes, ``FIFO_DROPS`` and ``EVENTS`` read 0 after ``CLEAR``
+   * - drop-mark bench ``mark_reset``
+     - passes (no event carries bit 5)
+     - passes; with the mark's reset taken out it fails at event 0 (flags
+       0x21 for 0x01)
+   * - model tests
+     - 22 pass
+     - 25 pass; with the mark not cleared on a store, 2 fail
+   * - ``mutants`` and ``coverage`` (both benches)
+     - (not run)
+     - pass: 26 of 30 and 18 of 20 mutants caught, none drawn in the mark;
+       99.8% of lines and 95.4% of branches
+
+Synthesis, gate-level simulation, equivalence and the layout of the ECO are
+not run yet, and whether the frozen netlist carries ``dropped`` on one net is
+not checked.
