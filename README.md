@@ -111,8 +111,9 @@ repair rounds on the derived parasitics at the slow and fast corners in both
 modes follow, with no cell moved. A clock step then sizes up, or splits,
 the leaf drivers whose clock pins are over 140 ps at the typical corner.
 Fill, GDS and the partition's views come after. The outline, pins, macros,
-power grid and the single partition master are kept. No RTL or test change
-was needed, so `eco/` holds no patch. The ECO's sign-off configurations are
+power grid and the single partition master are kept. The kit update needed
+no RTL or test change; `eco/` holds the patch of the metal-only ECO of
+release 1.4. The ECO's sign-off configurations are
 `signoff/wdet_tap_eco.toml` and `signoff/wdet_top_eco.toml`
 (`runs/kit_eco.rst`).
 
@@ -194,12 +195,27 @@ partition ECO in run c4, and its records are kept in `runs/`.
 
 ### Open items
 
-- The partition's layout is release 1.1's and leaves no room beside its
-  5,005 banned cells (1,810 of them are crowded by the room check's
-  reading); its ECO changes 1.69% of its cells, within the limit.
+- The partition's flow keeps no room beside the cells that the kit update
+  bans: 1,842 of its 5,032 banned cells are crowded by the room check's
+  reading, and its ECO changes 2.22% of its cells, within the limit.
+- The sign-off's `structure` check finds no constant or open output at the
+  spare cells, and an `[[allow]]` entry naming them fails as matching no
+  finding, so none is listed (`runs/spare_cells.rst`).
+- The tree builder puts each spare flip-flop on a leaf of its domain's
+  ungated tree; that the leaf is the nearest one is not checked, and the
+  spare census records each flip-flop's distance to its leaf driver (at most
+  about 245 um in the partition and 120 um at the top).
+- `scan_en` at both levels and the partition's `scan_in[3]` get no port
+  buffer, because spare flip-flops, which are dont_touch, hang on their nets
+  and the port buffering leaves such nets alone; the sign-off's electrical
+  and port checks pass on them.
+- The top's layout margins make the flow's own reports 0.8 ns (or 0.4 ns at
+  the partitions' pins) more pessimistic than sign-off on their endpoints
+  (`doc/constraints.rst`, *Layout margins*).
 - The strip's middle (x = 1,600 to 1,900 um) carries more nets than the
-  adjusted tracks at 4 of the 47 cuts; the detailed route closes it within
-  the adjustments' reserve (`doc/design_review.rst`, G5).
+  adjusted tracks at 4 of the 47 cuts in release 1.2's census; the detailed
+  route closes it within the adjustments' reserve (`doc/design_review.rst`,
+  G5). The census was not run again on release 1.3.
 - Each configuration access takes two cycles more than in release 1.1 and a
   read of a class entry one more; a read of the top's settings one more.
 - Port budgets count from the mean clock arrival of the top's own registers,
@@ -208,16 +224,22 @@ partition ECO in run c4, and its records are kept in `runs/`.
   chip's mean (`runs/partition_views.rst`, *Not covered*).
 - The bench misses some mutants that change what the pins show (the
   update-cancelling compare of the class loop in the release 1.2 draw, bit
-  18 of `FIFO_DROPS` in earlier draws); the bench is locked for this
-  release, so they are listed in `tb/README.rst`.
+  18 of `FIFO_DROPS` in earlier draws); the bench is kept as release 1.2 left
+  it in this release, so they are listed in `tb/README.rst`.
 - The sign-off's `lock` check has no lock folder beside a clean clone and is
   not applicable there; it passes in the working checkout (`make
   function-tap function-top`).
-- `flow/kit_eco.tcl` repeats the tail of its repair, sizing and clock rounds
-  (legalize, route, extract) three times.
+- `tb/README.rst` and the class loop's unit bench (`tests/unit/class_loop`)
+  name an open simulator directly rather than through `tools/`.
 - `with_output_to_variable` with variables in its script captures nothing in
   OpenROAD itself, which `flow/lib/design.tcl` and `scripts/clock_arrivals.tcl`
   use; they run under the router, where it works.
+- Release 1.4 (the metal-only ECO that adds flag bit 5 of the event record)
+  is begun: the specification, the patch in `eco/` with its design
+  description, sign-off configuration `signoff/wdet_top_meco.toml` (bench
+  groups only) and drop-mark bench, and a draft of the change list and its
+  stage (`runs/metal_only_eco.rst`). Its layout sign-off, equivalence,
+  hand-off views and release runs are not done.
 
 ## Running it
 
@@ -229,7 +251,8 @@ It runs the reference model's tests (and checks that they fail on planted
 faults), the sign-off command's `lock`, `design`, `bench` and `mutants` groups
 at both levels and `coverage` at the top, the partition's flow through
 placement with the floorplan and scan check (which must also fail on a
-corrupted placement), the equivalence checks with their planted fault, the
+corrupted placement), the scan stitching and constraint coverage on a logic
+cell tied or left open as a spare is (each must fail), the equivalence checks with their planted fault, the
 partition's scan-shift simulation, and the sign-off command's early constraint
 checks at both levels.
 
@@ -249,6 +272,7 @@ checks at both levels.
 | `make spare-census` | the spare cells of both levels, frozen and after the ECO, against the spare stage's plan: every group whole, fixed in place and connected as planned, with their share of the cell area, the farthest cell from a spare of each kind and each spare flip-flop's distance to its clock leaf (`make test-spare-census` removes one group and must fail) |
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
+| `make meco-sources meco-mark` | the metal-only ECO's patched copy of the sources in the build folder, and its drop-mark bench |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
