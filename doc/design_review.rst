@@ -733,7 +733,7 @@ of their cover is still to come and is marked so.
      - high
      - The spare cells and their tie nets are dont_touch from the spare
        stage on, and the utilization check judges the floorplan with its
-       spare cells (53.1% and 58.0%).
+       spare cells (53.2% and 57.8% in run c7).
      - the spare census on the final layouts and after the kit-update ECO
        (``make spare-census``, every tie net whole); the room check
        (``make check-room-frozen``); ``make utilization``

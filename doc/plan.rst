@@ -526,7 +526,7 @@ Floorplan
 
 The outline follows the measured areas (run records r1 to r4) and is fixed at
 RTL freeze. The partition's core is 1,163.04 x 1,583.82 um (die 1,172.64 x
-1,598.94 um), at 52.5% utilization at the floorplan and 53.1% with its
+1,598.94 um), at 52.5% utilization at the floorplan and 53.2% with its
 spare cells (standard cells plus memories over the core). Its four memories stand flush with its east side,
 one above another, from the north: line store A (pins down), a classifier
 band, line store B (pins up) and class store A (pins down) back to back, the
@@ -571,7 +571,7 @@ across the south strip*) moved the memories to the ends, where the fewest
 nets cross, and led to the 32-bit configuration bus of release 1.2, which
 took the census median from 557 to 500 nets. The strip is the tallest that
 the die-area goal allows. The top's utilization at the floorplan is then
-57.3% (partitions left out of cells and core alike), 58.0% with the spare
+57.2% (partitions left out of cells and core alike), 57.8% with the spare
 cells of release 1.3, above the 55% target, which alone would ask a strip of 50 rows and a die of about 8.595 mm2. The
 west end carries the 130 west pins' nets, the west memory's own and the rows
 above it. Where the pins met packed rows at the die's edge, the global route

@@ -1142,3 +1142,69 @@ says otherwise. Runs that decided something have a record beside this file.
      - not run
      - room check: 3,915, none crowded; ECO 391 of 20,285 (1.93%); the same layouts as c7
      - thin_paths
+   * - ke13
+     - e898c1f, build of c6
+     - both
+     - kit-update ECO with the old and the one-tail script on release 1.2's base, and with forced sizing and clock rounds
+     - as c6
+     - 0
+     - as c6
+     - none
+     - not run
+     - byte-identical DEFs, netlists, databases, GDS, reports and figures
+     - kit_eco
+   * - c7
+     - 8bbf3f1
+     - both
+     - make signoff from a clean clone, empty HOME (107 min): both levels with spare cells to GDS, the ECOs, sign-off of the four configurations and the own checks
+     - +0.531 / +0.215 frozen, +0.370 / +0.109 ECO (partition / top)
+     - 0
+     - +0.115 / +0.135 frozen, +0.141 / +0.136 ECO
+     - none
+     - 0
+     - four SIGNOFF PASS (29, 30, 30 and 31 checks); exit 2: the frozen banned-cell census against release 1.2's counts, which passed on the same build with the counts updated (027d67b); every other own check passed
+     - spare_cells
+   * - rel13
+     - 8bbf3f1, build of c7
+     - all four
+     - make release (28.6 min)
+     - as c7
+     - 0
+     - as c7
+     - none
+     - 0
+     - four SIGNOFF PASS with the release bars
+     - -
+   * - ci13
+     - 731695f
+     - both
+     - CI from a clean clone, empty HOME (27.9 min, beside c7)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - ci14
+     - e4e31ba
+     - both
+     - CI from a clean clone, empty HOME (12.8 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - m1
+     - 911dab3 (draft stage)
+     - top ECO
+     - metal-only ECO trial of the drop mark on c7's kit-updated top
+     - +0.099 (own session, derived kit)
+     - 0
+     - +0.137 fast; +1.225 at B_DIN[5]
+     - none
+     - 0 (router)
+     - 15 nets routed, 3,817 um, components and fill unchanged; not signed off
+     - metal_only_eco

@@ -66,3 +66,49 @@ the first top layout with spares. An ``[[allow]]`` entry of kind
 ``constant_output`` naming ``spare_*`` then fails, since it matches no
 finding (run ``logic_top``: "1 [[allow]] names that match no finding"), so
 the configurations list none.
+
+Release 1.3
+-----------
+
+The spare census of c7's layouts (``make spare-census``), frozen and after
+the kit-update ECO, found every group whole, in place and connected as
+planned, and the ECO's change census found none of the 760 and 380 spare
+cells changed. Distances are Manhattan, from each standard cell's centre to
+the nearest spare of the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups, cells
+     - Share of the cell area
+     - Farthest cell from a spare flip-flop / any kind
+     - Spare flip-flop to its clock leaf, mean / longest
+   * - partition, frozen
+     - 40, 760
+     - 1.91%
+     - 208.6 / 219.7 um
+     - 34.5 / 206.0 um
+   * - partition, ECO
+     - 40, 760
+     - 1.87%
+     - 208.9 / 219.7 um
+     - 34.5 / 206.0 um
+   * - top, frozen
+     - 20, 380
+     - 1.50%
+     - 250.7 / 265.3 um
+     - 36.9 / 131.2 um
+   * - top, ECO
+     - 20, 380
+     - 1.47%
+     - 250.4 / 265.5 um
+     - 36.9 / 131.2 um
+
+The top's farthest cells lie on its south edge, the partition's in the
+whitening band at x = 416 um, between grid points. The census was seen to
+fail with one group removed (19 cells, each named). The utilization check
+judges the floorplan with its spare cells: 53.2% in the partition (52.5%
+without) and 57.8% at the top (57.2% without), within the check's window of
+the target plus or minus three points; the specification's 52% and 55% are
+stated in the README as near.

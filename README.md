@@ -31,66 +31,72 @@ stage (commit 499d3ba) and the loader's answer registers (commit 9d2a37f).
 
 ## Status
 
-Release 1.2 is marked at commit 03a2f37, from which every figure below
-comes (run c6, a clean clone, and the release run rel12 on its build); the
-commits after it add documents, records and one own check (see
-*Releases*). Both levels are signed off on the frozen kit and after the
-kit-update ECO on the derived kit: SIGNOFF PASS for all four configurations
-in c6 and with the release bars in rel12. `signoff/pending` is empty.
+Release 1.3 is marked at commit 8bbf3f1, from which every figure below
+comes (run c7, `make signoff` from a clean clone, and the release run rel13
+on its build); the commits after it add the spare cells' line of the ECO's
+change census, the pictures of the spare groups, the updated expectation of
+the banned-cell census, documents and records, and the first parts of
+release 1.4 (see *Releases*). Both levels, rebuilt with spare cells, are
+signed off on the frozen kit and after the kit-update ECO on the derived
+kit: SIGNOFF PASS for all four configurations in c7 and with the release
+bars in rel13. `signoff/pending` is empty. Of c7's own checks only the
+frozen banned-cell census failed, against release 1.2's expected counts; on
+the same build it passed with the counts of these layouts.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c6 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c6, rel12 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c6, rel12 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c6, rel12 | met |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c6, rel12 | met |
-| partition setup / hold, frozen | no negative slack | +0.501 / +0.115 ns | c6 | met |
-| partition setup / hold, ECO on the derived kit | no negative slack | +0.343 / +0.139 ns | c6 | met |
-| top setup / hold, frozen | no negative slack | +0.419 / +0.138 ns | c6 | met |
-| top setup / hold, ECO on the derived kit | no negative slack | +0.053 / +0.143 ns | c6 | met |
-| clock slew, typical corner | at most 150 ps | top 66.8 ps frozen, 70.0 ps after the ECO; every corner and mode within its limit | c6 | met |
-| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,005 a partition, 3,920 in the top, 23,940 in the chip) | own check, c6 | met |
-| room for the twins in the frozen top | a free site beside each banned cell | 3,920 banned cells, none crowded | own check `check-room-frozen` on the c6 layout (same DEF as the main build's) | met |
-| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c6 | met |
-| instances changed beyond the one-for-one swaps | at most 5% a level | partition 645 of 38,116 (1.69%); top 104 of 19,605 (0.53%) | own census, c6 | met |
-| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.347, hold +0.119 ns (worst over corners) | own check, c6 | met |
-| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.071, hold +0.140 ns | own check, c6 | met |
-| partition's views against flat timing after the ECO | within about 10 ps | within 3 ps in every path class at every corner and mode | own check, c6 | met |
-| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 38,116 placed logic cells | c6 | over the plan; the sign-off counts 32,133 cells in the ECO netlist, buffers and ties aside, against 38,000 planned and at most 57,000 |
-| top cells (plan) | about 14,000 | 12,058 synthesized, 18,717 placed logic cells | c6 | under the plan |
-| placed instances of the chip | about 90,000 | 171,181 logic cells (four partitions and the top), 133,082 of them from synthesis | `make records`, c6 | over the plan, see below |
-| partition utilization | 52% | 52.5% at the floorplan | own check, c6 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
-| partition die area | at most 1.88 mm2 | 1.875 mm2 | c6 | met |
-| top utilization (partitions left out) | 55% | 57.3% at the floorplan, 60.3% placed, 65.0% final | own check, c6 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
-| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c6 | met |
-| channels between partitions | at most 40 um | 10.08 um | c6 | met |
-| outline | about 2.5:1 | 2.63:1 | c6 | near; the partition row sets the width |
-| static IR drop, each rail | 1.0% a level | frozen: partition VDD 0.032%, VSS 0.033%; top VDD 0.043%, VSS 0.050%. ECO: partition VDD 0.032%, VSS 0.032%; top VDD 0.042%, VSS 0.051% | c6 | met |
-| power (typical corner, workload) | none given | partition 28.55 mW; top's own cells 18.52 mW, 132.72 mW with its four partitions; after the ECO 29.14, 19.01 and 135.56 mW | c6 | - |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c6 | met |
-| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong | own check, c6 | met |
-| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c6 | met |
-| mutants caught | 85% all, 70% control | top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c6 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c7 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c7, rel13 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c7, rel13 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c7, rel13 | met |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c7, rel13 | met |
+| partition setup / hold, frozen | no negative slack | +0.531 / +0.115 ns | c7 | met |
+| partition setup / hold, ECO on the derived kit | no negative slack | +0.370 / +0.141 ns | c7 | met |
+| top setup / hold, frozen | no negative slack | +0.215 / +0.135 ns | c7 | met |
+| top setup / hold, ECO on the derived kit | no negative slack | +0.109 / +0.136 ns | c7 | met |
+| clock slew, typical corner | at most 150 ps | partition 55.4 ps frozen, 73.1 ps after the ECO; top 69.3 and 73.7 ps; every corner and mode within its limit | c7 | met |
+| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,032 a partition, 3,915 in the top, 24,043 in the chip) | own check, c7 | met |
+| room for the twins in the frozen top | a free site beside each banned cell | 3,915 banned cells, none crowded | own check `check-room-frozen`, c7 | met |
+| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c7 | met |
+| instances changed beyond the one-for-one swaps | at most 5% a level | partition 868 of 39,112 (2.22%); top 391 of 20,285 (1.93%); no spare cell changed | own census, c7 (the spare line on c7's build) | met |
+| spare cells | about 1% to 2% of each level's cell area | partition 40 groups, 760 cells, 1.91%; top 20 groups, 380 cells, 1.50%; every group whole, in place and connected, frozen and after the ECO | own spare census, c7 | met |
+| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.098, hold +0.121 ns (worst over corners) | own check, c7 | met |
+| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.100, hold +0.137 ns | own check, c7 | met |
+| partition's views against flat timing after the ECO | within about 10 ps | within 2 ps on the paths across the partition's pins at every corner and mode | own check, c7 | met |
+| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 39,112 placed standard cells with the spares | c7 | over the plan; the sign-off counts 31,154 logic cells, buffers and ties aside, against 38,000 planned and at most 57,000 |
+| top cells (plan) | about 14,000 | 11,918 synthesized, 20,285 placed standard cells with the spares | c7 | under the plan |
+| placed instances of the chip | about 90,000 | 175,833 logic cells (four partitions and the top), 452,662 instances with fill; 179,405 after the ECO | `make records`, c7 | over the plan, see below |
+| partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c7 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
+| partition die area | at most 1.88 mm2 | 1.875 mm2 | c7 | met |
+| top utilization (partitions left out) | 55% | 57.2% at the floorplan, 57.8% with the spare cells, 60.7% placed, 66.3% final | own check, c7 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
+| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c7 | met |
+| channels between partitions | at most 40 um | 10.08 um | c7 | met |
+| outline | about 2.5:1 | 2.63:1 | c7 | near; the partition row sets the width |
+| static IR drop, each rail | 1.0% a level | frozen: partition 0.039%, top 0.045%; ECO: partition 0.043%, top 0.048% (worst rail) | c7 | met |
+| power (typical corner, workload) | none given | partition 29.79 mW; top 137.78 mW with its four partitions; after the ECO 30.43 and 140.84 mW | c7 | - |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c7 | met |
+| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong, the spare flip-flops included | own check, c7 | met |
+| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c7 | met |
+| mutants caught | 85% all, 70% control | top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c7 | met |
 
-The figures come from the layouts that c6 built from 03a2f37; the main
-build of the same commit gave the same top DEF. The own checks' figures are
-those of c6 unless a row names another run. Runs and their records are in
-`runs/` (the outline trials in `runs/strip_census.rst`, the RTL changes in
-`runs/rtl_after_freeze.rst`, the ECO in `runs/kit_eco.rst`), short excerpts
-of the sign-off reports in `runs/excerpts/`, the placed instances, power,
+The figures come from the layouts that c7 built from 8bbf3f1, which equal
+the main build's at the same commit (the same final DEFs and GDS). Runs
+and their records are in `runs/` (the spare cells in
+`runs/spare_cells.rst`, the thin paths of the kit-updated top in
+`runs/thin_paths.rst`, the ECO in `runs/kit_eco.rst`), short excerpts of
+the sign-off reports in `runs/excerpts/`, the placed instances, power,
 drop, worst paths and memory clocks of each layout in `runs/layouts/`, and
 the rows that the sign-off's `record` check compares in `runs/signoff.csv`.
 
 The specification's about 90,000 placed instances is its estimate of logic
 cells: about 19,000 a partition and 14,000 in the top. The chip places
-171,181 logic cells (38,116 in each partition and 18,717 in the top,
-release 1.2 frozen), 133,082 of them from synthesis. The partition's
-synthesized logic is 60% over its estimate, since the class loop alone
-takes about 27,500 cells (`runs/sizing.rst`), and the layout flow adds
-clock tree buffers, hold buffers, timing and electrical repair, port
-buffers and ties. The counts by kind, frozen and after the ECO, with the
-fill cells, memories and antenna diodes, are in
+175,833 logic cells (39,111 in each partition and 19,389 in the top,
+release 1.3 frozen, spare cells included), 139,130 of them from synthesis.
+The partition's synthesized logic is 60% over its estimate, since the class
+loop alone takes about 27,500 cells (`runs/sizing.rst`), and the layout flow
+adds clock tree buffers, hold buffers, timing and electrical repair, port
+buffers, ties and the spare cells. The counts by kind, frozen and after the
+ECO, with the fill cells, memories and antenna diodes, are in
 `runs/layouts/placed_instances.rst`.
 
 ## Kit update and ECO
@@ -119,10 +125,55 @@ release 1.4. The ECO's sign-off configurations are
 
 ## Releases
 
+### Release 1.3
+
+Release 1.3 is this design at commit 8bbf3f1, from which every figure in
+*Status* comes. Its RTL is release 1.2's. It puts spare cells into the base
+layers of both levels for a fix by metal and via masks alone: 40 groups in
+the partition and 20 at the top, each with two scan flip-flops, two delay
+cells, eleven gates and its own tie cells, placed and fixed by a flow stage
+of their own before the logic and put on their domains' clock trees and scan
+chains (`doc/plan.rst`, *Spare cells*; `runs/spare_cells.rst`). Both levels
+were rebuilt with them and their kit-update ECOs run again. The top's layout
+steps and ECO repair the strip's long nets against margins of their own,
+which took the kit-updated top's thin paths from +0.053 ns to well over
+1 ns (`doc/constraints.rst`, *Layout margins*; `runs/thin_paths.rst`); the
+keep-outs beside the FIFO memories end on whole sites; copies of banned
+cells that repair mirrors take their row's orientation back; and the
+kit-update ECO's rounds share one tail, with the same result on the same
+base (`runs/kit_eco.rst`). The west pins' placed order follows the pin
+generator on the rebuilt top; the south pins did not move.
+
+| Configuration | Release run | Verdict | What failed |
+|---|---|---|---|
+| `wdet_tap` | rel13 | SIGNOFF PASS, 29 checks | nothing |
+| `wdet_top` | rel13 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_tap_eco` | rel13 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_top_eco` | rel13 | SIGNOFF PASS, 31 checks | nothing |
+
+`make signoff` from a clean clone of 8bbf3f1 with an empty HOME (run c7,
+107 minutes) gave SIGNOFF PASS for the four configurations (29, 30, 30 and
+31 checks) and ended with exit status 2: of the own checks, scan shift
+frozen and after the ECO, the four-state run, flat timing frozen and after
+the ECO, timing through the partition's ECO views, clock skew, utilization,
+TopMetal2 spacing, the kit trial, the ECO's equivalence, banned instances
+after the ECO, the change count, the room check, the spare census with its
+fault test, and the hand-off passed, and the frozen banned-cell census
+failed against release 1.2's counts (5,005, 3,920 and 23,940 expected,
+5,032, 3,915 and 24,043 found). With the expectation updated (commit
+027d67b) it passed on c7's build, as did the change census with its spare
+line. `make release` on c7's build (rel13, 28.6 minutes) passed the release bars on all four, with exit status 0; the clone was fast-forwarded to 027d67b while it ran, which changed no sign-off configuration or record. CI
+passed from clean clones of 731695f (ci13, 27.9 minutes beside c7) and
+e4e31ba (ci14, 12.8 minutes).
+
+Release 1.3 is rebuilt with `git checkout 8bbf3f1` followed by `make
+signoff`, releases 1.0 to 1.2 in the same way from their commits below.
+
 ### Release 1.2
 
-Release 1.2 is this design at commit 03a2f37, from which every figure in
-*Status* comes. It changes the top alone: a 32-bit configuration bus along
+Release 1.2 is commit 03a2f37, rebuilt with `git checkout 03a2f37`
+followed by `make signoff`; its figures are those of runs c6 and rel12 in
+the records of that commit. It changes the top alone: a 32-bit configuration bus along
 the strip with a station beside each partition's configuration pins and
 two answer chains, an event output stage that only `evt_ready`'s few
 registers see, and the loader's answer registers (RTL); outline C, with
