@@ -326,24 +326,25 @@ stage.
    * - 0 to 15, chain ``4t + c`` is chain ``c`` of ``u_tap<t>``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``pix_clk``
-     - 1,278 (``c`` = 0) and 1,279 (``c`` = 1 to 3)
+     - 1,310 (``c`` = 0 to 2) and 1,311 (``c`` = 3)
    * - 16 to 18, the top's pixel side
      - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``pix_clk``
-     - 1,123, 1,124 and 1,124
+     - 1,328, 1,328 and 1,329
    * - 19, the top's bus side
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
-     - 179
+     - 181
 
-The lengths were traced on the placed netlists of layouts r11 and r15, where
-the shift simulation passed through all 20 chains. The partition's chains
-pass the top without a register, and the top's own chains leave the west
-edge and return to it. The ECO swaps the banned flip-flops for their twins
-and does not stitch the chains again, so the chains and their lengths are
-unchanged. The shift simulation passed through the four chains of the
-partition's ECO netlist (layout k22) and through all 20 chains of the top's
-ECO netlist with the partition's (layout k23), with no wrong bit.
+The lengths, the spare flip-flops included, were traced on the placed
+netlists of release 1.3 (run c7), where the shift simulation passed through
+all 20 chains. The partition's chains pass the top without a register, and
+the top's own chains leave the west edge and return to it. The ECO swaps the
+banned flip-flops for their twins and does not stitch the chains again, so
+the chains and their lengths are unchanged, and the shift simulation passed
+through the four chains of the partition's ECO netlist and through all 20
+chains of the top's ECO netlist with the partition's (run c7), with no
+wrong bit.
 
 In ``shift`` each port has a budget of 10 ns each way. In ``func`` the top's
 scan ports carry nothing and are given 1 ns each way, so that no port is
