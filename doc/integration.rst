@@ -2,7 +2,7 @@ Kufstein-WDET integration
 =========================
 
 ``wdet_top`` is the pattern-context whitening defect detector, a hard block
-of 4,747.20 x 1,803.06 um (release 1.2) in IHP SG13G2. It holds four copies
+of 4,747.20 x 1,803.06 um (releases 1.2 and 1.3) in IHP SG13G2. It holds four copies
 of one hardened partition ``wdet_tap`` (1,172.64 x 1,598.94 um) in a row
 across its north side, ``u_tap0`` at the west and mirrored, and a strip
 along its south edge with the pixel capture, the tap distributor, the event
@@ -410,6 +410,12 @@ Open items
   narrower and 12.44 um taller, the pixel pins spread over the new width,
   and the west pins are ordered by the placement of the changed netlist.
   The pin file holds the positions.
+- Release 1.3 keeps the outline and the south pins of release 1.2; the west
+  pins' placed order follows the pin generator on the rebuilt top, so the
+  AHB-Lite and scan pins of the west edge stand in another order.
+- The ports ``scan_en`` and the partition's ``scan_in[3]`` have no port
+  buffer in release 1.3, since spare flip-flops, which are dont_touch, hang
+  on their nets.
 - Port budgets count from the mean clock arrival of the top's own
   registers, as the sign-off defines it. The partitions' registers arrive
   earlier at the slow corner, so a chip that counts its budgets from the
