@@ -478,15 +478,14 @@ Each memory is clocked ahead of its registers, 0.5 to 0.8 ns at the slow
 corner. The memories need about 1.05 ns of hold on their inputs at the slow
 corner, and an early clock both shortens that hold repair and lengthens the
 read path, on which the bypass multiplexer sits after 5.3 ns of read time.
-The clock tree step asks for 0.8 ns, and the trees give 0.52 to 0.58 ns at
-the line stores, 0.72 to 0.75 ns at the class stores (release 1.1, kept in
-release 1.2) and 0.72 to 0.85 ns at the FIFO memories (release 1.2, frozen
-and after the kit-update ECO). These leads are kept rather than built up to
-0.8 ns, because no path needs more: input hold is met by at least 0.115 ns
-at the fast corner, read paths have at least 1.29 ns of setup slack on port
-A and 0.78 ns on the class stores' read-back port, and the least input setup
-slack is 0.27 ns (the east FIFO memory after the ECO), which a longer lead
-would reduce further.
+The clock tree step asks for 0.8 ns, and in release 1.3 (run c7, frozen and
+after the kit-update ECO) the trees give 0.63 to 0.66 ns at the line stores,
+0.67 to 0.82 ns at the class stores and 0.47 to 0.67 ns at the FIFO
+memories. These leads are kept rather than built up to 0.8 ns, because no
+path needs more: input hold is met by at least 0.115 ns at the fast corner,
+read paths have at least 1.10 ns of setup slack on port A and 0.81 ns on the
+class stores' read-back port, and the least input setup slack is 0.29 ns
+(the east FIFO memory, frozen), which a longer lead would reduce further.
 
 Clock gates (``sg13g2_slgcp_1`` behind a wrapper) hold the update path's
 stage registers and the merger queues when they have no data. Their test
