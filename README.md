@@ -162,12 +162,17 @@ fault test, and the hand-off passed, and the frozen banned-cell census
 failed against release 1.2's counts (5,005, 3,920 and 23,940 expected,
 5,032, 3,915 and 24,043 found). With the expectation updated (commit
 027d67b) it passed on c7's build, as did the change census with its spare
-line. `make release` on c7's build (rel13, 28.6 minutes) passed the release bars on all four, with exit status 0; the clone was fast-forwarded to 027d67b while it ran, which changed no sign-off configuration or record. CI
-passed from clean clones of 731695f (ci13, 27.9 minutes beside c7) and
+line. `make release` on c7's build (rel13, 28.6 minutes) passed the
+release bars on all four, with exit status 0; the clone was fast-forwarded
+to 027d67b while it ran, which changed no sign-off configuration or record.
+CI passed from clean clones of 731695f (ci13, 27.9 minutes beside c7) and
 e4e31ba (ci14, 12.8 minutes).
 
 Release 1.3 is rebuilt with `git checkout 8bbf3f1` followed by `make
-signoff`, releases 1.0 to 1.2 in the same way from their commits below.
+signoff`, which gives the same layouts and ends on the banned-cell census's
+old expectation; commit 027d67b changes that expectation and no file that
+the layouts read. Releases 1.0 to 1.2 are rebuilt in the same way from
+their commits below.
 
 ### Release 1.2
 
