@@ -689,6 +689,14 @@ notes, the constraints manual and the README were brought up to the final
 floorplan, and the die-area and utilization rows left ``signoff/pending``
 (G10). G3 to G9 stand as recorded.
 
+In release 1.3 the keep-out beside and above each FIFO memory ends on a
+whole site and row (G3), and the room check counts every banned cell of the
+frozen top: 3,915, none without a whole free site for its twin (run c7).
+Repair had meanwhile begun to mirror cells in place, which put the padding
+of 317 banned cells on the side away from their twins' growth; padded cells
+now take their row's orientation back before each legalization (run record
+*Thin paths of the kit-updated top*).
+
 
 Review of the spare cells and the metal-only ECO
 ------------------------------------------------
