@@ -21,12 +21,15 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-# each deliberately wrong model setting must make the model tests fail
+# each deliberately wrong model setting must make the model tests fail, and its log must say which
 model-fault-test:
+	@mkdir -p $(BUILD)
 	for fault in dither clamp pd; do \
 	  if python3 model/test_model.py --break $$fault > $(BUILD)/model_break_$$fault.log 2>&1; then \
 	    echo "model tests passed with --break $$fault"; exit 1; \
 	  fi; \
+	  grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(BUILD)/model_break_$$fault.log \
+	    || { echo "model tests with --break $$fault ended without a failed test"; tail -n 5 $(BUILD)/model_break_$$fault.log; exit 1; }; \
 	done
 	@echo "model tests fail on every planted fault"
 
