@@ -1208,3 +1208,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0 (router)
      - 15 nets routed, 3,817 um, components and fill unchanged; not signed off
      - metal_only_eco
+   * - ci15
+     - 112adbc
+     - both
+     - CI from a clean clone, empty HOME (14.0 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed; its log shows the model fault test unable to write its logs, which let it pass unread (fixed in ef9879c)
+     - -
+   * - ci16
+     - ef9879c
+     - both
+     - CI from a clean clone, empty HOME (12.8 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

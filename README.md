@@ -165,8 +165,9 @@ failed against release 1.2's counts (5,005, 3,920 and 23,940 expected,
 line. `make release` on c7's build (rel13, 28.6 minutes) passed the
 release bars on all four, with exit status 0; the clone was fast-forwarded
 to 027d67b while it ran, which changed no sign-off configuration or record.
-CI passed from clean clones of 731695f (ci13, 27.9 minutes beside c7) and
-e4e31ba (ci14, 12.8 minutes).
+CI passed from clean clones of 731695f (ci13, 27.9 minutes beside c7),
+e4e31ba (ci14, 12.8 minutes), 112adbc (ci15, 14.0 minutes) and ef9879c
+(ci16, 12.8 minutes).
 
 Release 1.3 is rebuilt with `git checkout 8bbf3f1` followed by `make
 signoff`, which gives the same layouts and ends on the banned-cell census's
