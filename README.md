@@ -35,8 +35,9 @@ Release 1.3 is marked at commit 8bbf3f1, from which every figure below
 comes (run c7, `make signoff` from a clean clone, and the release run rel13
 on its build); the commits after it add the spare cells' line of the ECO's
 change census, the pictures of the spare groups, the updated expectation of
-the banned-cell census, documents and records, and the first parts of
-release 1.4 (see *Releases*). Both levels, rebuilt with spare cells, are
+the banned-cell census, a fix of the model fault test (which passed
+without reading its logs in a clean clone), documents and records, and the
+first parts of release 1.4 (see *Releases*). Both levels, rebuilt with spare cells, are
 signed off on the frozen kit and after the kit-update ECO on the derived
 kit: SIGNOFF PASS for all four configurations in c7 and with the release
 bars in rel13. `signoff/pending` is empty. Of c7's own checks only the
