@@ -47,8 +47,56 @@ names.
 The sign-off configuration ``signoff/wdet_top_meco.toml`` reads the changed
 sources through ``designs/wdet_top_meco.json``. Its bench group runs the
 twelve runs of the top-level testbench on the changed cases, and the
-drop-mark bench is its extra bench for ``coverage`` and ``mutants``. The
-layout part follows with the ECO's layout.
+drop-mark bench is its extra bench for ``coverage`` and ``mutants``. Its
+reference netlist for ``equiv`` is the changed RTL synthesized on the derived
+kit, and its ``[frozen]`` table compares the layout with release 1.3's
+kit-updated top.
+
+Layout
+------
+
+The change list ``drop_mark.changes`` names each pin that moves, with its
+base net and its new net, and each net that the base lacks. The stage
+``flow/meco.tcl`` applies it to the routed database of the kit-updated top
+and refuses a pin whose base net differs from the list's. No cell is added,
+removed, moved or resized and the fill stays. Only the nets that lose or gain
+a pin are routed again, on Metal2 to Metal5, while every other net's wires
+are held as fixed shapes. Antennas may be repaired only by a change of
+layer. The stage reports each changed net's wire length, the instances
+moved, added, removed or resized, and the setup and hold slack through every
+pin that the list connects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (``flow/meco.mk``)
+     - Result
+   * - ``meco-synth``
+     - the changed RTL synthesized on the derived kit, the reference of
+       ``equiv``
+   * - ``meco-layout``
+     - the ECO'd top's database, DEF, netlist and GDS in
+       ``build/meco/wdet_top``
+   * - ``scan-sim-meco-top``
+     - scan shift through the 20 chains of the ECO'd top with the
+       partition's ECO netlist
+   * - ``spare-census-meco``
+     - the spare census of the ECO'd top, with the change list's spares
+       taken as used
+   * - ``test-spare-census-meco``
+     - the same census without the change list, which must fail on
+       exactly the used spares
+   * - ``flat-timing-meco``, ``view-timing-meco``
+     - flat timing of the chip with the ECO'd top on the derived kit, and
+       the same paths through the partition's views
+   * - ``meco-masks``
+     - the GDS layers on which the ECO'd top differs from the base
+   * - ``test-mask-diff``
+     - the layer comparison on planted faults, which it must refuse
+   * - ``handoff-meco``
+     - hand-off views of the ECO'd top in ``build/handoff/wdet_top_meco``
+   * - ``meco-checks``
+     - all of the checks above with ``meco-model-test`` and ``meco-mark``
 
 Logic
 -----

@@ -4,7 +4,15 @@ MECO_PATCH := eco/event_fifo_drop_mark.patch
 # the base's sources with the metal-only ECO's change, and the cases that the
 # changed generator gives. The patch must apply exactly: a hunk that needs an
 # offset or fuzz means that the base has moved under it, so the target fails.
-meco-sources:
+# The copy is made again only when the content of the base or the patch
+# changes, so that synthesis of the copy follows its content too.
+MECO_SOURCE_FILES = $(MECO_PATCH) $(sort $(shell find rtl model tb tests/cases -type f -not -name '*.pyc'))
+MECO_RTL := $(patsubst rtl/%,$(MECO)/rtl/%,$(RTL))
+
+$(MECO)/sources.stamp: FORCE
+	$(call write_stamp,$(MECO_SOURCE_FILES))
+
+$(MECO)/patched.stamp: $(MECO)/sources.stamp
 	@rm -rf $(MECO)/rtl $(MECO)/model $(MECO)/tb $(MECO)/tests
 	@mkdir -p $(MECO)/tests
 	@cp -r rtl model tb $(MECO)/
@@ -15,6 +23,11 @@ meco-sources:
 	@echo "$(MECO_PATCH) applied in $(MECO)"
 	@cd $(MECO) && python3 model/gen_cases.py > cases.log
 	@echo "cases generated in $(MECO)/tests/cases"
+	@touch $@
+
+$(MECO_RTL): $(MECO)/patched.stamp ;
+
+meco-sources: $(MECO)/patched.stamp
 
 meco-model-test: meco-sources
 	cd $(MECO) && python3 model/test_model.py

@@ -262,7 +262,7 @@ foreach name [lsort $others] {
 close $out
 
 save_stage meco
-write_verilog -remove_cells $fill_cells $::env(FLOW_RESULTS)/meco.v
+write_final_views $design $fill_cells
 
 # timing on the extracted layout, both modes, with the sign-off's derates
 set ::clock_tree_built 1

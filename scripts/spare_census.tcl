@@ -122,6 +122,31 @@ foreach group [dict keys $groups] {
   }]
 }
 
+# spares that a metal-only change list connects, one "instance pin from to" line a move
+set used {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+  if {![file isfile $::env(CHECK_USED)]} {
+    fault $::env(CHECK_USED) "no change list"
+    finish
+  }
+  set in [open $::env(CHECK_USED)]
+  foreach line [split [read $in] \n] {
+    regsub {#.*$} $line {} line
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 4 && [string match spare_* [lindex $words 0]]} {
+      dict set used [lindex $words 0] 1
+    }
+  }
+  close $in
+  foreach cell [dict keys $used] {
+    if {![dict exists $planned $cell]} {
+      fault $cell "in the change list, not in the plan"
+    } elseif {[lindex [dict get $planned $cell] 2] in {tiehi tielo}} {
+      fault $cell "a tie cell in the change list"
+    }
+  }
+}
+
 # layout
 if {![file isfile $::env(CHECK_DB)]} {
   fault $::env(CHECK_DB) "no layout"
@@ -319,6 +344,9 @@ dict for {cell entry} $planned {
     continue
   }
 
+  if {$kind ne "flop" && [dict exists $used $cell]} {
+    continue
+  }
   if {$kind ne "flop"} {
     foreach iterm [signal_pins $instance INPUT] {
       set net [$iterm getNet]
@@ -334,14 +362,16 @@ dict for {cell entry} $planned {
     continue
   }
 
-  # flops
-  set net [pin_net $instance RESET_B]
-  if {$net eq "NULL" || [$net getName] ne [dict get $groups $group tiehi_net]} {
-    fault $cell "RESET_B not on [dict get $groups $group tiehi_net]"
-  }
-  set net [pin_net $instance D]
-  if {$net eq "NULL" || [$net getName] ni $tie_nets} {
-    fault $cell "D not on its group's tie nets"
+  # flops; a used one keeps its clock leaf and its place in the scan chain
+  if {![dict exists $used $cell]} {
+    set net [pin_net $instance RESET_B]
+    if {$net eq "NULL" || [$net getName] ne [dict get $groups $group tiehi_net]} {
+      fault $cell "RESET_B not on [dict get $groups $group tiehi_net]"
+    }
+    set net [pin_net $instance D]
+    if {$net eq "NULL" || [$net getName] ni $tie_nets} {
+      fault $cell "D not on its group's tie nets"
+    }
   }
   if {[pin_net $instance Q_N] ne "NULL"} {
     fault $cell "Q_N on [[pin_net $instance Q_N] getName], planned open"
@@ -399,7 +429,7 @@ foreach instance [$block getInsts] {
   set name [$instance getName]
   set kind -
   if {[dict exists $planned $name]} {
-    set kind [lindex [dict get $planned $name] 2]
+    set kind [expr {[dict exists $used $name] ? "-" : [lindex [dict get $planned $name] 2]}]
     set spare_area [expr {$spare_area + $area}]
     incr spare_count
     if {$kind in {tiehi tielo}} continue
@@ -412,6 +442,18 @@ set line [format "%s %s: %d groups, %d cells (%d planned), %.1f um2, %.2f%% of %
   $level $layout [dict size $groups] $spare_count [dict size $planned] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 puts "spares: $line"
 puts $report $line
+if {[dict size $used]} {
+  set counts {}
+  foreach cell [dict keys $used] {
+    if {[dict exists $planned $cell]} {
+      dict incr counts [lindex [dict get $planned $cell] 2]
+    }
+  }
+  set line [format "%s %s: %d spare cells used by the change list (%s): %s" $level $layout [dict size $used] \
+    [join [lmap {kind count} $counts {string cat "$count $kind"}] ", "] [join [lsort [dict keys $used]] " "]]
+  puts "spares: $line"
+  puts $report $line
+}
 
 # distance from every other cell to the nearest spare of each kind
 puts $report "\nkind\tspares\tfarthest_um\tcell\tx_um\ty_um"
