@@ -403,6 +403,90 @@ spare stage's plan of each level (``reports/spares.plan.tsv`` in the build
 folder) lists every cell with its place, and ``make spare-census`` checks a
 layout against it.
 
+Metal-only ECO (release 1.4)
+----------------------------
+
+Release 1.4 sets bit 5 of the event record on the first event that the event
+FIFO stores after one or more drops at the full FIFO (*Kufstein-WDET
+interface*, section *Event record*). The change is made on the kit-updated
+top of release 1.3 with spare cells and new wiring alone. The partition, its
+GDS and its views are release 1.3's, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Kind
+     - Use
+   * - ``spare_7_flop_0``
+     - ``sg13g2_sdfrbp_2``
+     - the mark's register, on ``pix_clk`` and the FIFO's reset, in its scan
+       chain where it stood
+   * - ``spare_7_nor2_0``, ``spare_7_nor2_1``
+     - ``sg13g2_nor2_1``
+     - the mark's next state from the drop and the write of the FIFO
+   * - ``spare_7_buf_0``, ``spare_4_buf_0``, ``spare_2_buf_0``
+     - ``sg13g2_buf_4``
+     - the mark across the strip to bit 5 of the west FIFO memory's write
+       data, through the base's hold cell on that pin
+
+The change list (``eco/drop_mark.changes``) moves 17 pins and adds 5 nets,
+and 15 nets are routed again. Every cell, fill included, stays where it was,
+and the scan chains keep their order and lengths. The hand-off views of the
+ECO'd top are built by ``make handoff-meco`` into
+``build/handoff/wdet_top_meco/`` with the same files as the top's folder of
+``make handoff`` and their own ``manifest.sha256``. The partition's views
+are taken from ``build/handoff/wdet_tap/``.
+
+Masks
+~~~~~
+
+The GDS of the ECO'd top differs from release 1.3's kit-updated top on nine
+layers, all in the top cell's own wiring. These masks must be ordered again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Changed area (um2)
+   * - Metal1
+     - 8/0
+     - 0.79
+   * - Via1
+     - 19/0
+     - 0.40
+   * - Metal2
+     - 10/0
+     - 239.53
+   * - Via2
+     - 29/0
+     - 5.38
+   * - Metal3
+     - 30/0
+     - 118.81
+   * - Via3
+     - 49/0
+     - 5.09
+   * - Metal4
+     - 50/0
+     - 306.93
+   * - Via4
+     - 66/0
+     - 3.90
+   * - Metal5
+     - 67/0
+     - 156.80
+
+The changed area is the XOR of the two layouts on that layer. Every other
+mask is unchanged: the base layers from Activ to Cont, TopVia1, TopMetal1,
+TopVia2 and TopMetal2, and the pin and label layers. Every cell below the
+top, the partition included, is identical in both GDS files, and the top
+places the same 43,518 instances at the same places. ``make meco-masks``
+makes this comparison, and ``make test-mask-diff`` shows it failing on a
+moved cell and on a shape added on Activ. Figures from the layouts of run
+c8 (release 1.4).
+
 Open items
 ----------
 

@@ -159,8 +159,39 @@ handoff-meco: $(HANDOFF_MECO)/manifest.sha256
 
 .PHONY: handoff-meco
 
+# GDS layers that the metal-only ECO changes against the kit-updated top
+MECO_MASKS := $(CHECKS)/meco_masks
+MECO_MASKS_FAULT := $(CHECKS)/meco_masks_fault
+mask_diff = $(PYTHON_EXE) scripts/mask_diff.py $(1) $(2) --map $(PLATFORM)/sg13g2.map --top wdet_top --report $(3)
+
+meco-masks: $(KIT_TOP)/final/wdet_top.gds $(MECO_TOP)/final/wdet_top.gds scripts/mask_diff.py
+	@echo "masks: wdet_top after the metal-only ECO against the kit-updated top"
+	@rm -rf $(MECO_MASKS) && mkdir -p $(MECO_MASKS)
+	@$(call mask_diff,$(KIT_TOP)/final/wdet_top.gds,$(MECO_TOP)/final/wdet_top.gds,$(MECO_MASKS)/layers.tsv) \
+	  > $(MECO_MASKS)/mask_diff.log; status=$$?; cat $(MECO_MASKS)/mask_diff.log; exit $$status
+
+# a moved cell and a square on Activ (1/0) must each fail the comparison
+test-mask-diff: $(KIT_TOP)/final/wdet_top.gds scripts/mask_diff.py tests/eco/plant_gds.py
+	@echo "mask comparison on two planted faults in the kit-updated top"
+	@rm -rf $(MECO_MASKS_FAULT) && mkdir -p $(MECO_MASKS_FAULT)
+	@$(PYTHON_EXE) tests/eco/plant_gds.py $< $(MECO_MASKS_FAULT)/moved.gds --move-instance
+	@$(PYTHON_EXE) tests/eco/plant_gds.py $< $(MECO_MASKS_FAULT)/activ.gds --add-shape 1/0
+	@for fault in moved activ; do \
+	  if $(call mask_diff,$<,$(MECO_MASKS_FAULT)/$$fault.gds,$(MECO_MASKS_FAULT)/$$fault.tsv) > $(MECO_MASKS_FAULT)/$$fault.log; then \
+	    echo "mask diff passed the $$fault fault"; exit 1; fi; \
+	done
+	@grep -q '^not metal-only: 1 instance of wdet_top only in the ECO' $(MECO_MASKS_FAULT)/moved.log \
+	  || { echo "mask diff: the moved cell was not reported"; exit 1; }
+	@grep -q '^not metal-only: layer 1/0 of wdet_top differs' $(MECO_MASKS_FAULT)/activ.log \
+	  || { echo "mask diff: the square on 1/0 was not reported"; exit 1; }
+	@grep -q '^masks: 1 layer differs: 1/0$$' $(MECO_MASKS_FAULT)/activ.log \
+	  || { echo "mask diff: not exactly 1/0 listed"; exit 1; }
+	@echo "mask diff failed on both planted faults, as it must"
+
+.PHONY: meco-masks test-mask-diff
+
 # the metal-only ECO's own checks beside its sign-off
 meco-checks: meco-model-test meco-mark scan-sim-meco-top spare-census-meco test-spare-census-meco \
-  flat-timing-meco view-timing-meco
+  flat-timing-meco view-timing-meco meco-masks test-mask-diff
 
 .PHONY: meco-checks
