@@ -703,9 +703,8 @@ Review of the spare cells and the metal-only ECO
 
 The plan's spare cells and the metal-only ECO that is to use them were
 reviewed against the requirements by working cases through the flow of both
-levels. Five findings are recorded here with what covers each. M3 and M4
-concern the metal-only ECO itself, which is built after release 1.3, so part
-of their cover is still to come and is marked so.
+levels. Five findings are recorded here with what covers each. M3 to M5
+concern the metal-only ECO itself, which release 1.4 builds (run c8).
 
 .. list-table::
    :header-rows: 1
@@ -754,9 +753,12 @@ of their cover is still to come and is marked so.
      - The metal-only change is a patch applied to a copy in the build
        folder, with its own design description and sign-off configuration;
        ``rtl/``, the model and the cases stay as release 1.3 leaves them.
-     - release 1.3: ``rtl/``, the model and the cases unchanged since
-       release 1.2. The ECO's own ``equiv`` and ``bench`` come with the
-       metal-only ECO (not yet built).
+     - ``rtl/``, the model and the cases unchanged since release 1.2, and
+       the four base configurations' SIGNOFF PASS on them in c8; the
+       patch applies exactly or ``make meco-sources`` fails; the
+       metal-only ECO's ``equiv`` against the patched RTL, ``bench``,
+       ``gatesim``, ``coverage`` and ``mutants`` on the patched copy
+       (``wdet_top_meco``, c8)
    * - M4
      - The low FIFO memory's clock leads its registers by about 0.33 ns at
        the fast corner and its inputs need about 0.45 ns of hold, so a spare
@@ -765,10 +767,14 @@ of their cover is still to come and is marked so.
        delay cell.
      - medium
      - Two ``sg13g2_dlygate4sd3_1``, the delay cell that the update keeps,
-       in every group. Hold is to be timed at the fast corner with OCV
-       before the change list is fixed.
-     - the spare census (two delay cells in each of the 60 groups); sign-off
-       ``slack`` of the metal-only ECO at the fast corner (not yet built)
+       in every group. Hold was timed at the fast corner with OCV before the
+       change list was fixed. The drop mark reaches ``B_DIN[5]`` through the
+       base's hold cell on that pin, so the groups' delay cells were not
+       needed.
+     - the spare census (two delay cells in each of the 60 groups); the
+       trial's hold of +1.225 ns at ``B_DIN[5]`` (fast corner, OCV); sign-off
+       ``slack`` of ``wdet_top_meco``, hold +0.136 ns at the fast corner
+       (c8)
    * - M5
      - The strip's middle lies inside a FIFO memory over 1,406 um of its
        length, and a net from the FIFO's control to the west memory's data
@@ -779,5 +785,7 @@ of their cover is still to come and is marked so.
        among the AHB-Lite registers. The long nets of a change are to be
        routed in a trial, on TopMetal1 if needed, before its list is fixed.
      - the spare census's distances at the top (no cell farther than 265 um
-       from a spare of any kind); the metal-only ECO's trial route (not yet
-       built)
+       from a spare of any kind); the metal-only ECO's trial route, on
+       Metal2 to Metal5 with no other net moved and no router fault, setup
+       +0.099 ns (run record *Metal-only ECO: the drop mark*); TopMetal1 was
+       not needed

@@ -1,11 +1,12 @@
-Metal-only ECO: first trial of the drop mark
-============================================
+Metal-only ECO: the drop mark
+=============================
 
 The change list ``eco/drop_mark.changes`` builds the drop mark of the event
 FIFO (run record *RTL changes after the freeze*, release 1.4) from spare
 cells of the kit-updated top of release 1.3 (the layout of c7), and the draft
-stage ``flow/meco.tcl`` applies it to a copy of that routed database. Neither
-is part of ``make`` yet; this record keeps the trial that fixed the list.
+stage ``flow/meco.tcl`` applies it to the routed database. The first part of
+this record keeps the trial on a copy of that database which fixed the list,
+and the second the stage in ``make`` and its sign-off.
 
 The base's netlist carries ``dropped`` (``in_valid & full``) as one net
 (``_03206_``) and ``write`` as another (``_01128_``), both near x = 2,000 um,
@@ -79,7 +80,69 @@ corners:
      - 0.316
      - 1.208
 
-Not run yet: the kit's DRC and the stricter antenna deck, LVS, sign-off,
-equivalence of the changed netlist with the patched RTL, the drop-mark bench
-and scan shift on that netlist. The spare census will report groups 7, 4 and
-2 as used until it reads the change list.
+The stage in make
+-----------------
+
+``make meco`` (run mk1, commit 9447321, on the build of c7's sources) gives
+the same layout as the kept variant: 0 instances added, removed, moved or
+resized, 23,079 fill cells, 6 nets cut, 15 routed again, 3,817.3 um of wire
+added, no router, antenna or wiring fault, and no slew, capacitance or fanout
+violation. The patched RTL synthesized on the derived kit (``make
+meco-synth``) is the reference of the sign-off's ``equiv``.
+
+The sign-off of ``wdet_top_meco`` ran in three parts on that build (mk1-a for
+logic, layout and timing, mk1-f for the function groups, mk1-d for DRC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``equiv`` against the patched RTL
+     - pass, with ``scan_en`` and ``scan_mode`` held at 0
+   * - ``frozen``
+     - ports, pins, pin order, outline, base layers and clock tree
+       unchanged, TopVia1 to TopMetal2 unchanged, 0 cells added, removed,
+       resized or moved, 15 nets rerouted
+   * - ``slack``
+     - setup +0.108 ns (slow), hold +0.136 ns (fast)
+   * - ``bench``, ``gatesim``, ``coverage``
+     - pass (lines 99.8%, branches 95.4% by the design's own bench)
+   * - ``mutants``
+     - 90.0% of all and 90.0% in control logic
+   * - ``power``
+     - 140.84 mW at the workload, as before the change
+
+Both goals of the configuration were met: ``meco_cells_changed`` 0 (at most
+0) and ``meco_nets_rerouted`` 15 (at most 15). ``levels`` first failed in
+mk1-a because the partition's ECO sign-off report in the working build was
+that of an earlier partial run; a whole run of ``wdet_tap_eco`` then passed.
+
+Own checks on the ECO'd top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-sim-meco-top``)
+     - 20 chains, 0 wrong, lengths as in the base (1,328, 1,328, 1,329 and
+       181 at the top)
+   * - spare census (``make spare-census-meco``)
+     - pass with 6 spares used (2 NOR2, 1 flip-flop, 3 buffers); without the
+       change list it fails on exactly those 6
+   * - flat timing (``make flat-timing-meco``)
+     - slow func setup +0.099 ns, hold at the fast corner +0.137 ns, no
+       negative slack at any corner in either mode
+   * - partition views against flat timing (``make view-timing-meco``)
+     - within 1 ps on paths across the partition pins, all corners and modes
+   * - masks (``make meco-masks``)
+     - nine layers differ, Metal1 to Metal5 and Via1 to Via4; every cell
+       below the top and all 43,518 placed instances identical
+   * - hand-off constraints (``make handoff-meco``)
+     - both modes stand alone and time as the project's constraints
+
+The stage's own timing report (``reports/meco.pins.rpt``) gives the drop
+mark +1.225 ns of hold at ``B_DIN[5]`` at the fast corner with 5% OCV,
+through the base's hold cell, and the sign-off's worst hold at the fast
+corner (+0.136 ns) lies elsewhere (finding M4 of the design review).

@@ -67,3 +67,22 @@ wdet_top_eco,setup_slack_ns,0.108523
 wdet_top_eco,synth_cells,19389
 wdet_top_eco,timed_endpoints,19149
 wdet_top_eco,wire_length_um,2.69035e+06
+wdet_top_meco,bench_cycles,6299
+wdet_top_meco,bench_mpixels_per_s,532.54
+wdet_top_meco,bench_workload_end_ns,101135
+wdet_top_meco,bench_workload_start_ns,54508.1
+wdet_top_meco,cell_area_um2,424045
+wdet_top_meco,core_area_um2,839806
+wdet_top_meco,die_area_um2,8.55949e+06
+wdet_top_meco,excepted_endpoints,596
+wdet_top_meco,exceptions,18
+wdet_top_meco,hold_slack_ns,0.135819
+wdet_top_meco,max_delays_ns,20.74
+wdet_top_meco,meco_cells_changed,0
+wdet_top_meco,meco_nets_rerouted,15
+wdet_top_meco,period_ns,7.407
+wdet_top_meco,power_mw,140.841
+wdet_top_meco,setup_slack_ns,0.108461
+wdet_top_meco,synth_cells,12071
+wdet_top_meco,timed_endpoints,19152
+wdet_top_meco,wire_length_um,2.69415e+06
