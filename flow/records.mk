@@ -37,7 +37,12 @@ record_run_wdet_top ?= $(RECORD_SIGNOFF)/wdet_top
 record_run_wdet_tap_eco ?= $(RECORD_SIGNOFF)/wdet_tap_eco
 record_run_wdet_top_eco ?= $(RECORD_SIGNOFF)/wdet_top_eco
 record_run_wdet_top_meco ?= $(RECORD_SIGNOFF)/wdet_top_meco
-record_group = $(if $(findstring meco,$(1)),metal-only,$(if $(findstring eco,$(1)),ECO,frozen))
+# the layouts whose drops add up in a chip; the kit-update ECO's partition serves both ECO'd tops
+record_group_wdet_tap := frozen
+record_group_wdet_top := frozen
+record_group_wdet_tap_eco := ECO+metal-only
+record_group_wdet_top_eco := ECO
+record_group_wdet_top_meco := metal-only
 
 # placed instances of each level and of the chip, beside the specification's estimates of logic cells
 RECORD_ESTIMATES := wdet_tap=19000 wdet_top=14000 chip=90000
@@ -57,7 +62,7 @@ records-census:
 records-power:
 	@mkdir -p $(RECORDS)
 	@python3 scripts/layout_records.py power --out $(RECORDS)/power_and_drop.rst \
-	  $(foreach name,$(RECORD_LAYOUTS),--run $(name):$(record_run_$(name)):$(record_def_$(name)):$(call record_group,$(name)))
+	  $(foreach name,$(RECORD_LAYOUTS),--run $(name):$(record_run_$(name)):$(record_def_$(name)):$(record_group_$(name)))
 
 # One session for each layout, corner and mode, on the database and wires that the sign-off timed:
 # $(call timing_record_environment,LAYOUT,CORNER,MODE). They run in OpenROAD, whose timer is the

@@ -221,12 +221,15 @@ def power(arguments):
     rows = []
     drops = {}
     missing = []
+    conditions = []
     for entry in arguments.run:
-        name, run, def_path, group = entry.split(":")
+        name, run, def_path, groups = entry.split(":")
         report = signoff_report(run)
         check_run_layout(run, report, def_path)
         figures = report["figures"]
-        own, (workload, mode, corner) = level_power(run, report)
+        own, condition = level_power(run, report)
+        if condition not in conditions:
+            conditions.append(condition)
         folder = Path(run).resolve()
         row = [f"``{name}``", f"``{folder.parent.name}/{folder.name}``", report["verdict"], number(own, 2)]
         row.append(number(figures["power_mw"], 2) if "power_mw" in figures else "missing")
@@ -239,12 +242,15 @@ def power(arguments):
                 missing.append(f"{name}: {rail} drop")
                 continue
             row.append(f"{drop['millivolts']:.3f} mV, {drop['percent']:.3f}% at ``{drop['where']}``")
-            drops.setdefault(group, {}).setdefault(rail, []).append((name, drop))
+            # a partition serves the chips of several groups, named with +
+            for group in groups.split("+"):
+                drops.setdefault(group, {}).setdefault(rail, []).append((name, drop))
         rows.append(row)
         print(f"power: {name}: {own:.2f} mW own, {row[4]} mW by the sign-off, VDD {row[5]}, VSS {row[6]}".replace("``", ""))
 
     text = heading("Power and static drop")
-    text += f"\nPower is the sign-off's, on its workload run ({workload}, mode {mode}, corner {corner}). A level's own power\n"
+    runs = " and ".join(f"{workload}, mode {mode}, corner {corner}" for workload, mode, corner in conditions)
+    text += f"\nPower is the sign-off's, on its workload run ({runs}). A level's own power\n"
     text += "is the sum of its instances. The sign-off's figure for the top adds each partition at the power of the\n"
     text += "partition's own run. The drops are static, each rail fed at the level's own pins, as the sign-off gives them.\n\n"
     text += list_table("", ["Level", "Run", "Verdict", "Own power (mW)", "Sign-off power (mW)", "VDD drop", "VSS drop"], rows)
