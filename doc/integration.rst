@@ -14,7 +14,8 @@ The block is handed over from the kit-update ECO of each level, on the
 derived kit that bans the drive-1 scan flip-flops and the two shortest delay
 cells and raises Metal1 to Metal5 wire capacitance by 12%. Both levels are
 signed off on the frozen kit and on the derived kit (section *Open items*
-for what remains).
+for what remains). From release 1.4 the top is handed over from its
+metal-only ECO, on the same partition (section *Metal-only ECO*).
 
 Hand-off views
 --------------
@@ -344,7 +345,9 @@ banned flip-flops for their twins and does not stitch the chains again, so
 the chains and their lengths are unchanged, and the shift simulation passed
 through the four chains of the partition's ECO netlist and through all 20
 chains of the top's ECO netlist with the partition's (run c7), with no
-wrong bit.
+wrong bit. The metal-only ECO of release 1.4 keeps its flip-flop's place in
+its chain, and the shift simulation passed through all 20 chains of its
+netlist with the partition's ECO netlist (run c8).
 
 In ``shift`` each port has a budget of 10 ns each way. In ``func`` the top's
 scan ports carry nothing and are given 1 ns each way, so that no port is

@@ -633,6 +633,16 @@ cells count in utilization, and the top's outline and die-area goal do not
 change. The spare census (run record *Spare cells*) checks every group on
 the final layouts and after the kit-update ECO.
 
+Release 1.4 uses six of the top's spare cells for the drop mark of the event
+FIFO (*Kufstein-WDET interface*, section *Event record*): the flip-flop and
+both NOR2 gates of group 7, beside the FIFO's control logic, and the buffers
+of groups 7, 4 and 2, which carry the mark across the strip to the west FIFO
+memory's write data. The change is a list of pin moves applied to the
+kit-updated top's routed layout, with no cell added, removed or moved, and
+only the changed nets routed again on Metal2 to Metal5 (run record
+*Metal-only ECO: the drop mark*). Its masks are listed in *Kufstein-WDET
+integration*, section *Metal-only ECO*.
+
 Power grid
 ----------
 

@@ -1230,3 +1230,76 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - mk1
+     - 9447321
+     - top ECO
+     - ``make meco`` on the build of c7's sources: the change list on the
+       kit-updated top, its GDS and the patched RTL's synthesis
+     - +0.099 (own session, derived kit)
+     - 0
+     - +0.137 fast
+     - none
+     - 0 (router)
+     - 0 instances changed, 23,079 fill cells kept, 15 nets routed, 3,817.3 um
+     - metal_only_eco
+   * - mk1-a, mk1-f, mk1-d
+     - 9447321
+     - top ECO
+     - sign-off of ``wdet_top_meco`` in three parts: logic, layout and
+       timing; function groups; DRC
+     - +0.108
+     - 0
+     - +0.136 fast
+     - -
+     - 0 (mk1-d, 67 min)
+     - every group passed but ``levels`` in mk1-a (the partition's ECO report
+       was a partial run's; passed after a whole ``wdet_tap_eco`` run);
+       mutants 90.0% and 90.0%
+     - metal_only_eco
+   * - ant1
+     - 9447321
+     - top ECO
+     - the kit's antenna deck without its diode credit, by hand, on the
+       metal-only ECO's GDS with the four partitions (45 min)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - no antenna violation at any layer
+     - -
+   * - c8
+     - 7a8d882
+     - both
+     - ``make signoff`` from a clean clone, empty HOME (118 min), the
+       metal-only ECO included
+     - tap +0.531, ECO +0.370; top +0.215, ECO +0.109, metal-only +0.108
+     - 0
+     - tap +0.115, ECO +0.141; top +0.135, ECO +0.136, metal-only +0.136
+     - none
+     - 0
+     - five SIGNOFF PASS (29, 30, 30, 31, 31 checks); every own check passed;
+       exit 0; final DEF and GDS of both levels and both kits equal c7's
+     - metal_only_eco
+   * - rel14
+     - 7a8d882 (clone fast-forwarded to 864ed26 while it ran)
+     - both
+     - ``make release`` on c8's build (34 min)
+     - as c8
+     - 0
+     - as c8
+     - none
+     - 0
+     - five SIGNOFF PASS with the release bars, exit 0
+     - -
+   * - ci17
+     - 864ed26
+     - both
+     - CI from a clean clone, empty HOME (18.7 min, beside c8)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

@@ -146,3 +146,41 @@ The stage's own timing report (``reports/meco.pins.rpt``) gives the drop
 mark +1.225 ns of hold at ``B_DIN[5]`` at the fast corner with 5% OCV,
 through the base's hold cell, and the sign-off's worst hold at the fast
 corner (+0.136 ns) lies elsewhere (finding M4 of the design review).
+
+Clean clone and release
+-----------------------
+
+``make signoff`` from a clean clone of 7a8d882 (run c8) rebuilt the same
+ECO'd layout (the same DEF and GDS as mk1) on release 1.3's layouts, which
+it rebuilt byte for byte, and ``wdet_top_meco`` gave SIGNOFF PASS with 31
+checks, among them ``drc``, ``lvs``, ``levels`` on the partition's ECO
+run, ``record`` against the rows that mk1 wrote, and both goals. Every own
+check of the metal-only ECO passed there, and ``make release`` on c8's
+build (rel14) passed the release bars. The kit's antenna deck without its
+diode credit, run by hand on the ECO'd GDS with its four partitions (run
+ant1), found no violation on any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (c8)
+     - Kit-updated top
+     - After the metal-only ECO
+   * - setup, slow (ns)
+     - +0.109
+     - +0.108
+   * - hold, fast (ns)
+     - +0.136
+     - +0.136
+   * - wire (um)
+     - 2,690,350
+     - 2,694,150
+   * - power, typical (mW)
+     - 140.84
+     - 140.84
+   * - static drop, worst rail
+     - 0.048%
+     - 0.048%
+   * - flat timing setup / hold (ns)
+     - +0.100 / +0.137
+     - +0.099 / +0.137

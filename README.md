@@ -28,63 +28,71 @@ word 0 after an early line start (commit 3e028a2), the lines after a line
 that ends early (commit 9013ba3), and in release 1.2 the top's 32-bit
 configuration bus with a station beside each partition, the event output
 stage (commit 499d3ba) and the loader's answer registers (commit 9d2a37f).
+Release 1.4's drop mark of the event FIFO is a patch in `eco/`, applied to
+a copy of the sources, and leaves `rtl/` as it is.
 
 ## Status
 
-Release 1.3 is marked at commit 8bbf3f1, from which every figure below
-comes (run c7, `make signoff` from a clean clone, and the release run rel13
-on its build); the commits after it add the spare cells' line of the ECO's
-change census, the pictures of the spare groups, the updated expectation of
-the banned-cell census, a fix of the model fault test (which passed
-without reading its logs in a clean clone), documents and records, and the
-first parts of release 1.4 (see *Releases*). Both levels, rebuilt with spare cells, are
-signed off on the frozen kit and after the kit-update ECO on the derived
-kit: SIGNOFF PASS for all four configurations in c7 and with the release
-bars in rel13. `signoff/pending` is empty. Of c7's own checks only the
-frozen banned-cell census failed, against release 1.2's expected counts; on
-the same build it passed with the counts of these layouts.
+Release 1.4 is marked at commit 7a8d882, from which every figure below
+comes (run c8, `make signoff` from a clean clone, and the release run rel14
+on its build); the commits after it add records and documents. The metal-only
+ECO of the kit-updated top that sets flag bit 5 of the event record is
+signed off on the derived kit, and both levels keep release 1.3's layouts,
+rebuilt byte for byte: SIGNOFF PASS for all five configurations in c8 and
+with the release bars in rel14. `signoff/pending` is empty. Every own
+check of c8 passed, and the make target ended with exit status 0.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c7 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c7, rel13 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c7, rel13 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c7, rel13 | met |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c7, rel13 | met |
-| partition setup / hold, frozen | no negative slack | +0.531 / +0.115 ns | c7 | met |
-| partition setup / hold, ECO on the derived kit | no negative slack | +0.370 / +0.141 ns | c7 | met |
-| top setup / hold, frozen | no negative slack | +0.215 / +0.135 ns | c7 | met |
-| top setup / hold, ECO on the derived kit | no negative slack | +0.109 / +0.136 ns | c7 | met |
-| clock slew, typical corner | at most 150 ps | partition 55.4 ps frozen, 73.1 ps after the ECO; top 69.3 and 73.7 ps; every corner and mode within its limit | c7 | met |
-| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,032 a partition, 3,915 in the top, 24,043 in the chip) | own check, c7 | met |
-| room for the twins in the frozen top | a free site beside each banned cell | 3,915 banned cells, none crowded | own check `check-room-frozen`, c7 | met |
-| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c7 | met |
-| instances changed beyond the one-for-one swaps | at most 5% a level | partition 868 of 39,112 (2.22%); top 391 of 20,285 (1.93%); no spare cell changed | own census, c7 (the spare line on c7's build) | met |
-| spare cells | about 1% to 2% of each level's cell area | partition 40 groups, 760 cells, 1.91%; top 20 groups, 380 cells, 1.50%; every group whole, in place and connected, frozen and after the ECO | own spare census, c7 | met |
-| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.098, hold +0.121 ns (worst over corners) | own check, c7 | met |
-| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.100, hold +0.137 ns | own check, c7 | met |
-| partition's views against flat timing after the ECO | within about 10 ps | within 2 ps on the paths across the partition's pins at every corner and mode | own check, c7 | met |
-| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 39,112 placed standard cells with the spares | c7 | over the plan; the sign-off counts 31,154 logic cells, buffers and ties aside, against 38,000 planned and at most 57,000 |
-| top cells (plan) | about 14,000 | 11,918 synthesized, 20,285 placed standard cells with the spares | c7 | under the plan |
-| placed instances of the chip | about 90,000 | 175,833 logic cells (four partitions and the top), 452,662 instances with fill; 179,405 after the ECO | `make records`, c7 | over the plan, see below |
-| partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c7 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
-| partition die area | at most 1.88 mm2 | 1.875 mm2 | c7 | met |
-| top utilization (partitions left out) | 55% | 57.2% at the floorplan, 57.8% with the spare cells, 60.7% placed, 66.3% final | own check, c7 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
-| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c7 | met |
-| channels between partitions | at most 40 um | 10.08 um | c7 | met |
-| outline | about 2.5:1 | 2.63:1 | c7 | near; the partition row sets the width |
-| static IR drop, each rail | 1.0% a level | frozen: partition 0.039%, top 0.045%; ECO: partition 0.043%, top 0.048% (worst rail) | c7 | met |
-| power (typical corner, workload) | none given | partition 29.79 mW; top 137.78 mW with its four partitions; after the ECO 30.43 and 140.84 mW | c7 | - |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c7 | met |
-| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong, the spare flip-flops included | own check, c7 | met |
-| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c7 | met |
-| mutants caught | 85% all, 70% control | top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c7 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c8 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c8, rel14 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c8, rel14 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c8, rel14 | met |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c8, rel14 | met |
+| top sign-off after the metal-only ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c8, rel14 | met |
+| partition setup / hold, frozen | no negative slack | +0.531 / +0.115 ns | c8 | met |
+| partition setup / hold, ECO on the derived kit | no negative slack | +0.370 / +0.141 ns | c8 | met |
+| top setup / hold, frozen | no negative slack | +0.215 / +0.135 ns | c8 | met |
+| top setup / hold, ECO on the derived kit | no negative slack | +0.109 / +0.136 ns | c8 | met |
+| top setup / hold, metal-only ECO on the derived kit | no negative slack | +0.108 / +0.136 ns | c8 | met |
+| metal-only ECO: cells changed, nets routed again | no cell added, removed, moved or resized; only the change list's nets | 0 cells; 15 nets (goals of `wdet_top_meco`); fill, base layers, clock tree and TopVia1 to TopMetal2 unchanged (`frozen`) | c8 | met |
+| metal-only ECO: equivalence with the patched RTL | proved | proved by the sign-off's `equiv` against the patched RTL synthesized on the derived kit | c8 | met |
+| clock slew, typical corner | at most 150 ps | partition 55.4 ps frozen, 73.1 ps after the ECO; top 69.3 and 73.7 ps; every corner and mode within its limit | c8 | met |
+| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,032 a partition, 3,915 in the top, 24,043 in the chip) | own check, c8 | met |
+| room for the twins in the frozen top | a free site beside each banned cell | 3,915 banned cells, none crowded | own check `check-room-frozen`, c8 | met |
+| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c8 | met |
+| instances changed beyond the one-for-one swaps | at most 5% a level | partition 868 of 39,112 (2.22%); top 391 of 20,285 (1.93%); no spare cell changed | own census, c8 | met |
+| spare cells | about 1% to 2% of each level's cell area | partition 40 groups, 760 cells, 1.91%; top 20 groups, 380 cells, 1.50%; every group whole, in place and connected, frozen and after the ECO | own spare census, c8 | met |
+| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.098, hold +0.121 ns (worst over corners) | own check, c8 | met |
+| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.100, hold +0.137 ns | own check, c8 | met |
+| flat timing of the chip with the metal-only ECO'd top, derived kit, both modes | no negative slack | setup +0.099, hold +0.137 ns | own check, c8 | met |
+| partition's views against flat timing after the ECO | within about 10 ps | within 2 ps on the paths across the partition's pins at every corner and mode | own check, c8 | met |
+| partition's views against flat timing after the metal-only ECO | within about 10 ps | within 1 ps on the paths across the partition's pins at every corner and mode | own check, c8 | met |
+| masks changed by the metal-only ECO | metal and via masks only | 9: Metal1 to Metal5 and Via1 to Via4; every cell below the top and all 43,518 placed instances identical | own check `meco-masks`, c8 | met |
+| spare cells used by the metal-only ECO | the change list's, the rest whole | 6 used (1 flip-flop, 2 NOR2, 3 buffers), every other group whole and tied; without the change list the census fails on exactly those 6 | own spare census, c8 | met |
+| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 39,112 placed standard cells with the spares | c8 | over the plan; the sign-off counts 31,154 logic cells, buffers and ties aside, against 38,000 planned and at most 57,000 |
+| top cells (plan) | about 14,000 | 11,918 synthesized, 20,285 placed standard cells with the spares | c8 | under the plan |
+| placed instances of the chip | about 90,000 | 175,833 logic cells (four partitions and the top), 452,662 instances with fill; 179,405 after the ECO | `make records`, c8 | over the plan, see below |
+| partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c8 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
+| partition die area | at most 1.88 mm2 | 1.875 mm2 | c8 | met |
+| top utilization (partitions left out) | 55% | 57.2% at the floorplan, 57.8% with the spare cells, 60.7% placed, 66.3% final | own check, c8 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
+| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c8 | met |
+| channels between partitions | at most 40 um | 10.08 um | c8 | met |
+| outline | about 2.5:1 | 2.63:1 | c8 | near; the partition row sets the width |
+| static IR drop, each rail | 1.0% a level | frozen: partition 0.039%, top 0.045%; ECO: partition 0.043%, top 0.048%; metal-only ECO: top 0.048% (worst rail) | c8 | met |
+| power (typical corner, workload) | none given | partition 29.79 mW; top 137.78 mW with its four partitions; after the ECO 30.43 and 140.84 mW; after the metal-only ECO 140.84 mW | c8 | - |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c8 | met |
+| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains; after the metal-only ECO the 20 top chains with the used spare flip-flop in its place; 0 wrong, the spare flip-flops included | own check, c8 | met |
+| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c8 | met |
+| mutants caught | 85% all, 70% control | top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20, metal-only ECO on the patched copy 27 of 30 and 18 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c8 | met |
 
-The figures come from the layouts that c7 built from 8bbf3f1, which equal
-the main build's at the same commit (the same final DEFs and GDS). Runs
-and their records are in `runs/` (the spare cells in
-`runs/spare_cells.rst`, the thin paths of the kit-updated top in
-`runs/thin_paths.rst`, the ECO in `runs/kit_eco.rst`), short excerpts of
+The figures come from the layouts that c8 built from 7a8d882. Those of both
+levels, frozen and after the kit-update ECO, are release 1.3's (c7 built
+the same final DEF and GDS files from 8bbf3f1), and the metal-only ECO's
+equal the main build's at 9447321 (run mk1). Runs and their records are in
+`runs/` (the metal-only ECO in `runs/metal_only_eco.rst`, the spare cells
+in `runs/spare_cells.rst`, the thin paths of the kit-updated top in
+`runs/thin_paths.rst`, the kit-update ECO in `runs/kit_eco.rst`), short excerpts of
 the sign-off reports in `runs/excerpts/`, the placed instances, power,
 drop, worst paths and memory clocks of each layout in `runs/layouts/`, and
 the rows that the sign-off's `record` check compares in `runs/signoff.csv`.
@@ -126,10 +134,70 @@ release 1.4. The ECO's sign-off configurations are
 
 ## Releases
 
+### Release 1.4
+
+Release 1.4 is commit 7a8d882, from which every figure in *Status* comes
+(run c8, `make signoff` from a clean clone, and the release run rel14 on its
+build). It sets flag bit 5 of the event record on the first event that the
+event FIFO stores after drops at the full FIFO (`doc/interface.rst`, *Event
+record*), as a change by metal and via masks alone on release 1.3's
+kit-updated top. `rtl/`, the model, the cases and the flow's scripts stay as
+release 1.3 left them, and make rebuilds release 1.3's layouts byte for byte
+(the same final DEF and GDS files of both levels and both kits in c8 as in
+c7). The RTL, model and case changes are the patch
+`eco/event_fifo_drop_mark.patch`, which make applies to a copy in the build
+folder (`eco/README.rst`); the change list `eco/drop_mark.changes` is
+applied by the stage `flow/meco.tcl` to the kit-updated top's routed
+database, and `signoff/wdet_top_meco.toml` signs it off on the derived kit
+against the patched RTL (`runs/metal_only_eco.rst`). The partition, its GDS
+and its views are release 1.3's.
+
+| Change list | Size |
+|---|---|
+| spare cells used | 6 of the top's 380: 1 scan flip-flop (`sg13g2_sdfrbp_2`), 2 NOR2, 3 `sg13g2_buf_4`, from groups 7, 4 and 2; no delay cell |
+| pins moved, nets added | 17 pins, 5 new nets |
+| nets changed | 6 base nets cut, 15 nets routed again, no other net's wires moved |
+| wire added | 3,817.3 um, on Metal2 to Metal5 |
+| cells added, removed, moved or resized | none; 23,079 fill cells kept |
+| masks changed | 9: Metal1 to Metal5 and Via1 to Via4 (`doc/integration.rst`, *Masks*) |
+
+| Configuration | Release run | Verdict | What failed |
+|---|---|---|---|
+| `wdet_tap` | rel14 | SIGNOFF PASS, 29 checks | nothing |
+| `wdet_top` | rel14 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_tap_eco` | rel14 | SIGNOFF PASS, 30 checks | nothing |
+| `wdet_top_eco` | rel14 | SIGNOFF PASS, 31 checks | nothing |
+| `wdet_top_meco` | rel14 | SIGNOFF PASS, 31 checks | nothing |
+
+`make signoff` from a clean clone of 7a8d882 with an empty HOME (run c8,
+118 minutes) ended with exit status 0: SIGNOFF PASS for the five
+configurations (29, 30, 30, 31 and 31 checks), and every own check passed.
+These were scan shift frozen, after the kit-update ECO and after the
+metal-only ECO; the four-state run; flat timing frozen, after the
+kit-update ECO and after the metal-only ECO (setup +0.099 ns, hold
++0.137 ns), with the partition's views within 1 ps of it across its pins;
+clock skew; utilization; TopMetal2 spacing; the kit trial; the kit-update
+ECO's equivalence, banned instances, change count and room check; the spare
+census frozen, after both ECOs and on its two planted faults; the patched
+model's tests and the drop-mark bench; the mask comparison and its test;
+and the hand-off views of both ECOs. `make release` on c8's build (rel14,
+34 minutes, begun while c8's own checks ran) passed the release bars on all
+five, with exit status 0; the clone was fast-forwarded to 864ed26 (records
+only) while it ran. `make records` ran on the same build at 864ed26, and its
+power and drop table again with the generator of 9fe38b5. The
+stricter antenna deck of the machine's notes, run once by hand on the
+ECO'd top's GDS with its partitions (run ant1, 45 minutes), found no
+violation. CI passed from a clean clone of 864ed26 (ci17, 18.7 minutes,
+beside c8).
+
+Release 1.4 is rebuilt with `git checkout 7a8d882` followed by `make
+signoff`; the later commits add records and documents only. Releases 1.0
+to 1.3 are rebuilt in the same way from their commits below.
+
 ### Release 1.3
 
-Release 1.3 is this design at commit 8bbf3f1, from which every figure in
-*Status* comes. Its RTL is release 1.2's. It puts spare cells into the base
+Release 1.3 is commit 8bbf3f1; its figures are those of runs c7 and rel13
+in the records of that commit. Its RTL is release 1.2's. It puts spare cells into the base
 layers of both levels for a fix by metal and via masks alone: 40 groups in
 the partition and 20 at the top, each with two scan flip-flops, two delay
 cells, eleven gates and its own tie cells, placed and fixed by a flow stage
@@ -173,8 +241,7 @@ e4e31ba (ci14, 12.8 minutes), 112adbc (ci15, 14.0 minutes) and ef9879c
 Release 1.3 is rebuilt with `git checkout 8bbf3f1` followed by `make
 signoff`, which gives the same layouts and ends on the banned-cell census's
 old expectation; commit 027d67b changes that expectation and no file that
-the layouts read. Releases 1.0 to 1.2 are rebuilt in the same way from
-their commits below.
+the layouts read.
 
 ### Release 1.2
 
@@ -292,12 +359,24 @@ partition ECO in run c4, and its records are kept in `runs/`.
 - `with_output_to_variable` with variables in its script captures nothing in
   OpenROAD itself, which `flow/lib/design.tcl` and `scripts/clock_arrivals.tcl`
   use; they run under the router, where it works.
-- Release 1.4 (the metal-only ECO that adds flag bit 5 of the event record)
-  is begun: the specification, the patch in `eco/` with its design
-  description, sign-off configuration `signoff/wdet_top_meco.toml` (bench
-  groups only) and drop-mark bench, and a draft of the change list and its
-  stage (`runs/metal_only_eco.rst`). Its layout sign-off, equivalence,
-  hand-off views and release runs are not done.
+- The top-level testbench holds `evt_ready` low until a case has been
+  streamed (`fifo_full`) or high throughout (`overflow`, `workload`), so in
+  those cases no event is stored after a drop at the event FIFO and the
+  drop mark is never seen, only left pending. The patched case generator
+  adds the case `fifo_mark`, which the drop-mark bench
+  (`eco/wdet_mark_tb.sv`, the sign-off's extra bench of `wdet_top_meco`)
+  runs with `evt_ready` raised between its two lines, with `CLEAR` written
+  while the mark is pending, and with a pixel reset then. On the unpatched
+  RTL its runs `mark` and `mark_clear` fail at event 256 (flags 0x00 where
+  the model gives 0x20), as `runs/rtl_after_freeze.rst` records.
+- The metal-only ECO needed no timing repair; its stage has no step for
+  one, and would have only spare cells and wiring for it.
+- The mask list compares the top cell's own wiring layer by layer, and
+  every cell below the top exactly; it is not a check of the masks that a
+  mask shop would derive (fill, bias or sizing).
+- The stricter antenna deck of the machine's notes (the kit's antenna deck
+  without its diode credit) is not part of `make signoff`; run once by hand on the ECO'd top's GDS, partitions included (run ant1),
+  it found no violation. It was not run on releases 1.0 to 1.3.
 
 ## Running it
 
@@ -316,8 +395,8 @@ checks at both levels.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the sign-off command on the frozen configurations (while the ECO runs) and on the ECO configurations, then the project's own checks and the hand-off views |
-| `make release` | the sign-off command's release bars on the four configurations, side by side |
+| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the metal-only ECO of the kit-updated top, the sign-off command on the frozen configurations (while the ECOs run), on the kit-update ECO configurations and on the metal-only ECO, then the project's own checks and the hand-off views |
+| `make release` | the sign-off command's release bars on the five configurations, side by side |
 | `make layout` | both levels to GDS and the partition's hand-off views |
 | `make flow` | both levels through detailed placement, with the floorplan checks |
 | `make signoff-checks` | flat timing, utilization, clock skew and insertion delay, TopMetal2 spacing |
@@ -331,6 +410,9 @@ checks at both levels.
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
 | `make meco-sources meco-mark` | the metal-only ECO's patched copy of the sources in the build folder, and its drop-mark bench |
+| `make meco` | the patched RTL synthesized on the derived kit, and the metal-only ECO of the kit-updated top from its change list, to GDS |
+| `make meco-checks` | the metal-only ECO's own checks: model tests and drop-mark bench on the patched copy, scan shift, the spare census with the used spares (and without the change list, which must fail), flat timing and the partition's views, and the masks that differ from the base (with a test on planted faults) |
+| `make handoff-meco` | the hand-off views of the ECO'd top (`doc/integration.rst`, *Metal-only ECO*) |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
