@@ -195,3 +195,13 @@ meco-checks: meco-model-test meco-mark scan-sim-meco-top spare-census-meco test-
   flat-timing-meco view-timing-meco meco-masks test-mask-diff
 
 .PHONY: meco-checks
+
+# the change list's cells and wires over the macros, in the west half of the strip
+doc/images/wdet_top_meco.png: $(MECO_TOP)/final/wdet_top.def $(MECO_CHANGES) scripts/meco_picture.tcl
+	@mkdir -p $(@D)
+	@$(TOP_ENV) FLOW_LEF='$(KIT_TOP_LEF)' FLOW_TECH_LEF=$(KIT_TECH_LEF) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
+	PICTURE_CHANGES=$(MECO_CHANGES) PICTURE_FILE=$(MECO_TOP)/wdet_top_meco.png PICTURE_WIDTH=1600 PICTURE_AREA='0 0 2400 200' \
+	openroad -no_init -no_splash -exit scripts/meco_picture.tcl > $(MECO_TOP)/wdet_top_meco.log 2>&1 \
+	  || { tail -n 5 $(MECO_TOP)/wdet_top_meco.log; exit 1; }
+	@grep -h '^picture' $(MECO_TOP)/wdet_top_meco.log
+	@convert $(MECO_TOP)/wdet_top_meco.png -colors 16 PNG8:$@

@@ -19,6 +19,8 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 
 ![The top's 20 spare groups along the strip, with the partitions and the FIFO memories](doc/images/wdet_top_spares.png)
 
+![Release 1.4's metal-only ECO in the west half of the strip: the six spare cells used and the 15 nets routed again, from the FIFO's control at x = 2,080 um to the west FIFO memory](doc/images/wdet_top_meco.png)
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`, and
 the review findings with their covers in `doc/design_review.rst`. The RTL is
@@ -413,6 +415,7 @@ checks at both levels.
 | `make meco` | the patched RTL synthesized on the derived kit, and the metal-only ECO of the kit-updated top from its change list, to GDS |
 | `make meco-checks` | the metal-only ECO's own checks: model tests and drop-mark bench on the patched copy, scan shift, the spare census with the used spares (and without the change list, which must fail), flat timing and the partition's views, and the masks that differ from the base (with a test on planted faults) |
 | `make handoff-meco` | the hand-off views of the ECO'd top (`doc/integration.rst`, *Metal-only ECO*) |
+| `make doc/images/wdet_top_meco.png` | the picture of the metal-only ECO's cells and wires |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make pictures` | the layout pictures in `doc/images/` |
