@@ -514,3 +514,6 @@ Open items
   partition ports at the loader (the second write beat and the answer
   register), and a read of a class entry one more for its high half. A
   read of the top's settings takes one cycle more.
+- Release 1.4 keeps every pin, the outline and the partition of release
+  1.3. Software that reads the event record must take flag bit 5 as zero
+  on chips of earlier releases.
