@@ -95,7 +95,8 @@ equal the main build's at 9447321 (run mk1). Runs and their records are in
 `runs/` (the metal-only ECO in `runs/metal_only_eco.rst`, the spare cells
 in `runs/spare_cells.rst`, the thin paths of the kit-updated top in
 `runs/thin_paths.rst`, the kit-update ECO in `runs/kit_eco.rst`), short excerpts of
-the sign-off reports in `runs/excerpts/`, the placed instances, power,
+the sign-off reports in `runs/excerpts/` (without the `lock` line, which is
+not applicable in a clean clone), the placed instances, power,
 drop, worst paths and memory clocks of each layout in `runs/layouts/`, and
 the rows that the sign-off's `record` check compares in `runs/signoff.csv`.
 
