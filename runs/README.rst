@@ -1303,3 +1303,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - ci18
+     - c3a0f7e
+     - both
+     - CI from a clean clone, empty HOME (12.8 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

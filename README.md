@@ -190,8 +190,9 @@ only) while it ran. `make records` ran on the same build at 864ed26, and its
 power and drop table again with the generator of 9fe38b5. The
 stricter antenna deck of the machine's notes, run once by hand on the
 ECO'd top's GDS with its partitions (run ant1, 45 minutes), found no
-violation. CI passed from a clean clone of 864ed26 (ci17, 18.7 minutes,
-beside c8).
+violation. CI passed from clean clones of 864ed26 (ci17, 18.7 minutes,
+beside c8) and c3a0f7e (ci18, 12.8 minutes); the commits after c3a0f7e
+change documents and excerpts only.
 
 Release 1.4 is rebuilt with `git checkout 7a8d882` followed by `make
 signoff`; the later commits add records and documents only. Releases 1.0
