@@ -17,6 +17,7 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+	@verilator --version
 
 .PHONY: tool-versions
 
@@ -130,6 +131,14 @@ SIMULATION_THREADS ?= 4
 simulate_netlist = poppy sim -nospecify --threads $(SIMULATION_THREADS) --top $(1) \
 	$(addprefix +incdir+,$(3)) $(addprefix +define+,$(4)) $(2) > $(5) 2>&1
 
-# four-state run of an RTL bench, the build kept in FOLDER for the next run: $(call simulate_bench,TOP,FILES,DEFINES,PLUSARGS,FOLDER,LOG)
+# four-state run of an RTL bench, the build kept in FOLDER for the next run: $(call simulate_bench,TOP,FILES,DEFINES,PLUSARGS,FOLDER,LOG,PARAMETERS)
 simulate_bench = poppy sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --error-exit 1 \
-	--timescale 1ns/1ps --cache $(5) --top $(1) $(addprefix +define+,$(3)) $(2) $(4) > $(6) 2>&1
+	--timescale 1ns/1ps --cache $(5) --top $(1) $(addprefix -G,$(7)) $(addprefix +define+,$(3)) $(2) $(4) > $(6) 2>&1
+
+# two-state build of an RTL bench in the sign-off's simulator: $(call build_two_state,TOP,FILES,DEFINES,PROGRAM,LOG)
+build_two_state = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique -j $(SIMULATION_THREADS) \
+	--top-module $(1) $(addprefix -D,$(3)) -Mdir $(dir $(4)) -o $(notdir $(4)) $(2) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
+# without an error limit Verilator stops at the first $error, before the bench's summary and verdict;
+# a start seed draws every register's start state: $(call run_two_state,PROGRAM,PLUSARGS,START_SEED,LOG)
+run_two_state = $(1) +verilator+error+limit+1000 $(if $(3),+verilator+rand+reset+2 +verilator+seed+$(3)) $(2) > $(4) 2>&1
