@@ -38,6 +38,47 @@ model-fault-test:
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
+# top-level testbench: make bench TEST="NAME ..." [SEED=N] [BENCH_ARGS="+case=NAME ..."].
+# bench-two-state builds it as the sign-off runs it, and START_SEED=N draws
+# every register's start state there
+TEST ?= workload
+SEED ?= 1
+BENCH_BUILD = $(BUILD)/bench
+BENCH_FILES = $(MEMORY_MODELS) $(CELL_MODELS) $(RTL) $(sort $(wildcard tb/*.sv))
+BENCH_PROGRAM = $(BENCH_BUILD)/two_state/wdet_tb
+
+# a run passes on BENCH PASS with exit 0; one without a verdict fails: $(call bench_verdict,LOG)
+bench_verdict = grep -h '^FIGURE\|^summary: [0-9]* failures' $(1); \
+	if ! grep -q '^BENCH \(PASS\|FAIL\)' $(1); then \
+	  tail -n 20 $(1); echo "$$test: no verdict (exit $$result), see $(1)"; status=1; \
+	elif [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1); then \
+	  echo "$$test: BENCH PASS"; \
+	else echo "$$test: BENCH FAIL (exit $$result), see $(1)"; status=1; fi
+
+bench:
+	@mkdir -p $(BENCH_BUILD)
+	@status=0; \
+	for test in $(TEST); do \
+	  log=$(BENCH_BUILD)/$$test.log; result=0; \
+	  $(call simulate_bench,wdet_tb,$(BENCH_FILES),$(MODEL_DEFINES),+test=$$test +seed=$(SEED) $(BENCH_ARGS),$(BENCH_BUILD)/four_state,$$log) \
+	    || result=$$?; \
+	  $(call bench_verdict,$$log); \
+	done; \
+	exit $$status
+
+$(BENCH_PROGRAM): $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@$(call build_two_state,wdet_tb,$(BENCH_FILES),$(MODEL_DEFINES),$@,$(@D)/build.log)
+
+bench-two-state: $(BENCH_PROGRAM)
+	@status=0; \
+	for test in $(TEST); do \
+	  log=$(BENCH_BUILD)/$$test.two_state.log; result=0; \
+	  $(call run_two_state,$(BENCH_PROGRAM),+test=$$test +seed=$(SEED) $(BENCH_ARGS),$(START_SEED),$$log) || result=$$?; \
+	  $(call bench_verdict,$$log); \
+	done; \
+	exit $$status
+
 # sign-off groups that need only the sources
 function-tap:
 	signoff run signoff/wdet_tap.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_tap_function
@@ -101,4 +142,4 @@ release:
 
 ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
-.PHONY: signoff release model cases model-test model-fault-test function-tap function-top early-tap early-top ci
+.PHONY: bench bench-two-state signoff release model cases model-test model-fault-test function-tap function-top early-tap early-top ci

@@ -1,4 +1,3 @@
--DFUNCTIONAL
 ../../../rtl/wdet_class_loop.sv
 ../../../rtl/wdet_whiten_score.sv
 ../../../rtl/wdet_update.sv

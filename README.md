@@ -121,8 +121,6 @@ them and the records in `runs/`.
 - The sign-off's `lock` check has no lock folder beside a clean clone and is
   not applicable there; it passes in the working checkout (`make
   function-tap function-top`).
-- `tb/README.rst` and the class loop's unit bench (`tests/unit/class_loop`)
-  name an open simulator directly rather than through `tools/`.
 - `with_output_to_variable` with variables in its script captures nothing in
   OpenROAD itself, which `flow/lib/design.tcl` and `scripts/clock_arrivals.tcl`
   use; they run under the router, where it works.
@@ -184,6 +182,8 @@ the sign-off command's early constraint checks at both levels.
 | `make doc/images/wdet_top_meco.png` | the picture of the metal-only ECO's cells and wires |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
+| `make bench TEST="NAME ..."`, `make bench-two-state` | the top-level testbench's runs in the four-state simulator, or in the two-state simulator that the sign-off uses (`tb/README.rst`, *Running*) |
+| `make -C tests/unit/class_loop` | the class loop's unit bench, self-checking and against the reference model |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make records` | placed instances, power and drop, the five worst paths at each corner and mode, and the memories' clocks of each layout from its sign-off run, into `runs/layouts/`, and the detail pictures |
 
