@@ -1314,3 +1314,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - r12
+     - 03a2f37
+     - both
+     - ``make layout`` of release 1.2 in a clean clone (5 min), for the margin record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - margin_1p3
+   * - mg1 to mg7
+     - 03a2f37 and 4fc0101
+     - top
+     - release 1.2 (r12) against release 1.3 (c8): flat timing, the top's sign-off timing, worst paths in both timings, the two extractions, and trial layouts of the top without spares, without layout margins, with release 1.2's netlists and with a routed-repair margin of 0.3 ns
+     - 1.2 +0.347 flat, +0.419 sign-off; 1.3 +0.098 flat, +0.215 sign-off
+     - -
+     - -
+     - -
+     - not run
+     - -
+     - margin_1p3
