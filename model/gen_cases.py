@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wdet_model import (ADDR_BOUND, ADDR_ENABLE, ADDR_EVENTS, ADDR_FIFO_DROPS, ADDR_FLAT, ADDR_FRAMING, ADDR_ID,
                         ADDR_K, ADDR_LINES, ADDR_MERGE_DROPS, ADDR_STATUS, ADDR_TAP_SEL, ADDR_THRESH, ADDR_TRAIN,
-                        CLASSES, COLUMNS, GROUPS, TAPS, Detector, Entry, PartitionSettings, classify, pack_pixels)
+                        CLASSES, COLUMNS, GROUPS, LOOP_BLOCK, TAPS, ClassLoop, Detector, Entry, Event,
+                        PartitionSettings, classify, pack_pixels)
 
 COMMAND = "python3 model/gen_cases.py"
 TAIL_CYCLES = 64
@@ -81,6 +82,37 @@ drained: the five counters, class entries (``LO`` then ``HI``), the settings
 written by the case, then ``TRAIN``, ``K``, ``FLAT``, ``ENABLE``,
 ``TAP_SEL``, ``ID`` and ``STATUS``. Class entries and partition settings are
 read from the tap in ``TAP_SEL[1:0]``, which differs between cases.
+
+The ``cancel`` case has its own files beside ``meta.hex``, which holds
+``n_cycles``, the lines of ``passes.hex`` and the lines of
+``candidates.hex``, then 0, 0, 0, ``k`` and 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line format
+   * - ``stim.hex``
+     - as above, the passes one after another
+   * - ``passes.hex``
+     - 16 digits, ``{{kind[3:0], cycle[15:0], haddr[11:0], data[31:0]}}``:
+       kind 0 starts a pass whose stimulus begins at line ``cycle`` of
+       ``stim.hex`` and is ``data`` lines long, kind 1 is a write made
+       before the pass streams, kind 2 the write made once ``cycle`` lines
+       of the pass are streamed, kind 3 a class whose entry (``LO`` then
+       ``HI``) is read after the pass
+   * - ``candidates.hex``
+     - 25 digits, ``{{kind[3:0], a[31:0], value[63:0]}}``: kind 1 heads an
+       outcome of pass ``a[31:16]`` with ``a[15:0]`` events and gives the
+       first and last cycle of the request in ``value``, kind 2 lines are
+       its events in the order they leave, and two kind 3 lines give the
+       entries read after the pass (class in ``a``)
+
+Each pass of ``cancel`` starts after a pixel reset, with the writes of its
+kind 1 lines. The candidates list every distinct outcome for a request that
+reaches tap 1's loop from {window_before} cycles before to {window_after}
+cycles after the cycle of the kind 2 write, and the pass must match one of
+them.
 
 ``traj.hex`` lists every value that a class entry takes in the tap that the
 checks read, in cycle order: the loaded values at cycle 0, then each written
@@ -162,6 +194,24 @@ files wherever possible.
   drop, as the merger's outcome table states.
 * With ``ready_low`` at 1, the event FIFO keeps the first 256 events that
   leave the merger, and the merger keeps draining into it while it is full.
+* A class write is given to the model as the cycle in which its request is
+  first pending in the loop. It commits in the first cycle from then on in
+  which no update is at stage 17, and every pixel that reaches the decision
+  stage before that loses its update. The commit cancels the updates of the
+  written class that pixels started in the 16 cycles before it, and those
+  pixels stop blocking their class from the next cycle on. A cancelled
+  update that is already at stage 15 or 16 has stepped the dither
+  generator. Pixels from the commit cycle on read the written entry, and
+  those in the commit cycle and the one after take it from the write-back
+  register or its copy, so they carry flag bit 0. The generator works out
+  every pass of ``cancel`` also with the written class keeping its pending
+  update and with every class losing it, and stops if either gives an
+  outcome of the right reading. It also stops unless, for every request
+  cycle of the window, each stage from 1 to 16 holds an update of the
+  written class and of the other class at the commit in some pass of each
+  kind. The one exception is the stage at which the other class's last
+  update is at stage 17 and so holds the commit off (stage 2 for the
+  written class, 15 for the other).
 * Line numbers across the 16-bit wrap can not be reached in a short run
   (65,536 lines take about 68 million cycles), so no case covers the wrap."""
 
@@ -1196,6 +1246,187 @@ def case_queues():
     return case
 
 
+# class writes that commit while updates of their own class and of another are in the loop
+CANCEL_QUIET = Entry(-1024, 0, -1024)
+CANCEL_WRITTEN = Entry(16384, 2048, 12288)
+CANCEL_OTHER = Entry(12288, -1024, 16384)
+CANCEL_NEW = Entry(7168, -1536, 9216, 64)
+CANCEL_KINDS = ((0x20, 0x30), (0x50, 0x40))
+CANCEL_PASSES = 40
+CANCEL_LEAD = 4
+CANCEL_GROUPS = 224
+CANCEL_FIRST = 8
+CANCEL_PERIOD = 17
+CANCEL_OTHER_OFFSET = 2
+CANCEL_WRITE = 64
+CANCEL_WINDOW = (-16, 64)
+CANCEL_TAP = 1
+CANCEL_K = 4
+CANCEL_TRAIN = 0xFFFF
+
+
+class CancelPass:
+    def __init__(self, index, rng):
+        self.index = index
+        self.written, self.other = CANCEL_KINDS[index % len(CANCEL_KINDS)]
+        self.shift = index // len(CANCEL_KINDS)
+        self.regs = [(ADDR_TAP_SEL, 0x10), (8 * 0x00, CANCEL_QUIET.low_word), (8 * 0x00 + 4, CANCEL_QUIET.high_word)]
+        self.regs += [(ADDR_THRESH + 4 * region, 0) for region in range(4)]
+        self.regs += [(ADDR_TRAIN, CANCEL_TRAIN), (ADDR_FLAT, 0xFF), (ADDR_ENABLE, 1), (ADDR_TAP_SEL, CANCEL_TAP)]
+        for cls, entry in ((self.written, CANCEL_WRITTEN), (self.other, CANCEL_OTHER)):
+            self.regs += [(8 * cls, entry.low_word), (8 * cls + 4, entry.high_word)]
+        self.regs.append((8 * self.written, CANCEL_NEW.low_word))
+        self.timed = (CANCEL_WRITE, 8 * self.written + 4, CANCEL_NEW.high_word)
+
+        # band 0 everywhere, scoring 0 without training, and the two classes in tap 1, each every 17 cycles
+        image = Image()
+        flat_groups(image, 0, GROUPS - 1, 4)
+        for column in range(COLUMNS):
+            image.difference[column] = [1, 0]
+        group = CANCEL_FIRST + self.shift
+        while group + CANCEL_OTHER_OFFSET < CANCEL_GROUPS - 8:
+            for cls, member in ((self.written, group), (self.other, group + CANCEL_OTHER_OFFSET)):
+                column = 4 * member + CANCEL_TAP
+                image.set_intensity(column, 16 * (cls >> 4) + 8)
+                image.difference[column] = [rng.choice((-3, -2, 2, 3)), rng.randint(-2, 2)]
+            group += CANCEL_PERIOD
+        self.stimulus = [(0, [[0, 0]] * TAPS, [[0, 0]] * TAPS)] * CANCEL_LEAD
+        for group, (test, reference) in enumerate(image.groups()[:CANCEL_GROUPS]):
+            self.stimulus.append((0xF if group == 0 else 0x5, test, reference))
+        # both valids fall after the last group, which ends the line with one framing error
+        self.stimulus += [(0, test, reference)] * TAIL_CYCLES
+
+    def model(self, pending=None, cancel="own"):
+        model = Detector(UPDATE_INTERVAL, cancel=cancel)
+        for address, value in self.regs:
+            if not model.write(address, value):
+                raise SystemExit("cancel: register write %03x rejected" % address)
+        if pending is not None:
+            model.write_class_at(pending, self.written, CANCEL_NEW)
+        model.run(self.stimulus)
+        return model
+
+    def outcome(self, pending, cancel="own"):
+        # tap 1 alone, which holds every event of the pass
+        loop = ClassLoop(UPDATE_INTERVAL, cancel=cancel)
+        for cls, entry in ((0x00, CANCEL_QUIET), (self.written, CANCEL_WRITTEN), (self.other, CANCEL_OTHER)):
+            loop.load(cls, entry)
+        loop.write_at(pending, self.written, CANCEL_NEW)
+        events = []
+        pending_bits = {}
+        for pixel in self.pixels:
+            score, flags = loop.process(pixel.cycle, pixel.cls, CANCEL_K, CANCEL_TRAIN, pixel.d0, pixel.d1)
+            start, cls, entry_bit, final_bit, _ = loop.recent[-1]
+            pending_bits[start] = (cls, entry_bit, final_bit)
+            if score > 0:
+                events.append(Event(pixel.line, pixel.column, score, pixel.cls, pixel.region, flags, pixel.cycle).word)
+        loop.finish()
+        commit = loop.writes[0].commit
+        stages = {cls: set() for cls in (self.written, self.other)}
+        for stage in range(1, LOOP_BLOCK + 1):
+            cls, entry_bit, final_bit = pending_bits.get(commit - stage, (None, False, False))
+            if cls in stages and (entry_bit if stage <= 5 else final_bit):
+                stages[cls].add(stage)
+        reads = (loop.memory[self.written].word, loop.memory[self.other].word)
+        return (tuple(events), reads), commit, stages
+
+    def build(self):
+        probe = self.model()
+        if any(event.tap != CANCEL_TAP for event in probe.leaving):
+            raise SystemExit("cancel: pass %d has events outside tap %d" % (self.index, CANCEL_TAP))
+        self.pixels = [pixel for pixel in probe.pixels if pixel.tap == CANCEL_TAP]
+        self.candidates = {}
+        self.stages = {}
+        for pending in range(CANCEL_WRITE + CANCEL_WINDOW[0], CANCEL_WRITE + CANCEL_WINDOW[1] + 1):
+            result, commit, stages = self.outcome(pending)
+            self.candidates.setdefault(result, []).append(pending)
+            self.stages[pending] = (commit, stages)
+
+        # the whole model agrees with tap 1 alone
+        model = self.model(CANCEL_WRITE)
+        words = tuple(event.word for event in model.leaving)
+        reads = (model.taps[CANCEL_TAP].memory[self.written].word, model.taps[CANCEL_TAP].memory[self.other].word)
+        if CANCEL_WRITE not in self.candidates.get((words, reads), []):
+            raise SystemExit("cancel: pass %d differs between the detector and its tap 1 loop" % self.index)
+
+        # neither wrong reading may look like any commit cycle of the right one
+        for cancel, label in (("none", "the written class keeps its pending update"),
+                              ("all", "the other class loses its pending update")):
+            for pending in self.stages:
+                result, _, _ = self.outcome(pending, cancel)
+                if result in self.candidates:
+                    raise SystemExit("cancel: pass %d, request at cycle %d: reading '%s' equals a right outcome"
+                                     % (self.index, pending, label))
+
+
+class CancelCase:
+    name = "cancel"
+    covers = ("class writes that commit while updates of the written class and of another class are in tap 1's "
+              "loop, %d passes of %d groups after a pixel reset each, the two classes training %d cycles apart "
+              "at a phase that moves one cycle every second pass" % (CANCEL_PASSES, CANCEL_GROUPS, CANCEL_PERIOD))
+
+    def __init__(self):
+        self.rng = random.Random(1313)
+        self.passes = [CancelPass(index, self.rng) for index in range(CANCEL_PASSES)]
+        self.k = CANCEL_K
+        self.update_interval = UPDATE_INTERVAL
+
+    def build(self):
+        for item in self.passes:
+            item.build()
+
+        # for every latency, each stage 1 to 16 meets the written class and the other class in some pass, but
+        # for the one stage where the other class's last update is at stage 17 and so holds the commit off
+        held_off = {"written": CANCEL_OTHER_OFFSET, "other": CANCEL_PERIOD - CANCEL_OTHER_OFFSET}
+        for offset in range(CANCEL_WINDOW[0], CANCEL_WINDOW[1] + 1):
+            for role in ("written", "other"):
+                for kind in range(len(CANCEL_KINDS)):
+                    met = set()
+                    for item in self.passes[kind::len(CANCEL_KINDS)]:
+                        _, stages = item.stages[CANCEL_WRITE + offset]
+                        met |= stages[getattr(item, role)]
+                    missing = sorted(set(range(1, LOOP_BLOCK + 1)) - met - {held_off[role]})
+                    if missing:
+                        raise SystemExit("cancel: request %+d cycles from the write, kind %d: no %s update at stages %s"
+                                         % (offset, kind, role, missing))
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+        stimulus = []
+        passes = []
+        candidates = []
+        for item in self.passes:
+            passes.append((0, len(stimulus), 0, len(item.stimulus)))
+            stimulus.extend(item.stimulus)
+            passes.extend((1, 0, address, value) for address, value in item.regs)
+            passes.append((2,) + item.timed)
+            passes.extend((3, 0, 8 * cls, 0) for cls in (item.written, item.other))
+            for (events, reads), pendings in item.candidates.items():
+                candidates.append((1, (item.index << 16) | len(events), (min(pendings) << 32) | max(pendings)))
+                candidates.extend((2, 0, word) for word in events)
+                candidates.extend((3, cls, word) for cls, word in zip((item.written, item.other), reads))
+        self.cycles = len(stimulus)
+        self.count = sum(len(item.candidates) for item in self.passes)
+        meta = [len(stimulus), len(passes), len(candidates), 0, 0, 0, self.k, 0]
+        write_lines(folder, "meta.hex", ["%08x" % value for value in meta])
+        write_lines(folder, "stim.hex", ["%01x%020x%020x" % (control, pack_pixels(test), pack_pixels(reference))
+                                         for control, test, reference in stimulus])
+        write_lines(folder, "passes.hex", ["%01x%04x%03x%08x" % item for item in passes])
+        write_lines(folder, "candidates.hex", ["%01x%08x%016x" % item for item in candidates])
+
+    def table_row(self):
+        events = sorted({len(events) for item in self.passes for events, _ in item.candidates})
+        return "\n".join(["   * - ``%s``" % self.name, "     - %s" % self.covers, "     - %d" % self.cycles,
+                          "     - %d to %d a pass" % (events[0], events[-1]), "     - %d" % self.k,
+                          "     - %d" % self.update_interval, "     - %d" % CANCEL_TAP])
+
+    def summary(self):
+        return "%-11s cycles %6d  passes %2d  candidates %4d" % (self.name, self.cycles, len(self.passes), self.count)
+
+
 CASES = {
     "workload": case_workload,
     "bypass": case_bypass,
@@ -1206,6 +1437,7 @@ CASES = {
     "framing": case_framing,
     "resets": case_resets,
     "queues": case_queues,
+    "cancel": CancelCase,
 }
 
 
@@ -1227,7 +1459,8 @@ def main():
     if not arguments.names:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
             handle.write(README_HEAD.format(command=COMMAND, tail=TAIL_CYCLES, conventions=CONVENTIONS,
-                                            table="\n".join(rows)))
+                                            table="\n".join(rows), window_before=-CANCEL_WINDOW[0],
+                                            window_after=CANCEL_WINDOW[1]))
 
 
 if __name__ == "__main__":

@@ -17,6 +17,10 @@ BROKEN = {
     "clamp": Rules(clamp_keeps_update=False),
     "pd": Rules(positive_definite=False),
 }
+BROKEN_CANCEL = {
+    "keep_own": "none",
+    "cancel_other": "all",
+}
 
 results = []
 
@@ -215,6 +219,41 @@ def test_blocking():
                "updates at %s" % trained)
 
 
+def test_class_write(cancel="own"):
+    # A and B train at cycles 0 and 2, and a write of A reaches the loop at cycle 8
+    written = Entry(4096, 0, 4096, 7)
+    loop = ClassLoop(update_interval=2, cancel=cancel)
+    for cls in (0x20, 0x30):
+        loop.load(cls, Entry(16384, 0, 16384))
+    loop.write_at(8, 0x20, written)
+    seen = {}
+    for cycle, cls in ((0, 0x20), (2, 0x30), (17, 0x20), (19, 0x30)):
+        seen[cycle] = loop.process(cycle, cls, 4, 0xFFFF, 2, 0)
+    loop.finish()
+    commit = loop.writes[0].commit
+    counts = (loop.memory[0x20].count, loop.memory[0x30].count)
+    passed = commit == 8 and seen[17] == (64, 2) and seen[19][1] == 3 and counts == (8, 2)
+    report("class write cancels the pending update of its own class only", passed,
+           "commit at %d (expected 8); A at 17 scores %d flags %x (expected 64 and 2, the written entry, trained); "
+           "B at 19 flags %x (expected 3, forwarded from its own update); counts A %d B %d (expected 8 and 2)"
+           % (commit, seen[17][0], seen[17][1], seen[19][1], counts[0], counts[1]))
+
+    # the write waits one cycle for A's update at stage 17, and the pixel then at stage 5 loses its update
+    loop = ClassLoop(update_interval=2, cancel=cancel)
+    for cls in (0x20, 0x40, 0x50):
+        loop.load(cls, Entry(16384, 0, 16384))
+    loop.write_at(17, 0x20, written)
+    for cycle, cls in ((0, 0x20), (12, 0x40), (14, 0x50), (18, 0x20)):
+        seen[cycle] = loop.process(cycle, cls, 4, 0xFFFF, 2, 0)
+    loop.finish()
+    commit = loop.writes[0].commit
+    passed = commit == 18 and seen[12][1] == 0 and seen[14][1] == 2 and seen[18] == (64, 3)
+    report("class write waits for a free write-back slot", passed,
+           "commit at %d (expected 18); flags at 12 %x (expected 0), at 14 %x (expected 2); A at 18 scores %d "
+           "flags %x (expected 64 and 3, forwarded from the write and trained)"
+           % (commit, seen[12][1], seen[14][1], seen[18][0], seen[18][1]))
+
+
 def framing_stimulus(plan):
     # plan: (intensities of the columns sent, how the line ends)
     stimulus = []
@@ -363,6 +402,57 @@ def read_hex(folder, name):
         return [int(line, 16) for line in handle.read().split()]
 
 
+def test_cancel_files(folder, cancel="own"):
+    meta = read_hex(folder, "meta.hex")
+    stimulus = read_hex(folder, "stim.hex")
+    plan = read_hex(folder, "passes.hex")
+    lines = read_hex(folder, "candidates.hex")
+    passes = []
+    for value in plan:
+        kind, cycle, address, data = value >> 60, (value >> 44) & 0xFFFF, (value >> 32) & 0xFFF, value & 0xFFFFFFFF
+        if kind == 0:
+            passes.append({"first": cycle, "length": data, "regs": [], "timed": None, "reads": []})
+        elif kind == 1:
+            passes[-1]["regs"].append((address, data))
+        elif kind == 2:
+            passes[-1]["timed"] = (address, data)
+        else:
+            passes[-1]["reads"].append(address >> 3)
+    candidates = []
+    index = 0
+    while index < len(lines):
+        head = lines[index]
+        number, count = (head >> 80) & 0xFFFF, (head >> 64) & 0xFFFF
+        events = [value & ((1 << 64) - 1) for value in lines[index + 1:index + 1 + count]]
+        reads = [value & ((1 << 64) - 1) for value in lines[index + 1 + count:index + 3 + count]]
+        candidates.append((number, (head >> 32) & 0xFFFFFFFF, events, reads))
+        index += count + 3
+
+    mismatched = 0
+    for number, pending, events, reads in candidates:
+        item = passes[number]
+        model = Detector(update_interval=UPDATE_INTERVAL, cancel=cancel)
+        low = 0
+        for address, data in item["regs"]:
+            model.write(address, data)
+            if address < 0x800 and not address & 4:
+                low = data
+        address, data = item["timed"]
+        model.write_class_at(pending, address >> 3, Entry.from_words(low, data))
+        rows = []
+        for value in stimulus[item["first"]:item["first"] + item["length"]]:
+            rows.append((value >> 160, unpack_pixels((value >> 80) & ((1 << 80) - 1)),
+                         unpack_pixels(value & ((1 << 80) - 1))))
+        model.run(rows)
+        seen = [model.taps[1].memory[cls].word for cls in item["reads"]]
+        if [event.word for event in model.leaving] != events or seen != reads:
+            mismatched += 1
+    counts_match = meta[:3] == [len(stimulus), len(plan), len(lines)]
+    report("case cancel reproduces from its files", counts_match and mismatched == 0 and len(passes) > 0,
+           "%d passes, %d candidates, %d differ from the model at their first request cycle"
+           % (len(passes), len(candidates), mismatched))
+
+
 def test_case_files(root):
     if not os.path.isdir(root):
         report("case files", False, "%s does not exist; run the generator first" % root)
@@ -370,6 +460,9 @@ def test_case_files(root):
     for name in sorted(os.listdir(root)):
         folder = os.path.join(root, name)
         if not os.path.isdir(folder):
+            continue
+        if name == "cancel":
+            test_cancel_files(folder)
             continue
         meta = read_hex(folder, "meta.hex")
         regs = read_hex(folder, "regs.hex")
@@ -396,11 +489,18 @@ def test_case_files(root):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--break", dest="broken", choices=sorted(BROKEN),
+    parser.add_argument("--break", dest="broken", choices=sorted(BROKEN) + sorted(BROKEN_CANCEL),
                         help="run the arithmetic checks with a deliberately wrong rule")
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                          "cases"))
     arguments = parser.parse_args()
+    if arguments.broken in BROKEN_CANCEL:
+        print("running the class write checks with the %s reading" % arguments.broken)
+        test_class_write(BROKEN_CANCEL[arguments.broken])
+        test_cancel_files(os.path.join(arguments.cases, "cancel"), BROKEN_CANCEL[arguments.broken])
+        failed = results.count(False)
+        print("%d passed, %d failed" % (results.count(True), failed))
+        sys.exit(1 if failed else 0)
     rules = BROKEN[arguments.broken] if arguments.broken else SPEC_RULES
     if arguments.broken:
         print("running with the %s rule broken: %s" % (arguments.broken, rules))
@@ -411,6 +511,7 @@ def main():
     test_positive_definite(rules)
     if not arguments.broken:
         test_blocking()
+        test_class_write()
         test_cut_columns()
         test_latest_line_reached()
         test_undefined_columns()

@@ -216,10 +216,26 @@ class Event:
             | ((self.cls & 0xFF) << 12) | ((self.region & 0xF) << 8) | (self.flags & 0xFF)
 
 
+@dataclass
+class ClassWrite:
+    pending: int
+    cls: int
+    entry: Entry
+    commit: int = None
+    scanned: int = None
+
+
+# which pending updates a class write cancels: those of its class, none, or every class
+CANCEL_RULES = ("own", "none", "all")
+
+
 class ClassLoop:
-    def __init__(self, update_interval=1, rules=SPEC_RULES):
+    def __init__(self, update_interval=1, rules=SPEC_RULES, cancel="own"):
+        if cancel not in CANCEL_RULES:
+            raise ModelError("no cancel rule %s" % cancel)
         self.update_interval = update_interval
         self.rules = rules
+        self.cancel = cancel
         self.lfsr = LFSR_SEED
         self.memory = [None] * CLASSES
         self.history = [[] for _ in range(CLASSES)]
@@ -227,11 +243,65 @@ class ClassLoop:
         self.trajectory = []
         self.updates = 0
         self.dropped_updates = 0
+        self.writes = []
+        self.finals = {}
 
     def load(self, cls, entry, cycle=0):
         self.memory[cls] = entry
         self.history[cls] = [(None, entry)]
         self.trajectory.append((cycle, cls, entry))
+
+    def write_at(self, pending, cls, entry):
+        # a class write whose request is first pending in the loop in that cycle
+        if self.writes and self.writes[-1].commit is None:
+            raise ModelError("class write at cycle %d while another one waits" % pending)
+        self.writes.append(ClassWrite(pending, cls, entry))
+
+    def cancels(self, write, cls):
+        if self.cancel == "own":
+            return cls == write.cls
+        return self.cancel == "all"
+
+    def record(self, cls, start, entry):
+        history = self.history[cls]
+        history.append((start, entry))
+        history.sort(key=lambda item: float("-inf") if item[0] is None else item[0])
+        del history[:-4]
+        self.memory[cls] = history[-1][1]
+
+    def resolve(self, limit):
+        # the write commits in the first cycle from its request on with no update at stage 17
+        for write in self.writes:
+            if write.commit is not None:
+                continue
+            cycle = write.pending if write.scanned is None else write.scanned
+            while cycle <= limit and cycle - LOOP_FORWARD in self.finals:
+                cycle += 1
+            write.scanned = cycle
+            if cycle > limit:
+                return
+            write.commit = cycle
+            for start in [start for start in self.finals if cycle - LOOP_BLOCK <= start < cycle]:
+                if self.cancels(write, self.finals[start]):
+                    del self.finals[start]
+            self.record(write.cls, cycle - LOOP_FORWARD, write.entry)
+            self.trajectory.append((cycle, write.cls, write.entry))
+
+    def finish(self):
+        self.resolve(float("inf"))
+
+    def cancelled_at(self, cycle, cls):
+        # commit cycle of a write that cancels an update of this pixel, stages 1 to 16
+        for write in self.writes:
+            if write.commit is not None and cycle < write.commit <= cycle + LOOP_BLOCK and self.cancels(write, cls):
+                return write.commit
+        return None
+
+    def waiting(self, cycle):
+        for write in self.writes:
+            if write.pending <= cycle and (write.commit is None or cycle < write.commit):
+                return True
+        return False
 
     def entry_seen_at(self, cls, cycle):
         for start, entry in reversed(self.history[cls]):
@@ -242,15 +312,19 @@ class ClassLoop:
     def process(self, cycle, cls, k, train, d0, d1):
         if self.memory[cls] is None:
             raise ModelError("class %02x read before it was loaded" % cls)
+        self.resolve(cycle + LOOP_BLOCK)
 
         while self.recent and self.recent[0][0] < cycle - LOOP_BLOCK:
             self.recent.popleft()
         blocked = False
         path_busy = False
-        for start, other_cls, entry_bit, final_bit in self.recent:
+        for start, other_cls, entry_bit, final_bit, cancel_at in self.recent:
             age = cycle - start
             # the bit counts as set until the decision at the end of stage 5
             holds = entry_bit if age <= 5 else final_bit
+            # a cancelled update still blocks the pixel at stage 0 in the commit cycle
+            if cancel_at is not None and cancel_at < cycle:
+                holds = False
             if other_cls == cls and holds:
                 blocked = True
             if self.update_interval == 2 and age == 1 and final_bit:
@@ -259,24 +333,36 @@ class ClassLoop:
         start, entry = self.entry_seen_at(cls, cycle)
         forwarded = start is not None and cycle - start in (LOOP_FORWARD, LOOP_FORWARD + 1)
 
+        # while a class access waits for a free write-back slot the decision stage drops every update
+        busy = path_busy or self.waiting(cycle + 5)
+        cancel_at = self.cancelled_at(cycle, cls)
         g0, g1, s = whiten(entry, d0, d1)
         score, saturated = score_of(s)
         entry_bit = not blocked
-        final_bit = entry_bit and s >= 0 and score < train and not path_busy
-        self.recent.append((cycle, cls, entry_bit, final_bit))
+        final_bit = entry_bit and s >= 0 and score < train and not busy
+        if cancel_at is not None and cancel_at - cycle <= 5:
+            final_bit = False
+        self.recent.append((cycle, cls, entry_bit, final_bit, cancel_at))
 
-        if final_bit:
+        # an update cancelled from stage 15 on has already stepped the dither generator
+        if final_bit and cancel_at is not None:
+            if cancel_at - cycle >= 15:
+                self.lfsr = lfsr_next(self.lfsr)
+        elif final_bit:
+            self.finals[cycle] = cls
+            if all(write.commit is not None for write in self.writes):
+                for old in [old for old in self.finals if old < cycle - LOOP_FORWARD]:
+                    del self.finals[old]
             new_entry = update_entry(entry, g0, g1, s, k, self.lfsr, self.rules)
             self.lfsr = lfsr_next(self.lfsr)
             self.updates += 1
             if new_entry is None:
                 self.dropped_updates += 1
                 new_entry = entry
-            # updates of one class start at least 17 cycles apart, so two results are enough
-            self.history[cls] = self.history[cls][-1:] + [(cycle, new_entry)]
-            if new_entry != self.memory[cls]:
+            changed = new_entry != self.memory[cls]
+            self.record(cls, cycle, new_entry)
+            if changed:
                 self.trajectory.append((cycle, cls, new_entry))
-            self.memory[cls] = new_entry
 
         flags = 0
         if blocked or forwarded:
@@ -313,9 +399,9 @@ class Line:
 
 
 class Detector:
-    def __init__(self, update_interval=1, rules=SPEC_RULES):
+    def __init__(self, update_interval=1, rules=SPEC_RULES, cancel="own"):
         self.update_interval = update_interval
-        self.taps = [ClassLoop(update_interval, rules) for _ in range(TAPS)]
+        self.taps = [ClassLoop(update_interval, rules, cancel) for _ in range(TAPS)]
         self.written_partition = [PartitionSettings() for _ in range(TAPS)]
         self.written_top = TopSettings()
         self.tap_select = 0x10
@@ -333,6 +419,11 @@ class Detector:
         if self.tap_select & 0x10:
             return list(range(TAPS))
         return [self.tap_select & 3]
+
+    def write_class_at(self, pending, cls, entry):
+        # a class write that reaches the loops of the selected taps in stream cycle pending
+        for tap in self.write_targets():
+            self.taps[tap].write_at(pending, cls, entry)
 
     def write(self, address, data):
         ok = self._write(address, data & 0xFFFFFFFF)
@@ -480,6 +571,8 @@ class Detector:
         self.frame(stimulus)
         for line, rows in self.line_rows():
             self.score_line(line, rows)
+        for loop in self.taps:
+            loop.finish()
         self.merge(ready_low)
 
     def line_rows(self):
