@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 5b26b78..5a50fd3 100644
+index 424c0a2..5e58c55 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -40,7 +40,8 @@ Files
+@@ -41,7 +41,8 @@ Files
     * - ``meta.hex``
       - 8
       - 32-bit values: ``n_cycles``, ``n_regs``, ``n_events``, ``n_checks``,
@@ -12,7 +12,7 @@ index 5b26b78..5a50fd3 100644
     * - ``regs.hex``
       - ``n_regs``
       - 11 digits, ``{{haddr[11:0], hwdata[31:0]}}``
-@@ -74,7 +75,12 @@ held in the pixel domain when the first line starts. Every case ends with
+@@ -75,7 +76,12 @@ held in the pixel domain when the first line starts. Every case ends with
  
  With ``ready_low`` at 1, ``evt_ready`` is held low from reset until all
  ``n_cycles`` are streamed and 100 more cycles have passed, then high.
@@ -26,17 +26,17 @@ index 5b26b78..5a50fd3 100644
  
  The reads in ``checks.hex`` are made after streaming ends and the events have
  drained: the five counters, class entries (``LO`` then ``HI``), the settings
-@@ -162,6 +168,9 @@ files wherever possible.
+@@ -194,6 +200,9 @@ files wherever possible.
    drop, as the merger's outcome table states.
  * With ``ready_low`` at 1, the event FIFO keeps the first 256 events that
    leave the merger, and the merger keeps draining into it while it is full.
 +* Flag bit 5 goes on the first event that the event FIFO stores after one or
 +  more drops at the full FIFO, and the mark clears with that event. In
 +  ``fifo_full`` the mark is still pending when the case ends.
- * Line numbers across the 16-bit wrap can not be reached in a short run
-   (65,536 lines take about 68 million cycles), so no case covers the wrap."""
- 
-@@ -213,6 +222,7 @@ class Case:
+ * A class write is given to the model as the cycle in which its request is
+   first pending in the loop. It commits in the first cycle from then on in
+   which no update is at stage 17, and every pixel that reaches the decision
+@@ -263,6 +272,7 @@ class Case:
          self.tap_read = tap_read
          self.update_interval = update_interval
          self.ready_low = False
@@ -44,7 +44,7 @@ index 5b26b78..5a50fd3 100644
          self.stimulus = []
          self.regs = [(ADDR_TAP_SEL, 0x10 | tap_read)]
          self.settings = []
-@@ -273,7 +283,7 @@ class Case:
+@@ -323,7 +333,7 @@ class Case:
          for address, value in regs:
              if not model.write(address, value):
                  raise SystemExit("%s: register write %03x rejected" % (self.name, address))
@@ -53,7 +53,7 @@ index 5b26b78..5a50fd3 100644
          if self.verify is not None:
              self.verify(model)
  
-@@ -318,7 +328,7 @@ class Case:
+@@ -368,7 +378,7 @@ class Case:
          every_tap = sorted(((cycle, tap, cls, entry) for tap in range(TAPS)
                              for cycle, cls, entry in model.taps[tap].trajectory), key=lambda item: (item[0], item[1]))
          meta = [len(self.stimulus), len(self.regs_out), len(model.leaving), len(self.checks), len(trajectory),
@@ -62,7 +62,7 @@ index 5b26b78..5a50fd3 100644
          write_lines(folder, "meta.hex", ["%08x" % value for value in meta])
          write_lines(folder, "regs.hex", ["%03x%08x" % item for item in self.regs_out])
          write_lines(folder, "stim.hex", ["%01x%020x%020x" % (control, pack_pixels(test), pack_pixels(reference))
-@@ -662,6 +672,39 @@ def case_fifo_full():
+@@ -712,6 +722,39 @@ def case_fifo_full():
      return case
  
  
@@ -102,7 +102,7 @@ index 5b26b78..5a50fd3 100644
  FRAMING_LEVEL = 100
  FRAMING_CLASS = 0x60
  FRAMING_FLAT = PartitionSettings().flat
-@@ -1203,6 +1246,7 @@ CASES = {
+@@ -1434,6 +1477,7 @@ CASES = {
      "saturate": case_saturate,
      "overflow": case_overflow,
      "fifo_full": case_fifo_full,
@@ -110,19 +110,21 @@ index 5b26b78..5a50fd3 100644
      "framing": case_framing,
      "resets": case_resets,
      "queues": case_queues,
-@@ -1226,8 +1270,8 @@ def main():
+@@ -1458,9 +1502,9 @@ def main():
          rows.append(case.table_row())
      if not arguments.names:
          with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
 -            handle.write(README_HEAD.format(command=COMMAND, tail=TAIL_CYCLES, conventions=CONVENTIONS,
--                                            table="\n".join(rows)))
+-                                            table="\n".join(rows), window_before=-CANCEL_WINDOW[0],
+-                                            window_after=CANCEL_WINDOW[1]))
 +            handle.write(README_HEAD.format(command=COMMAND, tail=TAIL_CYCLES, quiet=MARK_QUIET,
-+                                            conventions=CONVENTIONS, table="\n".join(rows)))
++                                            conventions=CONVENTIONS, table="\n".join(rows),
++                                            window_before=-CANCEL_WINDOW[0], window_after=CANCEL_WINDOW[1]))
  
  
  if __name__ == "__main__":
 diff --git a/model/test_model.py b/model/test_model.py
-index 61f2593..0ea9243 100644
+index 7788882..9f7b4a6 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -8,8 +8,9 @@ import sys
@@ -137,7 +139,7 @@ index 61f2593..0ea9243 100644
  
  STEP = 4096.0
  BROKEN = {
-@@ -358,6 +359,20 @@ def test_right_edge_event():
+@@ -397,6 +398,20 @@ def test_right_edge_event():
                classify([[100, 150, 40], [100, 100, 40], [150, 100, 100]], 8)))
  
  
@@ -158,7 +160,7 @@ index 61f2593..0ea9243 100644
  def read_hex(folder, name):
      with open(os.path.join(folder, name)) as handle:
          return [int(line, 16) for line in handle.read().split()]
-@@ -386,7 +401,7 @@ def test_case_files(root):
+@@ -479,7 +494,7 @@ def test_case_files(root):
  
          model = Detector(update_interval=UPDATE_INTERVAL)
          accepted = all(model.write(value >> 32, value & 0xFFFFFFFF) for value in regs)
@@ -167,7 +169,7 @@ index 61f2593..0ea9243 100644
          events_match = [event.word for event in model.leaving] == events
          reads_match = all(model.read(value >> 32) == value & 0xFFFFFFFF for value in checks)
          report("case %s reproduces from its files" % name, counts_match and accepted and events_match and reads_match,
-@@ -416,6 +431,7 @@ def main():
+@@ -517,6 +532,7 @@ def main():
          test_undefined_columns()
          test_right_edge()
          test_right_edge_event()
@@ -176,10 +178,10 @@ index 61f2593..0ea9243 100644
  
      failed = results.count(False)
 diff --git a/model/wdet_model.py b/model/wdet_model.py
-index 0417e37..2c11ecb 100644
+index 55f8d1d..6219839 100644
 --- a/model/wdet_model.py
 +++ b/model/wdet_model.py
-@@ -476,11 +476,11 @@ class Detector:
+@@ -567,13 +567,13 @@ class Detector:
                  broken = broken or line_open
                  line_open = False
  
@@ -188,12 +190,14 @@ index 0417e37..2c11ecb 100644
          self.frame(stimulus)
          for line, rows in self.line_rows():
              self.score_line(line, rows)
+         for loop in self.taps:
+             loop.finish()
 -        self.merge(ready_low)
 +        self.merge(ready_low, ready_cycle)
  
      def line_rows(self):
          # rows r-2, r-1 and r of each scored line, as the two line store banks give them
-@@ -535,13 +535,15 @@ class Detector:
+@@ -628,13 +628,15 @@ class Detector:
                  if score > settings.thresh[region]:
                      self.events.append(Event(line.number, column, score, cls, region, flags, cycle))
  
@@ -210,7 +214,7 @@ index 0417e37..2c11ecb 100644
          cycle = min(arrivals) if arrivals else 0
          last = max(arrivals) if arrivals else -1
          while cycle <= last or any(queues):
-@@ -553,11 +555,17 @@ class Detector:
+@@ -646,11 +648,17 @@ class Detector:
                      if raster_before(other, head):
                          head = other
                  queues[head.tap].popleft()
