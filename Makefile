@@ -25,7 +25,7 @@ model-test:
 # each deliberately wrong model setting must make the model tests fail, and its log must say which
 model-fault-test:
 	@mkdir -p $(BUILD)
-	for fault in dither clamp pd; do \
+	for fault in dither clamp pd cancel_other keep_own; do \
 	  if python3 model/test_model.py --break $$fault > $(BUILD)/model_break_$$fault.log 2>&1; then \
 	    echo "model tests passed with --break $$fault"; exit 1; \
 	  fi; \
