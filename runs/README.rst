@@ -1336,3 +1336,58 @@ says otherwise. Runs that decided something have a record beside this file.
      - not run
      - -
      - margin_1p3
+   * - cc1
+     - 4fc0101 with the class-write case
+     - top bench
+     - the ``queues`` run on hand-planted copies of the RTL: the cancelling compare inverted at every stage and at stage 8, and bit 4 of tap 1's stage 10 stuck at 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every planted copy fails, the RTL passes with seeds 1 to 7
+     - class_cancel
+   * - cc2
+     - 4fc0101 with the class-write case
+     - both
+     - sign-off groups design, bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 27 of 30 and 18 of 20, top 28 of 30 and 18 of 20; partition survivor 107 and top survivor 7 caught
+     - class_cancel
+   * - fd1
+     - 4fc0101 with the long ``fifo_full``
+     - top bench
+     - ``fifo_full`` on copies of the RTL with bit 18 of ``FIFO_DROPS`` stuck at 0 and at 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - both copies fail, the RTL passes (265,615 drops at the full FIFO)
+     - fifo_drops
+   * - fd2
+     - 4fc0101 with the long ``fifo_full``
+     - both
+     - sign-off groups design, bench and gatesim at both levels, and coverage and mutants at the top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all passed; gatesim 43 s longer at the top and 60 s at the partition
+     - fifo_drops
+   * - fd3
+     - 1533a85
+     - top, metal-only ECO
+     - ``make meco-sources``, then the sign-off groups design and bench of ``wdet_top_meco`` (37 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - twelve of twelve runs passed on the patched copy
+     - fifo_drops

@@ -24,7 +24,7 @@ stream cycles before the cycle in which the bench starts the ``HI`` write.
 Mutants planted by hand
 -----------------------
 
-The mutants were planted in copies of ``rtl/`` outside the repository and
+In run cc1 the mutants were planted in copies of ``rtl/`` outside the repository and
 the bench was built from them as the testbench manual gives it. The
 ``queues`` run was made with seed 1, and for the last two rows also with
 seeds 2 to 7, which all failed as well.
@@ -61,7 +61,7 @@ pass 11 writes class 0x50 and keeps its stale pending update.
 Sign-off
 --------
 
-The groups design, bench, coverage and mutants were run on both levels
+In runs cc2 the groups design, bench, coverage and mutants were run on both levels
 from the working tree (``signoff run signoff/wdet_top.toml --only
 design,bench,coverage,mutants``, and the same for ``wdet_tap.toml``), on
 five cores, twice: once before a declaration in the bench was moved ahead

@@ -82,7 +82,7 @@ the same build fails once::
 Planted mutants
 ---------------
 
-The counter register of ``FIFO_DROPS`` in ``wdet_top_settings`` was changed
+In run fd1 the counter register of ``FIFO_DROPS`` in ``wdet_top_settings`` was changed
 by hand in a copy of the RTL outside the repository, so that every reader
 sees bit 18 of its output stuck. The bench was built on each copy and run
 as ``+test=fifo_full``, with the simulator's error limit raised so that the
@@ -173,7 +173,7 @@ that no run fails (five survivors, two proved equivalent, two set aside)
 each ran ``fifo_full`` in full, in 23.5 to 26.3 s. The twelve runs together
 stay under the bench's 40 s.
 
-Commands, from the project's root and each with its own ``--out``::
+Commands of runs fd2, from the project's root and each with its own ``--out``::
 
     signoff run signoff/wdet_top.toml --only design,bench,gatesim -j 4
     signoff run signoff/wdet_tap.toml --only design,bench,gatesim -j 4
@@ -192,9 +192,11 @@ Not checked
 -----------
 
 The sign-off of ``signoff/wdet_top_meco.toml`` reads the bench from
-``build/meco/tb``, which ``make meco-sources`` copies from ``tb/``. That copy
-was not made again with this bench, so the metal-only ECO's sign-off did
-not run with it. Only ``fifo_full`` ran on the patched RTL, by hand as
-above. ``EVENTS``, ``FRAMING`` and
+``build/meco/tb``, which ``make meco-sources`` copies from ``tb/``. In fd2
+that copy was not made again, and only ``fifo_full`` ran on the patched RTL,
+by hand as above. With the bench of commit 1533a85, which also holds the
+class-write passes of ``queues``, ``make meco-sources`` and the groups
+design and bench of ``wdet_top_meco`` passed all twelve runs (run fd3).
+``EVENTS``, ``FRAMING`` and
 ``LINES`` still stay below 2^16, and no counter reaches its stop at
 0xFFFFFFFF.
