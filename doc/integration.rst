@@ -508,8 +508,19 @@ Open items
   earlier at the slow corner, so a chip that counts its budgets from the
   mean of all registers has less setup margin on ``scan_out[0]`` to
   ``[15]`` and the partitions' other port paths.
-- The testbench cannot reach bit 18 of ``FIFO_DROPS``, which leaves a
-  mutant alive when the draw picks it.
+- From release 1.5 the testbench drives ``FIFO_DROPS`` past 2^18 in its
+  ``fifo_full`` run. No counter is driven to its stop at 0xFFFFFFFF.
+- The partition's timing views give the top's tree the partition's real
+  clock-pin load (15.617 fF against 15.616 fF of wire and root buffer pin at
+  the slow corner), and the top timed through them agrees with flat timing
+  on the same parasitics to the picosecond. The flat check and the layout's
+  routed repair read the router's own extraction, however, which gives the
+  top's 852 clock nets 6.5% more capacitance than the sign-off's extraction
+  and the top's registers their clock 0.12 ns later (mean 2.724 ns against
+  2.602 ns at the slow corner). That is why the flat check reads +0.098 ns
+  where the top's sign-off reads +0.215 ns on the same layout
+  (``runs/margin_1p3.rst``). A next revision should repair and check on the
+  sign-off's extraction.
 - Each configuration access takes two cycles more than with 64-bit
   partition ports at the loader (the second write beat and the answer
   register), and a read of a class entry one more for its high half. A

@@ -114,10 +114,28 @@ them and the records in `runs/`.
   as the top's sign-off defines it. Against the whole chip's mean the port
   paths through a partition have less setup margin; no check judges the
   chip's mean (`runs/partition_views.rst`, *Not covered*).
-- The bench misses some mutants that change what the pins show (the
-  update-cancelling compare of the class loop in the release 1.2 draw, bit
-  18 of `FIFO_DROPS` in earlier draws); the bench is kept as release 1.2 left
-  it in this release, so they are listed in `tb/README.rst`.
+- The class-write passes of the `queues` run (`runs/class_cancel.rst`)
+  catch the update-cancelling mutants of the release 1.2 draw, but one
+  stage of the loop is never met at a commit (stage 2 for the written
+  class, stage 15 for the other), because the other class's last update
+  then stands at stage 17 and holds the commit off. Catching tap 1's
+  stage-10 mutant relies on the write's latency staying the same from pass
+  to pass, which held with seeds 1 to 7.
+- `fifo_full` drives `FIFO_DROPS` and `MERGE_DROPS` past 2^18
+  (`runs/fifo_drops.rst`), but no counter reaches its stop at 0xFFFFFFFF,
+  so the branch of `MERGE_DROPS` at its maximum stays uncovered, and
+  `EVENTS`, `FRAMING` and `LINES` stay below 2^16. On the metal-only ECO's
+  sources, flag bit 5 of the first event that the long part of `fifo_full`
+  stores is not judged, since `CLEAR` keeps the case's drop mark.
+- The mutants that remain in the draw show at no pin within the
+  specification; each is listed with its reason in `tb/README.rst`.
+- The flat check and the layout's routed repair read the router's own
+  extraction, which gives the top's clock nets 6.5% more capacitance than
+  the sign-off's and its registers their clock 0.12 ns later. The flat check
+  therefore reads +0.098 ns where the top's sign-off reads +0.215 ns on the
+  same layout. The partition's views give the top's tree the partition's
+  real clock-pin load (`runs/margin_1p3.rst`; `doc/integration.rst`,
+  *Open items*). The released layouts keep it.
 - The sign-off's `lock` check has no lock folder beside a clean clone and is
   not applicable there; it passes in the working checkout (`make
   function-tap function-top`).
