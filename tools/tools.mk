@@ -142,3 +142,20 @@ build_two_state = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x
 # without an error limit Verilator stops at the first $error, before the bench's summary and verdict;
 # a start seed draws every register's start state: $(call run_two_state,PROGRAM,PLUSARGS,START_SEED,LOG)
 run_two_state = $(1) +verilator+error+limit+1000 $(if $(3),+verilator+rand+reset+2 +verilator+seed+$(3)) $(2) > $(4) 2>&1
+
+# netlist bench, timing off, that records the activity under SCOPE from FROM_PS
+# and is stopped at TO_PS; a run that ends elsewhere fails:
+# $(call simulate_activity,TOP,FILES,DEFINES,PLUSARGS,SCOPE,FROM_PS,TO_PS,SAIF,LOG)
+simulate_activity = poppy sim -nospecify --threads $(SIMULATION_THREADS) --timescale 1ns/1ps --top $(1) \
+	$(addprefix +define+,$(3)) $(2) $(4) --activity $(8) --activity-scope $(subst /,.,$(5)) --activity-from $(6) -timeout $(7) \
+	--status $(9).status --status-ended > $(9) 2>&1; \
+	grep -q "^timeout " $(9).status || { tail -n 20 $(9); echo "$(9): the run was not stopped at $(7) ps"; exit 1; }
+
+# the same over the whole run, to its end: $(call simulate_activity_run,TOP,FILES,DEFINES,PLUSARGS,SCOPE,SAIF,LOG)
+simulate_activity_run = poppy sim -nospecify --threads $(SIMULATION_THREADS) --timescale 1ns/1ps --top $(1) \
+	$(addprefix +define+,$(3)) $(2) $(4) --activity $(6) --activity-scope $(subst /,.,$(5)) --activity-from 0 \
+	--status $(7).status --status-ended > $(7) 2>&1; \
+	grep -q '^finish ' $(7).status || { tail -n 20 $(7); echo "$(7): the run did not finish"; exit 1; }
+
+# failures that the bench reported through the simulator: $(call simulation_errors,LOG)
+simulation_errors = grep -c '^ERROR:' $(1)
