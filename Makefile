@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/records.mk
 include eco/eco.mk
 include flow/meco.mk
+include flow/power.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 

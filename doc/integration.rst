@@ -308,6 +308,614 @@ levels add.
      - 0.067% (0.798 mV)
      - run e6, layout k23
 
+Consumption
+~~~~~~~~~~~
+
+The figures below are the power of release 1.4's final netlists with their
+extracted parasitics, at the three sign-off corners, with the sign-off's
+Liberty files (for the ECO'd layouts, the derived kit's). The testbench ran
+the netlists of the whole chip without cell delays, with the kit's cell
+models and the SRAM model, and the simulator recorded the activity of every
+net over the stream window that the bench prints, from the first line start
+to the last pixel. The router's power analysis read that activity onto the
+cells' pins, with each corner's parasitics of the top and of each partition
+under its instance, so that every partition counts with its own activity.
+The four partitions differ by at most 0.3%, and the tables give their mean.
+``make power-corners BUILD=<build> POWER=<folder>`` rebuilds every table
+from a finished build in about half an hour on four cores. It writes them to
+``power_tables.rst`` in that folder, which also holds the ECO's split by
+group and by unit at every corner. The figures come from run pw3 on the
+build of run c8, with the sources of commit 4fc0101.
+
+Two activities are given. The workload is the bench's ``workload`` run. The
+densest case (``tests/power``, written by ``model/gen_power_case.py``) gives
+every tap a new random intensity in every column at the full pixel rate,
+trains on every pixel, so that each class loop issues an update every second
+cycle (0.475 a pixel against 0.5 at the issue rate), and makes every pixel an
+event, so that with ``evt_ready`` high one event leaves in every cycle. The
+bench checks both against the model, and both pass on the RTL and on the
+netlists of all three chips up to the end of the window.
+
+.. list-table:: Power (mW) and mean supply current (mA), run pw3
+   :header-rows: 1
+
+   * - Chip
+     - Activity
+     - Corner
+     - Partition
+     - Top alone
+     - Chip
+     - Partition rail (mA)
+     - Top rail, the chip (mA)
+   * - frozen
+     - workload
+     - slow_1p08V_125C
+     - 33.43
+     - 16.05
+     - 149.8
+     - 31.0
+     - 138.7
+   * - frozen
+     - workload
+     - typ_1p20V_25C
+     - 40.20
+     - 18.98
+     - 179.8
+     - 33.5
+     - 149.8
+   * - frozen
+     - workload
+     - fast_1p32V_m40C
+     - 49.91
+     - 22.66
+     - 222.3
+     - 37.8
+     - 168.4
+   * - frozen
+     - densest case
+     - slow_1p08V_125C
+     - 44.82
+     - 37.38
+     - 216.7
+     - 41.5
+     - 200.6
+   * - frozen
+     - densest case
+     - typ_1p20V_25C
+     - 53.80
+     - 44.10
+     - 259.3
+     - 44.8
+     - 216.1
+   * - frozen
+     - densest case
+     - fast_1p32V_m40C
+     - 66.59
+     - 53.57
+     - 319.9
+     - 50.4
+     - 242.4
+   * - ECO
+     - workload
+     - slow_1p08V_125C
+     - 35.02
+     - 17.18
+     - 157.3
+     - 32.4
+     - 145.6
+   * - ECO
+     - workload
+     - typ_1p20V_25C
+     - 41.40
+     - 19.94
+     - 185.5
+     - 34.5
+     - 154.6
+   * - ECO
+     - workload
+     - fast_1p32V_m40C
+     - 51.59
+     - 23.87
+     - 230.2
+     - 39.1
+     - 174.4
+   * - ECO
+     - densest case
+     - slow_1p08V_125C
+     - 47.26
+     - 39.42
+     - 228.5
+     - 43.8
+     - 211.5
+   * - ECO
+     - densest case
+     - typ_1p20V_25C
+     - 55.63
+     - 45.89
+     - 268.4
+     - 46.4
+     - 223.7
+   * - ECO
+     - densest case
+     - fast_1p32V_m40C
+     - 69.16
+     - 55.80
+     - 332.5
+     - 52.4
+     - 251.9
+
+The ECO rows hold for both ECOs: the metal-only ECO adds at most 0.005 mW to
+the kit-update ECO's chip. The kit-update ECO raises the partition by 3% on
+the workload (1.20 mW at the typical corner: 0.33 mW clock, 0.55 mW
+registers and 0.33 mW logic), from the drive-2 scan flip-flops that replace
+the banned drive-1 ones, its 855 added buffers and the derived kit's wire
+capacitance. The highest figure is the ECO'd chip on the densest case at the
+fast corner, 332.5 mW or 251.9 mA.
+
+Both levels have one rail. The memories' array supply (``VDDARRAY!``) is
+joined to ``VDD`` in both grids, and the memory's Liberty charges all its
+power to ``VDD``, so no separate array current is given. The top's rail
+carries the chip's current, since the partitions are fed through it. ``VSS``
+carries the same mean current as ``VDD``.
+
+.. list-table:: Power of the frozen chip by group (mW), run pw3; each group includes its leakage
+   :header-rows: 1
+
+   * - Activity
+     - Corner
+     - Level
+     - Clock
+     - Registers
+     - Logic
+     - Memories
+     - Leakage
+     - Total
+   * - workload
+     - slow_1p08V_125C
+     - partition
+     - 7.03
+     - 12.73
+     - 5.33
+     - 8.34
+     - 0.040
+     - 33.43
+   * - workload
+     - slow_1p08V_125C
+     - top alone
+     - 4.51
+     - 7.84
+     - 3.53
+     - 0.17
+     - 0.026
+     - 16.05
+   * - workload
+     - typ_1p20V_25C
+     - partition
+     - 8.72
+     - 15.04
+     - 6.54
+     - 9.89
+     - 0.009
+     - 40.20
+   * - workload
+     - typ_1p20V_25C
+     - top alone
+     - 5.54
+     - 9.19
+     - 4.07
+     - 0.17
+     - 0.006
+     - 18.98
+   * - workload
+     - fast_1p32V_m40C
+     - partition
+     - 10.72
+     - 18.26
+     - 7.99
+     - 12.93
+     - 0.020
+     - 49.91
+   * - workload
+     - fast_1p32V_m40C
+     - top alone
+     - 6.75
+     - 11.03
+     - 4.65
+     - 0.23
+     - 0.012
+     - 22.66
+   * - densest case
+     - slow_1p08V_125C
+     - partition
+     - 8.59
+     - 17.53
+     - 8.91
+     - 9.79
+     - 0.040
+     - 44.82
+   * - densest case
+     - slow_1p08V_125C
+     - top alone
+     - 5.19
+     - 11.44
+     - 7.29
+     - 13.47
+     - 0.026
+     - 37.38
+   * - densest case
+     - typ_1p20V_25C
+     - partition
+     - 10.65
+     - 20.54
+     - 10.94
+     - 11.67
+     - 0.009
+     - 53.80
+   * - densest case
+     - typ_1p20V_25C
+     - top alone
+     - 6.38
+     - 13.30
+     - 8.37
+     - 16.04
+     - 0.006
+     - 44.10
+   * - densest case
+     - fast_1p32V_m40C
+     - partition
+     - 13.09
+     - 24.94
+     - 13.37
+     - 15.20
+     - 0.020
+     - 66.59
+   * - densest case
+     - fast_1p32V_m40C
+     - top alone
+     - 7.78
+     - 15.91
+     - 9.48
+     - 20.41
+     - 0.012
+     - 53.57
+
+The chip's groups are four times the partition's plus the top's. On the
+densest case the top's memories rise from 0.17 to 16 mW, since the event
+FIFO is then written and read in every cycle.
+
+Power by unit
+~~~~~~~~~~~~~
+
+In the partition, cells are given to units by the instance names that
+synthesis keeps from the RTL hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance names
+     - Unit
+   * - ``u_classifier``
+     - classifier
+   * - ``u_line_store``, with its two memories
+     - line store
+   * - ``u_diff``
+     - difference former
+   * - ``u_loop`` but for the two below, with the class memories and the
+       clock gates
+     - class loop and its memories
+   * - ``u_loop.u_score``, ``u_loop.u_update``
+     - whitening datapath
+   * - ``u_compare``
+     - compare
+   * - ``u_config``
+     - configuration
+   * - ``u_input``, ``u_reset``, ``valid_stage``, ``line_start_stage``,
+       ``region_stage``, ``group_stage``, ``line_tag_stage``,
+       ``rows_valid_stage``
+     - input, reset and position pipeline
+   * - ``spare_*``
+     - spare cells
+
+A cell without such a name (synthesis's numbered cells, and the buffers,
+hold cells and clock tree cells that layout inserts) is shared among the
+units of the named cells that its outputs reach through other unnamed cells,
+in proportion to the input pins reached. An output port counts for its
+unit: ``event_*`` for the compare, ``cfg_*`` for the configuration and
+``out_prev`` for the line store. A clock buffer is so shared among the
+units of the registers that it clocks.
+
+.. list-table:: Partition by unit at the typical corner (mW), frozen chip, run pw3; the split is the workload's
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Registers
+     - Logic
+     - Memories
+     - Leakage
+     - Total, workload
+     - Total, densest case
+   * - classifier
+     - 0.43
+     - 1.00
+     - 0.09
+     - 0.00
+     - 0.000
+     - 1.52
+     - 1.94
+   * - line store
+     - 0.49
+     - 0.52
+     - 0.36
+     - 1.77
+     - 0.001
+     - 3.14
+     - 3.46
+   * - difference former
+     - 0.38
+     - 1.18
+     - 0.05
+     - 0.00
+     - 0.000
+     - 1.61
+     - 1.66
+   * - class loop and its memories
+     - 2.56
+     - 3.21
+     - 0.53
+     - 8.12
+     - 0.001
+     - 14.42
+     - 17.82
+   * - whitening datapath
+     - 3.09
+     - 6.51
+     - 5.24
+     - 0.00
+     - 0.005
+     - 14.84
+     - 23.87
+   * - compare
+     - 0.14
+     - 0.25
+     - 0.10
+     - 0.00
+     - 0.000
+     - 0.49
+     - 0.59
+   * - configuration
+     - 0.35
+     - 0.28
+     - 0.00
+     - 0.00
+     - 0.001
+     - 0.63
+     - 0.63
+   * - input, reset and position pipeline
+     - 0.98
+     - 1.84
+     - 0.17
+     - 0.00
+     - 0.000
+     - 2.98
+     - 3.25
+   * - spare cells
+     - 0.31
+     - 0.26
+     - 0.00
+     - 0.00
+     - 0.000
+     - 0.57
+     - 0.59
+   * - partition
+     -
+     -
+     -
+     -
+     -
+     - 40.20
+     - 53.80
+
+The class loop's two memories (8.1 mW) and the whitening datapath (14.8 mW)
+take 57% of the partition. On the densest case the whitening datapath grows
+most, by 9.0 mW, since the update path then runs at its issue rate.
+
+Clock gating estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+A register's clock edge is counted as held when the register's output does
+not change on it, from the simulation's transitions of its clock and output
+nets. The estimate of what clock gating could save in a next revision is
+what those edges cost: each register's clock-pin internal power (its power
+with data and output held at their levels) times its share of held edges,
+and the power of each clock tree cell times the share of held edges among
+the clock pins that it drives.
+
+.. list-table:: Held clock edges and the estimate at the typical corner (mW), frozen chip, run pw3
+   :header-rows: 1
+
+   * - Activity
+     - Level
+     - Registers
+     - Clock edges held
+     - Registers never changing
+     - Register clock pins
+     - in held edges
+     - Clock tree
+     - to held edges
+     - Estimate
+     - Share of the level
+   * - workload
+     - partition
+     - 5241
+     - 77.3%
+     - 1088
+     - 8.60
+     - 6.65
+     - 8.72
+     - 6.40
+     - 13.05
+     - 32.5%
+   * - workload
+     - top alone
+     - 4166
+     - 84.3%
+     - 790
+     - 5.08
+     - 4.27
+     - 5.54
+     - 3.69
+     - 7.96
+     - 41.9%
+   * - densest case
+     - partition
+     - 5241
+     - 69.8%
+     - 967
+     - 10.33
+     - 7.21
+     - 10.65
+     - 7.15
+     - 14.35
+     - 26.7%
+   * - densest case
+     - top alone
+     - 4166
+     - 72.8%
+     - 925
+     - 6.13
+     - 4.45
+     - 6.38
+     - 4.19
+     - 8.64
+     - 19.6%
+
+The estimate is an upper bound. It assumes a gate for every register that
+stops exactly the held edges, and counts neither the gates, nor their enable
+logic, nor the cycle of enable latency. A real gate serves a group of
+registers with one enable, and stops only the edges on which all of them
+hold. The clock tree's share assumes that a tree cell's power falls with the
+share of its clock pins that still toggle, while the cells above a gate keep
+toggling. The activity is that of the two cases above only, and the
+registers already behind the design's clock gates count with the edges that
+reach them. The 1,088 partition registers that never change in the workload's
+window (fewer on the densest case) are the first to consider.
+
+Against the sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off gives the partition 29.79 mW at the typical corner on the
+workload, and the top 137.78 mW with each partition counted at that figure.
+The partition draws 40.20 mW here. Three differences account for it, each
+measured on the frozen chip at the typical corner.
+
+- Window. The sign-off averages over the whole run of 113.3 us, of which the
+  stream takes 46.6 us. Over the whole run, with the same method as the
+  tables above, ``u_tap0`` draws 23.32 mW in the chip and 23.29 mW alone.
+- Register clock pins. The cell Liberty gives the clock pin of each scan
+  flip-flop seven internal power groups with conditions and one without.
+  The sign-off's power analysis adds the group without a condition to the
+  one whose condition holds, and the router's takes only the one that
+  holds. With the same activity and parasitics the two agree on clock,
+  logic and memories to 0.1 mW, and the sign-off's registers are 6.58 mW
+  higher (16.85 mW against 10.27 mW). A ``sg13g2_sdfrbpq_1`` on the
+  ungated clock takes 5.83 uW in the sign-off and 2.89 uW here, and its
+  table gives about 0.0105 pJ a clock transition, which at 270 million
+  transitions a second is 2.8 uW. The top's registers differ in the same
+  way (11.27 mW against 6.80 mW).
+- Own activity. Every partition counts with its own activity here, against
+  the sign-off's count of the partition's run four times. The four differ by
+  at most 0.12 mW on the workload.
+
+.. list-table:: The typical corner's workload figure against the sign-off's (frozen chip, mW), run pw3
+   :header-rows: 1
+
+   * - Figure
+     - Clock
+     - Registers
+     - Logic
+     - Memories
+     - Leakage
+     - Total
+   * - sign-off, partition alone, whole run
+     - 7.53
+     - 16.85
+     - 2.71
+     - 2.70
+     - 0.009
+     - 29.79
+   * - partition alone (u_tap0), whole run
+     - 7.63
+     - 10.27
+     - 2.70
+     - 2.69
+     - 0.009
+     - 23.29
+   * - u_tap0 in the chip, whole run
+     - 7.63
+     - 10.27
+     - 2.73
+     - 2.69
+     - 0.009
+     - 23.32
+   * - u_tap0 in the chip, stream window
+     - 8.74
+     - 15.06
+     - 6.58
+     - 9.91
+     - 0.009
+     - 40.28
+   * - sign-off, top's own cells, whole run
+     - 5.46
+     - 11.27
+     - 1.72
+     - 0.15
+     - 0.006
+     - 18.61
+   * - top alone in the chip, whole run
+     - 5.59
+     - 6.80
+     - 1.73
+     - 0.15
+     - 0.006
+     - 14.26
+   * - sign-off, top with four partitions of the partition's run
+     -
+     -
+     -
+     -
+     -
+     - 137.78
+   * - chip, whole run
+     -
+     -
+     -
+     -
+     -
+     - 107.35
+   * - chip, stream window
+     -
+     -
+     -
+     -
+     -
+     - 179.78
+
+What the figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Glitches. The activity comes from a run without cell delays, so no
+  glitch power is counted. The whitening datapath's multipliers would
+  glitch most.
+- Dynamic drop. The static IR drop above is the only drop analysis, so the
+  current peaks of a clock edge and their drop are not covered.
+- The package, the bond wires and the chip's grid beyond the top's
+  TopMetal2 straps, and any decoupling.
+- Activity other than the two cases: other images, ``evt_ready`` held low,
+  bus traffic in the stream, scan shift and reset sequences.
+- The fast corner's memory Liberty is characterized at -55 C against the
+  cells' -40 C.
+
 Scan
 ----
 

@@ -1391,3 +1391,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - twelve of twelve runs passed on the patched copy
      - fifo_drops
+   * - pw0 to pw3
+     - 4fc0101 with the power targets
+     - both
+     - power of the final netlists of c8's build at three corners, on the workload and on the densest case; pw0 by hand, pw1 the first ``make power-corners`` (31 min), pw2 the planted-input tests of its activity checks, pw3 a clean rerun (27 min) with the same tables
+     - -
+     - -
+     - -
+     - -
+     - -
+     - typical corner, workload, frozen chip 179.8 mW; highest 332.5 mW (kit-update ECO, densest case, fast corner)
+     - power_corners

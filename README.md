@@ -203,6 +203,7 @@ the sign-off command's early constraint checks at both levels.
 | `make bench TEST="NAME ..."`, `make bench-two-state` | the top-level testbench's runs in the four-state simulator, or in the two-state simulator that the sign-off uses (`tb/README.rst`, *Running*) |
 | `make -C tests/unit/class_loop` | the class loop's unit bench, self-checking and against the reference model |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make power-corners` | power of each level and of the chip at the three corners, on the workload and on the densest case (`tests/power/`), frozen, after the kit-update ECO and after the metal-only ECO, with the rails' currents, the partition's units and the registers' clock-gating estimate, from a finished build (`doc/integration.rst`, *Power*) |
 | `make records` | placed instances, power and drop, the five worst paths at each corner and mode, and the memories' clocks of each layout from its sign-off run, into `runs/layouts/`, and the detail pictures |
 
 Build outputs go to `build/`, which may be a link to a folder outside the
