@@ -136,6 +136,17 @@ them and the records in `runs/`.
   same layout. The partition's views give the top's tree the partition's
   real clock-pin load (`runs/margin_1p3.rst`; `doc/integration.rst`,
   *Open items*). The released layouts keep it.
+- The sign-off's power figure counts each scan flip-flop's clock pin twice,
+  with the Liberty's unconditional internal power group added to the
+  matching conditional one: the partition's registers read 16.85 mW there
+  against 10.27 mW on the same activity and parasitics in the project's
+  own analysis, which a hand calculation from the table agrees with. No bar
+  reads the figure. It stands in `signoff/pending` as a tool row, and
+  `make power-corners` gives the figures that the integration manual uses
+  (`doc/integration.rst`, *Power*).
+- The case generator's reference channel at intensity 255 is 1,024, which
+  the 10-bit pin field cannot carry; no case reaches it, and the densest
+  case's generator stops at 254.
 - The sign-off's `lock` check has no lock folder beside a clean clone and is
   not applicable there; it passes in the working checkout (`make
   function-tap function-top`).
