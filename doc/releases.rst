@@ -18,6 +18,11 @@ its figures.
      - Sign-off run
      - Release run
      - Verdict
+   * - 1.5
+     - 1533a85
+     - c9
+     - rel15
+     - SIGNOFF PASS for all five configurations; layouts of release 1.4
    * - 1.4
      - 7a8d882
      - c8
@@ -49,17 +54,26 @@ its figures.
 Where the figures come from
 ---------------------------
 
-The figures in the README's *Targets* come from the layouts that c8 built
-from 7a8d882. Those of both levels, frozen and after the kit-update ECO, are
-release 1.3's (c7 built the same final DEF and GDS files from 8bbf3f1), and
-the metal-only ECO's equal the main build's at 9447321 (run mk1). Runs and
-their records are in ``runs/``.
+The figures in the README's *Targets* come from the layouts that c9 built
+from 1533a85, which are release 1.4's byte for byte (c8 built the same final
+DEF and GDS files from 7a8d882). Those of both levels, frozen and after the
+kit-update ECO, are release 1.3's (c7 built the same files from 8bbf3f1),
+and the metal-only ECO's equal the main build's at 9447321 (run mk1). Runs
+and their records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - File
+   * - the class-write passes of the ``queues`` run
+     - ``runs/class_cancel.rst``
+   * - the drops of ``fifo_full`` past 2^18
+     - ``runs/fifo_drops.rst``
+   * - the chip's power at every corner
+     - ``runs/power_corners.rst``
+   * - the setup margin lost between releases 1.2 and 1.3
+     - ``runs/margin_1p3.rst``
    * - the metal-only ECO
      - ``runs/metal_only_eco.rst``
    * - the spare cells
@@ -116,6 +130,112 @@ The RTL is frozen at commit 1613a57. The later changes are recorded in
    * - release 1.4: the drop mark of the event FIFO, a patch in ``eco/``
        applied to a copy of the sources, which leaves ``rtl/`` as it is
      - none in ``rtl/``
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 1533a85, from which the README's figures come (run
+c9, ``make signoff`` from a clean clone, and the release run rel15 on its
+build). It changes no layout: ``rtl/``, ``constraints/`` and ``flow/`` stay
+as release 1.4 left them, and c9 rebuilt release 1.4's final DEF and GDS
+files of both levels, after the kit-update ECO and after the metal-only
+ECO, byte for byte (all ten files equal c8's). The release adds tests, the
+simulator's steps behind ``tools/``, the chip's power at every corner, and
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Result
+   * - the ``queues`` run goes on with the generated case ``cancel``: 40 class
+       writes that commit in tap 1 while the written class and another class
+       have updates pending, each matched against the model's outcome for
+       every commit cycle from 16 before to 64 after the write
+     - ``tb/wdet_tb.sv``, ``model/``, ``tests/cases/cancel``
+       (``runs/class_cancel.rst``)
+     - catches the partition's inverted cancelling compare and tap 1's
+       stage-10 class bit, the survivors of the release 1.2 draw; top 28 of
+       30 mutants caught in c9, partition 18 of 20 in control logic
+   * - ``fifo_full`` goes on with generated traffic at ``evt_ready`` low until
+       265,615 events have been dropped at the full FIFO
+     - ``tb/wdet_tb.sv`` (``runs/fifo_drops.rst``)
+     - fails with bit 18 of ``FIFO_DROPS`` stuck at 0 or 1 (run fd1)
+   * - the bench and the class loop's unit bench run through make targets,
+       and no file outside ``tools/`` holds a simulator's command line
+     - ``Makefile``, ``tools/``, ``tests/unit/class_loop``
+     - ``make bench``, ``make bench-two-state``
+   * - power of each level and of the chip at the three corners, on the
+       workload and on a generated densest case
+     - ``flow/power.mk``, ``model/gen_power_case.py``, ``tests/power/``
+       (``runs/power_corners.rst``)
+     - ``doc/integration.rst``, *Power*; highest 332.5 mW at the fast
+       corner, after the kit-update ECO, on the densest case (run pw4)
+   * - the setup margin lost between releases 1.2 and 1.3
+     - ``runs/margin_1p3.rst``
+     - a placement outcome held at the routed repair's 0.1 ns margin; the
+       partition's views carry its real clock load
+   * - the metal-only ECO's patch brought onto the changed generator and
+       model
+     - ``eco/event_fifo_drop_mark.patch``
+     - applies with no offset or fuzz; the patched model passes 28 of 28
+       tests
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (c9)
+     - Release run
+     - Verdict
+   * - ``wdet_tap``
+     - SIGNOFF PASS, 29 checks
+     - rel15
+     - @REL_wdet_tap@
+   * - ``wdet_top``
+     - SIGNOFF PASS, 30 checks
+     - rel15
+     - @REL_wdet_top@
+   * - ``wdet_tap_eco``
+     - SIGNOFF PASS, 30 checks
+     - rel15
+     - @REL_wdet_tap_eco@
+   * - ``wdet_top_eco``
+     - SIGNOFF PASS, 31 checks
+     - rel15
+     - @REL_wdet_top_eco@
+   * - ``wdet_top_meco``
+     - SIGNOFF PASS, 31 checks
+     - rel15
+     - @REL_wdet_top_meco@
+
+``make signoff`` from a clean clone of 1533a85 with an empty HOME (run c9,
+104 minutes) ended with exit status 0: SIGNOFF PASS for the five
+configurations (29, 30, 30, 31 and 31 checks), and every own check passed.
+These were scan shift frozen, after the kit-update ECO and after the
+metal-only ECO (4 and 20 chains, 0 wrong); the four-state run (1,777 pixel
+and 987 bus cycles, 0 unknown control outputs); flat timing frozen (setup
++0.098 ns, hold +0.121 ns), after the kit-update ECO and after the
+metal-only ECO, with the partition's views across its pins; clock skew;
+utilization; TopMetal2 spacing; the kit trial; the kit-update ECO's
+equivalence, banned instances, change count and room check; the spare
+census frozen, after both ECOs and on its planted faults; the patched
+model's tests (28 of 28) and the drop-mark bench; the mask comparison and
+its test; and the hand-off views of both ECOs. Every figure that c8 gave
+for these checks and for the sign-off's slacks, areas, power and drop came
+out the same. The twelve bench runs took 19.7 s of simulator time together
+at the top (9.1 s in c8). ``make release`` on c9's build, with the clone
+fast-forwarded to 81d5a33 (records, documents, the power targets and a
+tool row of the pending list), is run rel15: @REL_SUMMARY@
+``make power-corners`` on c8's build, whose layouts c9 rebuilt byte for
+byte, at 76b9115 (run pw4, 14 minutes at four jobs) gave the same tables as
+run pw3. CI passed from a clean clone of 1533a85 (ci19, 24 minutes, beside
+c9).
+
+Release 1.5 is rebuilt with ``git checkout 1533a85`` followed by ``make
+signoff``; the later commits add records, documents and the power targets.
+Releases 1.0 to 1.4 are rebuilt in the same way from their commits below.
 
 Release 1.4
 -----------

@@ -1402,3 +1402,36 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - typical corner, workload, frozen chip 179.8 mW; highest 332.5 mW (kit-update ECO, densest case, fast corner)
      - power_corners
+   * - ci19
+     - 1533a85
+     - both
+     - CI from a clean clone, empty HOME (24 min, beside c9)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - c9
+     - 1533a85
+     - both
+     - ``make signoff`` from a clean clone, empty HOME (104 min); release 1.5
+     - top +0.215 frozen, +0.109 kit-update ECO, +0.108 metal-only ECO; flat +0.098
+     - 0
+     - top +0.135 frozen, +0.136 after both ECOs; flat +0.121
+     - -
+     - 0
+     - five SIGNOFF PASS (29, 30, 30, 31, 31 checks); every own check passed; final DEF and GDS of both levels and both ECOs equal c8's
+     - -
+   * - pw4
+     - 76b9115
+     - both
+     - ``make power-corners`` on c8's build, whose layouts c9 rebuilt byte for byte (14 min at four jobs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tables equal pw3's
+     - power_corners
