@@ -192,23 +192,23 @@ records.
    * - ``wdet_tap``
      - SIGNOFF PASS, 29 checks
      - rel15
-     - @REL_wdet_tap@
+     - not recorded yet
    * - ``wdet_top``
      - SIGNOFF PASS, 30 checks
      - rel15
-     - @REL_wdet_top@
+     - not recorded yet
    * - ``wdet_tap_eco``
      - SIGNOFF PASS, 30 checks
      - rel15
-     - @REL_wdet_tap_eco@
+     - not recorded yet
    * - ``wdet_top_eco``
      - SIGNOFF PASS, 31 checks
      - rel15
-     - @REL_wdet_top_eco@
+     - not recorded yet
    * - ``wdet_top_meco``
      - SIGNOFF PASS, 31 checks
      - rel15
-     - @REL_wdet_top_meco@
+     - not recorded yet
 
 ``make signoff`` from a clean clone of 1533a85 with an empty HOME (run c9,
 104 minutes) ended with exit status 0: SIGNOFF PASS for the five
@@ -227,7 +227,7 @@ for these checks and for the sign-off's slacks, areas, power and drop came
 out the same. The twelve bench runs took 19.7 s of simulator time together
 at the top (9.1 s in c8). ``make release`` on c9's build, with the clone
 fast-forwarded to 81d5a33 (records, documents, the power targets and a
-tool row of the pending list), is run rel15: @REL_SUMMARY@
+tool row of the pending list), is run rel15, whose verdicts are not recorded yet.
 ``make power-corners`` on c8's build, whose layouts c9 rebuilt byte for
 byte, at 76b9115 (run pw4, 14 minutes at four jobs) gave the same tables as
 run pw3. CI passed from a clean clone of 1533a85 (ci19, 24 minutes, beside
