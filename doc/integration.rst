@@ -325,7 +325,9 @@ The four partitions differ by at most 0.3%, and the tables give their mean.
 from a finished build in about half an hour on four cores. It writes them to
 ``power_tables.rst`` in that folder, which also holds the ECO's split by
 group and by unit at every corner. The figures come from run pw3 on the
-build of run c8, with the sources of commit 4fc0101.
+build of run c8, with the sources of commit 4fc0101. Run pw4 repeated them
+with release 1.5's sources (commit 76b9115) on the same build, whose layouts
+c9 rebuilt byte for byte, and gave the same tables.
 
 Two activities are given. The workload is the bench's ``workload`` run. The
 densest case (``tests/power``, written by ``model/gen_power_case.py``) gives
