@@ -192,23 +192,23 @@ records.
    * - ``wdet_tap``
      - SIGNOFF PASS, 29 checks
      - rel15
-     - not recorded yet
+     - SIGNOFF PASS with the release bars, 29 checks
    * - ``wdet_top``
      - SIGNOFF PASS, 30 checks
      - rel15
-     - not recorded yet
+     - SIGNOFF PASS with the release bars, 30 checks
    * - ``wdet_tap_eco``
      - SIGNOFF PASS, 30 checks
      - rel15
-     - not recorded yet
+     - SIGNOFF PASS with the release bars, 30 checks
    * - ``wdet_top_eco``
      - SIGNOFF PASS, 31 checks
      - rel15
-     - not recorded yet
+     - SIGNOFF PASS with the release bars, 31 checks
    * - ``wdet_top_meco``
      - SIGNOFF PASS, 31 checks
      - rel15
-     - not recorded yet
+     - SIGNOFF PASS with the release bars, 31 checks
 
 ``make signoff`` from a clean clone of 1533a85 with an empty HOME (run c9,
 104 minutes) ended with exit status 0: SIGNOFF PASS for the five
@@ -227,7 +227,9 @@ for these checks and for the sign-off's slacks, areas, power and drop came
 out the same. The twelve bench runs took 19.7 s of simulator time together
 at the top (9.1 s in c8). ``make release`` on c9's build, with the clone
 fast-forwarded to 81d5a33 (records, documents, the power targets and a
-tool row of the pending list), is run rel15, whose verdicts are not recorded yet.
+tool row of the pending list), is run rel15 (39 minutes): it passed the release bars on all five, with
+exit status 0. ``make records`` on the same build at 88962c9 wrote the same
+records of every layout as c8's build had.
 ``make power-corners`` on c8's build, whose layouts c9 rebuilt byte for
 byte, at 76b9115 (run pw4, 14 minutes at four jobs) gave the same tables as
 run pw3. CI passed from a clean clone of 1533a85 (ci19, 24 minutes, beside

@@ -1435,3 +1435,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - tables equal pw3's
      - power_corners
+   * - rel15
+     - 81d5a33
+     - both
+     - ``make release`` on c9's build (39 min)
+     - as c9
+     - 0
+     - as c9
+     - none
+     - 0
+     - five SIGNOFF PASS with the release bars, exit 0; ``make records`` after it at 88962c9 wrote the same records
+     - -

@@ -31,7 +31,8 @@ runs that catch the mutants which release 1.4 listed as weaknesses of the
 bench, puts the simulator's steps behind `tools/`, and gives the chip's
 power at every corner (`doc/integration.rst`, *Power*) and the record of
 the margin lost in release 1.3 (`runs/margin_1p3.rst`). All five
-configurations gave SIGNOFF PASS in c9. Every own check of c9
+configurations gave SIGNOFF PASS in c9 and passed the release bars in
+rel15. Every own check of c9
 passed, and the make target ended with exit status 0. `signoff/pending`
 holds one tool row, on the sign-off's power figure, which no bar reads
 (*Open items*).
