@@ -232,8 +232,9 @@ exit status 0. ``make records`` on the same build at 88962c9 wrote the same
 records of every layout as c8's build had.
 ``make power-corners`` on c8's build, whose layouts c9 rebuilt byte for
 byte, at 76b9115 (run pw4, 14 minutes at four jobs) gave the same tables as
-run pw3. CI passed from a clean clone of 1533a85 (ci19, 24 minutes, beside
-c9).
+run pw3. CI passed from clean clones of 1533a85 (ci19, 24 minutes, beside
+c9) and aa5290a (ci20, 19 minutes); the commits after aa5290a change
+records only.
 
 Release 1.5 is rebuilt with ``git checkout 1533a85`` followed by ``make
 signoff``; the later commits add records, documents and the power targets.

@@ -1446,3 +1446,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - five SIGNOFF PASS with the release bars, exit 0; ``make records`` after it at 88962c9 wrote the same records
      - -
+   * - ci20
+     - aa5290a
+     - both
+     - CI from a clean clone, empty HOME (19 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
