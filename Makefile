@@ -45,7 +45,7 @@ model:
 TEST ?= workload
 SEED ?= 1
 BENCH_BUILD = $(BUILD)/bench
-BENCH_FILES = $(MEMORY_MODELS) $(CELL_MODELS) $(RTL) $(sort $(wildcard tb/*.sv))
+BENCH_FILES = $(MEMORY_MODELS) $(CELL_MODELS) $(RTL) $(filter-out tb/wdet_mark_tb.sv,$(sort $(wildcard tb/*.sv)))
 BENCH_PROGRAM = $(BENCH_BUILD)/two_state/wdet_tb
 
 # a run passes on BENCH PASS with exit 0; one without a verdict fails: $(call bench_verdict,LOG)
@@ -77,6 +77,27 @@ bench-two-state: $(BENCH_PROGRAM)
 	  log=$(BENCH_BUILD)/$$test.two_state.log; result=0; \
 	  $(call run_two_state,$(BENCH_PROGRAM),+test=$$test +seed=$(SEED) $(BENCH_ARGS),$(START_SEED),$$log) || result=$$?; \
 	  $(call bench_verdict,$$log); \
+	done; \
+	exit $$status
+
+# the drop-mark bench: its three runs, each of which passes on BENCH PASS
+# without an error; a run that ends without a verdict stops the target
+MARK_BENCH_FILES = $(MEMORY_MODELS) $(CELL_MODELS) $(RTL) tb/wdet_tb_ahb.sv tb/wdet_tb_pixels.sv tb/wdet_tb_events.sv tb/wdet_mark_tb.sv
+MARK_RUNS := mark mark_clear mark_reset
+
+mark-bench:
+	@rm -rf $(BENCH_BUILD)/mark && mkdir -p $(BENCH_BUILD)/mark
+	@status=0; \
+	for run in $(MARK_RUNS); do \
+	  log=$(BENCH_BUILD)/mark_$$run.log; result=0; \
+	  $(call simulate_bench,wdet_mark_tb,$(MARK_BENCH_FILES),$(MODEL_DEFINES),+test=$$run,$(BENCH_BUILD)/mark,$$log) \
+	    || result=$$?; \
+	  if ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then \
+	    tail -n 20 $$log; echo "$$run: no verdict (exit $$result), see $$log"; exit 1; fi; \
+	  grep -h '^drop mark:\|^summary: .*drop mark' $$log; \
+	  if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$run: BENCH PASS"; \
+	  else echo "$$run: failed (exit $$result), see $$log"; status=1; fi; \
 	done; \
 	exit $$status
 

@@ -41,7 +41,8 @@ Files
    * - ``meta.hex``
      - 8
      - 32-bit values: ``n_cycles``, ``n_regs``, ``n_events``, ``n_checks``,
-       ``n_traj``, ``ready_low``, ``k_used`` (for information), 0
+       ``n_traj``, ``ready_low``, ``k_used`` (for information),
+       ``ready_cycle``
    * - ``regs.hex``
      - ``n_regs``
      - 11 digits, ``{{haddr[11:0], hwdata[31:0]}}``
@@ -75,7 +76,12 @@ held in the pixel domain when the first line starts. Every case ends with
 
 With ``ready_low`` at 1, ``evt_ready`` is held low from reset until all
 ``n_cycles`` are streamed and 100 more cycles have passed, then high.
-Otherwise it is high throughout.
+Otherwise it is high throughout. Where ``ready_cycle`` is not 0,
+``evt_ready`` rises instead when line ``ready_cycle`` of ``stim.hex`` is
+driven, and no pixel within {quiet} cycles of that line raises an event, so
+that the latencies of the partition and the merger change no expected value.
+Only ``fifo_mark`` sets it, and the top-level testbench does not read it.
+The drop-mark bench of the metal-only ECO runs that case.
 
 The reads in ``checks.hex`` are made after streaming ends and the events have
 drained: the five counters, class entries (``LO`` then ``HI``), the settings
@@ -194,6 +200,9 @@ files wherever possible.
   drop, as the merger's outcome table states.
 * With ``ready_low`` at 1, the event FIFO keeps the first 256 events that
   leave the merger, and the merger keeps draining into it while it is full.
+* Flag bit 5 goes on the first event that the event FIFO stores after one or
+  more drops at the full FIFO, and the mark clears with that event. In
+  ``fifo_full`` the mark is still pending when the case ends.
 * A class write is given to the model as the cycle in which its request is
   first pending in the loop. It commits in the first cycle from then on in
   which no update is at stage 17, and every pixel that reaches the decision
@@ -263,6 +272,7 @@ class Case:
         self.tap_read = tap_read
         self.update_interval = update_interval
         self.ready_low = False
+        self.ready_cycle = None
         self.stimulus = []
         self.regs = [(ADDR_TAP_SEL, 0x10 | tap_read)]
         self.settings = []
@@ -323,7 +333,7 @@ class Case:
         for address, value in regs:
             if not model.write(address, value):
                 raise SystemExit("%s: register write %03x rejected" % (self.name, address))
-        model.run(self.stimulus, self.ready_low)
+        model.run(self.stimulus, self.ready_low, self.ready_cycle)
         if self.verify is not None:
             self.verify(model)
 
@@ -368,7 +378,7 @@ class Case:
         every_tap = sorted(((cycle, tap, cls, entry) for tap in range(TAPS)
                             for cycle, cls, entry in model.taps[tap].trajectory), key=lambda item: (item[0], item[1]))
         meta = [len(self.stimulus), len(self.regs_out), len(model.leaving), len(self.checks), len(trajectory),
-                int(self.ready_low), self.k, 0]
+                int(self.ready_low), self.k, self.ready_cycle or 0]
         write_lines(folder, "meta.hex", ["%08x" % value for value in meta])
         write_lines(folder, "regs.hex", ["%03x%08x" % item for item in self.regs_out])
         write_lines(folder, "stim.hex", ["%01x%020x%020x" % (control, pack_pixels(test), pack_pixels(reference))
@@ -709,6 +719,39 @@ def case_fifo_full():
         for group in range(0, 400 if row == 0 else 100):
             image.difference[4 * group + group % 4] = defect(rng)
         case.line(image, gap=14)
+    return case
+
+
+# evt_ready rises in the middle of a long gap between the two lines
+MARK_GAP = 700
+MARK_QUIET = 300
+
+
+def case_fifo_mark():
+    case = Case("fifo_mark", 616, "300 events with evt_ready low, 256 kept, evt_ready rising in a gap of 700 cycles, then 40 events, the first with the drop mark", tap_read=1)
+    rng = case.rng
+    case.ready_low = True
+    case.load_all()
+    thresholds(case, [0x0200] * 16)
+    case.setting(ADDR_K, 4)
+    case.idle(4)
+    for row, defects in enumerate((300, 40)):
+        image = textured_line(rng, row)
+        for group in range(defects):
+            image.difference[4 * group + group % 4] = defect(rng)
+        case.line(image, gap=MARK_GAP if row == 0 else 14)
+        if row == 0:
+            case.ready_cycle = len(case.stimulus) - MARK_GAP // 2
+
+    def verify(model):
+        near = [event for event in model.events if abs(event.cycle - case.ready_cycle) < MARK_QUIET]
+        marked = [index for index, event in enumerate(model.leaving) if event.flags & 0x20]
+        if near or marked != [256] or model.counters["fifo_drops"] == 0 or model.counters["merge_drops"]:
+            raise SystemExit("fifo_mark: %d events near the rise of evt_ready, drop mark on events %s, %d FIFO drops, "
+                             "%d merger drops" % (len(near), marked, model.counters["fifo_drops"],
+                                                  model.counters["merge_drops"]))
+
+    case.verify = verify
     return case
 
 
@@ -1434,6 +1477,7 @@ CASES = {
     "saturate": case_saturate,
     "overflow": case_overflow,
     "fifo_full": case_fifo_full,
+    "fifo_mark": case_fifo_mark,
     "framing": case_framing,
     "resets": case_resets,
     "queues": case_queues,
@@ -1458,9 +1502,9 @@ def main():
         rows.append(case.table_row())
     if not arguments.names:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
-            handle.write(README_HEAD.format(command=COMMAND, tail=TAIL_CYCLES, conventions=CONVENTIONS,
-                                            table="\n".join(rows), window_before=-CANCEL_WINDOW[0],
-                                            window_after=CANCEL_WINDOW[1]))
+            handle.write(README_HEAD.format(command=COMMAND, tail=TAIL_CYCLES, quiet=MARK_QUIET,
+                                            conventions=CONVENTIONS, table="\n".join(rows),
+                                            window_before=-CANCEL_WINDOW[0], window_after=CANCEL_WINDOW[1]))
 
 
 if __name__ == "__main__":

@@ -8,8 +8,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import UPDATE_INTERVAL
-from wdet_model import (ADDR_ENABLE, ADDR_THRESH, COLUMNS, ENTRY_MAX, GROUPS, LFSR_SEED, SPEC_RULES, TAPS, ClassLoop,
-                        Detector, Entry, ModelError, Rules, classify, lfsr_next, unpack_pixels, update_entry, whiten)
+from wdet_model import (ADDR_ENABLE, ADDR_THRESH, COLUMNS, ENTRY_MAX, FIFO_DEPTH, GROUPS, LFSR_SEED, SPEC_RULES, TAPS,
+                        ClassLoop, Detector, Entry, Event, ModelError, Rules, classify, lfsr_next, unpack_pixels,
+                        update_entry, whiten)
 
 STEP = 4096.0
 BROKEN = {
@@ -397,6 +398,20 @@ def test_right_edge_event():
               classify([[100, 150, 40], [100, 100, 40], [150, 100, 100]], 8)))
 
 
+def test_fifo_mark():
+    # one event a group in turn over the taps, so that no merger queue fills
+    for ready_cycle, expected in ((None, []), (1000, [FIFO_DEPTH])):
+        model = Detector()
+        model.events = [Event(0, 4 * group + group % 4, 0x300, 0, 0, 0, group) for group in range(300)]
+        model.events += [Event(1, 4 * group + group % 4, 0x300, 0, 0, 0, 2000 + group) for group in range(8)]
+        model.merge(True, ready_cycle)
+        marked = [index for index, event in enumerate(model.leaving) if event.flags & 0x20]
+        report("drop mark with evt_ready rising at %s" % ready_cycle,
+               marked == expected and model.counters["fifo_drops"] == 300 + 8 * (ready_cycle is None) - FIFO_DEPTH,
+               "%d events stored, %d dropped, mark on events %s" % (len(model.leaving), model.counters["fifo_drops"],
+                                                                    marked))
+
+
 def read_hex(folder, name):
     with open(os.path.join(folder, name)) as handle:
         return [int(line, 16) for line in handle.read().split()]
@@ -479,7 +494,7 @@ def test_case_files(root):
 
         model = Detector(update_interval=UPDATE_INTERVAL)
         accepted = all(model.write(value >> 32, value & 0xFFFFFFFF) for value in regs)
-        model.run(stimulus, bool(meta[5]))
+        model.run(stimulus, bool(meta[5]), meta[7] or None)
         events_match = [event.word for event in model.leaving] == events
         reads_match = all(model.read(value >> 32) == value & 0xFFFFFFFF for value in checks)
         report("case %s reproduces from its files" % name, counts_match and accepted and events_match and reads_match,
@@ -517,6 +532,7 @@ def main():
         test_undefined_columns()
         test_right_edge()
         test_right_edge_event()
+        test_fifo_mark()
         test_case_files(arguments.cases)
 
     failed = results.count(False)

@@ -567,13 +567,13 @@ class Detector:
                 broken = broken or line_open
                 line_open = False
 
-    def run(self, stimulus, ready_low=False):
+    def run(self, stimulus, ready_low=False, ready_cycle=None):
         self.frame(stimulus)
         for line, rows in self.line_rows():
             self.score_line(line, rows)
         for loop in self.taps:
             loop.finish()
-        self.merge(ready_low)
+        self.merge(ready_low, ready_cycle)
 
     def line_rows(self):
         # rows r-2, r-1 and r of each scored line, as the two line store banks give them
@@ -628,13 +628,15 @@ class Detector:
                 if score > settings.thresh[region]:
                     self.events.append(Event(line.number, column, score, cls, region, flags, cycle))
 
-    def merge(self, ready_low):
+    def merge(self, ready_low, ready_cycle=None):
+        # with ready_cycle the FIFO drains from that stream cycle on, which a case keeps far from any event
         arrivals = {}
         for event in self.events:
             arrivals.setdefault(event.cycle, []).append(event)
         queues = [deque() for _ in range(TAPS)]
         flag_next = [False] * TAPS
         fifo_used = 0
+        fifo_mark = False
         cycle = min(arrivals) if arrivals else 0
         last = max(arrivals) if arrivals else -1
         while cycle <= last or any(queues):
@@ -646,11 +648,17 @@ class Detector:
                     if raster_before(other, head):
                         head = other
                 queues[head.tap].popleft()
+                if ready_cycle is not None and cycle >= ready_cycle:
+                    ready_low = False
                 if ready_low and fifo_used >= FIFO_DEPTH:
                     self.count("fifo_drops")
+                    fifo_mark = True
                 else:
                     fifo_used += 1
                     self.count("events")
+                    if fifo_mark:
+                        head.flags |= 0x20
+                        fifo_mark = False
                     self.leaving.append(head)
             for event in arrivals.get(cycle, []):
                 if sizes[event.tap] >= QUEUE_DEPTH:

@@ -25,6 +25,7 @@ module wdet_event_fifo (
   logic        write;
   logic [63:0] read_data;
   logic        valid_low;
+  logic        drop_mark;
 
   // The level counts the memory's words, the word waiting at the memory
   // output and the output stage's entries. evt_ready reaches only the output
@@ -40,7 +41,8 @@ module wdet_event_fifo (
   assign written = write;
   assign dropped = in_valid & full;
 
-  // the memory output holds its word until the next read
+  // the memory output holds its word until the next read. a drop at the full
+  // FIFO marks the next stored event in bit 5, which the merger leaves at zero
   wdet_sram_2p low_memory (
     .clk(clk),
     .a_en(read),
@@ -49,7 +51,7 @@ module wdet_event_fifo (
     .b_en(write),
     .b_write(1'b1),
     .b_addr(write_pointer[7:0]),
-    .b_wdata(in_event[31:0]),
+    .b_wdata({in_event[31:6], drop_mark, in_event[4:0]}),
     .b_rdata()
   );
 
@@ -73,6 +75,7 @@ module wdet_event_fifo (
       read_waiting <= 1'b0;
       taken <= 1'b0;
       stage_count <= '0;
+      drop_mark <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 9'(write);
       read_pointer <= read_pointer + 9'(read);
@@ -80,6 +83,7 @@ module wdet_event_fifo (
       read_waiting <= read | (read_waiting & !load_output);
       taken <= take;
       stage_count <= stage_count + 2'(load_output) - 2'(take);
+      drop_mark <= dropped | (drop_mark & !write);
     end
   end
 

@@ -67,3 +67,10 @@ reason = "held while the request is up; taken when the synchronized request arri
 scheme = "qualified"
 from = ["u_loader_pix.response"]
 reason = "held while the acknowledge is up; taken when the synchronized acknowledge arrives"
+
+# the drop-mark bench: fifo_mark against the model, the same with CLEAR
+# written while the mark is pending, and a pixel reset then
+[[extra_bench]]
+top = "wdet_mark_tb"
+files = ["tb/wdet_tb_ahb.sv", "tb/wdet_tb_pixels.sv", "tb/wdet_tb_events.sv", "tb/wdet_mark_tb.sv"]
+plusargs = ["+test=mark", "+test=mark_clear", "+test=mark_reset"]
