@@ -418,6 +418,12 @@ module wdet_update #(
 
     assign stage17_pass = stage17_diagonal && (definite_product > r01_r01);
 
+    // neighbouring stages share one unit, so an issue interval of 2 must never put updates in both
+    always @(posedge clk) begin
+      assert (!rst_n || $isunknown(stage_update) || !(|(stage_update[16:7] & stage_update[15:6])))
+        else $error("wdet_update: updates in neighbouring stages share a unit");
+    end
+
   end else begin : full_rate_gen
     // stages 6 and 7: a = gs gs'
     logic signed [43:0] a00;
