@@ -10,9 +10,8 @@ include flow/pins.mk
 include flow/eco_checks.mk
 include flow/handoff.mk
 include flow/records.mk
-include eco/eco.mk
-include flow/meco.mk
 include flow/power.mk
+include tests/unit/unit.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -116,12 +115,11 @@ early-top: $(TOP)/synth/wdet_top.v
 	signoff run signoff/wdet_top.toml --early $(TOP)/synth/wdet_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
 # every level from its sources to GDS, the kit-update ECO of each level, the
-# metal-only ECO of the kit-updated top, the sign-off command on the frozen,
-# the ECO and the metal-only ECO configurations, then the project's own checks
-# and the hand-off views. The frozen sign-off runs while the ECOs are built;
-# the top's two ECO sign-offs run side by side once the partition's ECO
-# sign-off has passed or failed. Each part runs whatever an earlier one gave,
-# and the target fails if any part failed
+# sign-off command on the frozen and the ECO configurations, then the
+# project's own checks and the hand-off views. The frozen sign-off runs while
+# the ECOs are built, and the top's ECO sign-off follows the partition's.
+# Each part runs whatever an earlier one gave, and the target fails if any
+# part failed
 SIGNOFF_KIT := -D kit=$(KIT_UPDATE)
 signoff_chain = ( status=0; $(foreach configuration,$(1),signoff run signoff/$(configuration).toml $(2) || status=1;) exit $$status )
 
@@ -131,22 +129,17 @@ signoff: layout
 	$(call signoff_chain,wdet_tap wdet_top) > $(SIGNOFF_OUT)/frozen.log 2>&1 & frozen=$$!; \
 	$(MAKE) kit-eco > $(SIGNOFF_OUT)/kit_eco.log 2>&1 || status=1; \
 	grep -h '^kit_eco:\|^kit-update\|^GDS' $(SIGNOFF_OUT)/kit_eco.log; \
-	$(MAKE) meco > $(SIGNOFF_OUT)/meco.log 2>&1 || status=1; \
-	grep -h '^metal-only\|^instances_\|^nets_\|^wire_added\|^GDS' $(SIGNOFF_OUT)/meco.log; \
-	$(call signoff_chain,wdet_tap_eco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/eco.log 2>&1 || status=1; \
-	$(call signoff_chain,wdet_top_eco,$(SIGNOFF_KIT)) >> $(SIGNOFF_OUT)/eco.log 2>&1 & top_eco=$$!; \
-	$(call signoff_chain,wdet_top_meco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/meco_signoff.log 2>&1 || status=1; \
-	wait $$top_eco || status=1; \
+	$(call signoff_chain,wdet_tap_eco wdet_top_eco,$(SIGNOFF_KIT)) > $(SIGNOFF_OUT)/eco.log 2>&1 || status=1; \
 	wait $$frozen || status=1; \
-	cat $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log $(SIGNOFF_OUT)/meco_signoff.log; \
-	$(MAKE) -k scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial \
-	  scan-sim-eco-tap scan-sim-eco-top eco-checks handoff meco-checks handoff-meco || status=1; \
+	cat $(SIGNOFF_OUT)/frozen.log $(SIGNOFF_OUT)/eco.log; \
+	$(MAKE) -k unit-benches mark-bench scan-sim-tap scan-sim-top xprop-top signoff-checks kit-trial \
+	  scan-sim-eco-tap scan-sim-eco-top eco-checks handoff || status=1; \
 	exit $$status
 
-# the release bars on each configuration, the five side by side, since each
+# the release bars on each configuration, the four side by side, since each
 # level's run reads its partition's sign-off report, not its release run
 release_run = signoff run signoff/$(1).toml --release $(2) --out $(SIGNOFF_OUT)/release_$(1) > $(SIGNOFF_OUT)/release_$(1).log 2>&1
-RELEASE_CONFIGURATIONS := wdet_tap wdet_top wdet_tap_eco wdet_top_eco wdet_top_meco
+RELEASE_CONFIGURATIONS := wdet_tap wdet_top wdet_tap_eco wdet_top_eco
 
 release:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -155,13 +148,12 @@ release:
 	$(call release_run,wdet_top) & top=$$!; \
 	$(call release_run,wdet_tap_eco,$(SIGNOFF_KIT)) & tap_eco=$$!; \
 	$(call release_run,wdet_top_eco,$(SIGNOFF_KIT)) & top_eco=$$!; \
-	$(call release_run,wdet_top_meco,$(SIGNOFF_KIT)) & top_meco=$$!; \
-	for job in $$tap $$top $$tap_eco $$top_eco $$top_meco; do wait $$job || status=1; done; \
+	for job in $$tap $$top $$tap_eco $$top_eco; do wait $$job || status=1; done; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
 	  grep -h '^SIGNOFF' $(SIGNOFF_OUT)/release_$$configuration.log || { echo "$$configuration: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
-ci: model-test model-fault-test function-tap function-top ci-flow scan-sim-tap early-tap early-top
+ci: model-test model-fault-test unit-benches mark-bench function-tap function-top ci-flow scan-sim-tap early-tap early-top
 
-.PHONY: bench bench-two-state signoff release model cases model-test model-fault-test function-tap function-top early-tap early-top ci
+.PHONY: bench bench-two-state mark-bench signoff release model cases model-test model-fault-test function-tap function-top early-tap early-top ci

@@ -4,7 +4,7 @@
 POWER ?= $(BUILD)/power
 POWER_CORNERS := slow typ fast
 POWER_CASES := workload dense
-POWER_CONFIGURATIONS := frozen eco meco
+POWER_CONFIGURATIONS := frozen eco
 POWER_PARTITIONS := u_tap0 u_tap1 u_tap2 u_tap3
 POWER_SCOPE := wdet_tb/dut
 POWER_BENCH := tb/wdet_tb_ahb.sv tb/wdet_tb_pixels.sv tb/wdet_tb_events.sv tb/wdet_tb.sv
@@ -14,29 +14,21 @@ POWER_THREADS ?= 1
 POWER_CASE_FOLDER_workload := tests/cases
 POWER_CASE_FOLDER_dense := tests/power
 
-# the three chips: release 1.4 as frozen, after the kit-update ECO, and after
-# the metal-only ECO on the kit-updated partition
+# the two chips: frozen, and after the kit-update ECO
 POWER_RTL_frozen = $(RTL)
 POWER_RTL_eco = $(RTL)
-POWER_RTL_meco = $(wildcard $(MECO)/rtl/*.sv)
 POWER_TOP_NETLIST_frozen := $(TOP)/final/wdet_top.v
 POWER_TOP_NETLIST_eco := $(KIT_TOP)/final/wdet_top.v
-POWER_TOP_NETLIST_meco := $(MECO_TOP)/final/wdet_top.v
 POWER_TAP_NETLIST_frozen := $(TAP)/final/wdet_tap.v
 POWER_TAP_NETLIST_eco := $(KIT_TAP)/final/wdet_tap.v
-POWER_TAP_NETLIST_meco := $(KIT_TAP)/final/wdet_tap.v
 POWER_TOP_SPEF_frozen := $(FLAT_SPEF)/wdet_top
 POWER_TOP_SPEF_eco := $(FLAT_ECO_SPEF)/wdet_top
-POWER_TOP_SPEF_meco := $(FLAT_MECO_SPEF)/wdet_top
 POWER_TAP_SPEF_frozen := $(FLAT_SPEF)/wdet_tap
 POWER_TAP_SPEF_eco := $(FLAT_ECO_SPEF)/wdet_tap
-POWER_TAP_SPEF_meco := $(FLAT_ECO_SPEF)/wdet_tap
 POWER_LEF_frozen := $(TECH_LEF) $(CELL_LEF) $(MEMORY_LEF)
 POWER_LEF_eco := $(KIT_TAP_LEF)
-POWER_LEF_meco := $(KIT_TAP_LEF)
 power_liberty_frozen = $(CELL_LIBERTY_$(1)) $(MEMORY_LIBERTY_$(1))
 power_liberty_eco = $(call kit_libraries,$(1))
-power_liberty_meco = $(call kit_libraries,$(1))
 
 power_inputs = $(POWER_TOP_NETLIST_$(1)) $(POWER_TAP_NETLIST_$(1)) \
 	$(foreach corner,$(POWER_CORNERS),$(POWER_TOP_SPEF_$(1))/$(corner).spef $(POWER_TAP_SPEF_$(1))/$(corner).spef)

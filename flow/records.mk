@@ -16,33 +16,28 @@ signoff_corner_typ := typ_1p20V_25C
 signoff_corner_fast := fast_1p32V_m40C
 
 # each layout: its level, DEF, libraries by corner, and the sign-off run that read that DEF
-RECORD_LAYOUTS := wdet_tap wdet_top wdet_tap_eco wdet_top_eco wdet_top_meco
+RECORD_LAYOUTS := wdet_tap wdet_top wdet_tap_eco wdet_top_eco
 record_level_wdet_tap := wdet_tap
 record_level_wdet_top := wdet_top
 record_level_wdet_tap_eco := wdet_tap
 record_level_wdet_top_eco := wdet_top
-record_level_wdet_top_meco := wdet_top
 record_def_wdet_tap = $(TAP)/final/wdet_tap.def
 record_def_wdet_top = $(TOP)/final/wdet_top.def
 record_def_wdet_tap_eco = $(KIT_TAP)/final/wdet_tap.def
 record_def_wdet_top_eco = $(KIT_TOP)/final/wdet_top.def
-record_def_wdet_top_meco = $(MECO_TOP)/final/wdet_top.def
 record_liberty_wdet_tap = $(TAP_LIBERTY_$(1))
 record_liberty_wdet_top = $(TOP_LIBERTY_$(1))
 record_liberty_wdet_tap_eco = $(call kit_libraries,$(1))
 record_liberty_wdet_top_eco = $(call kit_top_libraries,$(1))
-record_liberty_wdet_top_meco = $(call kit_top_libraries,$(1))
 record_run_wdet_tap ?= $(RECORD_SIGNOFF)/wdet_tap
 record_run_wdet_top ?= $(RECORD_SIGNOFF)/wdet_top
 record_run_wdet_tap_eco ?= $(RECORD_SIGNOFF)/wdet_tap_eco
 record_run_wdet_top_eco ?= $(RECORD_SIGNOFF)/wdet_top_eco
-record_run_wdet_top_meco ?= $(RECORD_SIGNOFF)/wdet_top_meco
 # the layouts whose drops add up in a chip; the kit-update ECO's partition serves both ECO'd tops
 record_group_wdet_tap := frozen
 record_group_wdet_top := frozen
-record_group_wdet_tap_eco := ECO+metal-only
+record_group_wdet_tap_eco := ECO
 record_group_wdet_top_eco := ECO
-record_group_wdet_top_meco := metal-only
 
 # placed instances of each level and of the chip, beside the specification's estimates of logic cells
 RECORD_ESTIMATES := wdet_tap=19000 wdet_top=14000 chip=90000
@@ -54,8 +49,7 @@ records-census:
 	  --level wdet_top:$(TOP)/final/wdet_top.def:$(TOP)/synth/wdet_top.v \
 	  --level wdet_tap_eco:$(KIT_TAP)/final/wdet_tap.def:$(TAP)/synth/wdet_tap.v \
 	  --level wdet_top_eco:$(KIT_TOP)/final/wdet_top.def:$(TOP)/synth/wdet_top.v \
-	  --level wdet_top_meco:$(MECO_TOP)/final/wdet_top.def:$(MECO_SYNTH)/wdet_top.v \
-	  --chip wdet_top=wdet_tap --chip wdet_top_eco=wdet_tap_eco --chip wdet_top_meco=wdet_tap_eco $(addprefix --estimate ,$(RECORD_ESTIMATES)) \
+	  --chip wdet_top=wdet_tap --chip wdet_top_eco=wdet_tap_eco $(addprefix --estimate ,$(RECORD_ESTIMATES)) \
 	  --out $(RECORDS)/placed_instances.rst
 
 # power and the static drop of each rail, as the sign-off reports them

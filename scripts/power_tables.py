@@ -13,7 +13,7 @@ from power_saif import read_modules, read_saif
 
 GROUPS = ("clock", "register", "logic", "memory")
 GROUP_TITLES = ("Clock", "Registers", "Logic", "Memories")
-CONFIGURATION_TITLES = {"frozen": "frozen", "eco": "kit-update ECO", "meco": "metal-only ECO"}
+CONFIGURATION_TITLES = {"frozen": "frozen", "eco": "kit-update ECO"}
 CASE_TITLES = {"workload": "workload", "dense": "densest case", "whole_run": "workload, whole run"}
 
 # units of the partition by instance name, the first match wins
@@ -353,7 +353,7 @@ def main():
         reconcile["flat"] = sums(read_table(os.path.join(whole, "typ.tsv")), partitions)
         reconcile["alone"] = sums(read_table(os.path.join(whole, "tap0_typ.tsv")), [])["top"]
     signoff = {}
-    for name in ("wdet_tap", "wdet_top", "wdet_tap_eco", "wdet_top_eco", "wdet_top_meco"):
+    for name in ("wdet_tap", "wdet_top", "wdet_tap_eco", "wdet_top_eco"):
         path = os.path.join(arguments.signoff, name, "report.json")
         if os.path.exists(path):
             with open(path) as handle:

@@ -138,6 +138,7 @@ module tb_events;
   // level model: an event that finds 256 events accepted and not yet taken is dropped
   int          level = 0;
   int          level_errors = 0;
+  logic        drop_mark = 1'b0;
   logic        direct_outcome [$];
   longint      cycle_number = 0;
   int          take_count = 0;
@@ -151,6 +152,7 @@ module tb_events;
     take = evt_valid && evt_ready;
     if (!rst_n) begin
       level = 0;
+      drop_mark = 1'b0;
     end else begin
       accept = fifo_valid && level < 256;
       if (written != accept || dropped != (fifo_valid && !accept)) begin
@@ -163,8 +165,21 @@ module tb_events;
       if (direct && fifo_valid) begin
         direct_outcome.push_back(written);
         if (written) begin
-          expected.push_back(fifo_event);
+          expected.push_back({fifo_event[63:6], drop_mark, fifo_event[4:0]});
         end
+      end
+
+      // the first event stored after a drop at the full FIFO carries the mark in bit 5
+      if (!direct && accept && drop_mark) begin
+        for (int i = expected.size() - 1; i >= 0; i--) begin
+          if (expected[i] == fifo_event) begin
+            expected[i][5] = 1'b1;
+            break;
+          end
+        end
+      end
+      if (fifo_valid) begin
+        drop_mark = !accept;
       end
       level = level + int'(accept) - int'(take);
     end
