@@ -67,8 +67,15 @@ Port budgets
 Every port delay counts from the mean clock arrival at the registers of its
 clock. Before the clock tree is built this is the ideal clock edge. Once it
 is built, the constraints name the register whose arrival lies nearest the
-mean at every corner as the reference pin. Every minimum delay is 0, so each
-port register must hold for data that changes at that mean arrival.
+mean at every corner as the reference pin. Every minimum delay is 0,
+except -0.30 ns on the top's ``pix_clk`` inputs (``test_*``, ``ref_*``,
+``evt_ready``, chains 0 to 18 of ``scan_in`` and, in ``func``,
+``pix_rst_n``). Each port register must therefore hold for data that changes
+at that mean arrival, and those of the top's ``pix_clk`` inputs for data that
+changes 0.3 ns before it. In the flat chip the partitions' registers arrive
+0.12 to 0.17 ns before the top's own at the fast corner, so the chip's mean
+arrival lies earlier than the top's. The 0.3 ns allow for that, and for hold repair
+that falls short of its margin.
 
 .. list-table:: Top level, ``func``
    :header-rows: 1

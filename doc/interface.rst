@@ -66,6 +66,10 @@ synchronizer on the bus side) every AHB-Lite access to a pixel-side address
 ends with an ERROR response, and no event is produced. The first access
 after a reset ends is served normally.
 
+Pixel groups are taken at the latest from the sixth rising edge of
+``pix_clk`` after ``pix_rst_n`` rises, and groups at earlier edges may be
+ignored.
+
 Top-level ports
 ---------------
 
@@ -153,12 +157,14 @@ cycles.
 
 A framing error is counted, and the rest of the line is not scored, when the
 two valid inputs differ, when the two line-start inputs differ in a cycle with
-both valids high, when a line start comes before group 1,023 of the current
-line, or when valid falls inside a line. A group that arrives outside a line
-(valid without a line start after a finished line) is dropped and counted
+both valids high (that group is not scored), when a line start comes before
+group 1,023 of the current line, or when valid falls inside a line. A group
+that arrives outside a line (valid without a line start after a finished
+line, or before the first line after the pixel reset) is dropped and counted
 the same way. After an error ends a line, the rest of that line is dropped
 without further counts until the next line start, except that cycles with
-differing valid inputs or differing line-start inputs are always counted. At
+differing valid inputs, or with differing line-start inputs while both valids
+are high, are always counted. At
 most one error is counted in a cycle. A line start
 that comes early ends the current line with one error and starts a new line,
 which is numbered, counted and scored normally. The groups of a line that
@@ -200,8 +206,11 @@ Event record
    * - 7:0
      - flags
      - bit 0 in flight (scored with an entry whose update was pending, or
-       with a forwarded one), bit 1 trained (an update of the class started
-       with this pixel), bit 2 raw score was negative, bit 3 score saturated
+       with a forwarded one, also where that update then fails the
+       positive-definite test), bit 1 trained (the pixel kept its update bit
+       at the decision at stage 5, also where a class write cancels the update
+       later or the update fails the positive-definite test), bit 2 raw score
+       was negative, bit 3 score saturated
        at 0xFFFF, bit 4 an event of this tap was dropped in the merger after the
        previous event of this tap was queued, bit 5 an event was dropped at
        the full event FIFO after the FIFO stored its previous event (from
@@ -237,7 +246,8 @@ AHB-Lite register map
 ---------------------
 
 Only word accesses (``hsize`` = 2) to word-aligned addresses are served. Any
-other size, an unmapped address, a write of ``k`` outside 3 to 8, a read of a
+other size, an unmapped address, a write of ``K`` with bits 3:0 outside
+3 to 8, a read of a
 write-only field or any access to a pixel-side address during a pixel reset
 ends with a two-cycle ERROR response and changes nothing. So does a write to
 a read-only register. ``hreadyout`` is
@@ -334,7 +344,8 @@ most 50 ``hclk`` cycles. The loader serves one access at a time.
      - bus
      - bit 0 pixel side in reset, bit 1 the last access ended in ERROR
 
-All counters are 32 bits and stop at 0xFFFFFFFF. A counter read returns a
+Bits outside a register's field are ignored on write and read as 0. All
+counters are 32 bits and stop at 0xFFFFFFFF. A counter read returns a
 snapshot taken in one ``pix_clk`` cycle.
 
 Class entries
@@ -425,7 +436,9 @@ partition's pins.
      - 1, 1
      - in
      -
-     - clock, and the top's synchronized reset (active low)
+     - clock, and the top's synchronized reset (active low). ``cfg_req``
+       and ``in_valid`` are taken from the third ``pix_clk`` edge at which
+       ``pix_rst_n`` is high.
    * - ``in_valid``
      - 1
      - in
@@ -524,7 +537,8 @@ partition's pins.
 ``cfg_addr`` bit 8 at 0 selects class entry ``cfg_addr[7:0]`` (64 bits,
 ``{count, p11, p01, p00}`` from bit 63 down). With bit 8 at 1, ``cfg_addr[4:0]``
 selects ``THRESH[0..15]`` (0 to 15), ``K`` (16), ``TRAIN`` (17) or ``FLAT`` (18),
-in the low bits of ``cfg_wdata`` and ``cfg_rdata``. A setting read returns the
+in the low bits of ``cfg_wdata`` and ``cfg_rdata``, and the other bits of
+``cfg_rdata`` read 0. A setting read returns the
 value last written. Only one request is outstanding at a time.
 
 The top substitutes edge columns: at group 0 tap 0's left neighbour is tap 0

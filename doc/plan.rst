@@ -49,7 +49,8 @@ rows and columns counted 0 to 2 from the top left, the scored pixel is
 
 Columns outside the line repeat the edge column. A row that does not exist
 yet is replaced by the current row ``r``: in the first line after the pixel
-reset or after the enable rises both previous rows are replaced, and in the
+reset or after the enable in effect rises (0 at one line start and 1 at the
+next) both previous rows are replaced, and in the
 second line row ``r-2`` is. A line that is not scored because the enable is
 0 still counts as a line for this rule, and what the line store holds for it
 is undefined.
@@ -370,8 +371,12 @@ reads both memories through port B in the next cycle (reading in the slot
 cycle itself would meet the write of the update that left stage 17 the cycle
 before), and answers after that.
 
-While a configuration access waits, every pixel reaching the decision stage
-loses its update bit, so a free slot comes within 12 cycles.
+An access waits only in cycles in which stage 17 holds an update bit, so its
+slot cycle is not a waiting cycle. While it waits, every pixel reaching the
+decision stage loses its update bit, so a free slot comes within 12 cycles.
+In the slot cycle the tag compare at stage 0 still counts the updates that
+the write cancels, and an update that the write cancels at stage 15 still
+steps the LFSR.
 
 Settings
 ~~~~~~~~
