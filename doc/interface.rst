@@ -365,10 +365,17 @@ Settings
 ~~~~~~~~
 
 A write to ``THRESH``, ``K``, ``TRAIN``, ``FLAT``, ``BOUND`` or ``ENABLE`` is
-acknowledged once it is held in the pixel domain, and takes effect at the next
-line start, in all four taps together. A read returns the value last written
-(which may not be in effect yet). With ``TAP_SEL`` bit 4 set, a partition
-write goes to every tap and completes when all four have acknowledged.
+acknowledged once it is held in the pixel domain, and a read returns the value
+last written (which may not be in effect yet). Settings take effect at a line
+start, in all four taps together, and every pixel of a line is processed with
+the same value of each setting. A line that starts at the pixel inputs before
+the write's address phase keeps the old value, and a line that starts after
+the write's data phase has ended takes the new one. Of the lines that start
+during the access, the earlier keep the old value and the later take the new
+one, and a partition setting divides them as section *Partition ports* gives.
+The answer time of a setting write does not depend on the pixel inputs. With
+``TAP_SEL`` bit 4 set, a partition write goes to every tap and completes when
+all four have acknowledged.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,7 +524,8 @@ partition's pins.
      - 1
      - out
      -
-     - one-cycle answer, at most 24 cycles after ``cfg_req``
+     - one-cycle answer, at most 24 cycles after ``cfg_req``, and for a
+       setting access at the fixed cycle given below
    * - ``cfg_rdata``
      - 64
      - out
@@ -540,6 +548,29 @@ selects ``THRESH[0..15]`` (0 to 15), ``K`` (16), ``TRAIN`` (17) or ``FLAT`` (18)
 in the low bits of ``cfg_wdata`` and ``cfg_rdata``, and the other bits of
 ``cfg_rdata`` read 0. A setting read returns the
 value last written. Only one request is outstanding at a time.
+
+A setting access is answered a fixed number of cycles after ``cfg_req``,
+whatever the pixel inputs do.
+
+.. list-table:: Setting accesses
+   :header-rows: 1
+
+   * - Access
+     - ``cfg_ack``, cycles after ``cfg_req``
+   * - write of ``FLAT``
+     - 7
+   * - write of ``K`` or ``TRAIN``
+     - 8
+   * - write of ``THRESH[n]``
+     - 14
+   * - read of a setting
+     - 2
+
+A setting write is taken by the line whose first pixel (``in_valid`` and
+``in_line_start`` high) comes in the cycle of ``cfg_req``, if there is one,
+and by every later line, for all of its pixels. Lines that started before
+that cycle keep the earlier value. This holds however close the line starts
+come, down to lines of one group in consecutive cycles.
 
 The top substitutes edge columns: at group 0 tap 0's left neighbour is tap 0
 itself, and at group 1,023 tap 3's right neighbour is tap 3 itself, in both the

@@ -381,9 +381,23 @@ steps the LFSR.
 Settings
 ~~~~~~~~
 
-A partition takes the settings written since the last line start when a
-pixel with ``in_line_start`` enters it, and every pixel is processed with
-the settings in effect when it entered.
+Each partition setting has a shadow register, which writes and reads use,
+and an in-effect copy, which a line start loads from the shadow as it reaches
+the stage that uses the setting: ``FLAT`` 8 cycles after the partition's pins
+(the classifier), ``k`` and ``TRAIN`` 9 cycles after (entry to the class
+loop) and the thresholds 15 cycles after (the compare). Every pixel is
+therefore processed with the settings of its own line, although the first
+pixels of a line meet the last of the previous one in the pipeline.
+
+A setting write is written into its shadow one edge before a line start that
+came to the pins with ``cfg_req`` would load it, that is 5 cycles after the
+request register takes the write for ``FLAT``, 6 for ``k`` and ``TRAIN`` and
+12 for a threshold, and it is answered in the next cycle. The line start that
+came with the request and every later one thus take the whole write at all
+three stages, and every earlier one none of it, however close the line starts
+come. A four-bit counter times the landing, since only one access is
+outstanding. The answer times and the rule at the pins are given in
+*Kufstein-WDET interface*, section *Partition ports*.
 
 Resets
 ------

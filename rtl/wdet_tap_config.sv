@@ -28,22 +28,27 @@ module wdet_tap_config #(
   localparam logic [4:0] K_INDEX = 5'd16;
   localparam logic [4:0] TRAIN_INDEX = 5'd17;
   localparam logic [4:0] FLAT_INDEX = 5'd18;
+  localparam int FLAT_DELAY = FLAT_STAGE - 3;
+  localparam int LOOP_DELAY = LOOP_STAGE - 3;
+  localparam int THRESH_DELAY = THRESH_STAGE - 3;
+  localparam int AGE_BITS = $clog2(THRESH_DELAY + 1);
 
-  logic              setting_write;
-  logic              setting_read;
-  logic              write_pending;
-  logic              blocked;
-  logic              commit;
-  logic [15:0]       setting_value;
-  logic [15:0][15:0] thresh_shadow;
-  logic [15:0]       thresh_clk;
-  logic [3:0]        k_shadow;
-  logic [15:0]       train_shadow;
-  logic              train_shadow_clk;
-  logic [7:0]        flat_shadow;
-  logic              train_clk;
-  logic              thresholds_clk;
-  logic              reset_load;
+  logic                setting_write;
+  logic                setting_read;
+  logic                write_active;
+  logic [AGE_BITS-1:0] write_age;
+  logic [AGE_BITS-1:0] write_delay;
+  logic                land;
+  logic [15:0]         setting_value;
+  logic [15:0][15:0]   thresh_shadow;
+  logic [15:0]         thresh_clk;
+  logic [3:0]          k_shadow;
+  logic [15:0]         train_shadow;
+  logic                train_shadow_clk;
+  logic [7:0]          flat_shadow;
+  logic                train_clk;
+  logic                thresholds_clk;
+  logic                reset_load;
 
   // class entries go to the loop
   assign loop_request = request && !address[8];
@@ -51,17 +56,31 @@ module wdet_tap_config #(
   assign loop_class = address[7:0];
   assign loop_write_data = write_data;
 
-  // a setting write waits while a line start is between entry and the last stage that takes settings
+  // A setting write lands in its shadow one edge before a line start that came to the pins with
+  // cfg_req would load it into the in-effect copy, which that line start does on leaving the stage
+  // before the setting's own (it stands at stage 1 in the request's cycle). That line start and
+  // every later one take the whole write, every earlier one none of it, however close they come.
   assign setting_write = request && address[8] && write;
   assign setting_read = request && address[8] && !write;
-  assign blocked = |line_start_stage[THRESH_STAGE-2:1];
-  assign commit = (setting_write || write_pending) && !blocked;
+
+  always_comb begin
+    case (address[4:0])
+      K_INDEX, TRAIN_INDEX: write_delay = AGE_BITS'(LOOP_DELAY);
+      FLAT_INDEX: write_delay = AGE_BITS'(FLAT_DELAY);
+      default: write_delay = address[4] ? AGE_BITS'(FLAT_DELAY) : AGE_BITS'(THRESH_DELAY);
+    endcase
+  end
+
+  assign write_active = setting_write || write_age != '0;
+  assign land = write_active && write_age == write_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
+      write_age <= '0;
+    end else if (write_active && !land) begin
+      write_age <= write_age + 1'b1;
     end else begin
-      write_pending <= (setting_write || write_pending) && blocked;
+      write_age <= '0;
     end
   end
 
@@ -72,7 +91,7 @@ module wdet_tap_config #(
   for (genvar index = 0; index < 16; index++) begin : thresh_gen
     wdet_clock_gate u_thresh_gate (
       .clk(clk),
-      .enable(reset_load || commit && address[4:0] == index),
+      .enable(reset_load || land && address[4:0] == index),
       .test_enable(test_enable),
       .gated_clk(thresh_clk[index])
     );
@@ -92,7 +111,7 @@ module wdet_tap_config #(
 
   wdet_clock_gate u_train_shadow_gate (
     .clk(clk),
-    .enable(reset_load || commit && address[4:0] == TRAIN_INDEX),
+    .enable(reset_load || land && address[4:0] == TRAIN_INDEX),
     .test_enable(test_enable),
     .gated_clk(train_shadow_clk)
   );
@@ -110,10 +129,10 @@ module wdet_tap_config #(
       k_shadow <= 4'd4;
       flat_shadow <= 8'h08;
     end else begin
-      if (commit && address[4:0] == K_INDEX) begin
+      if (land && address[4:0] == K_INDEX) begin
         k_shadow <= write_data[3:0];
       end
-      if (commit && address[4:0] == FLAT_INDEX) begin
+      if (land && address[4:0] == FLAT_INDEX) begin
         flat_shadow <= write_data[7:0];
       end
     end
@@ -179,7 +198,7 @@ module wdet_tap_config #(
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= loop_ack || commit || setting_read;
+      cfg_ack <= loop_ack || land || setting_read;
       cfg_rdata <= loop_ack ? loop_read_data : {48'd0, setting_value};
     end
   end

@@ -33,9 +33,6 @@ module tb_tap_config;
   logic [15:0][15:0] thresholds;
 
   settings_t         shadow;
-  logic              request_write = 1'b0;
-  logic [8:0]        request_address = '0;
-  logic [63:0]       request_data = '0;
   settings_t         line_settings [$];
   int                flat_line = -1;
   int                loop_line = -1;
@@ -44,7 +41,10 @@ module tb_tap_config;
   int                passed = 0;
   int                failed = 0;
   int                worst_setting_ack = 0;
-  int                blocked_writes = 0;
+  int                crowded_writes = 0;
+  int                close_starts = 0;
+  int                last_start = -100;
+  int                cycle = 0;
 
   always #5 clk = !clk;
 
@@ -103,23 +103,26 @@ module tb_tap_config;
     end
   endtask
 
-  // line starts at stage 1, spaced like short lines
+  // line starts at stage 1, half of them closer than 14 cycles as after short lines
   initial begin
-    int wait_cycles;
+    int spacing;
     @(posedge rst_n);
     forever begin
-      wait_cycles = $urandom_range(14, 60);
-      repeat (wait_cycles) @(posedge clk);
-      #2;
-      start_next = 1'b1;
+      spacing = $urandom_range(0, 1) ? $urandom_range(1, 13) : $urandom_range(14, 60);
+      repeat (spacing - 1) begin
+        @(posedge clk);
+        #2;
+        start_next = 1'b0;
+      end
       @(posedge clk);
       #2;
-      start_next = 1'b0;
+      start_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     start_stage <= {start_stage[14:1], start_next};
+    cycle <= cycle + 1;
   end
 
   // stand-in for the class loop's configuration answer
@@ -137,24 +140,16 @@ module tb_tap_config;
     end
   end
 
-  // settings in effect, checked every cycle against the value written before each line entered
+  // A write is taken by the line start at stage 1 in its request's cycle and by every later one. The
+  // request is driven after this check in its cycle, so a line is recorded as it reaches stage 2.
   always @(posedge clk) begin
     #1;
     if (rst_n) begin
-      if (cfg_ack && request_write && request_address[8]) begin
-        if (request_address[4:0] < 16) begin
-          shadow.thresh[request_address[3:0]] = request_data[15:0];
-        end else if (request_address[4:0] == 5'd16) begin
-          shadow.k = request_data[3:0];
-        end else if (request_address[4:0] == 5'd17) begin
-          shadow.train = request_data[15:0];
-        end else if (request_address[4:0] == 5'd18) begin
-          shadow.flat = request_data[7:0];
-        end
-      end
-      if (start_stage[1]) begin
+      if (start_stage[2]) begin
         line_settings.push_back(shadow);
         lines++;
+        close_starts += int'(cycle - last_start < 14);
+        last_start = cycle;
       end
       if (start_stage[8]) begin
         flat_line++;
@@ -172,19 +167,35 @@ module tb_tap_config;
     end
   end
 
+  // answer time at the partition's pins, a cycle more than here
+  function automatic int answer_cycles(input logic is_write, input logic [4:0] index);
+    if (!is_write) return 2;
+    if (index < 16) return 14;
+    if (index == 5'd16 || index == 5'd17) return 8;
+    return 7;
+  endfunction
+
   task automatic access(input logic is_write, input logic [8:0] target, input logic [63:0] data);
-    int   cycles;
-    logic was_blocked;
+    int cycles;
+    bit crowded;
     @(posedge clk);
     #2;
     request = 1'b1;
     write = is_write;
     address = target;
     write_data = data;
-    request_write = is_write;
-    request_address = target;
-    request_data = data;
-    was_blocked = |start_stage[13:1];
+    crowded = |start_stage[13:1];
+    if (is_write && target[8]) begin
+      if (target[4:0] < 16) begin
+        shadow.thresh[target[3:0]] = data[15:0];
+      end else if (target[4:0] == 5'd16) begin
+        shadow.k = data[3:0];
+      end else if (target[4:0] == 5'd17) begin
+        shadow.train = data[15:0];
+      end else if (target[4:0] == 5'd18) begin
+        shadow.flat = data[7:0];
+      end
+    end
     cycles = 0;
     forever begin
       @(posedge clk);
@@ -201,9 +212,9 @@ module tb_tap_config;
     check(cfg_ack === 1'b0, "one-cycle answer");
     // the request reaches this unit a cycle after the partition's pin
     if (target[8]) begin
-      blocked_writes += int'(is_write && was_blocked);
+      crowded_writes += int'(is_write && crowded);
       worst_setting_ack = (cycles + 1 > worst_setting_ack) ? cycles + 1 : worst_setting_ack;
-      check(cycles + 1 <= 24, "setting answered within 24 cycles");
+      check(cycles + 1 == answer_cycles(is_write, target[4:0]), "setting answered at its fixed time");
     end
   endtask
 
@@ -249,9 +260,10 @@ module tb_tap_config;
       repeat ($urandom_range(0, 6)) @(posedge clk);
     end
     repeat (20) @(posedge clk);
-    $display("tap_config: %0d lines, %0d writes met a line start, slowest setting answer %0d cycles", lines, blocked_writes, worst_setting_ack);
+    $display("tap_config: %0d lines, %0d closer than 14 cycles, %0d writes met a line start, slowest setting answer %0d cycles",
+             lines, close_starts, crowded_writes, worst_setting_ack);
     $display("tap_config: %0d passed, %0d failed", passed, failed);
-    if (failed != 0 || blocked_writes == 0) begin
+    if (failed != 0 || crowded_writes == 0 || close_starts == 0) begin
       $fatal(1, "tap config check failed");
     end
     $finish;
