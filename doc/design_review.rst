@@ -116,7 +116,9 @@ are ``python3 model/test_model.py``.
        with the next line.
      - medium
      - The distributor sends each pixel's group index and line tag, which
-       return with the event; the merger orders lines modulo 2^16.
+       return with the event. The merger numbers each arriving event from
+       the line starts delayed by the pipeline's latency, which the tag
+       checks, and orders lines modulo 2^16.
      - ``overflow`` (defects at columns 4,080 to 4,095 with the shortest
        gap); top unit bench ``tb_events`` (line numbers across the 16-bit
        wrap, which no bench run reaches)

@@ -472,6 +472,33 @@ next from the station's holding register. The chains pass the answers on
 within the cycle, so an access takes one cycle more than with 64-bit ports
 at the loader, and a read one more again.
 
+A partition returns an event 17 cycles after its pixel reaches the
+partition's pins, with the group index and the line tag. The merger counts
+the line of the events at its inputs itself. The capture's line start passes
+a delay line of 19 registers and then steps a 6-bit count. The count thus
+reaches a line 20 cycles after its start, in the cycle in which the line's
+group 0 arrives after three cycles in the capture and distributor and 17 in
+the partition. The count and the capture's line number both restart at the
+pixel reset. An arriving event is queued with the six bits of the count, and
+in simulation an assertion checks the partition's line tag against the
+count's two low bits.
+
+Six line bits cover every run of short lines, although a line can start in
+every cycle. The merger sends one event in every cycle in which a queue holds
+one, and the event FIFO never holds it back. Events arrive in raster order
+and the events of one group arrive together, so every event that leaves
+ahead of an event was already queued when that event arrived. With four
+queues of 8 an event therefore leaves at most 32 cycles after it arrives.
+Events queued at the same time arrived at most 31 cycles apart and are at
+most 31 lines apart, because the count steps at most once a cycle. The heads
+are ordered by line modulo 64, then group, then tap, which is the order of
+their lines modulo 2^16. The line and group compares run side by side. The
+capture's line number runs 19 cycles ahead of the count, so it is at most
+19 + 32 = 51 lines past the line of any queued event. The upper ten bits of
+an event's line are taken from it, one less where the event's six bits are
+greater than its six low bits, and are formed for every head before the
+choice, so that only the winner's select follows the head order.
+
 The event FIFO ends in an output stage of two entries a half
 (``wdet_event_output``), each half beside its own ``evt_data`` pins, with a
 registered select that names the entry on the port. ``evt_ready`` reaches

@@ -9,6 +9,7 @@ module wdet_merger (
   input  logic [3:0][3:0]  event_flags,
   input  logic [3:0][9:0]  event_group,
   input  logic [3:0][1:0]  event_line_tag,
+  input  logic             line_start,
   input  logic [15:0]      line_number,
   output logic             out_valid,
   output logic [63:0]      out_event,
@@ -16,7 +17,9 @@ module wdet_merger (
 );
 
   localparam int DEPTH = 8;
-  localparam int WIDTH = 46;
+  localparam int LINE_BITS = 6;
+  localparam int LINE_DELAY = 19;
+  localparam int WIDTH = LINE_BITS + 43;
 
   logic [3:0][DEPTH-1:0][WIDTH-1:0] entry;
   logic [3:0][WIDTH-1:0]            arriving;
@@ -27,17 +30,33 @@ module wdet_merger (
   logic [3:0]                       drop;
   logic [3:0]                       pop;
   logic [3:0]                       head_valid;
-  logic [3:0][12:0]                 head_key;
+  logic [3:0][LINE_BITS-1:0]        head_line;
+  logic [3:0][9:0]                  head_group;
   logic [3:0][DEPTH-1:0]            load_new;
   logic [3:0][DEPTH-1:0]            shift;
   logic [3:0][DEPTH-1:0]            take_arriving;
   logic [3:0][DEPTH-1:0]            entry_clk;
-  logic [3:0][3:0][12:0]            key_difference;
+  logic [3:0][3:0][LINE_BITS-1:0]   line_difference;
   logic [3:0][3:0]                  earlier;
+  logic [15:LINE_BITS]              line_below;
+  logic [3:0][15:LINE_BITS]         head_upper;
   logic [WIDTH-1:0]                 winner;
   logic [1:0]                       winner_tap;
-  logic [3:0][2:0]                  line_low;
-  logic [12:0]                      line_high;
+  logic [15:LINE_BITS]              winner_upper;
+  logic [LINE_DELAY-1:0]            start_delay;
+  logic [LINE_BITS-1:0]             event_line;
+
+  // line of the events arriving now: a line start at the capture reaches the merger with its group 0 twenty cycles
+  // later (3 in the capture and distributor, 17 in the partition), the last of them in event_line itself
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      event_line <= '1;
+    end else begin
+      start_delay <= {start_delay[LINE_DELAY-2:0], line_start};
+      event_line <= event_line + LINE_BITS'(start_delay[LINE_DELAY-1]);
+    end
+  end
 
   // arrivals: an event that finds its queue full at the start of the cycle is dropped
   always_comb begin
@@ -45,8 +64,15 @@ module wdet_merger (
       full[t] = count[t] == 4'(DEPTH);
       push[t] = event_valid[t] & !full[t];
       drop[t] = event_valid[t] & full[t];
-      line_low[t] = {line_number[2] ^ (event_line_tag[t] > line_number[1:0]), event_line_tag[t]};
-      arriving[t] = {line_low[t], event_group[t], event_score[t], event_class[t], event_region[t], sticky[t], event_flags[t]};
+      arriving[t] = {event_line, event_group[t], event_score[t], event_class[t], event_region[t], sticky[t], event_flags[t]};
+    end
+  end
+
+  // the partition's line tag must agree with event_line, or the line start delay no longer matches its latency
+  always @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      assert (!rst_n || $isunknown({event_valid[t], event_line_tag[t]}) || !event_valid[t] || event_line_tag[t] == event_line[1:0])
+        else $error("wdet_merger: tap %0d event with line tag %0d, expected %0d", t, event_line_tag[t], event_line[1:0]);
     end
   end
 
@@ -107,16 +133,17 @@ module wdet_merger (
     end
   end
 
-  // head order: three line bits and group compared modulo 2^13, then tap
+  // head order: line modulo 2^6 (queued events are at most 31 lines apart), then group, then tap
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       head_valid[t] = count[t] != 4'd0;
-      head_key[t] = entry[t][0][WIDTH-1:WIDTH-13];
+      head_line[t] = entry[t][0][WIDTH-1:WIDTH-LINE_BITS];
+      head_group[t] = entry[t][0][WIDTH-LINE_BITS-1:WIDTH-LINE_BITS-10];
     end
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
-        key_difference[a][b] = head_key[a] - head_key[b];
-        earlier[a][b] = key_difference[a][b][12];
+        line_difference[a][b] = head_line[a] - head_line[b];
+        earlier[a][b] = line_difference[a][b][LINE_BITS-1] | (head_line[a] == head_line[b] && head_group[a] < head_group[b]);
       end
     end
     for (int t = 0; t < 4; t++) begin
@@ -131,19 +158,28 @@ module wdet_merger (
     end
   end
 
+  // each head's upper line bits come from the capture's line number, at most 51 lines on, and are formed ahead of
+  // the choice so that only the select follows the head order
+  assign line_below = line_number[15:LINE_BITS] - 1'b1;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      head_upper[t] = head_line[t] > line_number[LINE_BITS-1:0] ? line_below : line_number[15:LINE_BITS];
+    end
+  end
+
   always_comb begin
     winner = '0;
     winner_tap = 2'd0;
+    winner_upper = '0;
     for (int t = 0; t < 4; t++) begin
       if (pop[t]) begin
         winner = winner | entry[t][0];
         winner_tap = winner_tap | 2'(t);
+        winner_upper = winner_upper | head_upper[t];
       end
     end
   end
-
-  // the line number is rebuilt from its three low bits and the line being distributed
-  assign line_high = (winner[WIDTH-1:WIDTH-3] > line_number[2:0]) ? line_number[15:3] - 13'd1 : line_number[15:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +192,7 @@ module wdet_merger (
   end
 
   always_ff @(posedge clk) begin
-    out_event <= {line_high, winner[45:43], winner[42:33], winner_tap, winner[32:17], winner[16:9], winner[8:5], 3'd0, winner[4:0]};
+    out_event <= {winner_upper, winner[WIDTH-1:33], winner_tap, winner[32:17], winner[16:9], winner[8:5], 3'd0, winner[4:0]};
   end
 
 endmodule

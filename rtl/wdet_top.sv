@@ -354,6 +354,7 @@ module wdet_top (
     .event_flags(event_flags),
     .event_group(event_group),
     .event_line_tag(event_line_tag),
+    .line_start(line_start),
     .line_number(line_number),
     .out_valid(merged_valid),
     .out_event(merged_event),

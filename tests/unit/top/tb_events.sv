@@ -2,7 +2,7 @@
 
 module tb_events;
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int GAP = 15;
 
   logic             clk = 1'b0;
@@ -15,6 +15,7 @@ module tb_events;
   logic [3:0][9:0]  event_group = '0;
   logic [3:0][1:0]  event_line_tag = '0;
   logic [15:0]      line_number = 16'hFFFF;
+  logic             line_start = 1'b0;
   logic             merged_valid;
   logic [63:0]      merged_event;
   logic [2:0]       drops;
@@ -50,6 +51,7 @@ module tb_events;
     .event_flags(event_flags),
     .event_group(event_group),
     .event_line_tag(event_line_tag),
+    .line_start(line_start),
     .line_number(line_number),
     .out_valid(merged_valid),
     .out_event(merged_event),
@@ -92,14 +94,7 @@ module tb_events;
     return a[47:36] < b[47:36];
   endfunction
 
-  function automatic logic [15:0] full_line(logic [1:0] tag);
-    logic [15:0] line;
-    line = line_number;
-    while (line[1:0] != tag) begin
-      line = line - 16'd1;
-    end
-    return line;
-  endfunction
+  logic [15:0] arriving_line = '0;
 
   always @(posedge clk) begin
     int held [4];
@@ -123,7 +118,7 @@ module tb_events;
             model_drops++;
             sticky[t] = 1'b1;
           end else begin
-            queue[t].push_back({full_line(event_line_tag[t]), event_group[t], 2'(t), event_score[t], event_class[t],
+            queue[t].push_back({arriving_line, event_group[t], 2'(t), event_score[t], event_class[t],
                                 event_region[t], 3'd0, sticky[t], event_flags[t]});
             sticky[t] = 1'b0;
           end
@@ -221,23 +216,29 @@ module tb_events;
   // pixels leave the distributor in raster order and come back as events a fixed time later
   logic [3:0]       delay_valid [LATENCY];
   logic [9:0]       delay_group [LATENCY];
-  logic [1:0]       delay_tag [LATENCY];
+  logic [15:0]      delay_line [LATENCY];
 
-  task automatic cycle(input logic [3:0] defects, input logic [9:0] group);
+  // a line start is driven with group 0, so that the merger sees it one cycle before the line number steps, as from the capture
+  task automatic cycle(input logic [3:0] defects, input logic [9:0] group, input logic first = 1'b0);
+    logic [15:0] line;
     @(posedge clk);
     #1;
+    line = first ? line_number + 16'd1 : line_number;
+    line_number <= line;
+    line_start <= first;
     for (int i = LATENCY - 1; i > 0; i--) begin
       delay_valid[i] = delay_valid[i - 1];
       delay_group[i] = delay_group[i - 1];
-      delay_tag[i] = delay_tag[i - 1];
+      delay_line[i] = delay_line[i - 1];
     end
     delay_valid[0] = defects;
     delay_group[0] = group;
-    delay_tag[0] = line_number[1:0];
+    delay_line[0] = line;
+    arriving_line <= delay_line[LATENCY - 1];
     event_valid <= delay_valid[LATENCY - 1];
     for (int t = 0; t < 4; t++) begin
       event_group[t] <= delay_group[LATENCY - 1];
-      event_line_tag[t] <= delay_tag[LATENCY - 1];
+      event_line_tag[t] <= delay_line[LATENCY - 1][1:0];
       event_score[t] <= 16'(random_number(65536));
       event_class[t] <= 8'(random_number(256));
       event_region[t] <= 4'(random_number(16));
@@ -247,9 +248,6 @@ module tb_events;
 
   task automatic line(input int groups, input int pattern, input int first_burst, input int burst_length, input int gap = GAP);
     logic [3:0] defects;
-    @(posedge clk);
-    #1;
-    line_number <= line_number + 16'd1;
     for (int i = 0; i < groups; i++) begin
       case (pattern)
         0: defects = 4'(random_number(16)) & 4'(random_number(16)) & 4'(random_number(16));
@@ -257,9 +255,9 @@ module tb_events;
         2: defects = (i >= first_burst && i < first_burst + burst_length) ? 4'b0100 : 4'b0000;
         default: defects = (i >= first_burst && i < first_burst + burst_length) ? 4'(random_number(16)) : 4'b0001;
       endcase
-      cycle(defects, 10'(i));
+      cycle(defects, 10'(i), i == 0);
     end
-    repeat (gap - 1) cycle(4'b0000, '0);
+    repeat (gap) cycle(4'b0000, '0);
   endtask
 
   // one cycle of the FIFO's own tests
@@ -291,12 +289,14 @@ module tb_events;
     for (int i = 0; i < LATENCY; i++) begin
       delay_valid[i] = '0;
       delay_group[i] = '0;
-      delay_tag[i] = '0;
+      delay_line[i] = '0;
     end
-    line_number = 16'hFFFB;
     repeat (10) @(posedge clk);
     #1;
     rst_n <= 1'b1;
+
+    // empty one-group lines up to line 0xFFFB, as the merger counts lines from the reset like the capture
+    repeat (65532) line(1, 1, 0, 0, 0);
 
     // order across taps, lines and the line-number wrap; bursts that overflow the queues
     line(64, 0, 0, 0);
