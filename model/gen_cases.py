@@ -1199,6 +1199,51 @@ def case_framing():
     return case
 
 
+# line starts back to back while events of the line before are on their way to the merger
+SHORT_RUN_LEVEL = 100
+SHORT_RUN_LENGTHS = range(1, 17)
+SHORT_RUN_FIRST = 17
+SHORT_RUN_GROUPS = 40
+
+
+def short_run_line(columns=()):
+    image = Image()
+    flat_groups(image, 0, GROUPS - 1, SHORT_RUN_LEVEL)
+    for column in columns:
+        image.difference[column] = [5, 5]
+    return image
+
+
+def one_group_lines(case, count, last_image):
+    quiet = short_run_line()
+    for _ in range(count - 1):
+        send(case, Planned(quiet, 1, "early", 0))
+    send(case, Planned(last_image, 1, "fall", 14))
+
+
+def case_short_lines():
+    case = Case("short_lines", 1010, "one-group lines back to back, each cut by the next line start: 1 to 16 of them after a whole line with events in tap 0 of its last four groups (the first such line is line 17, followed by four), and 1 to 16 after a line of 40 groups with events in taps 1 to 3 of groups 28 to 39, the last of them with an event in column 0", tap_read=1)
+    thresholds(case, [0] * 16)
+    case.setting(ADDR_TRAIN, 0)
+    case.idle(4)
+    quiet = short_run_line()
+    line_end = short_run_line(4 * group for group in range(GROUPS - 4, GROUPS))
+    send(case, Planned(quiet))
+    send(case, Planned(quiet))
+    for _ in range(SHORT_RUN_FIRST - 2):
+        send(case, Planned(quiet, 1, "fall", 14))
+    for count in (4,) + tuple(SHORT_RUN_LENGTHS):
+        send(case, Planned(line_end))
+        one_group_lines(case, count, quiet)
+    late = short_run_line(4 * group + tap for group in range(28, SHORT_RUN_GROUPS) for tap in (1, 2, 3))
+    for count in SHORT_RUN_LENGTHS:
+        send(case, Planned(late, SHORT_RUN_GROUPS, "early", 0))
+        one_group_lines(case, count, short_run_line([0]))
+    case.load_seen()
+    case.check_classes = sorted(case.entries)
+    return case
+
+
 def case_resets():
     case = Case("resets", 808, "plain stream with training for reset tests", tap_read=1)
     rng = case.rng
@@ -1479,6 +1524,7 @@ CASES = {
     "fifo_full": case_fifo_full,
     "fifo_mark": case_fifo_mark,
     "framing": case_framing,
+    "short_lines": case_short_lines,
     "resets": case_resets,
     "queues": case_queues,
     "cancel": CancelCase,

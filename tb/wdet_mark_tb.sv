@@ -137,6 +137,7 @@ module wdet_mark_tb;
     .hsize(hsize),
     .hwdata(hwdata),
     .hrdata(hrdata),
+    .hready(hreadyout),
     .hreadyout(hreadyout),
     .hresp(hresp)
   );
