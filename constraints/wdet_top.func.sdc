@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # scan controls
 # hold scan_en and scan_mode low, so that every flip-flop takes its data input
-# and the reset synchronizers stay in the reset paths
+# and the pixel reset synchronizer stays in the reset path
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -55,6 +55,11 @@ set_input_delay {*}$bus_outside -max 6.0 $bus_inputs
 set_input_delay {*}$bus_outside -min 0.0 $bus_inputs
 set_output_delay {*}$bus_outside -max 6.0 $bus_outputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
+# hresetn is released on an hclk edge, as AMBA AHB requires, and drives the
+# asynchronous resets of the bus side directly, so its release is timed for
+# recovery and removal with the budget of the other bus inputs
+set_input_delay {*}$bus_outside -max 6.0 [get_ports hresetn]
+set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 
 # scan chains
 # the scan ports carry nothing in this mode but get 1 ns each way, so that no
@@ -75,21 +80,16 @@ set_input_delay {*}$bus_outside -min 0.0 [get_ports scan_in[19]]
 set_output_delay {*}$bus_outside -max 1.0 [get_ports scan_out[19]]
 set_output_delay {*}$bus_outside -min 0.0 [get_ports scan_out[19]]
 
-# asynchronous resets
-# each reset gets a nominal arrival in its own domain only so that the
+# pixel reset
+# pix_rst_n gets a nominal arrival in its own domain only so that the
 # synchronizer's first stage counts as a timed endpoint; the maximum delay
 # below is the real bound
 set_input_delay {*}$pixel_outside -max 1.0 [get_ports pix_rst_n]
 set_input_delay {*}$pixel_outside -min $pixel_hold_lead [get_ports pix_rst_n]
-set_input_delay {*}$bus_outside -max 1.0 [get_ports hresetn]
-set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
 # pix_rst_n reaches only the first stage of its synchronizer, so bound that
 # wire by one pixel period and cut hold, which the synchronizer makes harmless
 set_max_delay -ignore_clock_latency 7.407 -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
-# hresetn likewise, bounded by one bus period
-set_max_delay -ignore_clock_latency 13.333 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # pix_clk and hclk crossings
 # the two clocks are asynchronous and meet only in the loader handshake and

@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # scan controls and resets
 # hold scan_en high, so that every flip-flop takes its scan input, and
-# scan_mode high, which takes the reset synchronizers out of the reset paths
-# while they shift in their chains
+# scan_mode high, which takes the pixel reset synchronizer out of the reset
+# path while it shifts in its chain
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 # the tester holds both resets inactive while it shifts, since a reset would

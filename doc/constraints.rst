@@ -51,10 +51,10 @@ on the scan controls.
      - free
      - 1
 
-In ``shift`` the reset synchronizers are scan flip-flops of the chains, so
-``scan_mode`` must take them out of the reset paths while the chains shift.
-The resets themselves are held inactive, because a reset in mid-shift would
-clear the chains.
+In ``shift`` the pixel reset synchronizer is made of scan flip-flops of the
+chains, so ``scan_mode`` must take it out of the reset path while the chains
+shift. The resets themselves are held inactive, because a reset in mid-shift
+would clear the chains.
 
 Every input, the clock ports included, is driven by ``sg13g2_buf_4``, and
 every output is loaded with 20 fF (0.020 in the Liberty's unit of pF). Cells
@@ -96,7 +96,7 @@ that falls short of its margin.
      - ``pix_clk``
      - 3.0 ns
      - 3.0 ns
-   * - AHB-Lite
+   * - AHB-Lite, ``hresetn``
      - ``hclk``
      - 6.0 ns
      - 6.0 ns
@@ -111,6 +111,11 @@ that falls short of its margin.
 
 In ``shift`` every port of either level has 10 ns each way, against the
 clock of the registers behind it.
+
+``hresetn`` is released on an ``hclk`` edge, as AMBA AHB requires, and drives
+the asynchronous resets of the bus side's registers without a synchronizer.
+Its release is therefore timed as recovery and removal at those registers,
+with the budget of the other AHB-Lite inputs.
 
 The scan ports carry nothing in ``func``, but every port must have a delay.
 The partitions' chains pass the top from pin to port without a register, so
@@ -260,12 +265,12 @@ The constraints hold no multicycle path and no false path inside one clock.
        the pixel reset status. One pixel period lets the held data settle
        before the synchronized request or acknowledge samples it. Hold has
        no meaning between unrelated edges.
-   * - maximum delay of 7.407 ns from ``pix_rst_n`` and of 13.333 ns from
-       ``hresetn``, ignoring clock latency, with hold cut
+   * - maximum delay of 7.407 ns from ``pix_rst_n``, ignoring clock
+       latency, with hold cut
      - top, ``func``
-     - The resets are asynchronous inputs that reach only the first stage of
-       their own synchronizer, so their wire is bounded by one period of
-       that clock. The synchronizer makes a hold miss harmless.
+     - The pixel reset is an asynchronous input that reaches only the first
+       stage of its synchronizer, so its wire is bounded by one pixel
+       period. The synchronizer makes a hold miss harmless.
    * - ``scan_en``, ``scan_mode`` at 0
      - both levels, ``func``
      - Functional mode.

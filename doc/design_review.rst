@@ -96,7 +96,7 @@ are ``python3 model/test_model.py``.
      - A pixel reset falling near a write-back edge changes the memory's
        enable, address or data inside its hold window.
      - medium
-     - Both resets are synchronized for assertion too; the partition turns
+     - The pixel reset is synchronized for assertion too; the partition turns
        the memory enables off first and resets the rest two cycles later;
        the memories' address and data registers have no reset.
      - ``pix_reset`` (resets at many phases, read-back against the model's

@@ -184,8 +184,9 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. They meet only in the
 loader's request and acknowledge handshake and in the synchronizer that
-shows the pixel reset to the bus side. Both resets are active low and
-asynchronous to every clock.
+shows the pixel reset to the bus side. Both resets are active low.
+``pix_rst_n`` is asynchronous to every clock. ``hresetn`` may fall at any
+time and, as AMBA AHB requires, rises just after a rising edge of ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -207,15 +208,17 @@ asynchronous to every clock.
        side ready again.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - Synchronized by two ``hclk`` stages. The AHB-Lite registers
-       (``TAP_SEL`` to 0x10, the error bit of ``STATUS``) and the transfer
-       state are reset, and ``hreadyout`` is low while the synchronized reset
-       is asserted and for one cycle after it. The loader's request flag and
-       its command, staging, response and holding registers have no bus
-       reset. A request already handed to the pixel side therefore completes
-       its handshake, its answer is discarded, and a new access waits until
-       that handshake has ended. The pixel side with its settings, tables
-       and counters is not touched.
+     - Taken without a synchronizer by the asynchronous resets of the bus
+       side. The AHB-Lite registers (``TAP_SEL`` to 0x10, the error bit of
+       ``STATUS``) and the transfer state are reset as soon as the pin
+       falls, so ``hreadyout`` is high while it is low, and a transfer whose
+       address phase ends at the first ``hclk`` edge after the pin rises is
+       served. The loader's request flag and its command, staging, response
+       and holding registers have no bus reset. A request already handed to
+       the pixel side therefore completes its handshake with its own data,
+       its answer is discarded, and a new access waits until that handshake
+       has ended. An access not yet handed over is dropped. The pixel side
+       with its settings, tables and counters is not touched.
 
 The minimum lengths are the specification's (*Kufstein-WDET interface*,
 section *Clocks and resets*). The edges below count from the ``pix_clk``
@@ -239,9 +242,9 @@ edge at which the output of the pixel reset synchronizer changes.
    * - pixel side ready, then two ``hclk`` stages to the bus side
      - 4
 
-With ``scan_mode`` high both synchronizers and the enable sequence are
-bypassed, and each reset pin acts directly on its registers and memory
-enables.
+With ``scan_mode`` high the pixel reset synchronizer and the enable sequence
+are bypassed, and ``pix_rst_n`` acts directly on its registers and memory
+enables, as ``hresetn`` always does.
 
 Power
 -----

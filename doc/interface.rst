@@ -28,11 +28,14 @@ Clocks and resets
      - AHB-Lite clock, 75 MHz (13.333 ns), asynchronous to ``pix_clk``
    * - ``hresetn``
      - in
-     - bus-side reset, active low, asynchronous to every clock
+     - bus-side reset, active low, asserted at any time and released
+       synchronously to ``hclk``
 
-Both resets are taken through a two-stage synchronizer of their own clock,
-for assertion and for deassertion alike. With ``scan_mode`` high the
-synchronizers are bypassed and the pin acts directly.
+``pix_rst_n`` is taken through a two-stage ``pix_clk`` synchronizer, for
+assertion and for deassertion alike. With ``scan_mode`` high the synchronizer
+is bypassed and the pin acts directly. ``hresetn`` acts directly on the bus
+side in every mode, so its release must meet the input budget of the other
+AHB-Lite inputs.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -51,14 +54,21 @@ synchronizers are bypassed and the pin acts directly.
        value and the counters are cleared.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The AHB-Lite registers and the bus side of the loader are reset,
-       except its request and command registers, which are kept until the
-       handshake in progress completes. A loader access already handed to
-       the pixel side completes there, and its answer is discarded. Pixel-side settings and tables are kept.
+     - The AHB-Lite registers and the bus side of the loader are reset as
+       soon as the pin falls, except the loader's request and command
+       registers, which are kept until the handshake in progress completes.
+       Pixel-side settings and tables are kept.
    * - both
      - the longer of the two
      - Both of the above. The loader accepts its first access once both sides
        are out of reset.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is OKAY, and no
+transfer is taken. Transfers are served from the one whose address phase
+ends at the first rising edge of ``hclk`` after ``hresetn`` rises, and an
+IDLE transfer is answered OKAY with no wait state from that edge on. What
+becomes of a transfer that ``hresetn`` cuts is given in section *Outcomes
+where requests meet*.
 
 While the pixel side is in reset (from the synchronized assertion until
 three ``pix_clk`` cycles after the synchronized deassertion, seen through a
@@ -407,8 +417,21 @@ Outcomes where requests meet
      - ERROR response, nothing written.
    * - access that is already crossing when a pixel reset begins
      - ERROR response; a write may or may not have taken effect.
-   * - ``hresetn`` while an access is crossing
-     - The pixel side completes it, the answer is discarded.
+   * - ``hresetn`` falls in the data phase of a class ``LO`` write
+     - The staging register keeps its old value if the pin falls before the
+       rising edge that ends the data phase, and holds the written value
+       otherwise.
+   * - ``hresetn`` falls in the data phase of a pixel-side access
+     - The access is handed to the pixel side at the second rising edge of
+       its data phase, or later while the loader still serves an access
+       that an earlier ``hresetn`` cut. If the pin falls before that edge,
+       the access is dropped and changes nothing. Once handed over, it is
+       completed by the pixel side with its own write data, and its answer
+       is discarded. A new access then waits with ``hreadyout`` low until
+       that handshake has ended.
+   * - partition access whose address phase falls in the data phase of a
+       ``TAP_SEL`` write
+     - The access goes to the taps that the value just written selects.
    * - full merger queue
      - the new event of that tap is dropped, ``MERGE_DROPS`` counts it and
        the next event of that tap that is queued carries flag bit 4

@@ -418,9 +418,11 @@ and resets the rest two cycles after that. Every pipeline register is then
 cleared in one edge. The bus side sees the pixel reset through a two-stage
 ``hclk`` synchronizer, about four ``pix_clk`` cycles later. The minimum of 16
 ``pix_clk`` cycles covers these seven to nine cycles with margin, so that the
-bus side reports the reset before it ends. A bus reset of 4 ``hclk`` cycles
-covers its two-stage synchronizer and one cycle of reset on every bus-side
-register.
+bus side reports the reset before it ends. The bus reset needs no
+synchronizer, because AHB-Lite releases it just after an ``hclk`` edge, and it
+clears every bus-side register as soon as it is asserted. One ``hclk`` edge
+within it would therefore do, and the minimum of 4 ``hclk`` cycles leaves
+margin.
 
 Throughput and line timing
 --------------------------

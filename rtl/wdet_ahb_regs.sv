@@ -72,13 +72,11 @@ module wdet_ahb_regs (
   local_t      decoded_local;
   logic [8:0]  decoded_address;
   logic [3:0]  selected_tap;
-  logic [3:0]  decoded_taps;
   logic        check_k;
   logic        k_refused;
   logic [1:0]  tap_index;
   logic        broadcast;
   logic        last_error;
-  logic        awake;
 
   // address phase decode
   assign accept = hsel && hready && htrans[1];
@@ -134,9 +132,6 @@ module wdet_ahb_regs (
     end
   end
 
-  assign selected_tap = 4'b0001 << tap_index;
-  assign decoded_taps = (hwrite && broadcast) ? 4'b1111 : selected_tap;
-
   // data phase
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,11 +176,15 @@ module wdet_ahb_regs (
       access_top <= !(is_class | partition_setting);
       access_write <= hwrite;
       access_address <= decoded_address;
-      access_taps <= decoded_taps;
       access_fetch <= is_class && !hwrite;
       check_k <= is_k && hwrite;
     end
   end
+
+  // decode the taps in the data phase, because a TAP_SEL write just before this access is only
+  // written at the end of its address phase
+  assign selected_tap = 4'b0001 << tap_index;
+  assign access_taps = (access_write && broadcast) ? 4'b1111 : selected_tap;
 
   assign k_refused = check_k && (hwdata[3:0] < 4'd3 || hwdata[3:0] > 4'd8);
   assign access = state == CROSS;
@@ -210,17 +209,7 @@ module wdet_ahb_regs (
     end
   end
 
-  // hreadyout stays low until the synchronized reset has ended, so that a transfer that starts as the
-  // pin rises waits instead of being lost
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      awake <= 1'b0;
-    end else begin
-      awake <= 1'b1;
-    end
-  end
-
-  assign hreadyout = awake && (state == IDLE || state == LOCAL || state == DONE || state == ERROR_LAST);
+  assign hreadyout = state == IDLE || state == LOCAL || state == DONE || state == ERROR_LAST;
   assign hresp = state == ERROR_FIRST || state == ERROR_LAST;
 
   always_comb begin

@@ -1,20 +1,16 @@
 module wdet_reset_sync (
   input  logic pix_clk,
   input  logic pix_rst_n,
-  input  logic hclk,
-  input  logic hresetn,
   input  logic scan_mode,
   output logic pix_sync_rst_n,
   output logic pix_memory_enable,
   output logic pix_logic_rst_n,
-  output logic pix_ready,
-  output logic bus_rst_n
+  output logic pix_ready
 );
 
   logic       pix_synced;
   logic [3:1] pix_delay;
   logic       pix_logic_q;
-  logic       bus_synced;
 
   // pixel reset
   wdet_sync pix_sync (
@@ -40,15 +36,5 @@ module wdet_reset_sync (
   assign pix_sync_rst_n = scan_mode ? pix_rst_n : pix_synced;
   assign pix_memory_enable = scan_mode ? pix_rst_n : pix_delay[1] & pix_delay[3];
   assign pix_logic_rst_n = scan_mode ? pix_rst_n : pix_logic_q;
-
-  // bus reset
-  wdet_sync bus_sync (
-    .clk(hclk),
-    .rst_n(1'b1),
-    .d(hresetn),
-    .q(bus_synced)
-  );
-
-  assign bus_rst_n = scan_mode ? hresetn : bus_synced;
 
 endmodule

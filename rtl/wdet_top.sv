@@ -32,7 +32,6 @@ module wdet_top (
   logic                 pix_memory_enable;
   logic                 pix_rst_logic_n;
   logic                 pix_ready;
-  logic                 bus_rst_n;
 
   logic                 line_start;
   logic                 framing_error;
@@ -126,14 +125,11 @@ module wdet_top (
   wdet_reset_sync u_reset (
     .pix_clk(pix_clk),
     .pix_rst_n(pix_rst_n),
-    .hclk(hclk),
-    .hresetn(hresetn),
     .scan_mode(scan_mode),
     .pix_sync_rst_n(pix_sync_rst_n),
     .pix_memory_enable(pix_memory_enable),
     .pix_logic_rst_n(pix_rst_logic_n),
-    .pix_ready(pix_ready),
-    .bus_rst_n(bus_rst_n)
+    .pix_ready(pix_ready)
   );
 
   // pixel path
@@ -394,9 +390,11 @@ module wdet_top (
   );
 
   // configuration
+  // hresetn needs no synchronizer, because AHB-Lite releases it on an hclk
+  // edge, and taken directly it lets a transfer start in the next cycle
   wdet_ahb_regs u_ahb (
     .hclk(hclk),
-    .rst_n(bus_rst_n),
+    .rst_n(hresetn),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -422,7 +420,7 @@ module wdet_top (
 
   wdet_loader_bus u_loader_bus (
     .clk(hclk),
-    .rst_n(bus_rst_n),
+    .rst_n(hresetn),
     .test_enable(scan_en),
     .write_data(hwdata),
     .stage_write(stage_write),

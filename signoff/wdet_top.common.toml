@@ -9,11 +9,17 @@ sdc = ["constraints/wdet_top.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# nominal reset arrivals; each reset is bounded by a maximum delay
+# nominal arrival of the pixel reset, which a maximum delay bounds
 [[timing.port]]
-name = ["pix_rst_n", "hresetn"]
+name = ["pix_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
+
+# the bus reset is released on an hclk edge and takes the AHB-Lite budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
 
 # the partitions' chains pass the top without a register
 [[timing.port]]
@@ -42,13 +48,6 @@ from = ["pix_rst_n"]
 to = ["u_reset.pix_sync.sync_stage1"]
 modes = ["func"]
 reason = "asynchronous pixel reset pin, synchronized for assertion and deassertion"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_reset.bus_sync.sync_stage1"]
-modes = ["func"]
-reason = "asynchronous bus reset pin, synchronized for assertion and deassertion"
 
 [[crossing]]
 scheme = "reset"

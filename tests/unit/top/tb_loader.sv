@@ -23,7 +23,6 @@ module tb_loader;
   logic        pix_memory_enable;
   logic        pix_logic_rst_n;
   logic        pix_ready;
-  logic        bus_rst_n;
 
   logic        stage_write;
   logic        access;
@@ -99,19 +98,16 @@ module tb_loader;
   wdet_reset_sync u_reset (
     .pix_clk(pix_clk),
     .pix_rst_n(pix_rst_n),
-    .hclk(hclk),
-    .hresetn(hresetn),
     .scan_mode(1'b0),
     .pix_sync_rst_n(pix_sync_rst_n),
     .pix_memory_enable(pix_memory_enable),
     .pix_logic_rst_n(pix_logic_rst_n),
-    .pix_ready(pix_ready),
-    .bus_rst_n(bus_rst_n)
+    .pix_ready(pix_ready)
   );
 
   wdet_ahb_regs u_ahb (
     .hclk(hclk),
-    .rst_n(bus_rst_n),
+    .rst_n(hresetn),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -137,7 +133,7 @@ module tb_loader;
 
   wdet_loader_bus u_loader_bus (
     .clk(hclk),
-    .rst_n(bus_rst_n),
+    .rst_n(hresetn),
     .test_enable(1'b0),
     .write_data(hwdata),
     .stage_write(stage_write),
@@ -664,7 +660,7 @@ module tb_loader;
   endtask
 
   // a class-entry fetch cut by the bus reset: its answer reaches the holding register only if it came
-  // before the synchronized reset
+  // before the reset
   logic fetch_answered = 1'b0;
 
   always @(posedge hclk) begin
