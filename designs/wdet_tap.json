@@ -69,7 +69,11 @@
       "+test=queues",
       "+test=pix_reset",
       "+test=bus_reset",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3",
+      "+test=back_to_back",
+      "+test=bus_reset_access",
+      "+test=short_line_settings",
+      "+test=short_lines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,12 +1,18 @@
 Metal-only ECO: drop mark of the event FIFO
 ===========================================
 
-Release 1.4 changes the chip after tape-out with metal masks only. Flag bit 5
-of the event record marks the first event that the event FIFO stores after
-one or more drops at the full FIFO, as *Kufstein-WDET interface* states in
-section *Event record*. The base must stay rebuildable as released, so
-``rtl/``, ``model/``, ``tests/cases/`` and ``tb/`` keep the base, and the
-change is held here as a patch against them.
+Releases 1.4 and 1.5 change the chip after tape-out with metal masks only.
+Flag bit 5 of the event record marks the first event that the event FIFO
+stores after one or more drops at the full FIFO, as *Kufstein-WDET
+interface* states in section *Event record*. The change is held here as a
+patch against the base's ``rtl/``, ``model/``, ``tests/cases/`` and ``tb/``.
+
+Release 1.6 lays both levels out again with the change in its sources, and
+the drop-mark bench is ``tb/wdet_mark_tb.sv``. The patch, the change list,
+``flow/meco.tcl``, ``flow/meco.mk``, ``eco.mk`` and the configuration
+``signoff/wdet_top_meco.toml`` are therefore not part of the build or CI.
+They run at commit 96f1d42, where ``make signoff`` builds release 1.5 with
+this ECO; the targets and paths below are those of that commit.
 
 .. list-table::
    :header-rows: 1

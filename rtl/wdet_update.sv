@@ -418,9 +418,16 @@ module wdet_update #(
 
     assign stage17_pass = stage17_diagonal && (definite_product > r01_r01);
 
-    // neighbouring stages share one unit, so an issue interval of 2 must never put updates in both
+    // neighbouring stages share one unit, so an issue interval of 2 must never put updates in both.
+    // The check starts with the first reset, because a random start state may hold any update bits
+    // for the cycles that the pin reset takes to reach rst_n.
+    bit reset_seen = 1'b0;
+
     always @(posedge clk) begin
-      assert (!rst_n || $isunknown(stage_update) || !(|(stage_update[16:7] & stage_update[15:6])))
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+      assert (!reset_seen || !rst_n || $isunknown(stage_update) || !(|(stage_update[16:7] & stage_update[15:6])))
         else $error("wdet_update: updates in neighbouring stages share a unit");
     end
 
