@@ -47,7 +47,6 @@ var
   power_up: boolean;
 
   -- bus side
-  bus_reset_sync: sync_t;
   ack_sync: sync_t;
   ready_sync: sync_t;
   ahb: ahb_t;
@@ -189,9 +188,6 @@ startstate "power up"
   bus_reset_count := 0;
   power_up := true;
 
-  bus_reset_sync.first := false;
-  bus_reset_sync.second := false;
-  bus_reset_sync.earlier := true;
   ack_sync.first := start_ack_sync;
   ack_sync.second := start_ack_sync;
   ack_sync.earlier := start_ack;
@@ -260,15 +256,20 @@ begin
   power_up := false;
 end;
 
+-- hresetn resets the bus side at once, without a synchronizer
 rule "hresetn falls"
   !bus_reset_pin
 ==>
 begin
   bus_reset_pin := true;
   bus_reset_count := 0;
+  ahb := AHB_IDLE;
+  undefine ahb_kind;
+  issued := false;
 end;
 
--- at power-up both resets last as long as the longer one
+-- at power-up both resets last as long as the longer one; hresetn is released
+-- on an hclk edge, which the bus side sees at the next one
 rule "hresetn rises"
   bus_reset_pin & bus_reset_count = BUS_RESET_CYCLES & !power_up
 ==>
@@ -437,13 +438,12 @@ begin
 end;
 end;
 
-ruleset reset_late: boolean; ack_late: boolean; ready_late: boolean; master: master_t do
+ruleset ack_late: boolean; ready_late: boolean; master: master_t do
 rule "hclk"
   phase <= 0
-  & (!reset_late | bus_reset_sync.earlier != bus_reset_pin)
   & (!ack_late | phase <= 1 - PIXEL_PERIOD & ack_sync.earlier != ack)
   & (!ready_late | phase <= 1 - PIXEL_PERIOD & ready_sync.earlier = in_reset)
-  & (master = NO_ACCESS | ahb = AHB_IDLE & !bus_reset_pin & !bus_reset_sync.second & ready_sync.second)
+  & (master = NO_ACCESS | ahb = AHB_IDLE & !bus_reset_pin & ready_sync.second)
 ==>
 var
   ack_seen: boolean;
@@ -460,9 +460,7 @@ begin
 
   ack_seen := ack_sync.second;
   ready_seen := ready_sync.second;
-  bus_held := bus_reset_sync.second;
-  sample_pin(bus_reset_sync, bus_reset_pin, reset_late);
-  bus_held := bus_held | bus_reset_sync.second;
+  bus_held := bus_reset_pin;
   sample(ack_sync, ack, ack_late);
   sample(ready_sync, !in_reset, ready_late);
 
