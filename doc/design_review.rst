@@ -26,8 +26,11 @@ are ``python3 model/test_model.py``.
        cleared at stage 5. The plan gives the blocking distances.
      - ``bypass`` (one-class runs, alternating classes, update counts and
        final entries against the model); class-loop unit bench at both
-       ``UPDATE_INTERVAL`` values against the model; the class-loop Murphi
-       model (``make model``), one update in flight a class
+       ``UPDATE_INTERVAL`` values against the model (``make
+       unit-benches``); the class loop's assertion that no two neighbouring
+       stages hold an update at ``UPDATE_INTERVAL`` = 2, active in every
+       run from the first pixel reset; the class-loop Murphi model (``make
+       model``), one update in flight a class
    * - R2
      - A class recurring at the write-back distance reads the word on the
        edge it is written, and the memory returns undefined data.
@@ -71,8 +74,9 @@ are ``python3 model/test_model.py``.
        read fetches both words at once and returns the high one from a
        holding register.
      - ``config_traffic`` (each score from one whole entry), ``queues``
-       (LO and HI reads with a crossing read between them); both Murphi
-       models (``make model``)
+       (LO and HI reads with a crossing read between them),
+       ``back_to_back`` (LO and HI writes and reads back to back, and right
+       after a ``TAP_SEL`` write); both Murphi models (``make model``)
    * - R7
      - Settings and counters crossing bit by bit show values never written;
        a bus reset resets pixel-side settings at a random cycle.
@@ -82,8 +86,12 @@ are ``python3 model/test_model.py``.
        are read as one-cycle snapshots, and a bus reset leaves pixel-side
        settings alone.
      - ``config_traffic`` (settings written mid-line and just after a line
-       start, counter reads in overload), ``bus_reset``; sign-off
-       ``crossings``; the loader Murphi model (``make model``)
+       start, counter reads in overload), ``short_line_settings`` (each
+       ``THRESH`` write switches whole lines once among lines of 1 to 8
+       groups back to back), ``bus_reset``, ``bus_reset_access`` (a
+       broadcast write cut by ``hresetn`` at 48 offsets leaves every tap
+       with one value); sign-off ``crossings``; the loader Murphi model
+       (``make model``)
    * - R8
      - A run of zero differences scales P until an entry saturates and P
        turns indefinite, after which a defect trains on itself.
@@ -120,8 +128,10 @@ are ``python3 model/test_model.py``.
        the line starts delayed by the pipeline's latency, which the tag
        checks, and orders lines modulo 2^16.
      - ``overflow`` (defects at columns 4,080 to 4,095 with the shortest
-       gap); top unit bench ``tb_events`` (line numbers across the 16-bit
-       wrap, which no bench run reaches)
+       gap); ``short_lines`` (line numbers and order after runs of 1 to 16
+       one-group lines); the merger's assertion of the tag against its
+       line count; top unit bench ``tb_events`` (line numbers across the
+       16-bit wrap, which no bench run reaches)
    * - R12
      - The memories need about 1.05 ns of hold on their inputs at the slow
        corner, which a register at the pins does not give.
@@ -393,8 +403,9 @@ changes after the freeze*).
        unchanged. The census median of the configuration class fell from
        140 to 108 nets.
      - ``config_traffic`` (class writes, reads and settings in full
-       traffic, broadcast writes); strip census; top unit bench
-       ``tb_loader``
+       traffic, broadcast writes); ``back_to_back`` (broadcast and
+       single-tap writes and reads of each tap right after a ``TAP_SEL``
+       write); strip census; top unit bench ``tb_loader``
    * - S2
      - A single acknowledge pulse chained through the stations merges when
        two taps acknowledge a broadcast write one stage apart, and the
@@ -706,7 +717,10 @@ Review of the spare cells and the metal-only ECO
 The plan's spare cells and the metal-only ECO that is to use them were
 reviewed against the requirements by working cases through the flow of both
 levels. Five findings are recorded here with what covers each. M3 to M5
-concern the metal-only ECO itself, which release 1.4 builds (run c8).
+concern the metal-only ECO itself, which releases 1.4 and 1.5 build (runs c8
+and c9). The drop mark is part of the sources, and the build makes no
+metal-only ECO. The files and targets that M3 to M5 name run at commit
+96f1d42 (*Metal-only ECO: drop mark of the event FIFO*).
 
 .. list-table::
    :header-rows: 1

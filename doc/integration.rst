@@ -2,8 +2,8 @@ Kufstein-WDET integration
 =========================
 
 ``wdet_top`` is the pattern-context whitening defect detector, a hard block
-of 4,747.20 x 1,803.06 um (releases 1.2 and 1.3) in IHP SG13G2. It holds four copies
-of one hardened partition ``wdet_tap`` (1,172.64 x 1,598.94 um) in a row
+of 4,747.20 x 1,803.06 um (from release 1.2) in IHP SG13G2. It holds four
+copies of one hardened partition ``wdet_tap`` (1,172.64 x 1,598.94 um) in a row
 across its north side, ``u_tap0`` at the west and mirrored, and a strip
 along its south edge with the pixel capture, the tap distributor, the event
 merger, the event FIFO, the configuration stations and the AHB-Lite loader.
@@ -14,8 +14,7 @@ The block is handed over from the kit-update ECO of each level, on the
 derived kit that bans the drive-1 scan flip-flops and the two shortest delay
 cells and raises Metal1 to Metal5 wire capacitance by 12%. Both levels are
 signed off on the frozen kit and on the derived kit (section *Open items*
-for what remains). From release 1.4 the top is handed over from its
-metal-only ECO, on the same partition (section *Metal-only ECO*).
+for what remains).
 
 Hand-off views
 --------------
@@ -339,7 +338,7 @@ trains on every pixel, so that each class loop issues an update every second
 cycle (0.475 a pixel against 0.5 at the issue rate), and makes every pixel an
 event, so that with ``evt_ready`` high one event leaves in every cycle. The
 bench checks both against the model, and both pass on the RTL and on the
-netlists of all three chips up to the end of the window.
+netlists of the frozen and the ECO'd chip up to the end of the window.
 
 .. list-table:: Power (mW) and mean supply current (mA), run pw3
    :header-rows: 1
@@ -449,12 +448,10 @@ netlists of all three chips up to the end of the window.
      - 52.4
      - 251.9
 
-The ECO rows hold for both ECOs: the metal-only ECO adds at most 0.005 mW to
-the kit-update ECO's chip. The kit-update ECO raises the partition by 3% on
-the workload (1.20 mW at the typical corner: 0.33 mW clock, 0.55 mW
-registers and 0.33 mW logic), from the drive-2 scan flip-flops that replace
-the banned drive-1 ones, its 855 added buffers and the derived kit's wire
-capacitance. The highest figure is the ECO'd chip on the densest case at the
+The kit-update ECO raises the partition by 3% on the workload (1.20 mW at
+the typical corner: 0.33 mW clock, 0.55 mW registers and 0.33 mW logic),
+from the drive-2 scan flip-flops that replace the banned drive-1 ones, its
+855 added buffers and the derived kit's wire capacitance. The highest figure is the ECO'd chip on the densest case at the
 fast corner, 332.5 mW or 251.9 mA.
 
 Both levels have one rail. The memories' array supply (``VDDARRAY!``) is
@@ -958,9 +955,7 @@ banned flip-flops for their twins and does not stitch the chains again, so
 the chains and their lengths are unchanged, and the shift simulation passed
 through the four chains of the partition's ECO netlist and through all 20
 chains of the top's ECO netlist with the partition's (run c7), with no
-wrong bit. The metal-only ECO of release 1.4 keeps its flip-flop's place in
-its chain, and the shift simulation passed through all 20 chains of its
-netlist with the partition's ECO netlist (run c8).
+wrong bit.
 
 In ``shift`` each port has a budget of 10 ns each way. In ``func`` the top's
 scan ports carry nothing and are given 1 ns each way, so that no port is
@@ -1019,89 +1014,12 @@ spare stage's plan of each level (``reports/spares.plan.tsv`` in the build
 folder) lists every cell with its place, and ``make spare-census`` checks a
 layout against it.
 
-Metal-only ECO (release 1.4)
-----------------------------
-
-Release 1.4 sets bit 5 of the event record on the first event that the event
-FIFO stores after one or more drops at the full FIFO (*Kufstein-WDET
-interface*, section *Event record*). The change is made on the kit-updated
-top of release 1.3 with spare cells and new wiring alone. The partition, its
-GDS and its views are release 1.3's, unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Kind
-     - Use
-   * - ``spare_7_flop_0``
-     - ``sg13g2_sdfrbp_2``
-     - the mark's register, on ``pix_clk`` and the FIFO's reset, in its scan
-       chain where it stood
-   * - ``spare_7_nor2_0``, ``spare_7_nor2_1``
-     - ``sg13g2_nor2_1``
-     - the mark's next state from the drop and the write of the FIFO
-   * - ``spare_7_buf_0``, ``spare_4_buf_0``, ``spare_2_buf_0``
-     - ``sg13g2_buf_4``
-     - the mark across the strip to bit 5 of the west FIFO memory's write
-       data, through the base's hold cell on that pin
-
-The change list (``eco/drop_mark.changes``) moves 17 pins and adds 5 nets,
-and 15 nets are routed again. Every cell, fill included, stays where it was,
-and the scan chains keep their order and lengths. The hand-off views of the
-ECO'd top are built by ``make handoff-meco`` into
-``build/handoff/wdet_top_meco/`` with the same files as the top's folder of
-``make handoff`` and their own ``manifest.sha256``. The partition's views
-are taken from ``build/handoff/wdet_tap/``.
-
-Masks
-~~~~~
-
-The GDS of the ECO'd top differs from release 1.3's kit-updated top on nine
-layers, all in the top cell's own wiring. These masks must be ordered again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - GDS layer
-     - Changed area (um2)
-   * - Metal1
-     - 8/0
-     - 0.79
-   * - Via1
-     - 19/0
-     - 0.40
-   * - Metal2
-     - 10/0
-     - 239.53
-   * - Via2
-     - 29/0
-     - 5.38
-   * - Metal3
-     - 30/0
-     - 118.81
-   * - Via3
-     - 49/0
-     - 5.09
-   * - Metal4
-     - 50/0
-     - 306.93
-   * - Via4
-     - 66/0
-     - 3.90
-   * - Metal5
-     - 67/0
-     - 156.80
-
-The changed area is the XOR of the two layouts on that layer. Every other
-mask is unchanged: the base layers from Activ to Cont, TopVia1, TopMetal1,
-TopVia2 and TopMetal2, and the pin and label layers. Every cell below the
-top, the partition included, is identical in both GDS files, and the top
-places the same 43,518 instances at the same places. ``make meco-masks``
-makes this comparison, and ``make test-mask-diff`` shows it failing on a
-moved cell and on a shape added on Activ. Figures from the layouts of run
-c8 (release 1.4).
+Releases 1.4 and 1.5 carry the drop mark of the event FIFO (flag bit 5,
+*Kufstein-WDET interface*, section *Event record*) as a metal-only ECO of
+the kit-updated top of release 1.3, made with six of the top's spare cells
+and new wiring on an unchanged partition. The sources hold the drop mark,
+and the build makes no metal-only ECO. The ECO's files run at commit
+96f1d42 (*Metal-only ECO: drop mark of the event FIFO*).
 
 Open items
 ----------
@@ -1138,6 +1056,9 @@ Open items
   partition ports at the loader (the second write beat and the answer
   register), and a read of a class entry one more for its high half. A
   read of the top's settings takes one cycle more.
-- Release 1.4 keeps every pin, the outline and the partition of release
-  1.3. Software that reads the event record must take flag bit 5 as zero
-  on chips of earlier releases.
+- The outline and the south pins are those of release 1.2. The west pins
+  stand in the order that the pin generator gives for the top of the
+  present sources, which puts 94 of them elsewhere than in releases 1.3 to
+  1.5. The pin file holds the positions.
+- Software that reads the event record must take flag bit 5 as zero on
+  chips of releases before 1.4.

@@ -290,7 +290,9 @@ multiplier (stages 7 and 8), ``C01`` precedes ``C00`` on one multiplier
 (stages 12 and 13), ``R01`` is rounded at stage 14 with the dither that the
 LFSR will hold at stage 15, ``R01 * R01`` and ``R00 * R11`` share one
 multiplier (stages 15 to 17), and ``D`` runs over stages 10 to 13. Results
-and the stages at which they are visible are the same at both settings.
+and the stages at which they are visible are the same at both settings. In
+simulation an assertion checks from the first pixel reset on that no two
+neighbouring stages hold an update.
 
 The update-only work (stages 6 to 17) sits behind clock gates that open
 only while an update is in flight.
@@ -681,15 +683,14 @@ cells count in utilization, and the top's outline and die-area goal do not
 change. The spare census (run record *Spare cells*) checks every group on
 the final layouts and after the kit-update ECO.
 
-Release 1.4 uses six of the top's spare cells for the drop mark of the event
-FIFO (*Kufstein-WDET interface*, section *Event record*): the flip-flop and
-both NOR2 gates of group 7, beside the FIFO's control logic, and the buffers
-of groups 7, 4 and 2, which carry the mark across the strip to the west FIFO
-memory's write data. The change is a list of pin moves applied to the
-kit-updated top's routed layout, with no cell added, removed or moved, and
-only the changed nets routed again on Metal2 to Metal5 (run record
-*Metal-only ECO: the drop mark*). Its masks are listed in *Kufstein-WDET
-integration*, section *Metal-only ECO*.
+Releases 1.4 and 1.5 carry the drop mark of the event FIFO (*Kufstein-WDET
+interface*, section *Event record*) as a metal-only ECO of the kit-updated
+top, on six of its spare cells: the flip-flop and both NOR2 gates of group 7,
+beside the FIFO's control logic, and the buffers of groups 7, 4 and 2, which
+carry the mark across the strip to the west FIFO memory's write data (run
+record *Metal-only ECO: the drop mark*). The drop mark is part of the
+sources, and the build makes no metal-only ECO. The ECO's files run at
+commit 96f1d42 (*Metal-only ECO: drop mark of the event FIFO*).
 
 Power grid
 ----------
@@ -725,24 +726,7 @@ chain 19. No chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1613a57, the last commit that changed ``rtl/``.
-The outline above is the one that the frozen RTL's measured areas give. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test, and is recorded in the run records. Four such changes have been made.
-Two were for a failing gate-level sign-off run and change no logic: an
-assertion moved from the class loop to its unit bench (commit 128e043), and
-the memory wrapper's collision check started at the first idle edge (commit
-e0e5b2b). The third mends the line store after an early line start, which the
-``framing`` run showed: the new line's group 0 reads word 0 of the line store
-itself, so rows r-1 and r-2 of columns 0 to 15 come from the right word.
-
-The fourth makes the partition and the distributor treat a line that ends
-early as *Reference intensity and the context window* states, which the
-extended ``framing`` run showed they did not. The line store writes the
-partly filled last word of a cut line, with the lanes that the line never
-reached taken from the capture register, which holds the bank's older row of
-that word. A read that is followed at once by the write of its word takes the
-written word, and a first read of word 0 that meets its write (a cut after 5
-groups with the next line at once) is dropped and served from a forwarding
-register that holds the written word. The distributor makes the last group
-before a cut the right edge of its line.
+The RTL was frozen at commit 1613a57, and the outline above is the one that
+the frozen RTL's measured areas give. A later change of the RTL needs a
+reason from a report, a review or a failing test, and each one is recorded
+with its reason in the run record *RTL changes after the freeze*.

@@ -81,7 +81,8 @@ Otherwise it is high throughout. Where ``ready_cycle`` is not 0,
 driven, and no pixel within {quiet} cycles of that line raises an event, so
 that the latencies of the partition and the merger change no expected value.
 Only ``fifo_mark`` sets it, and the top-level testbench does not read it.
-The drop-mark bench of the metal-only ECO runs that case.
+The drop-mark bench (``tb/wdet_mark_tb.sv``, ``make mark-bench``) runs that
+case.
 
 The reads in ``checks.hex`` are made after streaming ends and the events have
 drained: the five counters, class entries (``LO`` then ``HI``), the settings
