@@ -369,3 +369,184 @@ should be::
 Synthesis, gate-level simulation, equivalence and the layout of the ECO are
 not run yet, and whether the frozen netlist carries ``dropped`` on one net is
 not checked.
+
+Release 1.6: drop mark in the sources
+-------------------------------------
+
+Reason: the release lays both levels out again (below), and the metal-only
+ECO's change list names nets of release 1.5's routed top, which a new layout
+does not keep. The patch ``eco/event_fifo_drop_mark.patch`` is applied to the
+sources (commit bf8ef2b): ``wdet_event_fifo``, the reference model and its
+tests, and the case generator, which adds ``fifo_mark``. The other cases come
+out byte for byte. The drop-mark bench moves to ``tb/`` and is run by ``make
+mark-bench`` and as the top's extra bench in the sign-off. Model tests: 28
+passed. The top's event unit bench ``tb_events`` expected bit 5 to pass the
+FIFO unchanged and failed on the changed FIFO (3,980 errors); it now models
+the mark, and fails on the FIFO without it.
+
+Release 1.6: shared-unit assertion back in the RTL
+--------------------------------------------------
+
+Reason: the assertion that no two neighbouring stages hold an update at
+``UPDATE_INTERVAL`` = 2 stood only in the class loop's unit bench, which no
+make target ran. It is back in ``wdet_update``. Qualified by ``rst_n`` alone
+(commit 6430252) it failed the top's ``gatesim`` in every run of run pr1
+(the layout of 96112a0), from every start::
+
+  [4000] %Error: wdet_update.sv:424: Assertion failed in wdet_tb.dut.u_u_tap2.u_loop.u_update.shared_gen:
+  wdet_update: updates in neighbouring stages share a unit
+
+At 4 ns, the first ``pix_clk`` edge, the partition's logic reset is a
+register that the pin reset has not reached yet, so it reads high while the
+update bits hold their random start. The assertion now checks from the first
+edge at which it has seen ``rst_n`` low (commit bb4f100). The flag is read
+by the assertion alone, and synthesis gives the same 31,831 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rst_n`` alone
+     - from the first reset
+   * - top ``gatesim`` (sign-off), 16 runs of the synthesized top
+     - fails every run at 4 ns (pr1)
+     - passes, 16 items (``--only gatesim`` at bb4f100)
+   * - two-state bench from random starts (``workload``, ``both_resets``,
+       start seeds 5 and 7)
+     - passes
+     - passes
+   * - decision that ignores ``update[6]`` at ``UPDATE_INTERVAL`` = 2
+       (planted in a copy)
+     - (not run)
+     - fails ``workload`` on the assertion
+
+``make unit-benches`` runs the class loop's unit bench with the partition's
+five and the top's three unit benches, in CI and in ``make signoff`` (9.5 s).
+
+Release 1.6: setting writes among short lines
+---------------------------------------------
+
+Reason: at the partition, a setting write waited while a line start stood in
+stages 1 to 13 and was answered at its commit, so lines of fewer than 14
+groups back to back held it for as long as they came. At the top a
+``THRESH[1]`` write among 300 lines of 1 to 8 groups held ``hreadyout`` low
+for 652 ``hclk`` cycles (``short_line_settings``; the limit is 50)::
+
+  THRESH[1] = 0x1234 issued in short line 40, data phase 653 hclk cycles, ended in short line 299
+
+``wdet_tap_config`` now lets each write land in its shadow a fixed time after
+the request, timed for the stage that takes the setting (5 cycles for
+``FLAT``, 6 for ``K`` and ``TRAIN``, 12 for a threshold), and answers in the
+next cycle (commit f913b5c). The line that comes with ``cfg_req`` and every
+later one take the whole write, every earlier one none of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - answer of a setting write at the partition (directed bench, lines of
+       1 to 16 groups back to back, 247 writes)
+     - 2 to 510 cycles; 487 lines off the rule
+     - 7, 8 or 14 cycles; no line off the rule
+   * - ``short_line_settings`` (bench)
+     - fails, 652 ``hclk`` cycles
+     - passes, 3 writes, each switching whole lines once
+   * - partition unit bench ``tb_tap_config`` (half its line starts closer
+       than 14 cycles)
+     - fails, 2,822 failures
+     - passes, 34,422 checks
+   * - partition synthesis
+     - 31,803 cells
+     - 31,831 cells
+
+Release 1.6: event line numbers with short lines in flight
+----------------------------------------------------------
+
+Reason: the merger rebuilt an event's line from the partition's two-bit tag
+against the line being distributed, which holds only while the event's line
+is among the last four started. After line 17 (events at tap 0 of groups
+1,020 to 1,023) and four one-group lines back to back, its events carried
+line 21 (``short_lines``)::
+
+  event 2: got line 21 column 4088 ... expected line 17 column 4088
+
+With four or eight short lines after a 40-group line, a later line's event
+also left first. The merger now counts line starts delayed by the 20 cycles
+from the capture to the partition's event pins and stores six line bits in
+each queue word (commit 62f49dd). Queued events are at most 31 lines apart
+and at most 51 lines behind the capture's line number, so six bits order the
+heads and give the upper ten bits at the output. An assertion holds the
+partition's tag to the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - directed bench at the top's pins (1 to 40 short lines after a whole
+       line and a 40-group line, full queues, 2,400 random short lines)
+     - 123 of 132 scenarios fail
+     - none fail; seeds 1 to 7, and across the 2^16 line wrap
+   * - ``short_lines`` (bench, against the model's case ``short_lines``)
+     - fails, 31 failures (459 of 628 events missing)
+     - passes
+   * - top synthesis on placed-partition views
+     - 12,090 cells
+     - 12,418 cells
+
+Release 1.6: bus reset and the tap after a TAP_SEL write
+--------------------------------------------------------
+
+Reason: ``hresetn`` passed a two-stage synchronizer for assertion and
+release, and ``hreadyout`` waited for the synchronized reset to end. So
+``hreadyout`` was low in reset, transfers in the first two cycles after the
+release were lost, an IDLE transfer got a wait state, and a write cut by the
+reset was handed over with the data that the manager drove in reset
+(``bus_reset_access``)::
+
+  hreadyout low in 8 of the 10 hclk cycles of a bus reset
+  write of 0x00000100 to 0x804 in cycle 0 after hresetn low for 4 cycles: 0x804 reads 0x0000ffff
+  IDLE transfer in cycle 0 after hresetn low for 4 cycles ended 0 after 2 wait states
+
+The taps of a partition access were decoded in the address phase, before the
+``TAP_SEL`` write in the data phase had changed them (``back_to_back``)::
+
+  THRESH[0] written right after TAP_SEL, tap 0: 0x800 reads 0x00002001, expected 0x00002000
+
+AHB-Lite releases ``hresetn`` on an ``hclk`` edge, so the bus side now takes
+the pin as its reset, asserted at once and released with the pin, and
+``hreadyout`` has no reset gate; the release is timed as recovery and removal
+with the AHB-Lite budget. The taps are decoded in the data phase (commit
+221d060). A write cut before the second edge of its data phase is dropped, a
+later one completes with its own data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``bus_reset_access`` (bench)
+     - fails, 206 failures
+     - passes
+   * - ``back_to_back`` (bench)
+     - fails, 21 failures
+     - passes
+   * - directed bench at the top's pins (208 checks)
+     - 92 errors
+     - none; of 48 cut writes 12 dropped, 36 completed with their data
+   * - loader model (rumur)
+     - no error, with the bus reset synchronizer
+     - no error in 4,559,779 states, without it
+   * - top synthesis
+     - 11,945 cells
+     - 11,911 cells
+
+Not covered: ``hresetn`` now falls asynchronously at the bus side's
+registers, and the request and command registers of the handshake have no
+reset. If it falls within a register's setup and hold window at the edge at
+which the loader raises a request, those registers can go metastable. No
+check judges that window.
