@@ -130,9 +130,9 @@ them and the records in `runs/`.
 - `fifo_full` drives `FIFO_DROPS` and `MERGE_DROPS` past 2^18
   (`runs/fifo_drops.rst`), but no counter reaches its stop at 0xFFFFFFFF,
   so the branch of `MERGE_DROPS` at its maximum stays uncovered, and
-  `EVENTS`, `FRAMING` and `LINES` stay below 2^16. On the metal-only ECO's
-  sources, flag bit 5 of the first event that the long part of `fifo_full`
-  stores is not judged, since `CLEAR` keeps the case's drop mark.
+  `EVENTS`, `FRAMING` and `LINES` stay below 2^16. Flag bit 5 of the first
+  event that the long part of `fifo_full` stores is not judged, since
+  `CLEAR` keeps the case's drop mark.
 - The mutants that remain in the draw show at no pin within the
   specification; each is listed with its reason in `tb/README.rst`.
 - The flat check and the layout's routed repair read the router's own
@@ -161,21 +161,22 @@ them and the records in `runs/`.
   use; they run under the router, where it works.
 - The top-level testbench's cases hold `evt_ready` low until a case has
   been streamed (`fifo_full`) or high throughout (`overflow`, `workload`),
-  so in those cases no event is stored after a drop at the event FIFO and
-  the drop mark is never seen, only left pending. The generated part of
-  `fifo_full` does store events after drops, but does not judge bit 5 of
-  its first one (above). The patched case generator
-  adds the case `fifo_mark`, which the drop-mark bench
-  (`eco/wdet_mark_tb.sv`, the sign-off's extra bench of `wdet_top_meco`)
-  runs with `evt_ready` raised between its two lines, with `CLEAR` written
-  while the mark is pending, and with a pixel reset then. On the unpatched
-  RTL its runs `mark` and `mark_clear` fail at event 256 (flags 0x00 where
-  the model gives 0x20), as `runs/rtl_after_freeze.rst` records.
-- The metal-only ECO needed no timing repair; its stage has no step for
-  one, and would have only spare cells and wiring for it.
-- The mask list compares the top cell's own wiring layer by layer, and
-  every cell below the top exactly; it is not a check of the masks that a
-  mask shop would derive (fill, bias or sizing).
+  so in those cases no event is stored after a drop at the event FIFO. The
+  drop-mark bench (`tb/wdet_mark_tb.sv`, `make mark-bench` and the top's
+  extra bench in the sign-off) runs the case `fifo_mark` with `evt_ready`
+  raised between its two lines, with `CLEAR` written while the mark is
+  pending, and with a pixel reset then.
+- `hresetn` falls asynchronously at the bus side's registers, and the
+  request and command registers of the loader's handshake have no reset, so
+  that a crossing in flight completes. A fall within their setup and hold
+  window at the edge at which the loader raises a request can leave them
+  metastable; no check judges that window.
+- The testbench releases `hresetn` at any point of an `hclk` cycle, where
+  AHB-Lite releases it just after an edge; the runs are without delays, so
+  this is not seen.
+- `short_line_settings` cannot tell which line should take a setting
+  write, since the write crosses clock domains. It requires one switch per
+  write, at a line that starts within 64 `pix_clk` cycles of the write.
 - The stricter antenna deck of the machine's notes (the kit's antenna deck
   without its diode credit) is not part of `make signoff`; run once by hand
   on the ECO'd top's GDS, partitions included (run ant1), it found no
@@ -188,7 +189,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests (and checks that they fail on planted
-faults), the sign-off command's `lock`, `design`, `bench` and `mutants`
+faults), the unit benches and the drop-mark bench, the sign-off command's `lock`, `design`, `bench` and `mutants`
 groups at both levels and `coverage` at the top, the partition's flow
 through placement with the floorplan and scan check (which must also fail on
 a corrupted placement), the scan stitching and constraint coverage on a
@@ -198,8 +199,8 @@ the sign-off command's early constraint checks at both levels.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the metal-only ECO of the kit-updated top, the sign-off command on the frozen configurations (while the ECOs run), on the kit-update ECO configurations and on the metal-only ECO, then the project's own checks and the hand-off views |
-| `make release` | the sign-off command's release bars on the five configurations, side by side |
+| `make signoff` | both levels from the sources to GDS, the kit-update ECO of each, the sign-off command on the frozen configurations (while the ECOs run) and on the kit-update ECO configurations, then the unit benches, the drop-mark bench, the project's own checks and the hand-off views |
+| `make release` | the sign-off command's release bars on the four configurations, side by side |
 | `make layout` | both levels to GDS and the partition's hand-off views |
 | `make flow` | both levels through detailed placement, with the floorplan checks |
 | `make signoff-checks` | flat timing, utilization, clock skew and insertion delay, TopMetal2 spacing |
@@ -212,17 +213,13 @@ the sign-off command's early constraint checks at both levels.
 | `make spare-census` | the spare cells of both levels, frozen and after the ECO, against the spare stage's plan: every group whole, fixed in place and connected as planned, with their share of the cell area, the farthest cell from a spare of each kind and each spare flip-flop's distance to its clock leaf (`make test-spare-census` removes one group and must fail) |
 | `make scan-sim-eco-tap scan-sim-eco-top` | scan shift through every chain of the ECO netlists |
 | `make handoff` | the hand-off views of the ECO'd design (`doc/integration.rst`) |
-| `make meco-sources meco-mark` | the metal-only ECO's patched copy of the sources in the build folder, and its drop-mark bench |
-| `make meco` | the patched RTL synthesized on the derived kit, and the metal-only ECO of the kit-updated top from its change list, to GDS |
-| `make meco-checks` | the metal-only ECO's own checks: model tests and drop-mark bench on the patched copy, scan shift, the spare census with the used spares (and without the change list, which must fail), flat timing and the partition's views, and the masks that differ from the base (with a test on planted faults) |
-| `make handoff-meco` | the hand-off views of the ECO'd top (`doc/integration.rst`, *Metal-only ECO*) |
-| `make doc/images/wdet_top_meco.png` | the picture of the metal-only ECO's cells and wires |
 | `make model` | the Murphi models of the class loop and the loader (needs `rumur`) |
 | `make cases`, `make model-test` | regenerate `tests/cases/`, run the reference model's tests |
 | `make bench TEST="NAME ..."`, `make bench-two-state` | the top-level testbench's runs in the four-state simulator, or in the two-state simulator that the sign-off uses (`tb/README.rst`, *Running*) |
-| `make -C tests/unit/class_loop` | the class loop's unit bench, self-checking and against the reference model |
+| `make unit-benches` | the partition's five unit benches, the top's three and the class loop's bench (self-checking and against the reference model), each judged on its closing line |
+| `make mark-bench` | the drop-mark bench's three runs |
 | `make pictures` | the layout pictures in `doc/images/` |
-| `make power-corners` | power of each level and of the chip at the three corners, on the workload and on the densest case (`tests/power/`), frozen, after the kit-update ECO and after the metal-only ECO, with the rails' currents, the partition's units and the registers' clock-gating estimate, from a finished build (`doc/integration.rst`, *Power*) |
+| `make power-corners` | power of each level and of the chip at the three corners, on the workload and on the densest case (`tests/power/`), frozen and after the kit-update ECO, with the rails' currents, the partition's units and the registers' clock-gating estimate, from a finished build (`doc/integration.rst`, *Power*) |
 | `make records` | placed instances, power and drop, the five worst paths at each corner and mode, and the memories' clocks of each layout from its sign-off run, into `runs/layouts/`, and the detail pictures |
 
 Build outputs go to `build/`, which may be a link to a folder outside the
@@ -250,13 +247,11 @@ power grid and the single partition master are kept. The ECO's sign-off
 configurations are `signoff/wdet_tap_eco.toml` and
 `signoff/wdet_top_eco.toml` (`runs/kit_eco.rst`).
 
-`make meco` builds the metal-only ECO of the kit-updated top. Its RTL, model
-and case changes are the patch `eco/event_fifo_drop_mark.patch`, which make
-applies to a copy in the build folder (`eco/README.rst`). The change list
-`eco/drop_mark.changes` is applied by the stage `flow/meco.tcl` to the
-kit-updated top's routed database, and `signoff/wdet_top_meco.toml` signs it
-off on the derived kit against the patched RTL (`runs/metal_only_eco.rst`).
-The partition, its GDS and its views are those of the kit-update ECO.
+Releases 1.4 and 1.5 carry the event FIFO's drop mark as a metal-only ECO of
+the kit-updated top. Release 1.6 has it in the sources, so the build makes
+no metal-only ECO. Its patch, change list, stage, make rules and sign-off
+configuration stay in `eco/`, `flow/` and `signoff/`, and run at commit
+96f1d42 (`eco/README.rst`).
 
 ## Tools
 
@@ -274,7 +269,7 @@ Python 3 with NumPy, and `make model` needs Debian's `rumur`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the metal-only ECO's patch of the sources, its change list, its drop-mark bench and make rules |
+| `eco/` | the metal-only ECO of releases 1.4 and 1.5, outside the build: its patch of the sources, its change list and make rules |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the case generator, the model tests and the Murphi models |
 | `tests/` | generated test cases, unit benches and checks of the project's scripts |
@@ -296,5 +291,3 @@ Python 3 with NumPy, and `make model` needs Debian's `rumur`.
 ![The partition's 40 spare groups, with its memories](doc/images/wdet_tap_spares.png)
 
 ![The top's 20 spare groups along the strip, with the partitions and the FIFO memories](doc/images/wdet_top_spares.png)
-
-![Release 1.4's metal-only ECO in the west half of the strip: the six spare cells used and the 15 nets routed again, from the FIFO's control at x = 2,080 um to the west FIFO memory](doc/images/wdet_top_meco.png)
