@@ -805,3 +805,83 @@ metal-only ECO. The files and targets that M3 to M5 name run at commit
        Metal2 to Metal5 with no other net moved and no router fault, setup
        +0.099 ns (run record *Metal-only ECO: the drop mark*); TopMetal1 was
        not needed
+
+Review of the bus reset, setting writes and line numbers
+--------------------------------------------------------
+
+The bus reset taken straight from ``hresetn``, the partition's setting
+writes answered at a fixed time and the merger's own line count were
+reviewed against the requirements, the plan and the interface manual alone,
+by working cases through them cycle by cycle and recomputing their bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - A write is handed over, ``hresetn`` falls, and a pixel reset begins
+       before the handshake ends. The manual kept the request through the
+       bus reset without saying what a pixel reset does to it, so the write
+       could be served again after the pixel reset, or a later access could
+       wait for a pixel side that is in reset.
+     - medium
+     - The manual states that the bus side withdraws the request once it
+       sees the pixel side in reset, also while ``hresetn`` is low, and that
+       the pixel side takes a request only after seeing it low since its own
+       reset, so the access is never served after that pixel reset.
+     - loader model (both resets at any time and any length, every
+       handshake state); ``both_resets``
+   * - V2
+     - ``LO`` write, ``hresetn`` pulse, ``HI`` write: the manual gave no
+       reset value of the staging and holding registers, so the entry
+       committed was open.
+     - medium
+     - They have no reset and keep their contents through ``hresetn``, and a
+       cut read loads no holding register.
+     - ``bus_reset_access`` (writes in the first cycles after the reset);
+       the manual
+   * - V3
+     - ``hresetn`` falls within the setup and hold time of the edge that
+       ends a ``LO`` data phase or hands a write over: registers that the
+       pin does not reset take inputs that it changes at that moment.
+     - low
+     - The manual leaves the staging register or the access undefined for a
+       pin that falls in that window. No design change.
+     - not covered (README, *Open items*)
+   * - V4
+     - The first pixel-side access after ``hresetn`` waits for a cut
+       handshake (up to 50 ``hclk`` cycles) and then crosses itself, which
+       can exceed the 50-cycle bound of an access.
+     - low
+     - The manual bounds the first pixel-side access after the reset by 100
+       ``hclk`` cycles and states that bus-side registers do not wait.
+     - ``bus_reset_access`` (data-phase lengths after the reset)
+   * - V5
+     - One-group lines at cycles c-1 and c with a ``TRAIN`` write at cycle c:
+       read from the plan, the in-effect ``TRAIN`` is loaded at the loop's
+       entry but used at the decision 5 cycles later, so line c-1's pixel
+       would decide with line c's value.
+     - medium
+     - ``TRAIN`` travels with each pixel from the loop's entry to the
+       decision, as ``k`` does; the plan now says so.
+     - ``short_line_settings``; partition unit bench ``tb_tap_config`` (line
+       starts closer than 14 cycles)
+   * - V6
+     - "A delay line of 19 registers" after the capture's line start could
+       be built one register long, which queues every group-0 event with the
+       previous line.
+     - low
+     - The plan ties the count to the cycle in which a line's group 0
+       reaches the merger's inputs.
+     - the merger's assertion of the partition's tag against its count, in
+       every bench run; ``short_lines``
+
+Bounds recomputed and found to hold: at most 31 events ahead of an arriving
+one, heads at most 31 lines apart, the capture's line number at most 51 lines
+past a queued event, at most one line start a cycle, no stall of the merger,
+and a partition write broadcast to four taps within the 50-cycle bound.

@@ -56,8 +56,9 @@ AHB-Lite inputs.
      - 4 ``hclk`` cycles
      - The AHB-Lite registers and the bus side of the loader are reset as
        soon as the pin falls, except the loader's request and command
-       registers, which are kept until the handshake in progress completes.
-       Pixel-side settings and tables are kept.
+       registers, which are kept until the handshake in progress completes,
+       and the class staging and holding registers, which have no reset and
+       keep their contents. Pixel-side settings and tables are kept.
    * - both
      - the longer of the two
      - Both of the above. The loader accepts its first access once both sides
@@ -420,15 +421,25 @@ Outcomes where requests meet
    * - ``hresetn`` falls in the data phase of a class ``LO`` write
      - The staging register keeps its old value if the pin falls before the
        rising edge that ends the data phase, and holds the written value
-       otherwise.
+       otherwise. A pin that falls within that edge's setup and hold time
+       leaves the staging register undefined.
    * - ``hresetn`` falls in the data phase of a pixel-side access
      - The access is handed to the pixel side at the second rising edge of
        its data phase, or later while the loader still serves an access
        that an earlier ``hresetn`` cut. If the pin falls before that edge,
-       the access is dropped and changes nothing. Once handed over, it is
-       completed by the pixel side with its own write data, and its answer
-       is discarded. A new access then waits with ``hreadyout`` low until
-       that handshake has ended.
+       the access is dropped and changes nothing, and a cut read loads no
+       holding register. Once handed over, it is completed by the pixel side
+       with its own write data, and its answer is discarded. A pin that
+       falls within that edge's setup and hold time leaves the access
+       undefined. A new pixel-side access then waits with ``hreadyout`` low
+       until that handshake has ended, so the first one after the reset
+       takes at most 100 ``hclk`` cycles. If a pixel reset begins before the
+       handshake has ended, the bus side withdraws the request once it sees
+       the pixel side in reset, also while ``hresetn`` is low, and the pixel
+       side takes a request only after it has seen it low since its own
+       reset. The access then has taken effect or not, as one that is
+       already crossing when a pixel reset begins, and is never served after
+       that pixel reset.
    * - partition access whose address phase falls in the data phase of a
        ``TAP_SEL`` write
      - The access goes to the taps that the value just written selects.

@@ -456,8 +456,10 @@ Throughput and line timing
        event a cycle, so 8 entries last 32/3 cycles, or 128/3 pixels
 
 A line gap of 14 cycles is shorter than the class loop, so pixels of one line
-are still in the loop when the next line starts. This is why ``k`` travels
-with each pixel and why settings change at a line start stage by stage.
+are still in the loop when the next line starts. This is why ``k`` and
+``TRAIN`` travel with each pixel from the loop's entry (``TRAIN`` to the
+decision at stage 5) and why settings change at a line start stage by
+stage.
 
 Configuration bus and event output
 ----------------------------------
@@ -478,11 +480,12 @@ at the loader, and a read one more again.
 
 A partition returns an event 17 cycles after its pixel reaches the
 partition's pins, with the group index and the line tag. The merger counts
-the line of the events at its inputs itself. The capture's line start passes
-a delay line of 19 registers and then steps a 6-bit count. The count thus
-reaches a line 20 cycles after its start, in the cycle in which the line's
-group 0 arrives after three cycles in the capture and distributor and 17 in
-the partition. The count and the capture's line number both restart at the
+the line of the events at its inputs itself. The capture's line start
+passes a delay line of 19 registers and then steps a 6-bit count, so that the
+count holds a line's number from the cycle in which the line's group 0
+reaches the merger's inputs (three cycles in the capture and distributor and
+17 in the partition), and every event of the line, group 0 included, is
+queued with it. The count and the capture's line number both restart at the
 pixel reset. An arriving event is queued with the six bits of the count, and
 in simulation an assertion checks the partition's line tag against the
 count's two low bits.
