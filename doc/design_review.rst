@@ -882,6 +882,6 @@ by working cases through them cycle by cycle and recomputing their bounds.
        every bench run; ``short_lines``
 
 Bounds recomputed and found to hold: at most 31 events ahead of an arriving
-one, heads at most 31 lines apart, the capture's line number at most 51 lines
-past a queued event, at most one line start a cycle, no stall of the merger,
+one, heads at most 31 lines apart, the merger's count at most 31 lines past
+a queued event, at most one line start a cycle, no stall of the merger,
 and a partition write broadcast to four taps within the 50-cycle bound.

@@ -500,11 +500,12 @@ Events queued at the same time arrived at most 31 cycles apart and are at
 most 31 lines apart, because the count steps at most once a cycle. The heads
 are ordered by line modulo 64, then group, then tap, which is the order of
 their lines modulo 2^16. The line and group compares run side by side. The
-capture's line number runs 19 cycles ahead of the count, so it is at most
-19 + 32 = 51 lines past the line of any queued event. The upper ten bits of
-an event's line are taken from it, one less where the event's six bits are
-greater than its six low bits, and are formed for every head before the
-choice, so that only the winner's select follows the head order.
+count is 16 bits wide and is at most 31 lines past the line of any queued
+event. The upper ten bits of an event's line are taken from it, one less
+where the event's six bits are greater than its six low bits, and are formed
+for every head before the choice, so that only the winner's select follows
+the head order. The merger thus needs no line number from the capture, which
+stands at the other end of the strip.
 
 The event FIFO ends in an output stage of two entries a half
 (``wdet_event_output``), each half beside its own ``evt_data`` pins, with a

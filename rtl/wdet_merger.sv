@@ -10,7 +10,6 @@ module wdet_merger (
   input  logic [3:0][9:0]  event_group,
   input  logic [3:0][1:0]  event_line_tag,
   input  logic             line_start,
-  input  logic [15:0]      line_number,
   output logic             out_valid,
   output logic [63:0]      out_event,
   output logic [2:0]       drops
@@ -44,7 +43,7 @@ module wdet_merger (
   logic [1:0]                       winner_tap;
   logic [15:LINE_BITS]              winner_upper;
   logic [LINE_DELAY-1:0]            start_delay;
-  logic [LINE_BITS-1:0]             event_line;
+  logic [15:0]                      event_line;
 
   // line of the events arriving now: a line start at the capture reaches the merger with its group 0 twenty cycles
   // later (3 in the capture and distributor, 17 in the partition), the last of them in event_line itself
@@ -54,7 +53,7 @@ module wdet_merger (
       event_line <= '1;
     end else begin
       start_delay <= {start_delay[LINE_DELAY-2:0], line_start};
-      event_line <= event_line + LINE_BITS'(start_delay[LINE_DELAY-1]);
+      event_line <= event_line + 16'(start_delay[LINE_DELAY-1]);
     end
   end
 
@@ -64,7 +63,7 @@ module wdet_merger (
       full[t] = count[t] == 4'(DEPTH);
       push[t] = event_valid[t] & !full[t];
       drop[t] = event_valid[t] & full[t];
-      arriving[t] = {event_line, event_group[t], event_score[t], event_class[t], event_region[t], sticky[t], event_flags[t]};
+      arriving[t] = {event_line[LINE_BITS-1:0], event_group[t], event_score[t], event_class[t], event_region[t], sticky[t], event_flags[t]};
     end
   end
 
@@ -158,13 +157,13 @@ module wdet_merger (
     end
   end
 
-  // each head's upper line bits come from the capture's line number, at most 51 lines on, and are formed ahead of
-  // the choice so that only the select follows the head order
-  assign line_below = line_number[15:LINE_BITS] - 1'b1;
+  // each head's upper line bits come from the count, at most 31 lines on, and are formed ahead of the
+  // choice so that only the select follows the head order
+  assign line_below = event_line[15:LINE_BITS] - 1'b1;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      head_upper[t] = head_line[t] > line_number[LINE_BITS-1:0] ? line_below : line_number[15:LINE_BITS];
+      head_upper[t] = head_line[t] > event_line[LINE_BITS-1:0] ? line_below : event_line[15:LINE_BITS];
     end
   end
 

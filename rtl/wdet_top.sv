@@ -351,7 +351,6 @@ module wdet_top (
     .event_group(event_group),
     .event_line_tag(event_line_tag),
     .line_start(line_start),
-    .line_number(line_number),
     .out_valid(merged_valid),
     .out_event(merged_event),
     .drops(merge_drops)

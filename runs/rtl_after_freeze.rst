@@ -475,10 +475,24 @@ line 21 (``short_lines``)::
 With four or eight short lines after a 40-group line, a later line's event
 also left first. The merger now counts line starts delayed by the 20 cycles
 from the capture to the partition's event pins and stores six line bits in
-each queue word (commit 62f49dd). Queued events are at most 31 lines apart
-and at most 51 lines behind the capture's line number, so six bits order the
-heads and give the upper ten bits at the output. An assertion holds the
+each queue word (commit 62f49dd). Queued events are at most 31 lines apart,
+so six bits order the heads and, with the line number, give the upper ten
+bits at the output. An assertion holds the
 partition's tag to the count.
+
+In run c10 (the layout of bb4f100) the kit-update ECO of the top ended with
+four clock pins at 0.354 ns of slew at the typical corner, over the stage's
+aim of 0.140 ns::
+
+  kit eco: clkbuf_leaf_70_pix_clk split, 4 of 8 loads to clkbuf_leaf_70_pix_clk_split1 at (4726.56, 181.44), the nearest load 807.8 um from the driver
+  kit eco: clkbuf_leaf_70_pix_clk_split1 not split: clknet_11_20__f_pix_clk is full and has no sibling with room
+
+The loads were bits 11 to 14 of the capture's line number, which the ECO's
+repair on the derived kit had moved from the strip's east end (x = 4,720 um)
+towards the merger (x = 3,759 um), since the merger took the upper ten line
+bits from them. The count in the merger is now 16 bits wide and gives those
+bits itself, at most 31 lines past any queued event (commit after 2c74f00),
+so the capture's line number no longer reaches the merger.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +503,8 @@ partition's tag to the count.
    * - directed bench at the top's pins (1 to 40 short lines after a whole
        line and a 40-group line, full queues, 2,400 random short lines)
      - 123 of 132 scenarios fail
-     - none fail; seeds 1 to 7, and across the 2^16 line wrap
+     - none fail; seeds 1 to 7, and across the 2^16 line wrap (with the
+       16-bit count: seeds 1 to 3, isolated scenarios and the wrap)
    * - ``short_lines`` (bench, against the model's case ``short_lines``)
      - fails, 31 failures (459 of 628 events missing)
      - passes

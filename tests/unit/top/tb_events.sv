@@ -52,7 +52,6 @@ module tb_events;
     .event_group(event_group),
     .event_line_tag(event_line_tag),
     .line_start(line_start),
-    .line_number(line_number),
     .out_valid(merged_valid),
     .out_event(merged_event),
     .drops(drops)
