@@ -67,10 +67,19 @@ module wdet_merger (
     end
   end
 
-  // the partition's line tag must agree with event_line, or the line start delay no longer matches its latency
+  // the partition's line tag must agree with event_line, or the line start delay no longer matches its latency.
+  // The check starts with the first reset that lasts 8 cycles, because from a random start state the reset
+  // synchronizers pass a few cycles of their own contents, and the partitions may hold any events meanwhile.
+  int unsigned reset_length = 0;
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
+    reset_length <= rst_n ? 0 : reset_length + 1;
+    if (!rst_n && reset_length >= 7) begin
+      reset_seen <= 1'b1;
+    end
     for (int t = 0; t < 4; t++) begin
-      assert (!rst_n || $isunknown({event_valid[t], event_line_tag[t]}) || !event_valid[t] || event_line_tag[t] == event_line[1:0])
+      assert (!reset_seen || !rst_n || $isunknown({event_valid[t], event_line_tag[t]}) || !event_valid[t] || event_line_tag[t] == event_line[1:0])
         else $error("wdet_merger: tap %0d event with line tag %0d, expected %0d", t, event_line_tag[t], event_line[1:0]);
     end
   end

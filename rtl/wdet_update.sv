@@ -419,12 +419,14 @@ module wdet_update #(
     assign stage17_pass = stage17_diagonal && (definite_product > r01_r01);
 
     // neighbouring stages share one unit, so an issue interval of 2 must never put updates in both.
-    // The check starts with the first reset, because a random start state may hold any update bits
-    // for the cycles that the pin reset takes to reach rst_n.
+    // The check starts with the first reset that lasts 8 cycles, because from a random start state the
+    // reset synchronizers pass a few cycles of their own contents while the update bits hold any value.
+    int unsigned reset_length = 0;
     bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
-      if (!rst_n) begin
+      reset_length <= rst_n ? 0 : reset_length + 1;
+      if (!rst_n && reset_length >= 7) begin
         reset_seen <= 1'b1;
       end
       assert (!reset_seen || !rst_n || $isunknown(stage_update) || !(|(stage_update[16:7] & stage_update[15:6])))
