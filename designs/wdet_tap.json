@@ -69,11 +69,7 @@
       "+test=queues",
       "+test=pix_reset",
       "+test=bus_reset",
-      "+test=both_resets +seed=3",
-      "+test=back_to_back",
-      "+test=bus_reset_access",
-      "+test=short_line_settings",
-      "+test=short_lines"
+      "+test=both_resets +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

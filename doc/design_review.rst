@@ -73,10 +73,10 @@ are ``python3 model/test_model.py``.
      - The loader stages the low word and commits 64 bits in one cycle; a
        read fetches both words at once and returns the high one from a
        holding register.
-     - ``config_traffic`` (each score from one whole entry), ``queues``
-       (LO and HI reads with a crossing read between them),
-       ``back_to_back`` (LO and HI writes and reads back to back, and right
-       after a ``TAP_SEL`` write); both Murphi models (``make model``)
+     - ``config_traffic`` (each score from one whole entry, and in part
+       ``back_to_back`` LO and HI writes and reads back to back and right
+       after a ``TAP_SEL`` write), ``queues`` (LO and HI reads with a
+       crossing read between them); both Murphi models (``make model``)
    * - R7
      - Settings and counters crossing bit by bit show values never written;
        a bus reset resets pixel-side settings at a random cycle.
@@ -86,12 +86,12 @@ are ``python3 model/test_model.py``.
        are read as one-cycle snapshots, and a bus reset leaves pixel-side
        settings alone.
      - ``config_traffic`` (settings written mid-line and just after a line
-       start, counter reads in overload), ``short_line_settings`` (each
-       ``THRESH`` write switches whole lines once among lines of 1 to 8
-       groups back to back), ``bus_reset``, ``bus_reset_access`` (a
-       broadcast write cut by ``hresetn`` at 48 offsets leaves every tap
-       with one value); sign-off ``crossings``; the loader Murphi model
-       (``make model``)
+       start, counter reads in overload, and in part
+       ``short_line_settings`` each ``THRESH`` write switching whole lines
+       once among lines of 1 to 8 groups back to back), ``bus_reset``
+       (part ``bus_reset_access``: a broadcast write cut by ``hresetn`` at
+       48 offsets leaves every tap with one value); sign-off ``crossings``;
+       the loader Murphi model (``make model``)
    * - R8
      - A run of zero differences scales P until an entry saturates and P
        turns indefinite, after which a defect trains on itself.
@@ -128,10 +128,10 @@ are ``python3 model/test_model.py``.
        the line starts delayed by the pipeline's latency, which the tag
        checks, and orders lines modulo 2^16.
      - ``overflow`` (defects at columns 4,080 to 4,095 with the shortest
-       gap); ``short_lines`` (line numbers and order after runs of 1 to 16
-       one-group lines); the merger's assertion of the tag against its
-       line count; top unit bench ``tb_events`` (line numbers across the
-       16-bit wrap, which no bench run reaches)
+       gap); ``framing`` (part ``short_lines``: line numbers and order
+       after runs of 1 to 16 one-group lines); the merger's assertion of
+       the tag against its line count; top unit bench ``tb_events`` (line
+       numbers across the 16-bit wrap, which no bench run reaches)
    * - R12
      - The memories need about 1.05 ns of hold on their inputs at the slow
        corner, which a register at the pins does not give.
@@ -403,9 +403,9 @@ changes after the freeze*).
        unchanged. The census median of the configuration class fell from
        140 to 108 nets.
      - ``config_traffic`` (class writes, reads and settings in full
-       traffic, broadcast writes); ``back_to_back`` (broadcast and
-       single-tap writes and reads of each tap right after a ``TAP_SEL``
-       write); strip census; top unit bench ``tb_loader``
+       traffic, broadcast writes, and in part ``back_to_back`` broadcast
+       and single-tap writes and reads of each tap right after a
+       ``TAP_SEL`` write); strip census; top unit bench ``tb_loader``
    * - S2
      - A single acknowledge pulse chained through the stations merges when
        two taps acknowledge a broadcast write one stage apart, and the
@@ -843,8 +843,8 @@ by working cases through them cycle by cycle and recomputing their bounds.
      - medium
      - They have no reset and keep their contents through ``hresetn``, and a
        cut read loads no holding register.
-     - ``bus_reset_access`` (writes in the first cycles after the reset);
-       the manual
+     - ``bus_reset`` (part ``bus_reset_access``: writes in the first
+       cycles after the reset); the manual
    * - V3
      - ``hresetn`` falls within the setup and hold time of the edge that
        ends a ``LO`` data phase or hands a write over: registers that the
@@ -860,7 +860,8 @@ by working cases through them cycle by cycle and recomputing their bounds.
      - low
      - The manual bounds the first pixel-side access after the reset by 100
        ``hclk`` cycles and states that bus-side registers do not wait.
-     - ``bus_reset_access`` (data-phase lengths after the reset)
+     - ``bus_reset`` (part ``bus_reset_access``: data-phase lengths after
+       the reset)
    * - V5
      - One-group lines at cycles c-1 and c with a ``TRAIN`` write at cycle c:
        read from the plan, the in-effect ``TRAIN`` is loaded at the loop's
@@ -869,8 +870,8 @@ by working cases through them cycle by cycle and recomputing their bounds.
      - medium
      - ``TRAIN`` travels with each pixel from the loop's entry to the
        decision, as ``k`` does; the plan now says so.
-     - ``short_line_settings``; partition unit bench ``tb_tap_config`` (line
-       starts closer than 14 cycles)
+     - ``config_traffic`` (part ``short_line_settings``); partition unit
+       bench ``tb_tap_config`` (line starts closer than 14 cycles)
    * - V6
      - "A delay line of 19 registers" after the capture's line start could
        be built one register long, which queues every group-0 event with the
@@ -879,7 +880,7 @@ by working cases through them cycle by cycle and recomputing their bounds.
      - The plan ties the count to the cycle in which a line's group 0
        reaches the merger's inputs.
      - the merger's assertion of the partition's tag against its count, in
-       every bench run; ``short_lines``
+       every bench run; ``framing`` (part ``short_lines``)
 
 Bounds recomputed and found to hold: at most 31 events ahead of an arriving
 one, heads at most 31 lines apart, the merger's count at most 31 lines past

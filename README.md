@@ -174,9 +174,10 @@ them and the records in `runs/`.
 - The testbench releases `hresetn` at any point of an `hclk` cycle, where
   AHB-Lite releases it just after an edge; the runs are without delays, so
   this is not seen.
-- `short_line_settings` cannot tell which line should take a setting
-  write, since the write crosses clock domains. It requires one switch per
-  write, at a line that starts within 64 `pix_clk` cycles of the write.
+- The `short_line_settings` part of the bench run `config_traffic` cannot
+  tell which line should take a setting write, since the write crosses clock
+  domains. It requires one switch per write, at a line that starts within 64
+  `pix_clk` cycles of the write.
 - The stricter antenna deck of the machine's notes (the kit's antenna deck
   without its diode credit) is not part of `make signoff`; run once by hand
   on the ECO'd top's GDS, partitions included (run ant1), it found no
