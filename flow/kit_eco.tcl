@@ -208,6 +208,14 @@ proc violation_nets {report reach} {
 
 proc route_changed_nets {report} {
   detailed_route -output_drc $report -verbose 1
+
+  # the router first goes on from its own wires, since in run t1 taking the nets near a few
+  # violations up again left the incremental global route in overflow, and each seed opened more
+  for {set again 1} {$again <= 2 && [count_violations $report] > 0} {incr again} {
+    puts "kit eco: [count_violations $report] router violations, routed on from the wires"
+    detailed_route -output_drc $report -verbose 1
+  }
+
   for {set try 1} {$try <= 4 && [count_violations $report] > 0} {incr try} {
     set names [violation_nets $report 10]
     global_route -start_incremental
