@@ -131,6 +131,66 @@ The RTL is frozen at commit 1613a57. The later changes are recorded in
        applied to a copy of the sources, which leaves ``rtl/`` as it is
      - none in ``rtl/``
 
+Release 1.6
+-----------
+
+Release 1.6 lays both levels out again, frozen and after the kit-update ECO,
+from changed sources. The event FIFO's drop mark, which releases 1.4 and 1.5
+carry as a metal-only ECO, is in the sources, so the build makes no
+metal-only ECO; its files stay in ``eco/``, ``flow/`` and ``signoff/`` and
+run at commit 96f1d42 (``eco/README.rst``). Each RTL change is recorded in
+``runs/rtl_after_freeze.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Result
+   * - the drop mark of the event FIFO in the sources, the drop-mark bench
+       in ``tb/`` and in the top's sign-off
+     - ``rtl/wdet_event_fifo.sv``, ``model/``, ``tests/cases/fifo_mark``,
+       ``tb/wdet_mark_tb.sv``
+     - ``make mark-bench``: three runs pass
+   * - the class loop's shared-unit assertion back in the RTL, checked from
+       the first reset of 8 cycles; the merger's assertion of the
+       partition's line tag the same way
+     - ``rtl/wdet_update.sv``, ``rtl/wdet_merger.sv``
+     - fires on a decision that ignores ``update[6]``; ``gatesim`` passes
+       from every start
+   * - the unit benches of both levels and the class loop's in CI and in
+       ``make signoff``
+     - ``tests/unit/unit.mk``
+     - ``make unit-benches``, 9.5 s
+   * - a partition setting write answered 7, 8 or 14 cycles after
+       ``cfg_req`` whatever the line starts do, and taken whole by the line
+       that comes with the request and every later one
+     - ``rtl/wdet_tap_config.sv``
+     - the ``short_line_settings`` part of ``config_traffic``
+   * - exact event line numbers and raster order with any number of short
+       lines in flight: the merger counts delayed line starts in 16 bits and
+       queues six line bits
+     - ``rtl/wdet_merger.sv``
+     - the ``short_lines`` part of ``framing``
+   * - the bus side reset straight from ``hresetn``, ``hreadyout`` high in
+       reset, transfers served from the first edge after it; the taps of a
+       partition access decoded in its data phase
+     - ``rtl/wdet_ahb_regs.sv``, ``rtl/wdet_reset_sync.sv``,
+       ``constraints/``
+     - the ``bus_reset_access`` part of ``bus_reset`` and the
+       ``back_to_back`` part of ``config_traffic``
+   * - the kit-update ECO lets the router go on from its own wires before it
+       takes nets up again
+     - ``flow/kit_eco.tcl``
+     - the top's ECO route closes (run t2)
+   * - rules that a reader had to guess, closed in the manuals, and a review
+       of the changed parts (items V1 to V6)
+     - ``doc/interface.rst``, ``doc/plan.rst``, ``doc/constraints.rst``,
+       ``doc/design_review.rst``
+     - -
+
+@@RESULTS@@
+
 Release 1.5
 -----------
 

@@ -1457,3 +1457,80 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - pr1
+     - 96112a0
+     - both
+     - ``make signoff`` from a clean clone, drop mark in the sources (stopped after the sign-off's first results)
+     - top kit-update ECO -0.233 (``u_merger`` queue word to ``out_event[30]``)
+     - -
+     - -
+     - -
+     - -
+     - partitions SIGNOFF PASS; top ``gatesim`` failed on the shared-unit assertion from every start; record of the partition power 29.79 mW again
+     - rtl_after_freeze
+   * - ci21
+     - c66f60d
+     - both
+     - CI from a clean clone, empty HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - failed: the sign-off's ``design`` allows twelve bench runs, the bench listed sixteen
+     - -
+   * - c10
+     - bb4f100
+     - both
+     - ``make signoff`` from a clean clone (stopped after the ECOs and the first sign-off results)
+     - top kit-update ECO +0.028 (flow's own timing)
+     - 0
+     - -
+     - -
+     - 0
+     - top kit-update ECO left 4 clock pins at 0.354 ns of slew (line number bits moved towards the merger); partition ``gatesim`` failed on the merger's assertion from start seed 2
+     - rtl_after_freeze
+   * - t1
+     - d083bf6
+     - both
+     - ``make kit-eco`` in the working build
+     - -
+     - -
+     - -
+     - -
+     - 1,010 (extraction faults)
+     - partition ECO clean; top ECO route 5, 120, 806 and 3,068 violations on seeds 1 to 4, then extraction stopped
+     - -
+   * - c11
+     - e68a140
+     - both
+     - ``make signoff`` from a clean clone (top ECO as t1)
+     - partition +0.247, top frozen as t1
+     - 0
+     - -
+     - -
+     - 0
+     - frozen partition 28 checks passed, record failed on the new figures; frozen top passed every group it ran before the ECO stopped
+     - -
+   * - ci22
+     - e68a140
+     - both
+     - CI from a clean clone, empty HOME (11 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
+   * - t2
+     - 540b336
+     - top
+     - ``make kit-eco-top`` in the working build, on t1's frozen layouts
+     - +0.021 (flow's own timing)
+     - 0
+     - -
+     - -
+     - 0
+     - the router's second call closed the route; clock pins at most 0.078 ns of slew
+     - -
