@@ -249,3 +249,65 @@ clock round that sized three leaf drivers, the top a sizing round, a clock
 round that sized two drivers and split one net, and a repair round. Those
 outputs were identical as well. A clock net split on the partition was not
 exercised.
+
+Release 1.6: the router goes on from its own wires
+--------------------------------------------------
+
+Release 1.6 lays both levels out again from changed RTL, and the ECO runs on
+the new frozen layouts. On the layout of bb4f100 (run c10) the top's ECO
+met setup in the flow's own timing (+0.028 ns) but left four clock pins at
+0.354 ns of slew at the typical corner, against the stage's aim of
+0.140 ns::
+
+  kit eco: clkbuf_leaf_70_pix_clk split, 4 of 8 loads to clkbuf_leaf_70_pix_clk_split1 at (4726.56, 181.44), the nearest load 807.8 um from the driver
+  kit eco: clkbuf_leaf_70_pix_clk_split1 not split: clknet_11_20__f_pix_clk is full and has no sibling with room
+
+Repair on the derived kit had moved four bits of the capture's line number
+about 960 um from their leaf towards the merger, which then took its upper
+line bits from them. The merger now counts the whole line number itself
+(run record *RTL changes after the freeze*).
+
+On that RTL (run t1, d083bf6) the route of the swapped cells' nets left 5
+violations where the strip's middle holds more nets than tracks::
+
+  Violations left: 2 Short on Metal3, 1 Metal Spacing on Metal3, 1 Short on Metal2, 1 Short on Metal5.
+    5 at ( 1642.95 184.69 ) - ( 1649.38 190.78 ): more nets than tracks
+  kit eco: 5 router violations, 142 nets routed again on seed 1
+  kit eco: 120 router violations, 473 nets routed again on seed 2
+  kit eco: 806 router violations, 1780 nets routed again on seed 3
+  kit eco: 3068 router violations, 2596 nets routed again on seed 4
+  [ERROR RCX-0577] 1010 faults of the layout; no parasitics are kept.
+
+Each seed took up the nets within 10 um of the violations, and the
+incremental global route of those nets was left in overflow (580 on the
+first), so every later route opened more than it closed. The stage now
+first calls the router again on its own wires, at most twice, as the
+router's message advises, before it takes nets up. In run t2 (540b336, on
+t1's frozen layouts) the second call closed the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, kit-update ECO
+     - c10 (bb4f100)
+     - t1 (d083bf6)
+     - t2 (540b336)
+   * - route of the swapped cells' nets
+     - 0 violations
+     - 3,068 violations after four seeds; extraction stopped
+     - 5 violations, then 0 on the second call
+   * - setup, flow's own timing
+     - +0.028 ns
+     - -
+     - +0.021 ns
+   * - clock pins over 0.140 ns, typical corner
+     - 4 (0.354 ns)
+     - -
+     - 0 (worst 0.078 ns)
+   * - instances changed beyond the swaps
+     - 436 (2.03%)
+     - -
+     - 382 of 21,455 (1.78%)
+
+The partition's ECO route had no violation in any of these runs, so its
+output is the same with either script.
