@@ -291,29 +291,32 @@ levels add.
      - Run
    * - partition
      - 1.0%
-     - 0.041% (0.492 mV)
-     - 0.037% (0.448 mV)
-     - run s8, frozen layout
+     - 0.035% (0.423 mV)
+     - 0.033% (0.401 mV)
+     - sign-off on the working build of c5db157 (layouts of c12)
    * - top
      - 1.0%
-     - 0.054% (0.651 mV)
-     - 0.063% (0.753 mV)
-     - run t4, frozen layout
+     - 0.044% (0.529 mV)
+     - 0.052% (0.629 mV)
+     - sign-off on the working build of c5db157 (layouts of c12)
    * - partition, ECO
      - 1.0%
-     - 0.038% (0.451 mV)
-     - 0.042% (0.502 mV)
-     - run e5, layout k22
+     - 0.037% (0.449 mV)
+     - 0.039% (0.473 mV)
+     - sign-off on the same build, kit-update ECO of run t2
    * - top, ECO
      - 1.0%
-     - 0.055% (0.664 mV)
-     - 0.067% (0.798 mV)
-     - run e6, layout k23
+     - 0.046% (0.546 mV)
+     - 0.050% (0.600 mV)
+     - sign-off on the same build, kit-update ECO of run t2
+
+The tops' figures come from sign-off runs without DRC, LVS, mutants and
+gate-level simulation, on which the drop does not depend.
 
 Consumption
 ~~~~~~~~~~~
 
-The figures below are the power of release 1.4's final netlists with their
+The figures below are the power of release 1.6's final netlists with their
 extracted parasitics, at the three sign-off corners, with the sign-off's
 Liberty files (for the ECO'd layouts, the derived kit's). The testbench ran
 the netlists of the whole chip without cell delays, with the kit's cell
@@ -322,14 +325,13 @@ net over the stream window that the bench prints, from the first line start
 to the last pixel. The router's power analysis read that activity onto the
 cells' pins, with each corner's parasitics of the top and of each partition
 under its instance, so that every partition counts with its own activity.
-The four partitions differ by at most 0.3%, and the tables give their mean.
+The four partitions differ by at most 0.4%, and the tables give their mean.
 ``make power-corners BUILD=<build> POWER=<folder>`` rebuilds every table
 from a finished build in about half an hour on four cores. It writes them to
 ``power_tables.rst`` in that folder, which also holds the ECO's split by
-group and by unit at every corner. The figures come from run pw3 on the
-build of run c8, with the sources of commit 4fc0101. Run pw4 repeated them
-with release 1.5's sources (commit 76b9115) on the same build, whose layouts
-c9 rebuilt byte for byte, and gave the same tables.
+group and by unit at every corner. The figures come from run pw5 on the
+working build of commit c5db157, whose layouts equal those of run c12
+(release 1.6), with the kit-update ECO of run t2.
 
 Two activities are given. The workload is the bench's ``workload`` run. The
 densest case (``tests/power``, written by ``model/gen_power_case.py``) gives
@@ -340,7 +342,7 @@ event, so that with ``evt_ready`` high one event leaves in every cycle. The
 bench checks both against the model, and both pass on the RTL and on the
 netlists of the frozen and the ECO'd chip up to the end of the window.
 
-.. list-table:: Power (mW) and mean supply current (mA), run pw3
+.. list-table:: Power (mW) and mean supply current (mA), run pw5
    :header-rows: 1
 
    * - Chip
@@ -354,105 +356,108 @@ netlists of the frozen and the ECO'd chip up to the end of the window.
    * - frozen
      - workload
      - slow_1p08V_125C
-     - 33.43
-     - 16.05
-     - 149.8
-     - 31.0
-     - 138.7
+     - 32.83
+     - 16.62
+     - 147.94
+     - 30.4
+     - 137.0
    * - frozen
      - workload
      - typ_1p20V_25C
-     - 40.20
-     - 18.98
-     - 179.8
-     - 33.5
-     - 149.8
+     - 39.45
+     - 19.64
+     - 177.45
+     - 32.9
+     - 147.9
    * - frozen
      - workload
      - fast_1p32V_m40C
-     - 49.91
-     - 22.66
-     - 222.3
-     - 37.8
-     - 168.4
+     - 49.01
+     - 23.39
+     - 219.44
+     - 37.1
+     - 166.2
    * - frozen
      - densest case
      - slow_1p08V_125C
-     - 44.82
-     - 37.38
-     - 216.7
-     - 41.5
-     - 200.6
-   * - frozen
-     - densest case
-     - typ_1p20V_25C
-     - 53.80
      - 44.10
-     - 259.3
-     - 44.8
-     - 216.1
+     - 39.12
+     - 215.52
+     - 40.8
+     - 199.6
+   * - frozen
+     - densest case
+     - typ_1p20V_25C
+     - 52.90
+     - 46.13
+     - 257.72
+     - 44.1
+     - 214.8
    * - frozen
      - densest case
      - fast_1p32V_m40C
-     - 66.59
-     - 53.57
-     - 319.9
-     - 50.4
-     - 242.4
-   * - ECO
+     - 65.50
+     - 55.92
+     - 317.91
+     - 49.6
+     - 240.8
+   * - kit-update ECO
      - workload
      - slow_1p08V_125C
-     - 35.02
-     - 17.18
-     - 157.3
-     - 32.4
-     - 145.6
-   * - ECO
+     - 34.30
+     - 17.85
+     - 155.05
+     - 31.8
+     - 143.6
+   * - kit-update ECO
      - workload
      - typ_1p20V_25C
-     - 41.40
-     - 19.94
-     - 185.5
-     - 34.5
-     - 154.6
-   * - ECO
+     - 40.53
+     - 20.71
+     - 182.83
+     - 33.8
+     - 152.4
+   * - kit-update ECO
      - workload
      - fast_1p32V_m40C
-     - 51.59
-     - 23.87
-     - 230.2
-     - 39.1
-     - 174.4
-   * - ECO
+     - 50.55
+     - 24.73
+     - 226.94
+     - 38.3
+     - 171.9
+   * - kit-update ECO
      - densest case
      - slow_1p08V_125C
-     - 47.26
-     - 39.42
-     - 228.5
-     - 43.8
-     - 211.5
-   * - ECO
+     - 46.38
+     - 41.35
+     - 226.85
+     - 42.9
+     - 210.0
+   * - kit-update ECO
      - densest case
      - typ_1p20V_25C
-     - 55.63
-     - 45.89
-     - 268.4
-     - 46.4
-     - 223.7
-   * - ECO
+     - 54.55
+     - 48.14
+     - 266.34
+     - 45.5
+     - 221.9
+   * - kit-update ECO
      - densest case
      - fast_1p32V_m40C
-     - 69.16
-     - 55.80
-     - 332.5
-     - 52.4
-     - 251.9
+     - 67.86
+     - 58.38
+     - 329.83
+     - 51.4
+     - 249.9
 
-The kit-update ECO raises the partition by 3% on the workload (1.20 mW at
-the typical corner: 0.33 mW clock, 0.55 mW registers and 0.33 mW logic),
-from the drive-2 scan flip-flops that replace the banned drive-1 ones, its
-855 added buffers and the derived kit's wire capacitance. The highest figure is the ECO'd chip on the densest case at the
-fast corner, 332.5 mW or 251.9 mA.
+The chip draws 147.94, 177.45 and 219.44 mW on the workload at the slow,
+typical and fast corners, and 155.05, 182.83 and 226.94 mW after the
+kit-update ECO. The ECO raises the partition by 1.08 mW (2.7%) on the
+workload at the typical corner (0.27 mW clock, 0.53 mW registers and
+0.28 mW logic), from the drive-2 scan flip-flops that replace the banned
+drive-1 ones, its 571 added buffers and the derived kit's wire capacitance.
+The highest figure is the ECO'd chip on the densest case at the fast corner,
+329.83 mW or 249.9 mA.
 
 Both levels have one rail. The memories' array supply (``VDDARRAY!``) is
 joined to ``VDD`` in both grids, and the memory's Liberty charges all its
@@ -460,7 +465,7 @@ power to ``VDD``, so no separate array current is given. The top's rail
 carries the chip's current, since the partitions are fed through it. ``VSS``
 carries the same mean current as ``VDD``.
 
-.. list-table:: Power of the frozen chip by group (mW), run pw3; each group includes its leakage
+.. list-table:: Power of the frozen chip by group (mW), run pw5; each group includes its leakage
    :header-rows: 1
 
    * - Activity
@@ -475,111 +480,111 @@ carries the same mean current as ``VDD``.
    * - workload
      - slow_1p08V_125C
      - partition
-     - 7.03
-     - 12.73
-     - 5.33
+     - 6.34
+     - 12.72
+     - 5.43
      - 8.34
      - 0.040
-     - 33.43
+     - 32.83
    * - workload
      - slow_1p08V_125C
      - top alone
-     - 4.51
-     - 7.84
-     - 3.53
+     - 4.66
+     - 8.04
+     - 3.75
      - 0.17
-     - 0.026
-     - 16.05
+     - 0.029
+     - 16.62
    * - workload
      - typ_1p20V_25C
      - partition
-     - 8.72
+     - 7.87
      - 15.04
-     - 6.54
-     - 9.89
+     - 6.66
+     - 9.90
      - 0.009
-     - 40.20
+     - 39.45
    * - workload
      - typ_1p20V_25C
      - top alone
-     - 5.54
-     - 9.19
-     - 4.07
+     - 5.72
+     - 9.42
+     - 4.33
      - 0.17
      - 0.006
-     - 18.98
+     - 19.64
    * - workload
      - fast_1p32V_m40C
      - partition
-     - 10.72
-     - 18.26
-     - 7.99
+     - 9.67
+     - 18.28
+     - 8.13
      - 12.93
      - 0.020
-     - 49.91
+     - 49.01
    * - workload
      - fast_1p32V_m40C
      - top alone
-     - 6.75
-     - 11.03
-     - 4.65
+     - 6.94
+     - 11.28
+     - 4.93
      - 0.23
-     - 0.012
-     - 22.66
+     - 0.014
+     - 23.39
    * - densest case
      - slow_1p08V_125C
      - partition
-     - 8.59
-     - 17.53
-     - 8.91
+     - 7.67
+     - 17.54
+     - 9.10
      - 9.79
      - 0.040
-     - 44.82
+     - 44.10
    * - densest case
      - slow_1p08V_125C
      - top alone
-     - 5.19
-     - 11.44
-     - 7.29
-     - 13.47
-     - 0.026
-     - 37.38
+     - 5.65
+     - 11.73
+     - 8.27
+     - 13.48
+     - 0.029
+     - 39.12
    * - densest case
      - typ_1p20V_25C
      - partition
-     - 10.65
+     - 9.51
      - 20.54
-     - 10.94
+     - 11.17
      - 11.67
      - 0.009
-     - 53.80
+     - 52.90
    * - densest case
      - typ_1p20V_25C
      - top alone
-     - 6.38
-     - 13.30
-     - 8.37
-     - 16.04
+     - 6.91
+     - 13.64
+     - 9.53
+     - 16.05
      - 0.006
-     - 44.10
+     - 46.13
    * - densest case
      - fast_1p32V_m40C
      - partition
-     - 13.09
-     - 24.94
-     - 13.37
+     - 11.70
+     - 24.97
+     - 13.63
      - 15.20
      - 0.020
-     - 66.59
+     - 65.50
    * - densest case
      - fast_1p32V_m40C
      - top alone
-     - 7.78
-     - 15.91
-     - 9.48
+     - 8.39
+     - 16.30
+     - 10.82
      - 20.41
-     - 0.012
-     - 53.57
+     - 0.013
+     - 55.92
 
 The chip's groups are four times the partition's plus the top's. On the
 densest case the top's memories rise from 0.17 to 16 mW, since the event
@@ -622,11 +627,12 @@ A cell without such a name (synthesis's numbered cells, and the buffers,
 hold cells and clock tree cells that layout inserts) is shared among the
 units of the named cells that its outputs reach through other unnamed cells,
 in proportion to the input pins reached. An output port counts for its
-unit: ``event_*`` for the compare, ``cfg_*`` for the configuration and
-``out_prev`` for the line store. A clock buffer is so shared among the
-units of the registers that it clocks.
+unit: ``event_*`` for the compare, ``cfg_*`` for the configuration,
+``out_prev`` for the line store and ``scan_out`` for a unit of its own, the
+scan outputs. A clock buffer is so shared among the units of the registers
+that it clocks.
 
-.. list-table:: Partition by unit at the typical corner (mW), frozen chip, run pw3; the split is the workload's
+.. list-table:: Partition by unit at the typical corner (mW), frozen chip, run pw5; the split is the workload's
    :header-rows: 1
 
    * - Unit
@@ -644,83 +650,91 @@ units of the registers that it clocks.
      - 0.00
      - 0.000
      - 1.52
-     - 1.94
+     - 1.98
    * - line store
-     - 0.49
-     - 0.52
-     - 0.36
+     - 0.39
+     - 0.51
+     - 0.35
      - 1.77
      - 0.001
-     - 3.14
-     - 3.46
+     - 3.02
+     - 3.33
    * - difference former
-     - 0.38
+     - 0.35
      - 1.18
      - 0.05
      - 0.00
      - 0.000
-     - 1.61
-     - 1.66
+     - 1.58
+     - 1.62
    * - class loop and its memories
-     - 2.56
-     - 3.21
-     - 0.53
+     - 2.18
+     - 3.20
+     - 0.52
      - 8.12
      - 0.001
-     - 14.42
-     - 17.82
+     - 14.03
+     - 17.36
    * - whitening datapath
-     - 3.09
-     - 6.51
-     - 5.24
+     - 2.63
+     - 6.53
+     - 5.34
      - 0.00
      - 0.005
-     - 14.84
-     - 23.87
+     - 14.51
+     - 23.39
    * - compare
      - 0.14
-     - 0.25
+     - 0.24
      - 0.10
      - 0.00
      - 0.000
-     - 0.49
-     - 0.59
+     - 0.48
+     - 0.56
    * - configuration
-     - 0.35
-     - 0.28
+     - 0.51
+     - 0.29
      - 0.00
      - 0.00
      - 0.001
-     - 0.63
-     - 0.63
+     - 0.80
+     - 0.82
    * - input, reset and position pipeline
-     - 0.98
-     - 1.84
-     - 0.17
+     - 0.96
+     - 1.83
+     - 0.18
      - 0.00
      - 0.000
-     - 2.98
-     - 3.25
+     - 2.97
+     - 3.26
    * - spare cells
-     - 0.31
-     - 0.26
+     - 0.28
+     - 0.25
      - 0.00
      - 0.00
      - 0.000
-     - 0.57
-     - 0.59
+     - 0.54
+     - 0.55
+   * - scan outputs
+     - 0.00
+     - 0.00
+     - 0.02
+     - 0.00
+     - 0.000
+     - 0.02
+     - 0.03
    * - partition
      -
      -
      -
      -
      -
-     - 40.20
-     - 53.80
+     - 39.45
+     - 52.90
 
-The class loop's two memories (8.1 mW) and the whitening datapath (14.8 mW)
+The class loop's two memories (8.1 mW) and the whitening datapath (14.5 mW)
 take 57% of the partition. On the densest case the whitening datapath grows
-most, by 9.0 mW, since the update path then runs at its issue rate.
+most, by 8.9 mW, since the update path then runs at its issue rate.
 
 Clock gating estimate
 ~~~~~~~~~~~~~~~~~~~~~
@@ -733,7 +747,7 @@ with data and output held at their levels) times its share of held edges,
 and the power of each clock tree cell times the share of held edges among
 the clock pins that it drives.
 
-.. list-table:: Held clock edges and the estimate at the typical corner (mW), frozen chip, run pw3
+.. list-table:: Held clock edges and the estimate at the typical corner (mW), frozen chip, run pw5
    :header-rows: 1
 
    * - Activity
@@ -749,47 +763,47 @@ the clock pins that it drives.
      - Share of the level
    * - workload
      - partition
-     - 5241
+     - 5244
      - 77.3%
-     - 1088
+     - 1091
      - 8.60
-     - 6.65
-     - 8.72
-     - 6.40
-     - 13.05
-     - 32.5%
+     - 6.64
+     - 7.86
+     - 5.75
+     - 12.39
+     - 31.4%
    * - workload
      - top alone
-     - 4166
-     - 84.3%
-     - 790
-     - 5.08
-     - 4.27
-     - 5.54
-     - 3.69
-     - 7.96
-     - 41.9%
+     - 4276
+     - 84.4%
+     - 808
+     - 5.12
+     - 4.32
+     - 5.72
+     - 3.73
+     - 8.04
+     - 40.9%
    * - densest case
      - partition
-     - 5241
+     - 5244
      - 69.8%
-     - 967
-     - 10.33
-     - 7.21
-     - 10.65
-     - 7.15
-     - 14.35
-     - 26.7%
+     - 970
+     - 10.32
+     - 7.20
+     - 9.51
+     - 6.37
+     - 13.57
+     - 25.7%
    * - densest case
      - top alone
-     - 4166
-     - 72.8%
-     - 925
-     - 6.13
-     - 4.45
-     - 6.38
-     - 4.19
-     - 8.64
+     - 4276
+     - 73.3%
+     - 1027
+     - 6.24
+     - 4.56
+     - 6.91
+     - 4.49
+     - 9.05
      - 19.6%
 
 The estimate is an upper bound. It assumes a gate for every register that
@@ -800,36 +814,37 @@ hold. The clock tree's share assumes that a tree cell's power falls with the
 share of its clock pins that still toggle, while the cells above a gate keep
 toggling. The activity is that of the two cases above only, and the
 registers already behind the design's clock gates count with the edges that
-reach them. The 1,088 partition registers that never change in the workload's
-window (fewer on the densest case) are the first to consider.
+reach them. The registers that never change in the workload's window, 1,091
+in each partition on average and 808 in the top, are the first to consider.
 
 Against the sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off gives the partition 29.79 mW at the typical corner on the
-workload, and the top 137.78 mW with each partition counted at that figure.
-The partition draws 40.20 mW here. Three differences account for it, each
-measured on the frozen chip at the typical corner.
+The sign-off of the same working build gives the partition 29.01 mW at the
+typical corner on the workload, and the top 135.03 mW with each partition
+counted at that figure (29.57 and 137.82 mW after the kit-update ECO). The
+partition draws 39.45 mW here. Three differences account
+for it, each measured on the frozen chip at the typical corner.
 
-- Window. The sign-off averages over the whole run of 113.3 us, of which the
+- Window. The sign-off averages over the whole run of 114.9 us, of which the
   stream takes 46.6 us. Over the whole run, with the same method as the
-  tables above, ``u_tap0`` draws 23.32 mW in the chip and 23.29 mW alone.
+  tables above, ``u_tap0`` draws 22.54 mW in the chip and 22.50 mW alone.
 - Register clock pins. The cell Liberty gives the clock pin of each scan
   flip-flop seven internal power groups with conditions and one without.
   The sign-off's power analysis adds the group without a condition to the
   one whose condition holds, and the router's takes only the one that
   holds. With the same activity and parasitics the two agree on clock,
   logic and memories to 0.1 mW, and the sign-off's registers are 6.58 mW
-  higher (16.85 mW against 10.27 mW). A ``sg13g2_sdfrbpq_1`` on the
-  ungated clock takes 5.83 uW in the sign-off and 2.89 uW here, and its
-  table gives about 0.0105 pJ a clock transition, which at 270 million
-  transitions a second is 2.8 uW. The top's registers differ in the same
-  way (11.27 mW against 6.80 mW).
+  higher (16.80 mW against 10.22 mW). On release 1.5's layout a
+  ``sg13g2_sdfrbpq_1`` on the ungated clock took 5.83 uW in the sign-off and
+  2.89 uW here. Its table gives about 0.0105 pJ a clock transition, which
+  at 270 million transitions a second is 2.8 uW. The top's registers differ
+  in the same way (11.43 mW against 6.90 mW).
 - Own activity. Every partition counts with its own activity here, against
   the sign-off's count of the partition's run four times. The four differ by
-  at most 0.12 mW on the workload.
+  at most 0.15 mW on the workload.
 
-.. list-table:: The typical corner's workload figure against the sign-off's (frozen chip, mW), run pw3
+.. list-table:: The typical corner's workload figure against the sign-off's (frozen chip, mW), run pw5
    :header-rows: 1
 
    * - Figure
@@ -840,68 +855,68 @@ measured on the frozen chip at the typical corner.
      - Leakage
      - Total
    * - sign-off, partition alone, whole run
-     - 7.53
-     - 16.85
-     - 2.71
-     - 2.70
+     - 6.83
+     - 16.80
+     - 2.72
+     - 2.65
      - 0.009
-     - 29.79
+     - 29.01
    * - partition alone (u_tap0), whole run
-     - 7.63
-     - 10.27
-     - 2.70
-     - 2.69
+     - 6.93
+     - 10.22
+     - 2.71
+     - 2.64
      - 0.009
-     - 23.29
+     - 22.50
    * - u_tap0 in the chip, whole run
-     - 7.63
-     - 10.27
-     - 2.73
-     - 2.69
+     - 6.93
+     - 10.22
+     - 2.75
+     - 2.64
      - 0.009
-     - 23.32
+     - 22.54
    * - u_tap0 in the chip, stream window
-     - 8.74
-     - 15.06
-     - 6.58
+     - 7.88
+     - 15.05
+     - 6.72
      - 9.91
      - 0.009
-     - 40.28
+     - 39.55
    * - sign-off, top's own cells, whole run
-     - 5.46
-     - 11.27
-     - 1.72
+     - 5.66
+     - 11.43
+     - 1.75
      - 0.15
      - 0.006
-     - 18.61
+     - 18.99
    * - top alone in the chip, whole run
-     - 5.59
-     - 6.80
-     - 1.73
+     - 5.76
+     - 6.90
+     - 1.81
      - 0.15
      - 0.006
-     - 14.26
+     - 14.62
    * - sign-off, top with four partitions of the partition's run
      -
      -
      -
      -
      -
-     - 137.78
+     - 135.03
    * - chip, whole run
      -
      -
      -
      -
      -
-     - 107.35
+     - 104.55
    * - chip, stream window
      -
      -
      -
      -
      -
-     - 179.78
+     - 177.45
 
 What the figures leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -937,25 +952,26 @@ stage.
    * - 0 to 15, chain ``4t + c`` is chain ``c`` of ``u_tap<t>``
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``pix_clk``
-     - 1,310 (``c`` = 0 to 2) and 1,311 (``c`` = 3)
+     - 1,311 each
    * - 16 to 18, the top's pixel side
      - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``pix_clk``
-     - 1,328, 1,328 and 1,329
+     - 1,367, 1,367 and 1,368
    * - 19, the top's bus side
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
-     - 181
+     - 174
 
-The lengths, the spare flip-flops included, were traced on the placed
-netlists of release 1.3 (run c7), where the shift simulation passed through
-all 20 chains. The partition's chains pass the top without a register, and
-the top's own chains leave the west edge and return to it. The ECO swaps the
-banned flip-flops for their twins and does not stitch the chains again, so
-the chains and their lengths are unchanged, and the shift simulation passed
-through the four chains of the partition's ECO netlist and through all 20
-chains of the top's ECO netlist with the partition's (run c7), with no
-wrong bit.
+The lengths, the spare flip-flops included, are those that scan stitching
+reports for the layouts of release 1.6. The partition's chains pass the top
+without a register, and the top's own chains leave the west edge and return
+to it. The ECO swaps the banned flip-flops for their twins and does not
+stitch the chains again, so the chains and their lengths are unchanged. The
+shift simulation passed through all 20 chains of the placed netlists of
+release 1.3, through the four chains of the partition's ECO netlist and
+through all 20 chains of the top's ECO netlist with the partition's
+(run c7), with no wrong bit. Its result on the netlists of release 1.6 is
+not recorded here.
 
 In ``shift`` each port has a budget of 10 ns each way. In ``func`` the top's
 scan ports carry nothing and are given 1 ns each way, so that no port is
@@ -992,15 +1008,17 @@ the arcs of the other corners. Each model is the Liberty library
      - minimum RC, capacitance x 0.88
 
 The cell libraries are the derived kit's. The abstract allows mirroring
-(``SYMMETRY X Y``), since the top places ``u_tap0`` mirrored. On the frozen
-layouts the top timed through models written this way agreed with flat
-timing within 1 ps on paths across the partition pins, at all three
-corners in both modes (run v2), and on the release 1.1 ECO layouts within
-1 ps on every path, port paths included, once flat timing counts the port
-budgets from the top's own registers as the top's sign-off does (run f17).
-The partitions' registers are clocked 0.4 to 0.5 ns before the top's at the
-slow corner, so against the whole chip's mean clock arrival a port path
-through a partition has that much less setup margin (see *Open items*).
+(``SYMMETRY X Y``), since the top places ``u_tap0`` mirrored. On release
+1.0's frozen layouts the top timed through models written this way agreed
+with flat timing within 1 ps on paths across the partition pins, at all
+three corners in both modes (run v2), and on the release 1.1 ECO layouts
+within 1 ps on every path, port paths included, once flat timing counts the
+port budgets from the top's own registers as the top's sign-off does
+(run f17). On release 1.6's frozen layouts the partitions' registers are
+clocked 0.32 to 0.36 ns before the top's at the slow corner (flat arrivals
+of ``make clock-skew``), so against the whole chip's mean clock arrival a
+port path through a partition has that much less setup margin (see *Open
+items*).
 
 Spare cells
 -----------
@@ -1042,15 +1060,18 @@ Open items
 - From release 1.5 the testbench drives ``FIFO_DROPS`` past 2^18 in its
   ``fifo_full`` run. No counter is driven to its stop at 0xFFFFFFFF.
 - The partition's timing views give the top's tree the partition's real
-  clock-pin load (15.617 fF against 15.616 fF of wire and root buffer pin at
-  the slow corner), and the top timed through them agrees with flat timing
-  on the same parasitics to the picosecond. The flat check and the layout's
-  routed repair read the router's own extraction, however, which gives the
-  top's 852 clock nets 6.5% more capacitance than the sign-off's extraction
-  and the top's registers their clock 0.12 ns later (mean 2.724 ns against
-  2.602 ns at the slow corner). That is why the flat check reads +0.098 ns
-  where the top's sign-off reads +0.215 ns on the same layout
-  (``runs/margin_1p3.rst``). A next revision should repair and check on the
+  clock-pin load. The flat check and the layout's routed repair read the
+  router's own extraction, however, which gives more capacitance than the
+  sign-off's extraction, most of all on the clock tree. On the layouts of
+  releases 1.3 to 1.5 (the same files) the view's clock pin carried
+  15.617 fF against 15.616 fF of wire and root buffer pin at the slow
+  corner, and the top timed through the views agreed with flat timing on
+  the same parasitics to the picosecond. The router's extraction gave the
+  top's 852 clock nets 6.5% more capacitance and the top's registers their
+  clock 0.12 ns later (mean 2.724 ns against 2.602 ns at the slow corner),
+  so the flat check read +0.098 ns where the top's sign-off read +0.215 ns
+  on the same layout (run record *Setup margin of the frozen chip, release
+  1.2 against release 1.3*). A next revision should repair and check on the
   sign-off's extraction.
 - Each configuration access takes two cycles more than with 64-bit
   partition ports at the loader (the second write beat and the answer

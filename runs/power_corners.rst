@@ -4,8 +4,10 @@ Power at every corner
 Runs pw0 (first session by hand, frozen chip, workload, typical corner), pw1
 and pw3 (``make power-corners`` on the build of run c8 with the sources of
 4fc0101, pw3 in an empty folder with the final scripts) and pw2 (the checks
-on wrong inputs). The tables are in *Kufstein-WDET integration*, section
-*Consumption*, from pw3, whose tables equal pw1's to the last digit.
+on wrong inputs). pw3's tables equal pw1's to the last digit and stood in
+*Kufstein-WDET integration*, section *Consumption*, up to release 1.5. The
+tables there now come from pw5 on the layouts of release 1.6 (section
+*Release 1.6 (run pw5)* below).
 
 pw3 took 27 minutes: six netlist runs of the whole chip of 2.3 minutes each
 on four threads, one of the whole workload run, and twenty power sessions of
@@ -99,6 +101,50 @@ energy (0.0105 pJ a transition), and the sign-off's tool adds the group
 without a condition to the one that holds. The tables take the router's
 figure, which counts each transition once.
 
+Release 1.6 (run pw5)
+---------------------
+
+Release 1.6 lays both levels out again from changed RTL, so the tables were
+made again. Run pw5 is ``make -j4 power-corners`` into an empty folder on
+the working build of commit c5db157, whose frozen layouts equal those of the
+clean-clone runs c11 and c12 byte for byte, with the kit-update ECO of run
+t2. The build makes no metal-only ECO, so pw5 covers the frozen and the
+kit-update ECO chips only. Every run of the bench passed on the RTL with no
+failure, and the four netlist runs reported none up to the end of their
+window::
+
+  power: frozen workload RTL bench: summary: 0 failures in the bench, 0 on the bus, 0 on the event port
+  power: eco dense RTL bench: BENCH PASS
+  power: frozen workload netlist bench: 0 failures up to the window's end, 56019100 to 102646200 ps
+  power: eco dense netlist bench: 0 failures up to the window's end, 56419100 to 103046200 ps
+  power: frozen workload typ: 617728 cell pins, 16366 of them on the ungated clock tree, 0 without activity from the simulation
+
+.. list-table:: The chip's power (mW), pw4 (release 1.5) against pw5 (release 1.6)
+   :header-rows: 1
+
+   * - Figure
+     - pw4
+     - pw5
+   * - frozen, workload, slow_1p08V_125C
+     - 149.8
+     - 147.94
+   * - frozen, workload, typ_1p20V_25C
+     - 179.8
+     - 177.45
+   * - frozen, workload, fast_1p32V_m40C
+     - 222.3
+     - 219.44
+   * - highest: kit-update ECO, densest case, fast_1p32V_m40C
+     - 332.5 (251.9 mA)
+     - 329.83 (249.9 mA)
+
+At the typical corner on the workload the partition falls from 40.20 to
+39.45 mW, its clock from 8.72 to 7.87 mW, and the top alone rises from 18.98
+to 19.64 mW. Each partition now holds 5,244 registers (5,241
+before) and the top 4,276 (4,166). The sign-off's figure of the partition
+fell from 29.79 to 29.01 mW, and its registers still count each scan
+flip-flop's clock pin twice (16.80 mW against 10.22 mW here).
+
 Not checked
 -----------
 
@@ -109,4 +155,5 @@ partition alone was run at the typical corner on the whole workload run
 only. The top's power is not split by unit. During pw1 the case files of
 ``tests/power`` were written again with the same content, so make ran the
 densest case of the frozen and kit-update chips again; the figures came out
-the same to 0.01 mW.
+the same to 0.01 mW. pw5's log has no times, so its run time is not
+known, and the metal-only ECO is no longer covered.
