@@ -18,6 +18,11 @@ its figures.
      - Sign-off run
      - Release run
      - Verdict
+   * - 1.6
+     - @@COMMIT@@
+     - c12
+     - rel16
+     - @@TABLEVERDICT@@
    * - 1.5
      - 1533a85
      - c9
@@ -54,18 +59,20 @@ its figures.
 Where the figures come from
 ---------------------------
 
-The figures in the README's *Targets* come from the layouts that c9 built
-from 1533a85, which are release 1.4's byte for byte (c8 built the same final
-DEF and GDS files from 7a8d882). Those of both levels, frozen and after the
-kit-update ECO, are release 1.3's (c7 built the same files from 8bbf3f1),
-and the metal-only ECO's equal the main build's at 9447321 (run mk1). Runs
-and their records are in ``runs/``.
+The figures in the README's *Targets* come from the layouts that c12 built
+from @@COMMIT@@. The working build from which the sign-off's figures were
+recorded, the power tables written (run pw5) and the pictures drawn holds
+the same final DEF and GDS files of both levels, frozen and after the
+kit-update ECO (compared by their SHA-256 sums). Runs and their records are
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - File
+   * - the RTL changes after the freeze, those of release 1.6 included
+     - ``runs/rtl_after_freeze.rst``
    * - the class-write passes of the ``queues`` run
      - ``runs/class_cancel.rst``
    * - the drops of ``fifo_full`` past 2^18
@@ -74,7 +81,7 @@ and their records are in ``runs/``.
      - ``runs/power_corners.rst``
    * - the setup margin lost between releases 1.2 and 1.3
      - ``runs/margin_1p3.rst``
-   * - the metal-only ECO
+   * - the metal-only ECO of releases 1.4 and 1.5
      - ``runs/metal_only_eco.rst``
    * - the spare cells
      - ``runs/spare_cells.rst``

@@ -93,9 +93,12 @@ them and the records in `runs/`.
 
 ## Open items
 
+- The top's utilization with its spare cells is 59.0%, outside the own
+  check's 55% within 3 points (*Targets*); it stands in `signoff/pending`.
 - The partition's flow keeps no room beside the cells that the kit update
-  bans: 1,842 of its 5,032 banned cells are crowded by the room check's
-  reading, and its ECO changes 2.22% of its cells, within the limit.
+  bans: 1,808 of its 4,981 banned cells are crowded by the room check's
+  reading (run on the frozen DEF of the working build, whose layouts equal
+  c12's), and its ECO changes 1.51% of its cells, within the limit.
 - The sign-off's `structure` check finds no constant or open output at the
   spare cells, and an `[[allow]]` entry naming them fails as matching no
   finding, so none is listed (`runs/spare_cells.rst`).
@@ -113,7 +116,9 @@ them and the records in `runs/`.
 - The strip's middle (x = 1,600 to 1,900 um) carries more nets than the
   adjusted tracks at 4 of the 47 cuts in release 1.2's census; the detailed
   route closes it within the adjustments' reserve (`doc/design_review.rst`,
-  G5). The census was not run again on release 1.3.
+  G5). The census was not run again on releases 1.3 to 1.6; the kit-update
+  ECO's route of release 1.6 met its only violations there (run record
+  *Kit-update ECO*).
 - Each configuration access takes two cycles more than in release 1.1 and a
   read of a class entry one more; a read of the top's settings one more.
 - Port budgets count from the mean clock arrival of the top's own registers,
@@ -137,11 +142,12 @@ them and the records in `runs/`.
   specification; each is listed with its reason in `tb/README.rst`.
 - The flat check and the layout's routed repair read the router's own
   extraction, which gives the top's clock nets 6.5% more capacitance than
-  the sign-off's and its registers their clock 0.12 ns later. The flat check
-  therefore reads +0.098 ns where the top's sign-off reads +0.215 ns on the
-  same layout. The partition's views give the top's tree the partition's
-  real clock-pin load (`runs/margin_1p3.rst`; `doc/integration.rst`,
-  *Open items*). The released layouts keep it.
+  the sign-off's and its registers their clock later (0.12 ns in releases
+  1.3 to 1.5). The flat check therefore reads +0.234 ns where the top's
+  sign-off reads +0.354 ns on release 1.6's frozen layout, and +0.025 ns
+  against +0.061 ns after the ECO. The partition's views give the top's
+  tree the partition's real clock-pin load (`runs/margin_1p3.rst`;
+  `doc/integration.rst`, *Open items*). The released layouts keep it.
 - The sign-off's power figure counts each scan flip-flop's clock pin twice,
   with the Liberty's unconditional internal power group added to the
   matching conditional one: the partition's registers read 16.85 mW there
@@ -180,8 +186,8 @@ them and the records in `runs/`.
   `pix_clk` cycles of the write.
 - The stricter antenna deck of the machine's notes (the kit's antenna deck
   without its diode credit) is not part of `make signoff`; run once by hand
-  on the ECO'd top's GDS, partitions included (run ant1), it found no
-  violation. It was not run on releases 1.0 to 1.3.
+  on release 1.4's ECO'd top's GDS, partitions included (run ant1), it
+  found no violation. It was not run on releases 1.0 to 1.3, 1.5 or 1.6.
 
 ## Running it
 
