@@ -1534,3 +1534,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - the router's second call closed the route; clock pins at most 0.078 ns of slew
      - -
+   * - rec1
+     - 0077bbb
+     - both
+     - ``signoff --record`` on the working build, whose final DEF and GDS equal c11's and, after the ECO, t2's: the partitions in full runs, the tops without drc, lvs, mutants and gatesim
+     - partition +0.247 frozen, +0.210 ECO; top +0.354 frozen, +0.061 ECO
+     - 0
+     - +0.122, +0.137, +0.139, +0.136
+     - -
+     - 0
+     - partitions SIGNOFF PASS (30 and 31 checks with the lock); 16, 17, 17 and 18 figures written to ``runs/signoff.csv``
+     - kit_eco
+   * - pw5
+     - c5db157
+     - both
+     - ``make power-corners`` on the working build (layouts equal c12's)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - typical corner, workload, frozen chip 177.5 mW; highest 329.8 mW (kit-update ECO, densest case, fast corner)
+     - power_corners

@@ -107,6 +107,7 @@ module wdet_top_xprop_tb;
     .hsize(hsize),
     .hwdata(hwdata),
     .hrdata(hrdata),
+    .hready(hreadyout),
     .hreadyout(hreadyout),
     .hresp(hresp)
   );
