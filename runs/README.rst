@@ -1556,3 +1556,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - typical corner, workload, frozen chip 177.5 mW; highest 329.8 mW (kit-update ECO, densest case, fast corner)
      - power_corners
+   * - c12
+     - 0077bbb
+     - both
+     - ``make signoff`` from a clean clone, empty HOME (74 min); release 1.6
+     - partition +0.247 frozen, +0.210 ECO; top +0.354 frozen, +0.061 ECO; flat +0.234 frozen, +0.025 ECO
+     - 0
+     - partition +0.122, +0.137; top +0.139, +0.136; flat +0.126, +0.137
+     - -
+     - 0
+     - four SIGNOFF PASS (29, 30, 30 and 31 checks); own checks passed except utilization (listed), the banned census's expected counts (then those of release 1.5) and the four-state run (manager's ``hready`` open), both of which pass on c12's build at 5d1bd14; final DEF and GDS equal the working build's
+     - kit_eco
