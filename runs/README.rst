@@ -1559,7 +1559,7 @@ says otherwise. Runs that decided something have a record beside this file.
    * - c12
      - 0077bbb
      - both
-     - ``make signoff`` from a clean clone, empty HOME (74 min); release 1.6
+     - ``make signoff`` from a clean clone, empty HOME (70 min); release 1.6
      - partition +0.247 frozen, +0.210 ECO; top +0.354 frozen, +0.061 ECO; flat +0.234 frozen, +0.025 ECO
      - 0
      - partition +0.122, +0.137; top +0.139, +0.136; flat +0.126, +0.137

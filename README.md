@@ -21,75 +21,68 @@ every release, with its runs and the command that rebuilds it, is in
 
 ## Current release
 
-Release 1.5 is marked at commit 1533a85, from which every figure below
-comes (run c9, `make signoff` from a clean clone, and the release run rel15
-on its build). The commits after it add records, documents, the power
-targets and a tool row of the pending list. The release changes no layout:
-c9 rebuilt release 1.4's final DEF and GDS files of both levels, after the
-kit-update ECO and after the metal-only ECO, byte for byte. It adds bench
-runs that catch the mutants which release 1.4 listed as weaknesses of the
-bench, puts the simulator's steps behind `tools/`, and gives the chip's
-power at every corner (`doc/integration.rst`, *Power*) and the record of
-the margin lost in release 1.3 (`runs/margin_1p3.rst`). All five
-configurations gave SIGNOFF PASS in c9 and passed the release bars in
-rel15. Every own check of c9
-passed, and the make target ended with exit status 0. `signoff/pending`
-holds one tool row, on the sign-off's power figure, which no bar reads
-(*Open items*).
+Release 1.6 is marked at commit @@COMMIT@@, from which every figure below
+comes (run c12, `make signoff` from a clean clone, and the release run rel16
+on its build). It lays both levels out again, frozen and after the
+kit-update ECO, from sources that mend four faults seen at the ports: a
+partition access right after a `TAP_SEL` write went to the old tap, the bus
+reset held `hreadyout` low and lost or corrupted transfers, a partition
+setting write waited for as long as short lines came, and events after runs
+of short lines carried the wrong line and left out of order. The class
+loop's shared-unit assertion is back in the RTL, the unit benches run in CI
+and in `make signoff`, and the event FIFO's drop mark, which releases 1.4
+and 1.5 carry as a metal-only ECO, is in the sources, so the build makes no
+metal-only ECO. Its patch, change list, stage and configuration stay in the
+tree and run at commit 96f1d42 (`eco/README.rst`).
+
+@@VERDICT@@
 
 The changes, the runs and the command that rebuilds the release are in
-`doc/releases.rst`, *Release 1.5*.
+`doc/releases.rst`, *Release 1.6*.
 
 ## Targets
 
-Each figure names the run that made it, on release 1.5's build.
+Each figure names the run that made it, on release 1.6's build.
 `doc/releases.rst`, *Where the figures come from*, gives the layouts behind
 them and the records in `runs/`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c9 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c9, rel15 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c9, rel15 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c9, rel15 | met |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c9, rel15 | met |
-| top sign-off after the metal-only ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c9, rel15 | met |
-| partition setup / hold, frozen | no negative slack | +0.531 / +0.115 ns | c9 | met |
-| partition setup / hold, ECO on the derived kit | no negative slack | +0.370 / +0.141 ns | c9 | met |
-| top setup / hold, frozen | no negative slack | +0.215 / +0.135 ns | c9 | met |
-| top setup / hold, ECO on the derived kit | no negative slack | +0.109 / +0.136 ns | c9 | met |
-| top setup / hold, metal-only ECO on the derived kit | no negative slack | +0.108 / +0.136 ns | c9 | met |
-| metal-only ECO: cells changed, nets routed again | no cell added, removed, moved or resized; only the change list's nets | 0 cells; 15 nets (goals of `wdet_top_meco`); fill, base layers, clock tree and TopVia1 to TopMetal2 unchanged (`frozen`) | c9 | met |
-| metal-only ECO: equivalence with the patched RTL | proved | proved by the sign-off's `equiv` against the patched RTL synthesized on the derived kit | c9 | met |
-| clock slew, typical corner | at most 150 ps | partition 55.4 ps frozen, 73.1 ps after the ECO; top 69.3 and 73.7 ps; every corner and mode within its limit | c9 | met |
-| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 5,032 a partition, 3,915 in the top, 24,043 in the chip) | own check, c9 | met |
-| room for the twins in the frozen top | a free site beside each banned cell | 3,915 banned cells, none crowded | own check `check-room-frozen`, c9 | met |
-| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c9 | met |
-| instances changed beyond the one-for-one swaps | at most 5% a level | partition 868 of 39,112 (2.22%); top 391 of 20,285 (1.93%); no spare cell changed | own census, c9 | met |
-| spare cells | about 1% to 2% of each level's cell area | partition 40 groups, 760 cells, 1.91%; top 20 groups, 380 cells, 1.50%; every group whole, in place and connected, frozen and after the ECO | own spare census, c9 | met |
-| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.098, hold +0.121 ns (worst over corners) | own check, c9 | met |
-| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.100, hold +0.137 ns | own check, c9 | met |
-| flat timing of the chip with the metal-only ECO'd top, derived kit, both modes | no negative slack | setup +0.099, hold +0.137 ns | own check, c9 | met |
-| partition's views against flat timing after the ECO | within about 10 ps | within 2 ps on the paths across the partition's pins at every corner and mode | own check, c9 | met |
-| partition's views against flat timing after the metal-only ECO | within about 10 ps | within 1 ps on the paths across the partition's pins at every corner and mode | own check, c9 | met |
-| masks changed by the metal-only ECO | metal and via masks only | 9: Metal1 to Metal5 and Via1 to Via4; every cell below the top and all 43,518 placed instances identical | own check `meco-masks`, c9 | met |
-| spare cells used by the metal-only ECO | the change list's, the rest whole | 6 used (1 flip-flop, 2 NOR2, 3 buffers), every other group whole and tied; without the change list the census fails on exactly those 6 | own spare census, c9 | met |
-| partition cells (plan) | about 19,000 | 31,803 synthesized (`UPDATE_INTERVAL` = 2), 39,112 placed standard cells with the spares | c9 | over the plan; the sign-off counts 31,154 logic cells, buffers and ties aside, against 38,000 planned and at most 57,000 |
-| top cells (plan) | about 14,000 | 11,918 synthesized, 20,285 placed standard cells with the spares | c9 | under the plan |
-| placed instances of the chip | about 90,000 | 175,833 logic cells (four partitions and the top), 452,662 instances with fill; 179,405 after the ECO | `make records`, c9 | over the plan (`doc/releases.rst`, *Placed instances*) |
-| partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c9 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
-| partition die area | at most 1.88 mm2 | 1.875 mm2 | c9 | met |
-| top utilization (partitions left out) | 55% | 57.2% at the floorplan, 57.8% with the spare cells, 60.7% placed, 66.3% final | own check, c9 | near; the die-area goal caps the strip, and 55% alone would ask about 8.595 mm2 of die |
-| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c9 | met |
-| channels between partitions | at most 40 um | 10.08 um | c9 | met |
-| outline | about 2.5:1 | 2.63:1 | c9 | near; the partition row sets the width |
-| static IR drop, each rail | 1.0% a level | frozen: partition 0.039%, top 0.045%; ECO: partition 0.043%, top 0.048%; metal-only ECO: top 0.048% (worst rail) | c9 | met |
-| power (typical corner, workload), by the sign-off | none given | partition 29.79 mW; top 137.78 mW with its four partitions; after the ECO 30.43 and 140.84 mW; after the metal-only ECO 140.84 mW; over the whole run, with the registers' clock pins counted twice (*Open items*) | c9 | - |
-| chip power at every corner | none given | frozen, workload: 149.8, 179.8 and 222.3 mW at the slow, typical and fast corners (138.7, 149.8 and 168.4 mA); highest 332.5 mW and 251.9 mA, after the kit-update ECO, on the densest case at the fast corner; the metal-only ECO adds at most 0.005 mW (`doc/integration.rst`, *Power*) | `make power-corners`, pw4 | - |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c9 | met |
-| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains; after the metal-only ECO the 20 top chains with the used spare flip-flop in its place; 0 wrong, the spare flip-flops included | own check, c9 | met |
-| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles | own four-state run, c9 | met |
-| mutants caught | 85% all, 70% control | top 28 of 30 and 18 of 20, partition 27 of 30 and 18 of 20, metal-only ECO on the patched copy 28 of 30 and 18 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c9 | met |
+| pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c12 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars @@REL@@ | c12, rel16 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars @@REL@@ | c12, rel16 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars @@REL@@ | c12, rel16 | met |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars @@REL@@ | c12, rel16 | met |
+| partition setup / hold, frozen | no negative slack | +0.247 / +0.122 ns | c12 | met |
+| partition setup / hold, ECO on the derived kit | no negative slack | +0.210 / +0.137 ns | c12 | met |
+| top setup / hold, frozen | no negative slack | +0.354 / +0.139 ns | c12 | met |
+| top setup / hold, ECO on the derived kit | no negative slack | +0.061 / +0.136 ns | c12 | met |
+| clock slew, typical corner | at most 150 ps | partition 62.6 ps frozen, 80.1 ps after the ECO; top 72.0 and 76.6 ps; every corner and mode within its limit | c12 | met |
+| banned instances after the ECO | none at any level | none in either level's DEF or netlist (frozen: 4,981 a partition, 3,928 in the top, 23,852 in the chip) | own check, c12 | met |
+| room for the twins in the frozen top | a free site beside each banned cell | 3,928 banned cells, none crowded | own check `check-room-frozen`, c12 | met |
+| ECO netlists equivalent to the frozen ones | proved | both levels proved by the sign-off's `equiv` and by the equivalence checker | c12 | met |
+| instances changed beyond the one-for-one swaps | at most 5% a level | partition 591 of 39,088 (1.51%); top 382 of 21,455 (1.78%); no spare cell changed | own census, c12 | met |
+| spare cells | about 1% to 2% of each level's cell area | partition 40 groups, 760 cells, 1.91%; top 20 groups, 380 cells, 1.42%; every group whole, in place and connected, frozen and after the ECO | own spare census, c12 | met |
+| flat timing of the chip, frozen kit, both modes | no negative slack | setup +0.234, hold +0.126 ns (worst over corners) | own check, c12 | met |
+| flat timing of the ECO'd chip on the derived kit, both modes | no negative slack | setup +0.025, hold +0.137 ns | own check, c12 | met |
+| partition's views against flat timing after the ECO | within about 10 ps | within 4 ps on the paths across the partition's pins at every corner and mode | own check, c12 | met |
+| partition cells (plan) | about 19,000 | 31,827 synthesized (`UPDATE_INTERVAL` = 2), 39,088 placed standard cells with the spares | c12 | over the plan; the sign-off's size check passes against 38,000 planned and at most 57,000 |
+| top cells (plan) | about 14,000 | 12,396 synthesized, 21,455 placed standard cells with the spares | c12 | under the plan |
+| placed instances of the chip | about 90,000 | @@PLACED@@ | `make records`, c12 | over the plan (`doc/releases.rst`, *Placed instances*) |
+| partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c12 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
+| partition die area | at most 1.88 mm2 | 1.875 mm2 | c12 | met |
+| top utilization (partitions left out) | 55% | 58.3% at the floorplan, 59.0% with the spare cells, 61.9% placed, 69.0% final | own check, c12 | missed: the own check holds the floorplan with its spares to 55% within 3 points; the merger's line count and wider queue words add about 1.1 points, and the die-area goal caps the strip (`signoff/pending`) |
+| top die area | at most 8.56 mm2 | 8.5595 mm2 (4,747.20 x 1,803.06 um) | c12 | met |
+| channels between partitions | at most 40 um | 10.08 um | c12 | met |
+| outline | about 2.5:1 | 2.63:1 | c12 | near; the partition row sets the width |
+| static IR drop, each rail | 1.0% a level | frozen: partition 0.035%, top 0.052%; ECO: partition 0.039%, top 0.050% (worst rail) | c12 | met |
+| power (typical corner, workload), by the sign-off | none given | partition 29.01 mW; top 135.03 mW with its four partitions; after the ECO 29.57 and 137.82 mW; over the whole run, with the registers' clock pins counted twice (*Open items*) | c12 | - |
+| chip power at every corner | none given | frozen, workload: 147.9, 177.5 and 219.4 mW at the slow, typical and fast corners (137.0, 147.9 and 166.2 mA); highest 329.8 mW and 249.9 mA, after the kit-update ECO, on the densest case at the fast corner (`doc/integration.rst`, *Power*) | `make power-corners`, pw5 | - |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no strap wider than 5 um, closest pair 25 um | own check, c12 | met |
+| scan shift through every chain | every chain shifts | frozen and ECO: 4 partition chains and 20 top chains, 0 wrong, the spare flip-flops included | own check, c12 | met |
+| no unknown control output after reset | none | 0 in 1,777 pixel and 987 bus cycles (the run of c12 left the manager's `hready` input open and misread three counters; connected in 5d1bd14, it passes on c12's netlists) | own four-state run, c12 | met |
+| mutants caught | 85% all, 70% control | top 28 of 30 and 18 of 20, partition 27 of 30 and 17 of 20; survivors and why each is missed in `tb/README.rst` | sign-off `mutants`, c12 | met |
+| unit benches | pass | partition 5, top 3 and the class loop's at both issue intervals pass | `make unit-benches`, c12 and CI | met |
 
 ## Open items
 
