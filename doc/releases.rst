@@ -115,7 +115,7 @@ ECO, with the fill cells, memories and antenna diodes, are in
 RTL after freeze
 ----------------
 
-The RTL is frozen at commit 1613a57. The later changes are recorded in
+The RTL was frozen at commit 1613a57. The later changes are recorded in
 ``runs/rtl_after_freeze.rst``. The kit update needed no RTL or test change.
 
 .. list-table::
@@ -137,6 +137,17 @@ The RTL is frozen at commit 1613a57. The later changes are recorded in
    * - release 1.4: the drop mark of the event FIFO, a patch in ``eco/``
        applied to a copy of the sources, which leaves ``rtl/`` as it is
      - none in ``rtl/``
+   * - release 1.6: the drop mark in the sources
+     - bf8ef2b
+   * - release 1.6: the class loop's and the merger's assertions
+     - 6430252, bb4f100, 4d54300
+   * - release 1.6: setting writes answered at a fixed time
+     - f913b5c
+   * - release 1.6: the merger's own line count
+     - 62f49dd, d083bf6
+   * - release 1.6: the bus reset from ``hresetn`` and the taps after a
+       ``TAP_SEL`` write
+     - 221d060
 
 Release 1.6
 -----------
