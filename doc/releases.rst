@@ -19,10 +19,11 @@ its figures.
      - Release run
      - Verdict
    * - 1.6
-     - @@COMMIT@@
+     - 5d1bd14
      - c12
      - rel16
-     - @@TABLEVERDICT@@
+     - SIGNOFF PASS for all four configurations; new layouts; top utilization
+       missed (listed)
    * - 1.5
      - 1533a85
      - c9
@@ -60,7 +61,7 @@ Where the figures come from
 ---------------------------
 
 The figures in the README's *Targets* come from the layouts that c12 built
-from @@COMMIT@@. The working build from which the sign-off's figures were
+from 5d1bd14. The working build from which the sign-off's figures were
 recorded, the power tables written (run pw5) and the pictures drawn holds
 the same final DEF and GDS files of both levels, frozen and after the
 kit-update ECO (compared by their SHA-256 sums). Runs and their records are
@@ -103,8 +104,8 @@ Placed instances
 
 The specification's about 90,000 placed instances is its estimate of logic
 cells: about 19,000 a partition and 14,000 in the top. The chip places
-175,833 logic cells (39,111 in each partition and 19,389 in the top,
-release 1.3 frozen, spare cells included), 139,130 of them from synthesis.
+176,886 logic cells (39,087 in each partition and 20,538 in the top,
+release 1.6 frozen, spare cells included), 132,803 of them from synthesis.
 The partition's synthesized logic is 60% over its estimate, since the class
 loop alone takes about 27,500 cells (``runs/sizing.rst``), and the layout flow
 adds clock tree buffers, hold buffers, timing and electrical repair, port
@@ -207,7 +208,61 @@ run at commit 96f1d42 (``eco/README.rst``). Each RTL change is recorded in
        ``doc/design_review.rst``
      - -
 
-@@RESULTS@@
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off (c12)
+     - Release run
+     - Verdict
+   * - ``wdet_tap``
+     - SIGNOFF PASS, 29 checks
+     - rel16
+     - SIGNOFF PASS with the release bars, 29 checks
+   * - ``wdet_top``
+     - SIGNOFF PASS, 30 checks
+     - rel16
+     - SIGNOFF PASS with the release bars, 30 checks
+   * - ``wdet_tap_eco``
+     - SIGNOFF PASS, 30 checks
+     - rel16
+     - SIGNOFF PASS with the release bars, 30 checks
+   * - ``wdet_top_eco``
+     - SIGNOFF PASS, 31 checks
+     - rel16
+     - SIGNOFF PASS with the release bars, 31 checks
+
+``make signoff`` from a clean clone of 0077bbb with an empty HOME (run c12,
+70 minutes) gave SIGNOFF PASS for the four configurations and ended with
+exit status 2 on three own checks. The top's utilization with its spare
+cells is 59.0%, outside 55% within 3 points, and stands in
+``signoff/pending``. The banned census still expected release 1.5's counts,
+and the four-state run left the bus manager's new ``hready`` input open;
+after 5d1bd14 gave the census the new layouts' counts (4,981 a partition,
+3,928 in the top, 23,852 in the chip) and connected the input, both passed on
+c12's build (1,777 pixel and 987 bus cycles, 0 unknown control outputs).
+Every other own check passed: the unit benches and the drop-mark bench;
+scan shift frozen and after the ECO (4 and 20 chains, 0 wrong); flat timing
+frozen (setup +0.234 ns, hold +0.126 ns) and after the ECO (+0.025 and
++0.137 ns) with the partition's views within 4 ps on the paths across its
+pins; clock skew; TopMetal2 spacing; the kit trial; the ECO's equivalence,
+banned instances, change count (partition 1.51%, top 1.78%) and room check;
+the spare census and its planted fault; and the hand-off views. The
+sign-off's bench group took 48 s at the top and 63 s at the partition,
+builds included. ``make
+release`` on c12's build, with the clone fast-forwarded to 5d1bd14, is run
+rel16 (19 minutes): it passed the release bars on all four, with exit
+status 0, and ``make records`` on the same build wrote ``runs/layouts/``.
+
+The sign-off's figures in ``runs/signoff.csv`` were written by ``signoff
+--record`` on the working build (run rec1) before c12 started, since its
+final DEF and GDS equal those that a clean clone builds (c11 for the frozen
+layouts, t2 for the top's ECO); c12's ``record`` checks passed on them. The
+power tables are run pw5 on that build. CI passed from clean clones of
+e68a140 (ci22, 11 minutes) and @@CILINE@@.
+
+Release 1.6 is rebuilt with ``git checkout 5d1bd14`` followed by ``make
+signoff``, which gives c12's layouts and ends on the utilization miss alone.
 
 Release 1.5
 -----------

@@ -1567,3 +1567,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - four SIGNOFF PASS (29, 30, 30 and 31 checks); own checks passed except utilization (listed), the banned census's expected counts (then those of release 1.5) and the four-state run (manager's ``hready`` open), both of which pass on c12's build at 5d1bd14; final DEF and GDS equal the working build's
      - kit_eco
+   * - rel16
+     - 5d1bd14
+     - both
+     - ``make release`` on c12's build (19 min), then ``make records``
+     - as c12
+     - 0
+     - as c12
+     - none
+     - 0
+     - four SIGNOFF PASS with the release bars, exit 0; ``check-banned-frozen`` and ``xprop-top`` passed there before it
+     - -

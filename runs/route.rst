@@ -107,7 +107,7 @@ top's utilization at the floorplan falls to 34.8%, since the strip keeps its
 then meets its target and the top's utilization misses it in either case.
 
 Runs r4 to r6: the committed outline, the input hold budget and the ECO
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 Run r4 (commit 26d900c) built both levels with the 460 um column: partition
 setup +0.288 ns and hold +0.072 ns at the fast corner, top setup +0.800 ns

@@ -202,7 +202,7 @@ changed to expect what the plan now states (``tb_line_store`` expected the
 older row in a partly filled word before).
 
 Commit 499d3ba: the strip's configuration bus and the event output stage
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 Reason: the strip census (run record *Nets across the south strip*) counted
 140 to 230 configuration nets across the strip's cuts against a least of 86,

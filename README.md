@@ -21,7 +21,7 @@ every release, with its runs and the command that rebuilds it, is in
 
 ## Current release
 
-Release 1.6 is marked at commit @@COMMIT@@, from which every figure below
+Release 1.6 is marked at commit 5d1bd14, from which every figure below
 comes (run c12, `make signoff` from a clean clone, and the release run rel16
 on its build). It lays both levels out again, frozen and after the
 kit-update ECO, from sources that mend four faults seen at the ports: a
@@ -35,7 +35,18 @@ and 1.5 carry as a metal-only ECO, is in the sources, so the build makes no
 metal-only ECO. Its patch, change list, stage and configuration stay in the
 tree and run at commit 96f1d42 (`eco/README.rst`).
 
-@@VERDICT@@
+All four configurations gave SIGNOFF PASS in c12 (29, 30, 30 and 31
+checks) and passed the release bars in rel16, which ran on c12's build at
+5d1bd14. c12 ran at 0077bbb. The commits from there to 5d1bd14 change no
+source of the layouts; besides documents, records and the pending list,
+they give the banned census the counts of the new layouts and connect the
+four-state run's bus manager to its new `hready` input. Those two own
+checks failed in c12 and pass on its build at 5d1bd14. Every other own check passed except
+the top's utilization, which misses its target and stands in
+`signoff/pending` with the power figure's tool row (*Open items*), so
+`make signoff` ends with a failed own check. The working build that
+recorded the sign-off's figures (run rec1), wrote the power tables (pw5)
+and drew the pictures holds the same final DEF and GDS files as c12.
 
 The changes, the runs and the command that rebuilds the release are in
 `doc/releases.rst`, *Release 1.6*.
@@ -49,10 +60,10 @@ them and the records in `runs/`.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | pixel rate at 135 MHz | at least 532 Mpixel/s | 532.54 Mpixel/s | bench `workload` in sign-off, c12 | met |
-| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars @@REL@@ | c12, rel16 | met |
-| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars @@REL@@ | c12, rel16 | met |
-| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars @@REL@@ | c12, rel16 | met |
-| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars @@REL@@ | c12, rel16 | met |
+| partition sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | c12, rel16 | met |
+| partition sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c12, rel16 | met |
+| top sign-off, frozen kit | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | c12, rel16 | met |
+| top sign-off after the kit-update ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed | c12, rel16 | met |
 | partition setup / hold, frozen | no negative slack | +0.247 / +0.122 ns | c12 | met |
 | partition setup / hold, ECO on the derived kit | no negative slack | +0.210 / +0.137 ns | c12 | met |
 | top setup / hold, frozen | no negative slack | +0.354 / +0.139 ns | c12 | met |
@@ -68,7 +79,7 @@ them and the records in `runs/`.
 | partition's views against flat timing after the ECO | within about 10 ps | within 4 ps on the paths across the partition's pins at every corner and mode | own check, c12 | met |
 | partition cells (plan) | about 19,000 | 31,827 synthesized (`UPDATE_INTERVAL` = 2), 39,088 placed standard cells with the spares | c12 | over the plan; the sign-off's size check passes against 38,000 planned and at most 57,000 |
 | top cells (plan) | about 14,000 | 12,396 synthesized, 21,455 placed standard cells with the spares | c12 | under the plan |
-| placed instances of the chip | about 90,000 | @@PLACED@@ | `make records`, c12 | over the plan (`doc/releases.rst`, *Placed instances*) |
+| placed instances of the chip | about 90,000 | 176,886 logic cells (four partitions and the top), 453,092 instances with fill; 179,338 after the ECO | `make records`, c12 | over the plan (`doc/releases.rst`, *Placed instances*) |
 | partition utilization | 52% | 52.5% at the floorplan, 53.2% with the spare cells | own check, c12 | near; the die-area goal keeps the outline of RTL freeze, and 52% asked 1.897 mm2 of die (r16) |
 | partition die area | at most 1.88 mm2 | 1.875 mm2 | c12 | met |
 | top utilization (partitions left out) | 55% | 58.3% at the floorplan, 59.0% with the spare cells, 61.9% placed, 69.0% final | own check, c12 | missed: the own check holds the floorplan with its spares to 55% within 3 points; the merger's line count and wider queue words add about 1.1 points, and the die-area goal caps the strip (`signoff/pending`) |
