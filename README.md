@@ -14,7 +14,7 @@ runs its pixel side at 135 MHz and its AHB-Lite side at 75 MHz.
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the constraints' derivation in `doc/constraints.rst`,
 the review findings with their covers in `doc/design_review.rst`, and the
-hand-off views in `doc/integration.rst`. The RTL is frozen at commit
+hand-off views in `doc/integration.rst`. The RTL was frozen at commit
 1613a57. Its later changes are recorded in `runs/rtl_after_freeze.rst`, and
 every release, with its runs and the command that rebuilds it, is in
 [`doc/releases.rst`](doc/releases.rst).
@@ -109,7 +109,7 @@ them and the records in `runs/`.
 - The tree builder puts each spare flip-flop on a leaf of its domain's
   ungated tree; that the leaf is the nearest one is not checked, and the
   spare census records each flip-flop's distance to its leaf driver (at most
-  about 245 um in the partition and 120 um at the top).
+  212 um in the partition and 117 um at the top in c12).
 - `scan_en` at both levels and the partition's `scan_in[3]` get no port
   buffer, because spare flip-flops, which are dont_touch, hang on their nets
   and the port buffering leaves such nets alone; the sign-off's electrical
@@ -124,7 +124,9 @@ them and the records in `runs/`.
   ECO's route of release 1.6 met its only violations there (run record
   *Kit-update ECO*).
 - Each configuration access takes two cycles more than in release 1.1 and a
-  read of a class entry one more; a read of the top's settings one more.
+  read of a class entry one more; a read of the top's settings one more. A
+  partition setting write takes 7 to 14 cycles at the partition whatever
+  the line starts do, where it took 2 between lines before release 1.6.
 - Port budgets count from the mean clock arrival of the top's own registers,
   as the top's sign-off defines it. Against the whole chip's mean the port
   paths through a partition have less setup margin; no check judges the
