@@ -259,7 +259,8 @@ The sign-off's figures in ``runs/signoff.csv`` were written by ``signoff
 final DEF and GDS equal those that a clean clone builds (c11 for the frozen
 layouts, t2 for the top's ECO); c12's ``record`` checks passed on them. The
 power tables are run pw5 on that build. CI passed from clean clones of
-e68a140 (ci22, 11 minutes) and @@CILINE@@.
+e68a140 (ci22, 11 minutes) and b43c8d9 (ci23, 15 minutes, beside rel16); the
+later commits change documents, records, excerpts and pictures only.
 
 Release 1.6 is rebuilt with ``git checkout 5d1bd14`` followed by ``make
 signoff``, which gives c12's layouts and ends on the utilization miss alone.

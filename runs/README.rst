@@ -1578,3 +1578,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - 0
      - four SIGNOFF PASS with the release bars, exit 0; ``check-banned-frozen`` and ``xprop-top`` passed there before it
      - -
+   * - ci23
+     - b43c8d9
+     - both
+     - CI from a clean clone, empty HOME (15 min, beside rel16)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
