@@ -1589,3 +1589,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - ci24
+     - bcfaad9
+     - both
+     - CI from a clean clone, empty HOME (10 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
