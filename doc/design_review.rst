@@ -841,8 +841,9 @@ by working cases through them cycle by cycle and recomputing their bounds.
        reset value of the staging and holding registers, so the entry
        committed was open.
      - medium
-     - They have no reset and keep their contents through ``hresetn``, and a
-       cut read loads no holding register.
+     - They have no reset and keep their contents through ``hresetn``.
+       Which cut read has loaded the holding register is given in
+       *Kufstein-WDET interface*, section *Outcomes where requests meet*.
      - ``bus_reset`` (part ``bus_reset_access``: writes in the first
        cycles after the reset); the manual
    * - V3

@@ -215,9 +215,11 @@ time and, as AMBA AHB requires, rises just after a rising edge of ``hclk``.
        served. The loader's request flag and its command, staging, response
        and holding registers have no bus reset. A request already handed to
        the pixel side therefore completes its handshake with its own data,
-       its answer is discarded, and a new access waits until that handshake
-       has ended. An access not yet handed over is dropped. The pixel side
-       with its settings, tables and counters is not touched.
+       and its answer is discarded (a ``LO`` read cut in the last cycle of
+       its data phase has loaded the holding register). A new access waits
+       until that handshake has ended. An access not yet handed over is
+       dropped. The pixel side with its settings, tables and counters is not
+       touched.
 
 The minimum lengths are the specification's (*Kufstein-WDET interface*,
 section *Clocks and resets*). The edges below count from the ``pix_clk``

@@ -429,7 +429,9 @@ Outcomes where requests meet
        that an earlier ``hresetn`` cut. If the pin falls before that edge,
        the access is dropped and changes nothing, and a cut read loads no
        holding register. Once handed over, it is completed by the pixel side
-       with its own write data, and its answer is discarded. A pin that
+       with its own write data, and its answer is discarded, except that a
+       class ``LO`` read cut in the last cycle of its data phase, in which
+       ``hreadyout`` is high, has loaded the holding register. A pin that
        falls within that edge's setup and hold time leaves the access
        undefined. A new pixel-side access then waits with ``hreadyout`` low
        until that handshake has ended, so the first one after the reset
