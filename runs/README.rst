@@ -1600,3 +1600,25 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - pwtry32
+     - 5d1bd14
+     - partition
+     - ``signoff run`` of the power group alone on c12's build, signoff 1.6d, to try the power tool row again (3 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power passed at 29.01 mW with 16.80 mW of registers, the double count again, so the tool row stays
+     - -
+   * - ci25
+     - 054c51b
+     - both
+     - CI from a clean clone, empty HOME (10 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -

@@ -157,6 +157,7 @@ them and the records in `runs/`.
 - The sign-off's power figure counts each scan flip-flop's clock pin twice,
   with the Liberty's unconditional internal power group added to the
   matching conditional one: the partition's registers read 16.85 mW there
+  (16.80 mW when tried again in run pwtry32 with signoff 1.6d)
   against 10.27 mW on the same activity and parasitics in the project's
   own analysis, which a hand calculation from the table agrees with. No bar
   reads the figure. It stands in `signoff/pending` as a tool row, and
