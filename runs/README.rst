@@ -1622,3 +1622,14 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - ci26
+     - ff4d6ba
+     - both
+     - CI from a clean clone, empty HOME (10 min)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
