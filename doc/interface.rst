@@ -256,6 +256,13 @@ full and drops one only in a cycle in which it is full.
 AHB-Lite register map
 ---------------------
 
+A transfer is taken at a rising edge of ``hclk`` at which ``hsel``,
+``hready`` and ``htrans[1]`` are all high. A transfer for another
+subordinate (``hsel`` low) and an IDLE transfer change nothing, and an
+address phase that ``hready`` holds low is taken only at the edge at which
+``hready`` is high. An IDLE transfer with ``hsel`` high is answered OKAY with
+no wait state.
+
 Only word accesses (``hsize`` = 2) to word-aligned addresses are served. Any
 other size, an unmapped address, a write of ``K`` with bits 3:0 outside
 3 to 8, a read of a
