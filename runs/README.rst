@@ -1633,3 +1633,16 @@ says otherwise. Runs that decided something have a record beside this file.
      - -
      - passed
      - -
+   * - ci27
+     - b9ffd30
+     - both
+     - CI from a clean clone, empty HOME (19 min); the top's mutants group
+       catches 93.3% of all and 90.0% of control mutants, the bench group
+       passes 16 of 16 with ``other_subordinates`` in ``config_traffic``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed
+     - -
